@@ -1,0 +1,219 @@
+Bonefish-IPT design review
+==========================
+
+The plan was reviewed before design work began, by reviewers who had no part in it and who read only
+the requirements and the plan. They worked concrete cases through it and reported the faults that they
+could show. The plan was fixed, and each change of the architecture since then has had the same kind
+of review. The tables give the failing case, its severity, the fix or the reason for none, and the
+bench run, test or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Eight VCs send interleaved heads, or one VC sends a burst of single-flit packets. Heads arrive
+       every cycle and decisions leave every two cycles, so about 12 heads have nowhere to wait. The
+       flowlet SRAM is read every cycle, a write-back never finds a free cycle, and the table banks
+       give the update engine no free cycle.
+     - serious
+     - The head queue keeps head descriptors in arrival order and issues one every two cycles.
+       Flowlet reads and write-backs alternate. Credit returns are held back so that outstanding
+       credits plus queued heads stay within the queue depth.
+     - ``burst``, flowlet model
+   * - DR-2
+     - Credits granted per VC cannot be taken back. VC 0 streams and stops, then VC 1 streams alone.
+       At depth 64 VC 1 gets 17 to 26 slots against a loop of about 35, which is 62 to 95 Gb/s.
+     - serious
+     - Two credit pools: a private reserve for each VC and one shared pool. The flit and the credit
+       return each carry a pool mark.
+     - ``workload`` (phase with one VC alone), credit model
+   * - DR-3
+     - Flows to different destinations share a flowlet index. The second flow takes the first flow's
+       port, which its own route entry does not list or which is nonminimal for a minimal-only
+       packet.
+     - serious
+     - The entry keeps the port and its candidate slot, and each packet applies the stored values to
+       its own route entry.
+     - ``flowlet``
+   * - DR-4
+     - The last-seen time was stamped at the head. A flow sends long packets on busy VCs, each packet
+       spans more than the timeout, and every head finds its entry expired.
+     - serious
+     - Each packet writes its entry back once, after its tail, with the time of the tail. A head
+       that matches a packet not yet written back takes that packet's result.
+     - ``flowlet``, flowlet model
+   * - DR-5
+     - The weighted choice is 35 to 45 cells deep and does not fit one cycle at SS. A third selector
+       stage plus the rebudget lever made arrival to row bus 14 cycles against 13.
+     - serious
+     - Three selector stages from the start. Buffer read data leaves the port unregistered and is
+       registered once, in the top's row-bus stage. Nominal latency stays 11.
+     - placed timing of ``ipt_port``, ``workload`` figure ``rowbus_latency_cycles``
+   * - DR-6
+     - A core reset alone clears a queued AXI write and BVALID never rises. An AXI reset alone during
+       a slow core access lets a new read collide with the busy register bus or take the old data.
+     - serious
+     - During a core reset the AXI front end answers accepted accesses with SLVERR and keeps its
+       readys low. After an AXI reset alone it waits for the core side to go idle (see R-2).
+     - ``core_reset``, ``axi_reset``
+   * - DR-7
+     - After reset the port granted credits once the flowlet clear ended, before software had
+       programmed the route tables, and packets were routed from unwritten entries.
+     - serious
+     - A per-port enable register, reset to 0, gates the first credits.
+     - ``core_reset``
+   * - DR-8
+     - A core reset in mid-traffic while the link partner and crossbar keep their state. The port's
+       crossbar credits return to full while flits are still in the crossbar, and a dropped tail
+       splices the next packet onto the open one.
+     - serious
+     - The link partners and the crossbar row buffers are reset with the tile's core reset. A
+       framing error closes the open packet, with no splicing and no stalled VC.
+     - ``core_reset``, ``framing``
+   * - DR-9
+     - A port of 100 x 61 um at 54% leaves too little area a cell, and at 70 um the four ports and
+       channels no longer fit the arm with room for the link pin buffers.
+     - serious
+     - Partition and tile sizes are derived from the first synthesis's cell area at 54%, with a strip
+       under port 0 for the pin buffers.
+     - floorplan check in CI
+   * - DR-10
+     - The feedback ready was registered on both sides, so up to four records a channel were in flight
+       when the queue filled, and lost records were counted nowhere.
+     - minor
+     - The feedback channel is credit-based, and the port counts each record that it drops for lack of
+       a credit.
+     - ``rtab``
+   * - DR-11
+     - Software writes a 128-bit entry as four 32-bit words, and a lookup between them sees a mixture.
+     - minor
+     - Register writes stage the four words and commit the entry to all banks at once.
+     - ``rtab``
+   * - DR-12
+     - A congestion change at the pins reaches a port's table after up to 11 edges, not the 9 stated.
+     - minor
+     - The specification states 11.
+     - ``select``
+   * - DR-13
+     - The default macro halo of 10 um does not fit the flowlet macro in a port or four table macros in
+       a row.
+     - minor
+     - Halos of at most 5 um in the route-table partition and 8 um in the port, pins facing their
+       logic, room for hold buffers at the pins.
+     - floorplan check in CI
+   * - DR-14
+     - The rebudget lever guarded a lookup hop that already fits, while the selector had no spare
+       cycle.
+     - minor
+     - Resolved by DR-5. The lever stays for the lookup hop.
+     - flat timing of the assembled tile (not yet run)
+
+Second review of the plan
+-------------------------
+
+These cases were found by reading the plan. Each is now a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Time spent in the head queue counted as a flow gap. With 20 heads queued and a timeout of 32,
+       a packet that followed its flow's previous packet by 12 cycles was issued 52 cycles after that
+       packet's stamp and took a new path.
+     - serious
+     - The head descriptor carries the arrival time, and the age is taken from it. A stored time later
+       than the arrival counts as young.
+     - ``flowlet``
+   * - SR-2
+     - A flow changed path while its earlier packet still waited in the buffer, because the entry was
+       stamped when the tail arrived. Both packets then left back to back for different ports.
+     - serious
+     - The write-back is made when the tail leaves the port, with that time, and every decided packet
+       that has not written back keeps its index young.
+     - ``flowlet``, flowlet model
+   * - SR-3
+     - Flows that share an index took each other's port when a hit wrote back, or forwarded, the port
+       that the packet itself used.
+     - serious
+     - A hit forwards and writes back the stored port and slot unchanged, and every packet applies the
+       candidate rule to its own route entry.
+     - ``flowlet``
+   * - SR-4
+     - A late write-back of a packet that waited long in the head queue moved the last-seen time
+       backwards, and the next packet of a long flow changed path.
+     - serious
+     - Write-backs happen at departure in time order, so the time never moves backwards.
+     - ``flowlet``, flowlet model
+
+Review of the changed plan
+--------------------------
+
+The plan changed for the second review's fixes. A reviewer who read only the requirements and the
+changed plan worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - With two private credits, a packet of three or more flits stops for good behind a VC that holds
+       the whole shared pool. The moving packet needs its head slot, flit k, which waits for flit k+1,
+       and a slot for flit k+1.
+     - serious
+     - Three private credits per VC, and a head-queue depth of 56 so that one VC alone still has the
+       credits for line rate.
+     - ``framing`` (VC progress behind a full shared pool), credit model
+   * - R-2
+     - The one-bit access tag of the AXI bridge fails after a reset of either domain alone: after an
+       AXI reset the old completion matches the reset tag, and after a core reset every completion
+       mismatches.
+     - serious
+     - No tag. After its own reset the AXI front end drops every completion and accepts nothing until
+       the core side is idle.
+     - ``axi_reset``
+   * - R-3
+     - A port listed both as a minimal and a nonminimal candidate let packets of one flowlet leave with
+       different minimal-only marks.
+     - serious
+     - A young packet tries the stored slot first.
+     - ``flowlet``
+   * - R-4
+     - A discarded packet that was not young entered the open set with no port or slot.
+     - minor
+     - Such a packet never enters the open set and writes nothing back.
+     - ``select``
+   * - R-5
+     - The bridge had no way to see that the ports' initialization had not ended.
+     - minor
+     - Each port drives ``init_done``, and the top combines the four.
+     - ``core_reset``
+   * - R-6
+     - A core reset in the middle of a four-bank write leaves the replicas different.
+     - minor
+     - None in hardware. The specification says that such an entry must be committed again.
+     - specification only
+   * - R-7
+     - Serving reads first let a stream of reads starve a pending write.
+     - minor
+     - The bridge alternates when both are pending.
+     - ``axi_reset``

@@ -1,0 +1,398 @@
+Bonefish-IPT specification
+==========================
+
+Bonefish-IPT is the input-port tile of a 64-port dragonfly switch. The switch holds 16 tiles of
+four ports each. On each of its four links the tile takes one 128-bit flit per cycle, chooses an
+output port for every packet, keeps the flits in a shared buffer by virtual channel (VC) and sends
+them on its four row buses toward the crossbar. It is built in ASAP7 for a 1.0 GHz core clock.
+
+The ports, head-flit fields, register map and ordering rules are in the interface document
+(:doc:`interface`). This document gives the behaviour, the pipeline, the floorplan, the clocking and
+the derivation of the main sizes.
+
+Levels and units
+----------------
+
+The tile is built as two hardened partition types under a top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAM macros
+   * - Port partition
+     - ``ipt_port``
+     - ``u_port0`` to ``u_port3``
+     - 2 x ``fakeregfile_128x64``, 1 x ``fakeram7_256x32``
+   * - Route-table partition
+     - ``ipt_rtab``
+     - ``u_rtab``
+     - 4 x ``fakeram_256x128``
+   * - Top
+     - ``bonefish_ipt``
+     -
+     - none
+
+The port partition is one netlist and one abstract, placed four times. Its units are the link
+receiver (``ipt_port_rx``), the flow hash (``ipt_port_hash``), the head queue
+(``ipt_port_headq``), the flowlet table (``ipt_port_flowlet``), the lookup interface
+(``ipt_port_lookup``), the path selector (``ipt_port_select``), the flit buffer (``ipt_port_buf``),
+the link credit logic (``ipt_port_credit``), the scheduler (``ipt_port_sched``) and the registers
+(``ipt_port_csr``). The route-table partition holds four table banks (``ipt_rtab_bank``), one replica
+for each port, and the update engine (``ipt_rtab_update``). The top holds the AXI4-Lite bridge
+(``ipt_axil_bridge``), the egress congestion distribution (``ipt_cong_dist``), four row-bus output
+stages (``ipt_rowbus_stage``) and the reset synchronizers (``ipt_reset_sync``).
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``ipt_sram_128x64_2p``,
+``ipt_sram_256x32``, ``ipt_sram_256x128``, ``ipt_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` whose test
+enable is ``scan_en``), ``ipt_sync`` and ``ipt_reset_sync``. Shared sizes are in the package
+``ipt_pkg``.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``NUM_VC``
+     - 8
+     - virtual channels on each link
+   * - ``BUF_DEPTH``
+     - 64 to 128
+     - flit slots in a port's buffer (the sizing parameter, see `Sizes`_)
+   * - ``PRIVATE_CREDITS``
+     - 2
+     - private reserve of each VC
+   * - ``HQ_DEPTH``
+     - 48
+     - head-queue entries
+   * - ``XB_CREDITS``
+     - 16
+     - crossbar credits of each VC after reset
+   * - ``FBK_CREDITS``
+     - 4
+     - feedback credits of each port after reset
+   * - ``TIME_BITS``
+     - 16
+     - width of the flowlet time in prescaler ticks
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 1.0 ns
+     - everything except the AXI4-Lite front end
+   * - ``axi_clk``
+     - 2.0 ns
+     - AXI4-Lite front end of ``ipt_axil_bridge``
+
+The switch clock generator divides ``axi_clk`` from ``clk`` with rising edges aligned. Both enter
+the tile as ports, so the AXI pins are timed against the clock that they use. The clocks are
+related, and the bridge crosses between them through single registers on timed paths, with no
+synchronizer. The tile has no asynchronous clock.
+
+No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop has a synchronous reset or
+none. ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each passes through a two-stage
+``ipt_reset_sync`` in its own domain, and assertion therefore needs a running clock. The
+synchronized core reset is registered once more for each partition instance in the top, and that
+register drives the partition's ``rst_n`` pin.
+
+Each reset acts alone.
+
+Core reset
+   Clears every ``clk`` register. While it is asserted, and until the port's initialization ends,
+   no link credit is returned and no row-bus flit is sent. After reset each port clears its
+   flowlet table in 256 cycles and then sets ``STATUS.init_done``. It returns its first link credits
+   only when ``PORT_CTRL.enable`` is also 1. The enable resets to 0, so software sets it after the
+   route tables are programmed, and again after every core reset. SRAM contents other than the
+   flowlet table are kept. The link partners and the crossbar's row buffers are reset together with
+   the core reset, so credit state starts consistent on both sides of every link.
+
+AXI view of a core reset
+   While the core is in reset, or its initialization has not ended, the AXI front end answers every
+   access that it has already accepted with SLVERR (read data zero) and keeps ``s_axi_awready``,
+   ``s_axi_wready`` and ``s_axi_arready`` low.
+
+AXI reset
+   Clears only the AXI front end, and core traffic goes on. The core side of the bridge keeps a busy
+   flag and a one-bit access tag, which only the core reset clears. After its own reset the front
+   end accepts nothing until the busy flag is clear, and it discards a completion whose tag does not
+   match its own.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held inputs
+   * - ``func``
+     - ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+``test_mode`` holds every SRAM enable low. ``scan_en`` selects the scan inputs of the flip-flops and
+opens every clock gate.
+
+Data flow and pipeline
+----------------------
+
+The table counts register edges after a flit is on the link pins, with no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - 1
+     - ``ipt_port_rx``
+     - link input register, credit check, VC framing
+   * - 2
+     - ``ipt_port_headq``, ``ipt_port_buf``
+     - head issued (an empty queue passes it straight through), lookup request register, flowlet
+       SRAM address from the flow hash, flit written to the buffer SRAMs
+   * - 3
+     - ``ipt_rtab``, ``ipt_port_flowlet``
+     - request registered in the route-table partition, flowlet entry read
+   * - 4
+     - ``ipt_rtab_bank``, ``ipt_port_flowlet``
+     - table SRAM read, flowlet age compared with the timeout
+   * - 5
+     - ``ipt_rtab``
+     - entry registered at the partition output
+   * - 6
+     - ``ipt_port_lookup``
+     - response registered in the port
+   * - 7
+     - ``ipt_port_select``
+     - congestion level of each candidate, scores
+   * - 8
+     - ``ipt_port_select``
+     - prefix sums, scaled random number
+   * - 9
+     - ``ipt_port_select``, ``ipt_port_flowlet``
+     - choice, flowlet rule, route decision
+   * - 10
+     - ``ipt_port_sched``
+     - VC arbitration with crossbar credits, buffer SRAM read address
+   * - 11
+     - ``ipt_rowbus_stage``
+     - buffer read data registered in the top and driven to the left-edge pins
+
+The lookup round trip is 4 cycles (edge 2 to edge 6), against a limit of 6. Arrival to row bus is
+11 cycles, against a limit of 13. The two spare cycles are kept for one rebudget: if flat timing shows
+that the far port's hop to or from the route-table partition does not fit one cycle, the top parameter
+``LOOKUP_HOP_STAGES`` adds one register in each direction for every port, so the four ports keep one
+latency and one constraint set. The port accepts a response by its valid bit, in request order, and
+never assumes a fixed latency. The selector has three stages because the weighted choice does not fit
+one cycle at SS. The buffer SRAMs stand at the port's left edge, so that their read data reaches the
+top's row-bus register within the cycle.
+
+A port makes at most one route decision every two cycles. Line rate needs packets of two flits or
+more. A stream of single-flit packets runs at half rate, held back by credits.
+
+Buffer and link credits
+-----------------------
+
+Each port keeps ``BUF_DEPTH`` flits in two ``ipt_sram_128x64_2p`` macros, 64 bits of each flit in
+each, with one write and one read every cycle. The free list, the per-VC linked lists, the head and
+tail marks and the pool marks are in flip-flops. The macros stay 128 x 64 whatever the depth.
+
+Credits use two pools, so that an idle VC strands no more than its reserve. Each VC has a private
+reserve of two slots, and the rest of the buffer (``BUF_DEPTH`` - 16 slots) is one shared pool. The
+link partner spends a private credit of the flit's VC first and a shared credit otherwise, and marks
+the pool in ``lnkP_rx_shared``. The port counts the credits that it has granted and not yet seen
+used, per VC for the reserve and once for the shared pool. A flit whose pool has no such credit is
+dropped and counted in ``DROP_NOCREDIT``.
+
+A slot remembers the pool and VC of its flit. When the slot is freed, one credit of that pool is
+returned with that VC (``lnkP_cr_vc``). A flit that is consumed without being buffered (a feedback
+flit, or a flit dropped for framing) returns its credit at once. At most one credit is returned a
+cycle, and pending returns wait in counters. A return is held back while the credits outstanding plus
+the heads in the head queue would exceed ``HQ_DEPTH`` with it, so the head queue can never overflow.
+
+One VC alone reaches line rate from the shared pool. With the credit loop outside the tile of up to
+24 cycles and about 6 cycles inside (edge 1, the buffer write, the read at edge 10 for a flit that
+leaves at once, the return register), 30 credits in flight carry one flit a cycle. The shared pool
+holds 48 slots at depth 64 and 112 at depth 128, and the head-queue bound allows 48 outstanding
+credits, so line rate does not depend on the depth.
+
+Framing
+-------
+
+Each VC is either closed or inside a packet. A head opens a packet, and a flit with both marks is a
+packet of one flit. The port repairs a broken packet stream as follows, so that no packet is spliced
+onto another and no VC stalls for good.
+
+- A head on an open VC closes the open packet. The tail mark is set on its last buffered flit, and
+  the head starts a new packet. ``DROP_FRAMING`` counts one.
+- A flit that is not a head on a closed VC is dropped, and its credit is returned.
+  ``DROP_FRAMING`` counts one.
+
+The scheduler never sends a flit that is not a tail until the next flit of its packet is in the
+buffer. The last buffered flit of an open packet has therefore not left, and its tail mark can still be
+set. This costs no bandwidth, because the next flit arrives in the following cycle at line rate.
+
+Flowlet table
+-------------
+
+A flow changes path only after a gap longer than a programmable timeout, so that it never reorders.
+Each port hashes the flow fields of a head flit into an 8-bit flowlet index and keeps, for each of
+the 256 indices, an entry in a ``fakeram7_256x32`` behind ``ipt_sram_256x32``: a valid bit, the chosen
+port, the candidate slot that it came from, and the last-seen time in ticks of a programmable
+prescaler.
+
+The head descriptor in the head queue carries the head's arrival time. The flowlet entry is read when
+the head is issued, and a write to that index between the read and the decision is forwarded into
+the read value. At the decision the entry is young in either of these cases:
+
+- An open packet has the same index. A packet is open from its decision until its write-back is done.
+  All open packets of one index carry the same port and slot, and the new packet takes them.
+- The entry is valid and its age, the arrival time minus the entry's time modulo 2\ :sup:`16`, is
+  less than ``FLOWLET_TIMEOUT``. An age of 2\ :sup:`15` or more means that the entry was written after
+  the head arrived, and counts as young.
+
+A young packet goes to the stored port if its own route entry lists that port in a candidate that it
+may use. If not, it takes the candidate in the stored slot if it may use it, and otherwise the
+lowest-numbered candidate that it may use. It keeps the stored port and slot unchanged for the table
+in every case, so two flows that share an index each keep one path and entries need no tag. A packet
+that is not young makes the weighted choice, and its port and slot become the flowlet's.
+
+Every data packet writes its entry back once, when its tail leaves the port, with the time of that
+moment. Departures happen in time order, so the time never moves backwards, and the timeout starts
+when the last tail of the flowlet has left. Write-backs wait in a queue and use the SRAM cycles that
+reads leave free. The head queue issues at most one head every two cycles, so at least every other
+cycle is free. While the queue is full the scheduler holds the next tail.
+
+A packet's identity is the buffer slot of its head flit. That slot is freed only after the tail has
+left, so the open-packet records can be kept by head slot.
+
+Timeout and time width
+   The time is 16 bits and the timeout 15 bits. An entry that has not been written for between
+   2\ :sup:`15` and 2\ :sup:`16` ticks reads as young. Such a flow keeps its old path, which can
+   never reorder it.
+
+Path selection
+--------------
+
+A route-table entry lists 12 candidates, four minimal and eight nonminimal, each with a valid bit, a
+6-bit port and a 3-bit weight. The selector looks up each candidate's congestion level (0 to 7) in the
+port's 64-entry table. A port that is disabled by the ``PORT_DISABLE`` registers, or throttled by its
+``egr_cong_thr`` bit, has level 7, which counts as fully congested, as in the beltway routing paper
+(Traffic- and Thermal-aware Adaptive Beltway Routing, section III.A).
+
+A candidate may be used when it is valid and either minimal or the packet has no minimal-only mark.
+Its score is 0 if it may not be used. Otherwise a minimal candidate scores weight x (7 - level), from
+0 to 49, and a nonminimal candidate scores weight x (7 - level) x ``NM_BIAS`` / 4, rounded down, where
+``NM_BIAS`` resets to 4.
+
+With S the sum of the scores and r the 16-bit LFSR value, the threshold is T = (r x S) / 2\ :sup:`16`,
+rounded down. The choice is the lowest candidate whose prefix sum of scores is greater than T. The
+LFSR has the taps x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1 in Galois form and
+steps once for every data-packet decision.
+
+- When S is 0 and some candidate may be used, the lowest-numbered such candidate is chosen.
+- When no candidate may be used, the packet is discarded. Its flits are freed without being sent, their
+  credits are returned, and ``ROUTE_DROPS`` counts one.
+
+A packet that leaves on a nonminimal candidate has the minimal-only mark (bit 9 of the head flit) set
+on the row bus.
+
+Scheduler
+---------
+
+Per VC, packets leave in arrival order. A VC may send when its oldest packet has its decision, its next
+flit may leave under the framing rule, and it holds a crossbar credit. A packet being discarded needs
+no crossbar credit. Among such VCs the scheduler picks round-robin and sends one flit a cycle, so flits
+of different VCs may interleave on the row bus. Each VC has a crossbar credit counter that starts at
+``XB_CREDITS`` after core reset and is refilled by ``xbP_cr_valid``.
+
+Feedback and route-table updates
+--------------------------------
+
+A feedback packet (head flit bit 8) is not buffered. Its record goes to the route-table partition on
+``fbk_*`` when the port holds a feedback credit, and is dropped and counted in ``FBK_DROPS``
+otherwise, so the link never stalls on feedback. Its link credit is returned either way. Each port
+starts with four feedback credits.
+
+In the route-table partition each channel has a four-entry input queue. The update engine takes
+records round-robin and returns a feedback credit for each. It runs one read-modify-write at a time:
+it reads the entry from bank 0 in a cycle with no lookup, replaces the weight of every candidate that
+names the record's port, and writes the entry to the four banks, each in its own next free cycle.
+Register writes stage the four 32-bit words of an entry and commit them through the same engine, so a
+lookup never sees a half-written entry.
+
+Congestion distribution
+-----------------------
+
+``ipt_cong_dist`` registers ``egr_cong_lvl`` (64 x 3 bits) and ``egr_cong_thr`` (64 bits), sets level
+7 for disabled and throttled ports, and broadcasts eight entries a cycle to all four ports. A change
+at the pins reaches a port's table within 11 edges: the input register, the eight-cycle sweep, the
+two boundary registers and the table write.
+
+Floorplan
+---------
+
+The top routes over partitions only on M7, which runs vertically. M8 and M9 carry power. Horizontal
+top-level wiring therefore needs channels, and the floorplan keeps it short.
+
+- The tile is an L-shaped outline with its upper-right quarter notched for the neighbouring tile's
+  column-channel repeaters.
+- The four port partitions are stacked in the left arm, all in R0, with channels of at most 12 um.
+  Each port's row-bus stage sits in a strip of top logic along the left edge beside it, so each row bus
+  runs straight to the left-edge pins.
+- The link pins are on the bottom edge under the left arm. The four ports' bits are interleaved, so
+  each bus rises straight on M7 over the ports below it to its own port's bottom-edge pins. Repeaters
+  sit in the channels, and a strip under port 0 holds the pin buffers.
+- The route-table partition sits in the lower-right quarter. Ports 0 and 1 face its left edge across
+  a channel. Ports 2 and 3, past the elbow, are reached up the right side of the left arm, and port 3 is
+  the farthest.
+- The AXI bridge, the congestion distribution and the reset synchronizers sit at the top of the left
+  arm, under their pins.
+- In the port partition the link pins are on the bottom edge, the row bus and crossbar credits on the
+  left, lookup and feedback on the right, and congestion and register bus on top. The buffer SRAMs
+  stand at the left edge and the flowlet SRAM near the right. All macro pins are on the macro's left
+  edge (M4), so each macro is oriented to face its pins toward its logic, with a halo of at most 8 um
+  and room at the pins for the hold buffers that the macros' 50 ps hold time needs.
+- In the route-table partition the four table macros stand in one row, with halos of at most 5 um.
+- Partitions route on M1 to M6 with their power pins on M6. The top routes to M7, and its M8 and M9
+  mesh feeds the partitions' M6 pins through M7.
+
+Power
+-----
+
+The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add:
+2.0% for the top and 0.5% for each partition. For the analysis each ``fakeram_256x128`` draws
+2.0 mW, each ``fakeregfile_128x64`` 1.2 mW and each ``fakeram7_256x32`` 0.6 mW.
+
+Timing method
+-------------
+
+Each partition is closed against one set of port budgets, kept in the budget file
+``flow/budgets.tcl``, which the partition SDCs read. The first values come from the floorplan's wire
+lengths. The assembled tile is then timed flat in OpenSTA with every level's final netlist and
+extracted parasitics, at SS and FF, and the budgets are revised once from that run. The budget file
+keeps the first values, the revised values and each instance's boundary slack. After the revision
+the same port-partition constraints must hold at all four sites.
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, 30 ps setup
+and 10 ps hold uncertainty. At most 28% of the cells may be SLVT.
+
+Scan
+----
+
+Each partition has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, declared in its RTL with
+the outputs tied low and stitched by the flow. At the top, chains 0 to 7 run through the four ports
+and the route-table partition in series. Chains 8 to 10 hold the top's own ``clk`` flip-flops and
+chain 11 the ``axi_clk`` flip-flops, so no chain mixes clocks. No chain ends on a synchronizer's
+first stage.

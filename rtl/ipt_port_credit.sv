@@ -1,0 +1,165 @@
+// Link credits
+module ipt_port_credit
+  import ipt_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       cfg_enable,
+  input  logic       init_done,
+  input  logic [5:0] hq_count,
+
+  input  logic [2:0] flit_vc,
+  input  logic       flit_pool,
+  output logic       credit_ok,
+  input  logic       receive_valid,
+  input  logic       consume_valid,
+
+  input  logic       free_valid,
+  input  logic [2:0] free_vc,
+  input  logic       free_pool,
+  input  logic       release_valid,
+  input  logic       release_pool,
+
+  output logic       lnk_cr_valid,
+  output logic [2:0] lnk_cr_vc,
+  output logic       lnk_cr_shared
+);
+
+  localparam int SHARED_CREDITS = BUF_DEPTH - NUM_VC * PRIVATE_CREDITS;
+
+  logic [1:0] private_outstanding [NUM_VC];
+  logic [6:0] shared_outstanding;
+  logic [6:0] total_outstanding;
+  logic [1:0] private_pending [NUM_VC];
+  logic [6:0] shared_pending;
+  logic [2:0] shared_tag;
+  logic [8:0] return_last;
+
+  logic [8:0] return_request;
+  logic [8:0] return_above;
+  logic [8:0] return_upper;
+  logic [8:0] return_grant;
+  logic [7:0] return_bound;
+  logic       return_allowed;
+  logic [2:0] grant_vc;
+
+  logic [7:0] receive_private;
+  logic       receive_shared;
+  logic [7:0] consume_private;
+  logic       consume_shared;
+  logic [7:0] free_private;
+  logic       free_shared;
+  logic [7:0] release_private;
+  logic       release_shared;
+
+  // Check the pool the flit claims
+  always_comb begin
+    if (flit_pool) begin
+      credit_ok = shared_outstanding != 7'd0;
+    end else begin
+      credit_ok = private_outstanding[flit_vc] != 2'd0;
+    end
+  end
+
+  // Sort the events by VC and pool
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      receive_private[v] = receive_valid & ~flit_pool & (flit_vc == 3'(v));
+      consume_private[v] = consume_valid & ~flit_pool & (flit_vc == 3'(v));
+      free_private[v] = free_valid & ~free_pool & (free_vc == 3'(v));
+      release_private[v] = release_valid & ~release_pool & (free_vc == 3'(v));
+    end
+    receive_shared = receive_valid & flit_pool;
+    consume_shared = consume_valid & flit_pool;
+    free_shared = free_valid & free_pool;
+    release_shared = release_valid & release_pool;
+  end
+
+  // Hold returns that would overfill the head queue
+  assign return_bound = 8'(total_outstanding) + 8'(hq_count);
+  assign return_allowed = cfg_enable & init_done & (return_bound < 8'(HQ_DEPTH));
+
+  // Pick one pending return, round robin
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      return_request[v] = private_pending[v] != 2'd0;
+    end
+    return_request[8] = shared_pending != 7'd0;
+    return_above = ~(return_last | (return_last - 9'd1));
+    return_upper = return_request & return_above;
+    if (|return_upper) begin
+      return_grant = return_upper & ~(return_upper - 9'd1);
+    end else begin
+      return_grant = return_request & ~(return_request - 9'd1);
+    end
+    if (!return_allowed) begin
+      return_grant = 9'd0;
+    end
+    grant_vc = 3'd0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      grant_vc = grant_vc | ({3{return_grant[v]}} & 3'(v));
+    end
+  end
+
+  // Drive the return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lnk_cr_valid <= 1'b0;
+      lnk_cr_vc <= 3'd0;
+      lnk_cr_shared <= 1'b0;
+      return_last <= 9'd1;
+    end else begin
+      lnk_cr_valid <= |return_grant;
+      lnk_cr_shared <= return_grant[8];
+      if (return_grant[8]) begin
+        lnk_cr_vc <= shared_tag;
+      end else begin
+        lnk_cr_vc <= grant_vc;
+      end
+      if (|return_grant) begin
+        return_last <= return_grant;
+      end
+    end
+  end
+
+  // Count credits granted and not yet used
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_outstanding[v] <= 2'd0;
+      end
+      shared_outstanding <= 7'd0;
+      total_outstanding <= 7'd0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_outstanding[v] <= private_outstanding[v] + 2'(return_grant[v]) - 2'(receive_private[v]);
+      end
+      shared_outstanding <= shared_outstanding + 7'(return_grant[8]) - 7'(receive_shared);
+      total_outstanding <= total_outstanding + 7'(|return_grant) - 7'(receive_valid);
+    end
+  end
+
+  // Count credits waiting to go back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_pending[v] <= 2'(PRIVATE_CREDITS);
+      end
+      shared_pending <= 7'(SHARED_CREDITS);
+      shared_tag <= 3'd0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_pending[v] <= private_pending[v] - 2'(return_grant[v]) + 2'(consume_private[v]) + 2'(free_private[v]) + 2'(release_private[v]);
+      end
+      shared_pending <= shared_pending - 7'(return_grant[8]) + 7'(consume_shared) + 7'(free_shared) + 7'(release_shared);
+      // Tag shared returns with the VC of the last freed shared slot
+      if (free_shared | release_shared) begin
+        shared_tag <= free_vc;
+      end else if (consume_shared) begin
+        shared_tag <= flit_vc;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// Flowlet SRAM simulation model
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] mem [256];
+
+  // Replace the word on a write; the kit model ORs it into the old word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Return the old word on every enabled access, unknown data when idle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

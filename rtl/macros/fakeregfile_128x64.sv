@@ -1,0 +1,32 @@
+// Two-port register file macro model
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // Write the masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // Read on the rising edge
+  // The output holds its last value while ren_in is low. A read of the word
+  // written on the same edge returns the old contents.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
