@@ -1,0 +1,32 @@
+# Bonefish-IPT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+LEVELS := ipt_port ipt_rtab bonefish_ipt
+THREADS ?= 4
+export TMPDIR := /tmp
+
+.PHONY: all ci bench-check early-check signoff clean
+
+all: ci
+
+include flow/flow.mk
+include model/model.mk
+
+# Check each level's configuration, sources and bench
+bench-check:
+	for level in $(LEVELS); do \
+	  echo "== signoff lock,design,bench: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_ci/$$level-bench; \
+	done
+
+# Hold each level's constraints to the limits
+early-check: place-ipt_port synth-ipt_rtab synth-bonefish_ipt
+	signoff run signoff/ipt_port.toml --early build/flow/ipt_port/3_place.odb --out build/signoff_ci/ipt_port-early
+	signoff run signoff/ipt_rtab.toml --early build/flow/ipt_rtab/1_synth.v --out build/signoff_ci/ipt_rtab-early
+	signoff run signoff/bonefish_ipt.toml --early build/flow/bonefish_ipt/1_synth.v --out build/signoff_ci/bonefish_ipt-early
+
+ci: bench-check flow-ci early-check floorplan-check
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,157 @@
+# Tile floorplan
+
+# Routing layers and placement target
+set max_layer M7
+set utilization_target 0.54
+
+# Strips, channels and margins around the partitions
+set macro_halo {0 0}
+set margin 1.08
+set site_width 0.054
+set row_height 0.27
+set left_strip 5.4
+set bottom_strip 2.7
+set port_channel 5.4
+set arm_channel 5.4
+set table_channel 5.4
+set table_clearance 10.8
+
+# Derive the L outline from the partition abstracts and the top's own cells
+# The four ports stack in the left arm with the row-bus strip on their left and the link buffer strip
+# under port 0. The route table stands in the lower right, centred on the boundary of ports 0 and 1,
+# and the switch keeps the upper right for its own repeaters.
+if {[llength [[ord::get_db_block] getRows]] == 0} {
+  set block [ord::get_db_block]
+  set port_master [[ord::get_db] findMaster ipt_port]
+  set table_master [[ord::get_db] findMaster ipt_rtab]
+  set port_width [ord::dbu_to_microns [$port_master getWidth]]
+  set port_height [ord::dbu_to_microns [$port_master getHeight]]
+  set table_width [ord::dbu_to_microns [$table_master getWidth]]
+  set table_height [ord::dbu_to_microns [$table_master getHeight]]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+
+  # Size the AXI and congestion region at the top of the arm from what the strips leave
+  set arm_width [expr {ceil(($left_strip + $port_width + $arm_channel) / $site_width) * $site_width}]
+  set stack_height [expr {$bottom_strip + 4 * $port_height + 3 * $port_channel}]
+  set strip_rows [expr {$left_strip * $stack_height + $port_width * ($bottom_strip + 3 * $port_channel) + $arm_channel * $stack_height}]
+  set region_height [expr {max(10.8, ($cell_area / $utilization_target - $strip_rows) / $arm_width)}]
+  set arm_height [expr {ceil(($stack_height + $region_height) / $row_height) * $row_height}]
+
+  # Place the route table and close the lower right above it
+  set port_y [lmap index {0 1 2 3} {expr {$margin + $bottom_strip + $index * ($port_height + $port_channel)}}]
+  set table_x [expr {$margin + $arm_width + $table_channel}]
+  set table_y [expr {max($margin, [lindex $port_y 1] - $port_channel / 2.0 - $table_height / 2.0)}]
+  set table_y [expr {round($table_y / $row_height) * $row_height + $margin}]
+  set low_height [expr {ceil(($table_y - $margin + $table_height + $table_clearance) / $row_height) * $row_height}]
+  set core_width [expr {ceil(($arm_width + $table_channel + $table_width + $margin) / $site_width) * $site_width}]
+
+  # Outline as an L
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$arm_height + 2 * $margin}]
+  set notch_x [expr {$arm_width + 2 * $margin}]
+  set notch_y [expr {$low_height + 2 * $margin}]
+  set die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+  set core_area [list $margin $margin [expr {$die_width - $margin}] $margin [expr {$die_width - $margin}] [expr {$notch_y - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$die_height - $margin}] $margin [expr {$die_height - $margin}]]
+  puts [format "Outline: ports %.2f x %.2f, route table %.2f x %.2f, top cells %.1f um2, AXI region %.2f um high" \
+    $port_width $port_height $table_width $table_height $cell_area $region_height]
+  puts [format "Outline: L of %.2f x %.2f um, upper right %.2f x %.2f um notched" \
+    $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+
+  # Partitions by master, upright
+  set port_x [expr {$margin + $left_strip}]
+  set macro_sites [list \
+    ipt_port R0 [lmap y $port_y {list [format %.3f $port_x] [format %.3f $y]}] \
+    ipt_rtab R0 [list [list [format %.3f $table_x] [format %.3f $table_y]]] \
+  ]
+}
+
+# Pin sides
+# Tile pins are the switch's contract, so they are placed here by rule and stay where they are. The pin
+# placer takes an L-shaped die for its bounding box, so every pin gets an explicit slot.
+set pin_layers {M4 M5}
+set pin_sides {}
+set ordered_pins {}
+set repin_after_placement 0
+
+# Spread pins in name order over part of one edge
+proc spread_pins {names side from to} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set layer [expr {$side in {top bottom} ? "M5" : "M4"}]
+  set step [expr {($to - $from) / double([llength $names] + 1)}]
+  set index 1
+  foreach name [lsort -dictionary $names] {
+    set offset [expr {$from + $index * $step}]
+    switch $side {
+      left {set location [list 0 $offset]}
+      top {set location [list $offset [ord::dbu_to_microns [$die yMax]]]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts "Pins: [llength $names] on the $side side, $from to $to um"
+}
+
+# Block pins whose names match any of the patterns
+proc pins_matching {patterns} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set found 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set found 1
+      }
+    }
+    expr {$found ? $name : [continue]}
+  }
+}
+
+# Place the pins that follow the partitions
+proc level_pins {} {
+  set block [ord::get_db_block]
+  set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set ports [instances_of ipt_port]
+
+  # Row bus and crossbar credits beside their own port
+  foreach inst $ports index {0 1 2 3} {
+    set box [$inst getBBox]
+    spread_pins [pins_matching [list rb${index}_* xb${index}_cr_*]] left \
+      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+  }
+
+  # Core clock and reset in the channel at mid-height, test pins in the channel above
+  set channel_low [ord::dbu_to_microns [[[lindex $ports 1] getBBox] yMax]]
+  set channel_high [ord::dbu_to_microns [[[lindex $ports 2] getBBox] yMin]]
+  spread_pins {clk rst_n} left $channel_low $channel_high
+  set channel_low [ord::dbu_to_microns [[[lindex $ports 2] getBBox] yMax]]
+  set channel_high [ord::dbu_to_microns [[[lindex $ports 3] getBBox] yMin]]
+  spread_pins [pins_matching {scan_* test_mode}] left $channel_low $channel_high
+
+  # AXI and egress congestion on top of the left arm
+  set arm_right [ord::dbu_to_microns [[[lindex $ports 0] getBBox] xMax]]
+  spread_pins [pins_matching {egr_* s_axi_* axi_clk axi_rst_n}] top 0 $arm_right
+
+  # Link pins under the left arm, the ports' bits interleaved two M7 pitches apart
+  # Each port's bit then rises on its own M7 track straight to the same bit of its partition.
+  set stride 0.128
+  foreach inst $ports index {0 1 2 3} {
+    set origin [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set count 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      set name [$mterm getName]
+      if {![string match lnk_* $name]} continue
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set x [expr {$origin + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] + $index * $stride}]
+      place_pin -pin_name [string map [list lnk_ lnk${index}_] $name] -layer M5 -location [list $x 0] -force_to_die_boundary
+      incr count
+    }
+    puts "Pins: $count link pins of port $index under its partition's own link pins"
+  }
+}

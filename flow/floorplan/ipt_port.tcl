@@ -1,0 +1,73 @@
+# Port partition floorplan
+
+# Routing layers and placement target
+set max_layer M6
+set utilization_target 0.54
+
+# Keep-out around each SRAM and the margin that holds the outer rails
+set macro_halo {2.16 1.08}
+set margin 1.08
+set site_width 0.054
+set row_height 0.27
+
+# Size the core from the netlist's cell area
+# The height holds the two buffer SRAMs stacked at the left edge, the width follows from the area.
+# The outline and macro sites are derived only before the floorplan exists.
+if {[llength [[ord::get_db_block] getRows]] == 0} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set keepout_area 0.0
+  lassign $macro_halo halo_x halo_y
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master isBlock]} {
+      set keepout_area [expr {$keepout_area + ($width + 2 * $halo_x) * ($height + 2 * $halo_y)}]
+    } else {
+      set cell_area [expr {$cell_area + $width * $height}]
+    }
+  }
+  set core_height [expr {252 * $row_height}]
+  set core_width [expr {($cell_area / $utilization_target + $keepout_area) / $core_height}]
+  set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
+  set die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+  set core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+  puts [format "Outline: cells %.1f um2 at %.2f plus SRAM keep-out %.1f um2 gives a core of %.2f x %.2f um" \
+    $cell_area $utilization_target $keepout_area $core_width $core_height]
+
+  # Macros by master, lower-left corners in instance-name order, pins toward their logic
+  # The buffer SRAMs stand at the left edge, under the row-bus pins, and face the logic to their right.
+  # They stand off the edge so that the left pins can leave on M4 and cross them on M6.
+  # The flowlet SRAM stands at the top edge near the lookup pins and faces the decision logic to its left.
+  set core_right [expr {$core_width + $margin}]
+  set core_top [expr {$core_height + $margin}]
+  set pin_escape 1.08
+  set buffer_x [expr {$margin + $pin_escape}]
+  set buffer_low [expr {$margin + $row_height}]
+  set buffer_high [expr {$buffer_low + 33.6}]
+  set flowlet_x [expr {round(($core_right - 40.0) / $site_width) * $site_width}]
+  set flowlet_y [expr {$core_top - 42.0 - 0.12}]
+  set macro_sites [list \
+    fakeregfile_128x64 right [list [list $buffer_x $buffer_low] [list $buffer_x $buffer_high]] \
+    fakeram7_256x32 left [list [list [format %.3f $flowlet_x] [format %.3f $flowlet_y]]] \
+  ]
+}
+
+# Pin sides
+set pin_layers {M4 M5}
+set repin_after_placement 1
+set pin_sides {
+  bottom {lnk_*}
+  left   {rbo_* xbc_* clk rst_n scan_en test_mode scan_in* scan_out*}
+  right  {lkq_* lkr_* fbk_*}
+  top    {cgb_* cfg_* init_done}
+}
+
+# Link pins in bit order, one slot of four top-level tracks each
+set ordered_pins {
+  bottom 14.0 0.512 {
+    lnk_rx_valid lnk_rx_head lnk_rx_tail lnk_rx_shared lnk_rx_vc lnk_rx_flit
+    lnk_cr_valid lnk_cr_shared lnk_cr_vc
+  }
+}

@@ -1,0 +1,128 @@
+# Floorplan
+source [file dirname [info script]]/common.tcl
+
+# Read netlist and constraints
+read_verilog $out/1_synth.v
+link_design $level
+set mode func
+run_strict STA {read_sdc $::env(SDC_FILE)}
+apply_dont_use
+
+# Fail on unconstrained endpoints
+# An endpoint that only a set_max_delay bounds, such as a reset synchronizer's first stage, counts as
+# constrained, because check_setup lists it once its hold check is cut.
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints}
+puts -nonewline $setup_log
+set unconstrained {}
+foreach line [split $setup_log \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set slack INF
+  foreach path [find_timing_paths -to [get_pins $name] -path_delay max] {
+    set slack [$path slack]
+  }
+  if {$slack eq "INF" || $slack > 1e29} {
+    lappend unconstrained $name
+  } else {
+    puts "Constraints: $name bounded by a path delay only"
+  }
+}
+if {[llength $unconstrained] > 0} {
+  error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
+puts "Constraints: no unconstrained endpoint"
+source $flow_root/flow/floorplan/$level.tcl
+
+# Create outline, rows and tracks
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place macros by master
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {master_name facing corners} $macro_sites {
+  set instances [instances_of $master_name]
+  if {[llength $instances] != [llength $corners]} {
+    error "$master_name: [llength $instances] instances for [llength $corners] sites"
+  }
+  if {[llength $facing] == 1} {
+    set facing [lrepeat [llength $instances] $facing]
+  }
+  foreach inst $instances corner $corners side $facing {
+    if {$side in {R0 MY MX R180}} {
+      set orientation $side
+    } else {
+      set orientation [orientation_facing [$inst getMaster] $side]
+    }
+    place_macro -macro_name [$inst getName] -location $corner -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts "Macro [$inst getName] ($master_name) at $corner, $orientation, pins $side"
+  }
+}
+
+# Check macros against the core and each other
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "Macro [$inst getName] leaves the core"
+  }
+  if {[$box xMin] % [[$block getTech] getManufacturingGrid] || [$box yMin] % [[$block getTech] getManufacturingGrid]} {
+    error "Macro [$inst getName] is off the manufacturing grid"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "Macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+puts "Macros: [llength $macros] placed inside the core without overlap"
+
+# Cut rows under the halos and insert taps
+lassign $macro_halo halo_x halo_y
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Constrain pin sides
+if {[llength $pin_sides] > 0} {
+  constrain_pin_sides $pin_sides
+}
+
+# Fix ordered buses at even slots
+lassign $pin_layers hor_layer ver_layer
+foreach {side start pitch buses} $ordered_pins {
+  set slot 0
+  set layer [expr {$side in {bottom top} ? $ver_layer : $hor_layer}]
+  foreach bus $buses {
+    foreach bterm [bus_bterms $bus] {
+      set offset [expr {$start + $slot * $pitch}]
+      switch $side {
+        bottom {set location [list $offset 0]}
+        top {set location [list $offset [expr {[[$block getDieArea] yMax] / double($dbu)}]]}
+        left {set location [list 0 $offset]}
+        right {set location [list [expr {[[$block getDieArea] xMax] / double($dbu)}] $offset]}
+      }
+      place_pin -pin_name [$bterm getName] -layer $layer -location $location -force_to_die_boundary
+      incr slot
+    }
+  }
+  puts "Pins: $slot fixed in order on the $side side"
+}
+
+# Place pins that follow the partitions
+if {[info procs level_pins] ne ""} {
+  level_pins
+}
+
+# Place remaining pins
+set unplaced [lmap bterm [$block getBTerms] {expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? $bterm : [continue]}}]
+if {[llength $unplaced] > 0} {
+  place_pins -hor_layers $hor_layer -ver_layers $ver_layer -min_distance 2 -min_distance_in_tracks
+}
+
+write_db $out/2_floorplan.odb

@@ -1,0 +1,103 @@
+include = "signoff/bonefish_ipt.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+# Folder of the partition views; -D abstracts=FOLDER reads others
+[vars]
+abstracts = "build/flow"
+
+[files]
+synth = "build/flow/bonefish_ipt/1_synth.v"
+odb = "build/flow/bonefish_ipt/6_final.odb"
+gds = "build/flow/bonefish_ipt/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/bonefish_ipt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/bonefish_ipt.sdc"]
+
+# Drivers and loads at the tile pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Shift mode keeps the functional port delays of the 1 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Test pins, whose budgets the specification leaves open
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.5]
+
+# Port partition, placed four times
+[[macro]]
+name = "ipt_port"
+lef = "$abstracts/ipt_port/abstract/ipt_port.lef"
+gds = "build/flow/ipt_port/6_final.gds"
+lib = { slow = "$abstracts/ipt_port/abstract/ipt_port_ss.lib", typical = "$abstracts/ipt_port/abstract/ipt_port_tt.lib", fast = "$abstracts/ipt_port/abstract/ipt_port_ff.lib" }
+
+# Route-table partition
+[[macro]]
+name = "ipt_rtab"
+lef = "$abstracts/ipt_rtab/abstract/ipt_rtab.lef"
+gds = "build/flow/ipt_rtab/6_final.gds"
+lib = { slow = "$abstracts/ipt_rtab/abstract/ipt_rtab_ss.lib", typical = "$abstracts/ipt_rtab/abstract/ipt_rtab_tt.lib", fast = "$abstracts/ipt_rtab/abstract/ipt_rtab_ff.lib" }
+
+# Buffer SRAM inside the ports: the kit's model has single-port pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Flowlet SRAM inside the ports
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# Route-table SRAM inside the route-table partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, sampled as a level by the two-flop synchronizer in ipt_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous AXI reset pin, sampled as a level by the two-flop synchronizer in ipt_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every synchronizer flop takes its scan input, so the reset pins reach no flop through their data path"

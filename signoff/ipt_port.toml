@@ -1,0 +1,131 @@
+include = "signoff/ipt_port.limits.toml"
+design = "designs/ipt_port.json"
+
+[files]
+synth = "build/flow/ipt_port/1_synth.v"
+odb = "build/flow/ipt_port/6_final.odb"
+gds = "build/flow/ipt_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ipt_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ipt_port.sdc"]
+
+# Port budgets, equal to the first values of flow/budgets.tcl
+# A revision there must be copied here.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_rx_*"
+input_ns = [0.0, 0.684]
+
+[[timing.port]]
+name = "lnk_cr_*"
+output_ns = [0.0, 0.634]
+
+[[timing.port]]
+name = "rbo_*"
+output_ns = [0.0, 0.136]
+
+[[timing.port]]
+name = "xbc_cr_*"
+input_ns = [0.0, 0.136]
+
+[[timing.port]]
+name = "lkq_*"
+output_ns = [0.0, 0.591]
+
+[[timing.port]]
+name = "lkr_*"
+input_ns = [0.0, 0.591]
+
+[[timing.port]]
+name = "fbk_valid"
+output_ns = [0.0, 0.591]
+
+[[timing.port]]
+name = "fbk_record*"
+output_ns = [0.0, 0.591]
+
+[[timing.port]]
+name = "fbk_credit"
+input_ns = [0.0, 0.591]
+
+[[timing.port]]
+name = "cgb_*"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_req"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_write"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "init_done"
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.591]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.591]
+
+# Buffer SRAM: the kit's model has single-port pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Flowlet SRAM
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# Route-table SRAM, simulated in the route-table partition around this one
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
