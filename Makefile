@@ -21,12 +21,12 @@ bench-check:
 	done
 
 # Hold each level's constraints to the limits
-early-check: place-ipt_port synth-ipt_rtab synth-bonefish_ipt
+early-check: abstract-ipt_port abstract-ipt_rtab synth-bonefish_ipt
 	signoff run signoff/ipt_port.toml --early build/flow/ipt_port/3_place.odb --out build/signoff_ci/ipt_port-early
-	signoff run signoff/ipt_rtab.toml --early build/flow/ipt_rtab/1_synth.v --out build/signoff_ci/ipt_rtab-early
+	signoff run signoff/ipt_rtab.toml --early build/flow/ipt_rtab/3_place.odb --out build/signoff_ci/ipt_rtab-early
 	signoff run signoff/bonefish_ipt.toml --early build/flow/bonefish_ipt/1_synth.v --out build/signoff_ci/bonefish_ipt-early
 
-ci: bench-check flow-ci early-check floorplan-check
+ci: bench-check flow-ci early-check floorplan-check floorplan-check-case
 
 clean:
 	rm -rf build/*

@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 FLOW_LEVELS := ipt_port ipt_rtab bonefish_ipt
 FLOW_PARTITIONS := ipt_port ipt_rtab
 FLOW_COMMON := flow/scripts/common.tcl
-FLOORPLAN_CHECK_LEVELS ?= ipt_port
+FLOORPLAN_CHECK_LEVELS ?= ipt_port ipt_rtab
 
 .PHONY: FORCE flow-ci floorplan-check floorplan-check-case
 .PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) abstract-$(level) image-$(level))
@@ -56,10 +56,12 @@ $(FLOW_OUT)/$(1)/3_1_gplace.odb: $(FLOW_OUT)/$(1)/3_1_gplace.inputs
 	$(call openroad_stage,$(1),place)
 $(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/3_place.inputs
 	$(call openroad_stage,$(1),place_detail)
-$(FLOW_OUT)/$(1)/abstract/$(1).lef $(FLOW_OUT)/$(1)/abstract/$(1)_ss.lib $(FLOW_OUT)/$(1)/abstract/$(1)_ff.lib &: $(FLOW_OUT)/$(1)/abstract.inputs
+$(FLOW_OUT)/$(1)/abstract/$(1).lef $(FLOW_OUT)/$(1)/abstract/$(1)_ss.lib $(FLOW_OUT)/$(1)/abstract/$(1)_tt.lib $(FLOW_OUT)/$(1)/abstract/$(1)_ff.lib &: $(FLOW_OUT)/$(1)/abstract.inputs
 	@mkdir -p $(FLOW_OUT)/$(1)/abstract
 	CORNER=FF $(flow_env) $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract.tcl > $(FLOW_OUT)/$(1)/abstract_ff.log 2>&1 \
 	  || { tail -n 30 $(FLOW_OUT)/$(1)/abstract_ff.log; exit 1; }
+	CORNER=TT $(flow_env) $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract.tcl > $(FLOW_OUT)/$(1)/abstract_tt.log 2>&1 \
+	  || { tail -n 30 $(FLOW_OUT)/$(1)/abstract_tt.log; exit 1; }
 	$(call openroad_stage,$(1),abstract)
 
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
