@@ -30,12 +30,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ipt_tb",
@@ -56,7 +72,8 @@
       "+test=framing",
       "+test=core_reset",
       "+test=axi_reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/ipt_ref_model.sv",
@@ -68,8 +85,16 @@
     "ipt_rtab"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/bonefish_ipt.sdc"]},
-  "goal": {"figure": "bench_port_gbps", "claimed": null},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/bonefish_ipt.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ipt_tb",
     "files": [
@@ -53,14 +61,26 @@
       "+test=framing",
       "+test=core_reset",
       "+test=axi_reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/ipt_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/ipt_port.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/ipt_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

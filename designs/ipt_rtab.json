@@ -11,9 +11,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ipt_tb",
     "files": [
@@ -53,14 +61,25 @@
       "+test=framing",
       "+test=core_reset",
       "+test=axi_reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/ipt_ref_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/ipt_rtab.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/ipt_rtab.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [
