@@ -4,7 +4,7 @@ Bonefish-IPT interface
 This document gives what you see at the tile's ports, at the partitions' ports and in the registers:
 the signals, the head-flit fields, the route-table entry, the register map, and the outcome wherever
 two requests can meet on one address or resource. The behaviour behind them is in the specification
-(:doc:`plan`).
+(*Bonefish-IPT specification*).
 
 Tile ports
 ----------
@@ -114,6 +114,7 @@ Every partition port is registered inside the partition at its edge, with one ex
    "``cgb_valid``, ``cgb_group``, ``cgb_level``", "in", "1, 3, 24", "congestion broadcast: entry j is egress port 8 x group + j, bits [3j+2:3j]"
    "``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``", "in", "1, 1, 10, 32", "register request, ``cfg_addr`` is the byte offset bits [11:2]"
    "``cfg_ack``, ``cfg_rdata``", "out", "1, 32", "register response, one ``cfg_ack`` for each ``cfg_req``"
+   "``init_done``", "out", "1", "flowlet table cleared after the core reset"
 
 .. csv-table:: Route-table partition ``ipt_rtab``
    :header: "Port", "Direction", "Width", "Meaning"
@@ -202,7 +203,7 @@ Requests that meet
    "A lookup and a commit or feedback write to the same entry", "The lookup returns the old or the new entry, never a mixture. The order is free."
    "A feedback record and a software commit to the same entry", "The engine applies them in the order in which they reach it. A commit replaces the whole entry, so a feedback update that comes first is lost, and one that comes after changes the committed weights."
    "Two feedback records for one entry", "Applied one after the other, in the engine's round-robin order over the ports."
-   "An AXI read and write pending in the same cycle", "One access at a time. The order between them is free."
+   "An AXI read and write pending in the same cycle", "One access at a time. The kind that was not served last goes first."
    "Two data packets of different flows on one flowlet index", "The first to decide after the entry expires sets the stored port and slot. Each later packet while the entry is young keeps them and goes to the stored port if its own entry allows it, else to the stored slot's candidate if allowed, else to its lowest allowed candidate."
    "Two packets of one flowlet index in the pipeline at once", "The later one takes the earlier one's port and slot at its decision."
    "Credit returns due in one cycle", "One return a cycle. The others wait, and the order between them is free."

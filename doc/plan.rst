@@ -7,7 +7,7 @@ output port for every packet, keeps the flits in a shared buffer by virtual chan
 them on its four row buses toward the crossbar. It is built in ASAP7 for a 1.0 GHz core clock.
 
 The ports, head-flit fields, register map and ordering rules are in the interface document
-(:doc:`interface`). This document gives the behaviour, the pipeline, the floorplan, the clocking and
+(*Bonefish-IPT interface*). This document gives the behaviour, the pipeline, the floorplan, the clocking and
 the derivation of the main sizes.
 
 Levels and units
@@ -63,10 +63,10 @@ enable is ``scan_en``), ``ipt_sync`` and ``ipt_reset_sync``. Shared sizes are in
      - 64 to 128
      - flit slots in a port's buffer (the sizing parameter, see `Sizes`_)
    * - ``PRIVATE_CREDITS``
-     - 2
+     - 3
      - private reserve of each VC
    * - ``HQ_DEPTH``
-     - 48
+     - 56
      - head-queue entries
    * - ``XB_CREDITS``
      - 16
@@ -110,22 +110,26 @@ Each reset acts alone.
 Core reset
    Clears every ``clk`` register. While it is asserted, and until the port's initialization ends,
    no link credit is returned and no row-bus flit is sent. After reset each port clears its
-   flowlet table in 256 cycles and then sets ``STATUS.init_done``. It returns its first link credits
+   flowlet table in 256 cycles and then sets ``STATUS.init_done`` and its ``init_done`` output. It returns its first link credits
    only when ``PORT_CTRL.enable`` is also 1. The enable resets to 0, so software sets it after the
    route tables are programmed, and again after every core reset. SRAM contents other than the
    flowlet table are kept. The link partners and the crossbar's row buffers are reset together with
-   the core reset, so credit state starts consistent on both sides of every link.
+   the core reset, so credit state starts consistent on both sides of every link. Every RW register
+   resets, so software programs them again with the enables. A route-table entry whose four-bank
+   write was under way when the reset asserted can differ between banks and must be committed
+   again.
 
 AXI view of a core reset
-   While the core is in reset, or its initialization has not ended, the AXI front end answers every
-   access that it has already accepted with SLVERR (read data zero) and keeps ``s_axi_awready``,
-   ``s_axi_wready`` and ``s_axi_arready`` low.
+   The top registers the AND of the four ports' ``init_done`` outputs. While the core is in reset,
+   or that AND is 0, the AXI front end answers every access that it has already accepted with
+   SLVERR (read data zero) and keeps ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
 
 AXI reset
    Clears only the AXI front end, and core traffic goes on. The core side of the bridge keeps a busy
-   flag and a one-bit access tag, which only the core reset clears. After its own reset the front
-   end accepts nothing until the busy flag is clear, and it discards a completion whose tag does not
-   match its own.
+   flag and a one-bit access tag, which only the core reset clears. Each access is issued with the
+   inverse of the core side's current tag, and the front end takes only a completion that carries
+   the tag of its own access. After its own reset the front end accepts nothing until the busy flag
+   is clear, so a completion from before the reset is never taken for a new access.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -209,7 +213,10 @@ each, with one write and one read every cycle. The free list, the per-VC linked 
 tail marks and the pool marks are in flip-flops. The macros stay 128 x 64 whatever the depth.
 
 Credits use two pools, so that an idle VC strands no more than its reserve. Each VC has a private
-reserve of two slots, and the rest of the buffer (``BUF_DEPTH`` - 16 slots) is one shared pool. The
+reserve of three slots, and the rest of the buffer (``BUF_DEPTH`` - 24 slots) is one shared pool.
+Three is the least that lets a VC move on its own. A moving packet holds its head slot, a flit that
+waits for its successor (see `Framing`_) and the slot for that successor, so with two private slots a
+packet of three flits or more can stop behind a VC that holds the whole shared pool. The
 link partner spends a private credit of the flit's VC first and a shared credit otherwise, and marks
 the pool in ``lnkP_rx_shared``. The port counts the credits that it has granted and not yet seen
 used, per VC for the reserve and once for the shared pool. A flit whose pool has no such credit is
@@ -219,13 +226,17 @@ A slot remembers the pool and VC of its flit. When the slot is freed, one credit
 returned with that VC (``lnkP_cr_vc``). A flit that is consumed without being buffered (a feedback
 flit, or a flit dropped for framing) returns its credit at once. At most one credit is returned a
 cycle, and pending returns wait in counters. A return is held back while the credits outstanding plus
-the heads in the head queue would exceed ``HQ_DEPTH`` with it, so the head queue can never overflow.
+the heads not yet issued would exceed ``HQ_DEPTH`` with it, so the head queue can never overflow. A
+head counts from the cycle in which its credit stops being outstanding, including the cycle that it
+spends in the link input register.
 
-One VC alone reaches line rate from the shared pool. With the credit loop outside the tile of up to
-24 cycles and about 6 cycles inside (edge 1, the buffer write, the read at edge 10 for a flit that
-leaves at once, the return register), 30 credits in flight carry one flit a cycle. The shared pool
-holds 48 slots at depth 64 and 112 at depth 128, and the head-queue bound allows 48 outstanding
-credits, so line rate does not depend on the depth.
+One VC alone reaches line rate from the shared pool. A credit is outstanding for about 25 cycles
+(the return register, up to 24 cycles outside the tile and the link input register), so one VC needs
+about 25 credits outstanding. The other seven VCs hold their 21 private credits, and the head-queue
+bound leaves the busy VC 56 - 21 - H outstanding, where H is the number of heads not yet issued, so
+35 with the queue empty. Once received, a flit holds its slot for about 10 cycles when it leaves at
+once, which takes about 10 of the 40 shared slots at depth 64 (104 at depth 128). Line rate therefore
+does not depend on the depth.
 
 Framing
 -------
@@ -262,10 +273,18 @@ the read value. At the decision the entry is young in either of these cases:
   less than ``FLOWLET_TIMEOUT``. An age of 2\ :sup:`15` or more means that the entry was written after
   the head arrived, and counts as young.
 
-A young packet goes to the stored port if its own route entry lists that port in a candidate that it
-may use. If not, it takes the candidate in the stored slot if it may use it, and otherwise the
-lowest-numbered candidate that it may use. It keeps the stored port and slot unchanged for the table
-in every case, so two flows that share an index each keep one path and entries need no tag. A packet
+A young packet chooses its candidate in this order:
+
+#. the stored slot, if the packet may use that candidate and it names the stored port
+#. the lowest-numbered candidate that it may use and that names the stored port
+#. the stored slot, if the packet may use that candidate
+#. the lowest-numbered candidate that it may use
+
+The first step keeps a flowlet on one candidate, and so on one minimal-only mark, where a port is
+listed both as a minimal and a nonminimal candidate. The packet keeps the stored port and slot
+unchanged for the table in every case, so two flows that share an index each keep one path and
+entries need no tag. A packet that is discarded without being young never becomes open and writes
+nothing back. A packet
 that is not young makes the weighted choice, and its port and slot become the flowlet's.
 
 Every data packet writes its entry back once, when its tail leaves the port, with the time of that
@@ -275,12 +294,19 @@ reads leave free. The head queue issues at most one head every two cycles, so at
 cycle is free. While the queue is full the scheduler holds the next tail.
 
 A packet's identity is the buffer slot of its head flit. That slot is freed only after the tail has
-left, so the open-packet records can be kept by head slot.
+left, so the open-packet records can be kept by head slot. The record is cleared when the tail leaves,
+and the write-back queue keeps its own copy of the index, port, slot and time, because the head slot
+can be taken by a new packet before the write-back is done.
 
 Timeout and time width
    The time is 16 bits and the timeout 15 bits. An entry that has not been written for between
    2\ :sup:`15` and 2\ :sup:`16` ticks reads as young. Such a flow keeps its old path, which can
-   never reorder it.
+   never reorder it. The half-range test is right only while a head's decision comes less than
+   2\ :sup:`15` ticks after its arrival. The head queue and the pipeline bound that wait to about
+   2 x 56 + 9 cycles.
+
+   ``HASH_SEED``, ``FLOWLET_TIMEOUT`` and ``FLOWLET_PRESCALE`` must be changed only while the port
+   is disabled and drained, or an open flow can reorder.
 
 Path selection
 --------------
@@ -340,6 +366,16 @@ Congestion distribution
 at the pins reaches a port's table within 11 edges: the input register, the eight-cycle sweep, the
 two boundary registers and the table write.
 
+Register access
+---------------
+
+``ipt_axil_bridge`` takes one AXI4-Lite access at a time, a write once both its address and its data
+are valid. When a read and a write wait together, the kind that was not served last goes first, so
+neither can starve the other. The core side sends the access on the register bus (``cfg_*``) to the
+one partition that the address selects and holds the completion until the ``axi_clk`` side has
+taken it, so no one-cycle pulse crosses into the slower clock. The readys are registered, so they
+rise one ``axi_clk`` cycle after the matching valid.
+
 Floorplan
 ---------
 
@@ -364,9 +400,108 @@ top-level wiring therefore needs channels, and the floorplan keeps it short.
   stand at the left edge and the flowlet SRAM near the right. All macro pins are on the macro's left
   edge (M4), so each macro is oriented to face its pins toward its logic, with a halo of at most 8 um
   and room at the pins for the hold buffers that the macros' 50 ps hold time needs.
-- In the route-table partition the four table macros stand in one row, with halos of at most 5 um.
+- In the route-table partition the four table macros stand on the bottom edge as two facing pairs,
+  with halos of at most 5 um, so that each bank's pins face its own logic.
 - Partitions route on M1 to M6 with their power pins on M6. The top routes to M7, and its M8 and M9
   mesh feeds the partitions' M6 pins through M7.
+
+Sizes
+-----
+
+The figures below come from the flow's synthesis at SS with RVT and LVT cells (``make synth-LEVEL``)
+and its placement (``make place-LEVEL``), on the RTL of the first full netlist. Cell counts include
+the clock gates and exclude the SRAMs.
+
+.. list-table:: Port partition size against buffer depth
+   :header-rows: 1
+
+   * - ``BUF_DEPTH``
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - 128
+     - 45,164
+     - 10,316
+     - 6,679
+   * - 96
+     - 41,803
+     - 9,068
+     - 6,041
+   * - 64
+     - 37,714
+     - 7,657
+     - 5,289
+
+``BUF_DEPTH`` is set to 64, the value within its range of 64 to 128 that brings the port nearest its
+estimate of 24,000 cells. It still comes out at about 1.6 times the estimate. Most of the flip-flops
+hold per-packet state that the flowlet rule and the scheduler need: 2,203 in the head queue (56
+descriptors with their arrival times), 1,803 in the flowlet unit (open-packet records and the
+write-back queue), 1,045 in the scheduler (decisions kept by head slot), 898 in the selector and 811
+in the buffer's lists. The route-table partition has 4,541 cells (704 um2) and the top 3,178 cells
+(497 um2) of its own, both far below their estimates of 19,000 and 10,000, because their storage is
+in SRAM. The tile holds about 158,600 cells as synthesized, against the 125,000 estimated.
+
+Port partition
+   The cells need 5,289.3 / 0.54 = 9,794.9 um2 of rows at 54%. The SRAM keep-outs with their halos
+   add 1,466.8 um2, for a core of 11,261.7 um2. The two buffer SRAMs stand one above the other at the
+   left edge, which sets the core height to 68.04 um (252 rows), and the width follows as 165.67 um.
+   With the rail margins the partition is 167.83 x 70.20 um. The buffer SRAMs are mirrored (MY) so
+   that their pins face the logic, 1.08 um from the edge so that the pins can escape, and the
+   flowlet SRAM (R0) stands near the right edge under the lookup pins.
+
+Route-table partition
+   The cells need 703.6 / 0.54 = 1,303 um2 of rows. The four table SRAMs stand on the bottom edge as
+   two facing pairs (MY, R0, MY, R0), so that every bank's pins face its own logic, and each pair
+   shares a channel of 8.32 um. A band of rows runs above them. The core is 84.62 x 88.56 um and the
+   partition 86.78 x 90.72 um. The plan's single row of R0 macros would have left bank 0's logic on
+   the side away from its pins.
+
+Tile
+   The left arm is the 5.4 um row-bus strip, a port and a 5.4 um channel wide: 178.63 um. It is a
+   2.7 um strip for the link pin buffers, four ports and three 5.4 um channels high, plus a 10.8 um
+   region at the top for the bridge and the congestion distribution: 312.66 um. The route-table
+   partition sits 5.4 um right of the arm, level with ports 0 and 1, which sets the die to
+   274.05 x 312.66 um with a notch of 93.26 x 177.66 um at the upper right. The notch is less than the
+   quarter that the switch floorplan asks for, because the ports came out larger than estimated. All
+   channels are 5.4 um, within the limit of 12 um.
+
+Port budgets
+   ``flow/budgets.tcl`` holds the partition port budgets. A repeated top-level route at SS costs 0.65
+   to 0.9 ps/um with BUFx4 to BUFx8 every 100 to 150 um, so the budgets use 0.8 ps/um plus 30 ps for
+   the driver and the receiving pin. At the worst site the link route is 255 um, the lookup route
+   190 um, the register bus 300 um and the row bus 20 um. A top register at the far end takes 90 ps.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Interface
+        - Port delay (ps)
+        - Derivation
+      * - ``lnk_rx`` in
+        - 684
+        - 450 at the tile pins plus 234 of wire
+      * - ``lnk_cr`` out
+        - 634
+        - 400 at the tile pins plus 234 of wire
+      * - ``rbo`` out, ``xbc`` in
+        - 136
+        - 46 of wire plus 90 for the row-bus register
+      * - ``lkq``, ``lkr``, ``fbk``
+        - 591
+        - 1,000 less an equal share of the 182 ps wire left to the route-table partition
+      * - ``cfg``, ``cgb``, ``rst_n``, test
+        - 360
+        - 270 of wire plus 90 for the top register
+
+Power grid
+   IR drop is taken at SS (0.63 V), so a partition may drop 3.15 mV and the top 12.6 mV. The
+   partitions have M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um pitch and M6 straps of 0.288 um at
+   5.4 um, with their supply pins on M6. At the kit's 5.4 um M5 pitch the route-table partition dropped
+   1.06% next to the SRAM pins, and at 2.7 um 0.29%. The top has M7 straps of 0.544 um at 10.8 um and
+   M8 and M9 straps of 1.6 um at 10.8 um. For about 119 mW over 69,116 um2 the M8 and M9 mesh, with a
+   sheet resistance of 2.7 ohm a square, drops about 6.0 mV with feed points every 40 um on each net,
+   9.7 mV at 50 um and 14.5 mV at 60 um, so the feed points are 40 um apart, VSS offset by 20 um. These
+   top figures are estimates from a model of the mesh; no drop analysis of the top has run yet.
 
 Power
 -----
@@ -387,6 +522,62 @@ the same port-partition constraints must hold at all four sites.
 
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, 30 ps setup
 and 10 ps hold uncertainty. At most 28% of the cells may be SLVT.
+
+Verification
+------------
+
+Two Murphi models run under ``make model`` (Rumur, about 2.5 minutes together). The credit model has
+two VCs, four slots (one private slot a VC and a shared pool of two), a head queue of two and up to
+two flits and two returns in flight, and fires events one at a time, so every order within a cycle is
+covered. It checks that no buffer or head queue overflows, that no flit is taken without a credit,
+that credits of both pools are conserved, per-VC order, clean framing at the crossbar, and that the
+port can always return to idle and each VC alone can use the whole shared pool. It found that a head
+was counted nowhere in the cycle between its credit check and the head queue, which let one return
+too many through. The bound now counts that head. The flowlet model runs the pipeline cycle by cycle
+from the link register to the decision, with the head queue, the single-port SRAM schedule, the
+write-back queue, the open records and the forwarding, for two flows on one index with a 5-bit time
+and a timeout of two ticks. It checks that a flow never changes port while an earlier packet of it is
+in the port or left less than a timeout before its head arrived, that a hit never replaces the stored
+port or slot, that the time never moves backwards and that no write-back is lost. It found that a head
+slot can be taken by a new packet before the old packet's write-back is done, which is why the
+write-back queue keeps its own copy. The models leave out the enable gating, body flits on a closed
+VC, route-table rewrites, the table clear and more than one flowlet index.
+
+The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - all four ports, all eight VCs, two-flit packets, crossbar credits returned at once, a 24-cycle
+       credit loop outside the tile, then one VC alone; prints ``port_gbps``,
+       ``cycles_per_decision`` and ``rowbus_latency_cycles``
+   * - ``burst``
+     - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others
+   * - ``flowlet``
+     - flows that share an index, long packets on busy VCs, a flow held in the buffer past its timeout,
+       write-back order
+   * - ``rtab``
+     - entry commits during lookups, feedback records and their credits, feedback overload and its
+       drop counter
+   * - ``select``
+     - scores, bias, disabled and throttled ports, the fallbacks, the LFSR sequence after a seed write,
+       the congestion lag
+   * - ``framing``
+     - every framing error, with no splicing and no stalled VC
+   * - ``core_reset``
+     - a core reset alone in mid-traffic, credits only after the enable, an AXI access and a link flit
+       in the first cycle after the reset ends
+   * - ``axi_reset``
+     - an AXI reset alone in mid-access with core traffic running, and an access right after it
+
+``workload`` defines the figures. ``port_gbps`` is the lowest row-bus rate over the four ports in a
+window of steady traffic, at 128 bits a cycle and 1 GHz. ``cycles_per_decision`` is the highest mean
+interval between row-bus heads over the ports in the same window. ``rowbus_latency_cycles`` is the
+number of clock edges from the edge that samples an isolated head on the link pins to the edge at
+which it is valid on the row bus.
 
 Scan
 ----
