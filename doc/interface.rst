@@ -92,8 +92,15 @@ Candidates 0 to 3 are minimal and 4 to 11 nonminimal.
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition at its edge, with one exception:
-``rbo_flit`` leaves the port partition straight from the buffer SRAMs.
+Every partition port that carries data or control is registered inside the partition at its edge,
+with these exceptions:
+
+- ``rbo_flit`` leaves the port partition straight from the buffer SRAMs, through one OR gate on
+  bit 9 that adds the minimal-only mark to the head of a packet that leaves on a nonminimal
+  candidate.
+- ``clk`` is the clock, and ``scan_en`` and ``test_mode`` are static test controls that also reach
+  the clock gates and SRAM enables directly.
+- ``scan_in`` and ``scan_out`` are the ends of the scan chains.
 
 .. csv-table:: Port partition ``ipt_port``
    :header: "Port", "Direction", "Width", "Meaning"
@@ -189,7 +196,11 @@ The counters are 32 bits wide, wrap, and are cleared only by the core reset.
    "0x020 to 0x02C", "``TBL_RD0`` to ``TBL_RD3``", "RO", "0", "entry read back"
 
 You must wait for ``TBL_STATUS.busy`` to read 0 before the next commit or read-back. A commit or
-read-back requested while busy is ignored.
+read-back requested while busy is ignored. A write of ``TBL_INDEX`` or ``TBL_DATA0`` to ``TBL_DATA2``
+while busy is held (its AXI response waits) until busy clears, so a
+commit always uses the words present when ``TBL_DATA3`` was written. A read of ``TBL_READ`` returns 0.
+Software commits and read-backs enter the update engine's queue ahead of the feedback records that
+are still waiting in their channel queues.
 
 To bring a port up after a core reset, program the route-table entries that it will use, wait for
 ``STATUS.init_done``, and set ``PORT_CTRL.enable``. The port then returns its first credits.
@@ -204,7 +215,7 @@ Requests that meet
    "A feedback record and a software commit to the same entry", "The engine applies them in the order in which they reach it. A commit replaces the whole entry, so a feedback update that comes first is lost, and one that comes after changes the committed weights."
    "Two feedback records for one entry", "Applied one after the other, in the engine's round-robin order over the ports."
    "An AXI read and write pending in the same cycle", "One access at a time. The kind that was not served last goes first."
-   "Two data packets of different flows on one flowlet index", "The first to decide after the entry expires sets the stored port and slot. Each later packet while the entry is young keeps them and goes to the stored port if its own entry allows it, else to the stored slot's candidate if allowed, else to its lowest allowed candidate."
+   "Two data packets of different flows on one flowlet index", "The first to decide after the entry expires sets the stored port and slot. Each later packet while the entry is young keeps them and goes, in this order of preference, to the stored slot if it may use that candidate and it names the stored port, to its lowest allowed candidate that names the stored port, to the stored slot if allowed, or to its lowest allowed candidate."
    "Two packets of one flowlet index in the pipeline at once", "The later one takes the earlier one's port and slot at its decision."
    "Credit returns due in one cycle", "One return a cycle. The others wait, and the order between them is free."
    "A flowlet write-back and a flowlet read in one cycle", "The read goes first. The write-back waits for the next free cycle, and its value is forwarded to any packet that reads the index meanwhile."

@@ -45,6 +45,12 @@ for each port, and the update engine (``ipt_rtab_update``). The top holds the AX
 (``ipt_axil_bridge``), the egress congestion distribution (``ipt_cong_dist``), four row-bus output
 stages (``ipt_rowbus_stage``) and the reset synchronizers (``ipt_reset_sync``).
 
+The kit's Verilog models of the SRAMs OR each write into the old word, and its model of
+``fakeregfile_128x64`` has the ports of a single-port memory, unlike its Liberty and LEF. Simulation
+therefore uses the project's own behavioural models in ``rtl/macros``, with the kit's pin names, in
+which a write replaces the word. The kit's SRAM Liberty files are typical only (0.7 V, 25 C), so every
+SRAM timing figure at SS and FF is an estimate.
+
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ipt_sram_128x64_2p``,
 ``ipt_sram_256x32``, ``ipt_sram_256x128``, ``ipt_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` whose test
 enable is ``scan_en``), ``ipt_sync`` and ``ipt_reset_sync``. Shared sizes are in the package
@@ -116,8 +122,9 @@ Core reset
    flowlet table are kept. The link partners and the crossbar's row buffers are reset together with
    the core reset, so credit state starts consistent on both sides of every link. Every RW register
    resets, so software programs them again with the enables. A route-table entry whose four-bank
-   write was under way when the reset asserted can differ between banks and must be committed
-   again.
+   write was under way when the reset asserted can differ between banks. Software cannot see which
+   entry a feedback update was writing, so after a core reset with feedback traffic it commits the
+   whole table again.
 
 AXI view of a core reset
    The top registers the AND of the four ports' ``init_done`` outputs. While the core is in reset,
@@ -452,7 +459,9 @@ Port partition
 Route-table partition
    The cells need 703.6 / 0.54 = 1,303 um2 of rows. The four table SRAMs stand on the bottom edge as
    two facing pairs (MY, R0, MY, R0), so that every bank's pins face its own logic, and each pair
-   shares a channel of 8.32 um. A band of rows runs above them. The core is 84.62 x 88.56 um and the
+   shares a channel of 8.32 um. The halo is 1.08 um on every side, because a halo of more than about
+   1.4 um on the pin side would leave the channels too narrow for the cells at 54%. A band of rows
+   runs above them. The core is 84.62 x 88.56 um and the
    partition 86.78 x 90.72 um. The plan's single row of R0 macros would have left bank 0's logic on
    the side away from its pins.
 

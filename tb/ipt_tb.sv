@@ -639,14 +639,25 @@ module ipt_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // Forked test branches share the AXI port, so each access waits for the previous one to finish.
+  bit axi_owned = 0;
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+    while (axi_owned)
+      @(posedge axi_clk);
+    axi_owned = 1;
     axi_write_issue(address, data, strobe, 0);
     axi_write_response(-1, response);
+    axi_owned = 0;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    while (axi_owned)
+      @(posedge axi_clk);
+    axi_owned = 1;
     axi_read_issue(address, 0);
     axi_read_response(-1, data, response);
+    axi_owned = 0;
   endtask
 
   // Register access expecting OKAY
