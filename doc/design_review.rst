@@ -217,3 +217,90 @@ changed plan worked cases through it.
      - minor
      - The bridge alternates when both are pending.
      - ``axi_reset``
+
+Review of the measured plan
+---------------------------
+
+After the first synthesis and placement the plan took the measured sizes, the floorplan that they
+gave and the bridge's tag scheme. A reviewer who read only the requirements, the specification and
+the interface document worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - The tile's notch was 93.26 x 177.66 um of a 274.05 x 312.66 um die, not its upper-right
+       quarter, so ports 2 and 3 stood in the area that the switch keeps for the neighbouring tile's
+       repeaters.
+     - serious
+     - The die is twice the left arm wide and the notch is exactly its upper-right quarter.
+     - floorplan check of the top (quarter notch)
+   * - MR-2
+     - An AXI reset between a register-bus access and the handover of its completion could leave the
+       core side holding a completion that the front end never takes, so the busy flag never clears.
+     - none
+     - None needed. The busy flag clears when the partition acknowledges the access, whatever the
+       front end is doing, and the front end looks at a completion only for an access that it has
+       issued since its reset. The specification now says so. The case does not fail.
+     - ``axi_reset``, and a sweep of reset phases in a unit test of the bridge that is not kept in
+       the repository
+   * - MR-3
+     - A core reset of one or two cycles could let the core side take a request that the front end
+       had already answered with SLVERR, and send it to a port still in reset.
+     - none
+     - None needed. The core side launches an access only while it is ready, and it stays not ready
+       for at least 8 cycles after the reset and then until every port's ``init_done`` is set again,
+       so the front end has answered SLVERR and dropped the request before. The case does not fail.
+     - ``core_reset``, and a sweep of reset widths of 1 to 8 cycles in a unit test of the bridge that
+       is not kept in the repository
+   * - MR-4
+     - The interface gave no path for the minimal-only mark onto the row bus, since ``rbo_flit``
+       comes straight from the SRAMs and the head is not rewritten.
+     - minor
+     - The interface names the OR gate on bit 9 as a second exception to registered ports.
+     - ``flowlet``, ``select`` (bit 9 on nonminimal heads)
+   * - MR-5
+     - A route-table halo of 5 um, which the plan allowed, leaves no rows in the channels between the
+       facing macros.
+     - minor
+     - The halo is 1.08 um, and the specification says why.
+     - floorplan check
+   * - MR-6
+     - The channel between the ports and the route table came out at 11.88 um, not the 5.4 um stated.
+     - minor
+     - The route table is placed 5.4 um from the left arm.
+     - floorplan check of the top (channels)
+   * - MR-7
+     - Software could change ``TBL_INDEX`` or a data word while a commit waited in the engine's queue.
+     - minor
+     - None needed in the RTL: such a write is held until busy clears. The interface now says so.
+     - ``rtab``
+   * - MR-8
+     - After a core reset during a feedback update, software cannot tell which entry differs between
+       the banks.
+     - minor
+     - Software commits the whole table again after a core reset with feedback traffic.
+     - specification only
+   * - MR-9
+     - The interface stated a looser young-packet order than the specification, so a testbench written
+       from it would accept either minimal-only mark.
+     - minor
+     - The interface gives the same four steps.
+     - ``flowlet``
+   * - MR-10
+     - The credit model has one private slot a VC, so it cannot show the deadlock that three private
+       slots avoid.
+     - minor
+     - Not fixed yet. The model stays as it is and the gap is listed.
+     - open
+   * - MR-11
+     - The kit's SRAM models OR writes into the old word, so a simulation with them clears nothing.
+     - serious for simulation
+     - The project simulates with its own models in ``rtl/macros``, and the specification names them.
+     - every bench run

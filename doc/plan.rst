@@ -130,10 +130,16 @@ AXI view of a core reset
    The top registers the AND of the four ports' ``init_done`` outputs. While the core is in reset,
    or that AND is 0, the AXI front end answers every access that it has already accepted with
    SLVERR (read data zero) and keeps ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
+   The core side launches an access only while it is ready. It stays not ready for at least 8 cycles
+   after the reset ends, which must outlast the 4 cycles that the ports' ``init_done`` takes to fall,
+   so a reset of any width that the synchronizer passes works. A partition that adds reset stages
+   must keep this margin.
 
 AXI reset
    Clears only the AXI front end, and core traffic goes on. The core side of the bridge keeps a busy
-   flag and a one-bit access tag, which only the core reset clears. Each access is issued with the
+   flag and a one-bit access tag, which only the core reset clears. The busy flag is set when an
+   access is launched on the register bus and cleared when the partition acknowledges it, whatever
+   the front end is doing. Each access is issued with the
    inverse of the core side's current tag, and the front end takes only a completion that carries
    the tag of its own access. After its own reset the front end accepts nothing until the busy flag
    is clear, so a completion from before the reset is never taken for a new access.
