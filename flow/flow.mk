@@ -10,7 +10,7 @@ FLOW_PARTITIONS := ipt_port ipt_rtab
 FLOW_COMMON := flow/scripts/common.tcl
 FLOORPLAN_CHECK_LEVELS ?= ipt_port ipt_rtab
 
-.PHONY: FORCE flow-ci floorplan-check floorplan-check-case
+.PHONY: FORCE flow-ci floorplan-check floorplan-check-case floorplan-check-top-case
 .PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) abstract-$(level) image-$(level))
 
 # Run one OpenROAD stage of a level, with SDC_<level> naming another constraint file if given
@@ -70,7 +70,7 @@ pdn-$(1): $(FLOW_OUT)/$(1)/2_pdn.odb
 place-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 abstract-$(1): $(FLOW_OUT)/$(1)/abstract/$(1).lef
 image-$(1): $(FLOW_OUT)/$(1)/3_place.odb
-	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_OUT)/$(1)/3_place.def $(FLOW_OUT)/$(1)/3_place.png $(call level_lefs,$(1))
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_OUT)/$(1)/3_place.def $(FLOW_OUT)/$(1)/3_place.png $(abspath $(call level_lefs,$(1)))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
@@ -89,6 +89,16 @@ floorplan-check-case: $(FLOW_OUT)/ipt_port/3_place.odb
 	if LEVEL=ipt_port OUT=$(FLOW_OUT)/ipt_port CHECK_DB=$(FLOW_OUT)/ipt_port/cases/wrong_pin_side.odb \
 	  $(OPENROAD) -no_init -no_splash -exit tests/floorplan_check.tcl; then \
 	  echo "floorplan check case: the check passed a pin on the wrong side"; exit 1; \
+	else \
+	  echo "floorplan check case: the check failed as it must"; \
+	fi
+
+# Show that the floorplan check fails on a tile whose notch is smaller than the upper-right quarter
+floorplan-check-top-case: $(FLOW_OUT)/bonefish_ipt/3_place.odb
+	LEVEL=bonefish_ipt OUT=$(FLOW_OUT)/bonefish_ipt $(OPENROAD) -no_init -no_splash -exit tests/cases/small_notch.tcl
+	if $(call flow_env,bonefish_ipt) CHECK_DB=$(FLOW_OUT)/bonefish_ipt/cases/small_notch.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/floorplan_check.tcl; then \
+	  echo "floorplan check case: the check passed a notch smaller than the quarter"; exit 1; \
 	else \
 	  echo "floorplan check case: the check failed as it must"; \
 	fi

@@ -34,6 +34,8 @@ set targets {
     utilization {0.0 0.60}
     halo_max 0.0
     channel_max 12.0
+    quarter_notch 1
+    lower_right {ipt_rtab}
     max_layer M7
     power_pin_layer M9
     pin_sides {
@@ -157,6 +159,97 @@ if {[file exists $definition]} {
   }
 } else {
   fail "no DEF beside $database to read the die outline from"
+}
+
+# Upper-right quarter notched
+# The switch floorplan takes exactly that quarter, so the notch may differ from half the die by one site
+# in width and one row in height, and nothing placed may reach into it.
+if {[dict exists $target quarter_notch]} {
+  set corners {}
+  set polygon [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$polygon size]} {incr i} {
+    set point [$polygon get $i]
+    lappend corners [list [$point getX] [$point getY]]
+  }
+  set corners [lsort -unique $corners]
+  set die [$block getDieArea]
+  set left [$die xMin]
+  set bottom [$die yMin]
+  set right [$die xMax]
+  set top [$die yMax]
+  set notch_x ""
+  set notch_y ""
+  foreach corner $corners {
+    lassign $corner x y
+    if {$y == $top && $x > $left && $x < $right} {
+      set notch_x $x
+    }
+    if {$x == $right && $y > $bottom && $y < $top} {
+      set notch_y $y
+    }
+  }
+  set expected [lsort [list [list $left $bottom] [list $right $bottom] [list $right $notch_y] \
+    [list $notch_x $notch_y] [list $notch_x $top] [list $left $top]]]
+  if {$notch_x eq "" || $notch_y eq "" || $corners ne $expected} {
+    fail "die is not an L notched at the upper right: corners $corners"
+  } else {
+    set site [[lindex [$block getRows] 0] getSite]
+    set width [expr {($right - $left) / $dbu}]
+    set height [expr {($top - $bottom) / $dbu}]
+    set notch_width [expr {($right - $notch_x) / $dbu}]
+    set notch_height [expr {($top - $notch_y) / $dbu}]
+    set text [format "notch %.3f x %.3f um on a die of %.3f x %.3f um, quarter %.3f x %.3f um" \
+      $notch_width $notch_height $width $height [expr {$width / 2}] [expr {$height / 2}]]
+    if {abs($notch_width - $width / 2) > [$site getWidth] / $dbu || abs($notch_height - $height / 2) > [$site getHeight] / $dbu} {
+      fail $text
+    } else {
+      pass $text
+    }
+
+    # Nothing placed in the notch
+    set intruders {}
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+        lappend intruders [$inst getName]
+      }
+    }
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+        lappend intruders [$row getName]
+      }
+    }
+    if {[llength $intruders] > 0} {
+      fail "[llength $intruders] instances or rows inside the notch: [lrange $intruders 0 4]"
+    } else {
+      pass "no instance or row inside the notch"
+    }
+
+    # Partitions held to the lower-right quarter
+    set quarter_x [expr {($left + $right) / 2}]
+    set quarter_y [expr {($bottom + $top) / 2}]
+    foreach master_name [dict get $target lower_right] {
+      set found 0
+      foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        incr found
+        set box [$inst getBBox]
+        set text [format "partition %s at %.3f %.3f to %.3f %.3f, lower-right quarter from x %.3f, below y %.3f" \
+          [$inst getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] \
+          [expr {[$box yMax] / $dbu}] [expr {$quarter_x / $dbu}] [expr {$quarter_y / $dbu}]]
+        if {[$box xMin] < $quarter_x || [$box yMax] > $quarter_y} {
+          fail $text
+        } else {
+          pass $text
+        }
+      }
+      if {$found == 0} {
+        fail "no $master_name partition to hold to the lower-right quarter"
+      }
+    }
+  }
 }
 
 # Side of a macro that its signal pins face, after orientation

@@ -12,14 +12,15 @@ set row_height 0.27
 set left_strip 5.4
 set bottom_strip 2.7
 set port_channel 5.4
-set arm_channel 5.4
 set table_channel 5.4
 set table_clearance 10.8
+set channel_max 12.0
 
 # Derive the L outline from the partition abstracts and the top's own cells
 # The four ports stack in the left arm with the row-bus strip on their left and the link buffer strip
-# under port 0. The route table stands in the lower right, centred on the boundary of ports 0 and 1,
-# and the switch keeps the upper right for its own repeaters.
+# under port 0. The switch floorplan takes the upper-right quarter of the tile, so the die is twice the
+# arm wide and the notch is half the die in each direction. The route table stands in the lower-right
+# quarter, across the channel from ports 0 and 1.
 if {[llength [[ord::get_db_block] getRows]] == 0} {
   set block [ord::get_db_block]
   set port_master [[ord::get_db] findMaster ipt_port]
@@ -36,36 +37,64 @@ if {[llength [[ord::get_db_block] getRows]] == 0} {
     }
   }
 
+  # Size the arm from the strip, a port and the channel to the route table
+  # The arm's right edge is the quarter line, so the channel right of ports 2 and 3 is the same 5.4 um,
+  # of which the outer 1.08 um is core margin without rows.
+  set arm_width [expr {$margin + ceil(($left_strip + $port_width + $table_channel) / $site_width - 1e-6) * $site_width}]
+  set arm_channel [expr {$arm_width - $margin - $left_strip - $port_width - $margin}]
+
   # Size the AXI and congestion region at the top of the arm from what the strips leave
-  set arm_width [expr {ceil(($left_strip + $port_width + $arm_channel) / $site_width) * $site_width}]
+  set arm_core_width [expr {$arm_width - 2 * $margin}]
   set stack_height [expr {$bottom_strip + 4 * $port_height + 3 * $port_channel}]
   set strip_rows [expr {$left_strip * $stack_height + $port_width * ($bottom_strip + 3 * $port_channel) + $arm_channel * $stack_height}]
-  set region_height [expr {max(10.8, ($cell_area / $utilization_target - $strip_rows) / $arm_width)}]
-  set arm_height [expr {ceil(($stack_height + $region_height) / $row_height) * $row_height}]
+  set region_height [expr {max(10.8, ($cell_area / $utilization_target - $strip_rows) / $arm_core_width)}]
 
-  # Place the route table and close the lower right above it
-  set port_y [lmap index {0 1 2 3} {expr {$margin + $bottom_strip + $index * ($port_height + $port_channel)}}]
-  set table_x [expr {$margin + $arm_width + $table_channel}]
-  set table_y [expr {max($margin, [lindex $port_y 1] - $port_channel / 2.0 - $table_height / 2.0)}]
-  set table_y [expr {round($table_y / $row_height) * $row_height + $margin}]
-  set low_height [expr {ceil(($table_y - $margin + $table_height + $table_clearance) / $row_height) * $row_height}]
-  set core_width [expr {ceil(($arm_width + $table_channel + $table_width + $margin) / $site_width) * $site_width}]
+  # Round the arm to an even row count so that the notch edge falls on a row boundary
+  set arm_height [expr {ceil(($stack_height + $region_height) / (2 * $row_height) - 1e-6) * 2 * $row_height}]
 
-  # Outline as an L
-  set die_width [expr {$core_width + 2 * $margin}]
+  # Outline as an L with its upper-right quarter notched
+  set die_width [expr {2 * $arm_width}]
   set die_height [expr {$arm_height + 2 * $margin}]
-  set notch_x [expr {$arm_width + 2 * $margin}]
-  set notch_y [expr {$low_height + 2 * $margin}]
+  set notch_x $arm_width
+  set notch_y [expr {$die_height / 2.0}]
   set die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
   set core_area [list $margin $margin [expr {$die_width - $margin}] $margin [expr {$die_width - $margin}] [expr {$notch_y - $margin}] \
     [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$die_height - $margin}] $margin [expr {$die_height - $margin}]]
+  set die_area [lmap value $die_area {format %.3f $value}]
+  set core_area [lmap value $core_area {format %.3f $value}]
   puts [format "Outline: ports %.2f x %.2f, route table %.2f x %.2f, top cells %.1f um2, AXI region %.2f um high" \
     $port_width $port_height $table_width $table_height $cell_area $region_height]
-  puts [format "Outline: L of %.2f x %.2f um, upper right %.2f x %.2f um notched" \
-    $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+  puts [format "Outline: L of %.3f x %.3f um, upper right %.3f x %.3f um notched, area %.1f um2" \
+    $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] \
+    [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]]
+
+  # Stack the ports in the arm
+  set port_x [expr {$margin + $left_strip}]
+  set port_y [lmap index {0 1 2 3} {expr {$margin + $bottom_strip + $index * ($port_height + $port_channel)}}]
+
+  # Centre the route table on the channel between ports 0 and 1
+  # It stays low enough to leave rows above it, where the lookup routes of ports 2 and 3 come down the
+  # arm's right side and turn onto its top pins.
+  set table_x $notch_x
+  set table_y [expr {[lindex $port_y 1] - $port_channel / 2.0 - $table_height / 2.0}]
+  set table_top_limit [expr {$notch_y - $margin - $table_clearance - $table_height}]
+  set table_y [expr {max($margin, min($table_y, $table_top_limit))}]
+  set table_y [expr {$margin + round(($table_y - $margin) / $row_height) * $row_height}]
+  puts [format "Outline: route table at %.3f %.3f, %.2f um right of the ports, %.2f um under the notch" \
+    $table_x $table_y [expr {$table_x - $port_x - $port_width}] [expr {$notch_y - $table_y - $table_height}]]
+
+  # Hold the partitions to the quarters
+  if {$port_x + $port_width > $notch_x - $margin} {
+    error "Ports reach past the arm into the notch"
+  }
+  if {$table_x - ($port_x + $port_width) > $channel_max} {
+    error "Route table channel [expr {$table_x - $port_x - $port_width}] um exceeds $channel_max um"
+  }
+  if {$table_x + $table_width > $die_width - $margin || $table_y < $margin || $table_y + $table_height > $notch_y - $margin} {
+    error "Route table does not fit the lower-right quarter"
+  }
 
   # Partitions by master, upright
-  set port_x [expr {$margin + $left_strip}]
   set macro_sites [list \
     ipt_port R0 [lmap y $port_y {list [format %.3f $port_x] [format %.3f $y]}] \
     ipt_rtab R0 [list [list [format %.3f $table_x] [format %.3f $table_y]]] \
