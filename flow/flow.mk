@@ -11,7 +11,7 @@ FLOW_COMMON := flow/scripts/common.tcl
 FLOORPLAN_CHECK_LEVELS ?= ipt_port ipt_rtab
 
 .PHONY: FORCE flow-ci floorplan-check floorplan-check-case floorplan-check-top-case
-.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) abstract-$(level) image-$(level))
+.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) scan-$(level) floorplan-$(level) pdn-$(level) place-$(level) abstract-$(level) image-$(level))
 
 # Run one OpenROAD stage of a level, with SDC_<level> naming another constraint file if given
 flow_sdc = $(or $(SDC_$(1)),flow/sdc/$(1).sdc)
@@ -20,7 +20,7 @@ define openroad_stage
 	@echo "flow: $(1) $(2)"
 	$(flow_env) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl > $(FLOW_OUT)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_OUT)/$(1)/$(2).log; echo "flow: $(1) $(2) failed, see $(FLOW_OUT)/$(1)/$(2).log"; exit 1; }
-	@grep -E '^(Outline|Macro|Macros|Pins|Supplies|Placement|Constraints|worst slack|tns)' $(FLOW_OUT)/$(1)/$(2).log || true
+	@grep -E '^(Scan|Outline|Macro|Macros|Pins|Supplies|Placement|Constraints|worst slack|tns)' $(FLOW_OUT)/$(1)/$(2).log || true
 endef
 
 # Record the hash of a stage's inputs, touching the record only when it changes
@@ -38,7 +38,8 @@ level_setup = $(FLOW_COMMON) flow/floorplan/$(1).tcl $(call flow_sdc,$(1)) $(cal
 
 define level_rules
 $(call stage_inputs,$(1),1_synth,$(sort $(shell find rtl -type f)) $(call level_description,$(1)) flow/scripts/synth.tcl $(call level_abstracts,$(1)))
-$(call stage_inputs,$(1),2_floorplan,$(FLOW_OUT)/$(1)/1_synth.v flow/scripts/floorplan.tcl $(call level_setup,$(1)))
+$(call stage_inputs,$(1),2_0_scan,$(FLOW_OUT)/$(1)/1_synth.v flow/scripts/scan.tcl $(FLOW_COMMON) $(call level_abstracts,$(1)))
+$(call stage_inputs,$(1),2_floorplan,$(FLOW_OUT)/$(1)/2_0_scan.odb flow/scripts/floorplan.tcl $(call level_setup,$(1)))
 $(call stage_inputs,$(1),2_pdn,$(FLOW_OUT)/$(1)/2_floorplan.odb flow/scripts/pdn.tcl $(call level_setup,$(1)))
 $(call stage_inputs,$(1),3_1_gplace,$(FLOW_OUT)/$(1)/2_pdn.odb flow/scripts/place.tcl $(call level_setup,$(1)))
 $(call stage_inputs,$(1),3_place,$(FLOW_OUT)/$(1)/3_1_gplace.odb flow/scripts/place_detail.tcl $(call level_setup,$(1)))
@@ -48,6 +49,8 @@ $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/1_synth.inputs
 	@echo "flow: $(1) synthesis"
 	TMPDIR=/tmp LEVEL=$(1) OUT=$(FLOW_OUT)/$(1) FLOW_OUT=$(FLOW_OUT) $(YOSYS) -c flow/scripts/synth.tcl > $(FLOW_OUT)/$(1)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(FLOW_OUT)/$(1)/1_synth.log; exit 1; }
+$(FLOW_OUT)/$(1)/2_0_scan.odb: $(FLOW_OUT)/$(1)/2_0_scan.inputs
+	$(call openroad_stage,$(1),scan)
 $(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/2_floorplan.inputs
 	$(call openroad_stage,$(1),floorplan)
 $(FLOW_OUT)/$(1)/2_pdn.odb: $(FLOW_OUT)/$(1)/2_pdn.inputs
@@ -65,6 +68,7 @@ $(FLOW_OUT)/$(1)/abstract/$(1).lef $(FLOW_OUT)/$(1)/abstract/$(1)_ss.lib $(FLOW_
 	$(call openroad_stage,$(1),abstract)
 
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
+scan-$(1): $(FLOW_OUT)/$(1)/2_0_scan.odb
 floorplan-$(1): $(FLOW_OUT)/$(1)/2_floorplan.odb
 pdn-$(1): $(FLOW_OUT)/$(1)/2_pdn.odb
 place-$(1): $(FLOW_OUT)/$(1)/3_place.odb

@@ -469,18 +469,33 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Scan chains
+# Scan flops
+# The chains are stitched in a later stage, so only the swap is judged here.
 set scan_cells 0
+set plain_flops {}
+set open_pins {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name]} {
     incr scan_cells
+    foreach pin {SE SI} {
+      if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+        lappend open_pins [$inst getName]/$pin
+      }
+    }
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    lappend plain_flops [$inst getName]
   }
 }
-if {$scan_cells == 0} {
-  puts "note scan chains not judged: no scan cells yet (scan replacement comes after this stage)"
+if {[llength $plain_flops] > 0} {
+  fail "[llength $plain_flops] flops without scan: [lrange $plain_flops 0 4]"
 } else {
-  fail "scan cells present, but this script does not trace chains yet"
+  pass "every flop of $scan_cells has scan"
 }
+if {[llength $open_pins] > 0} {
+  fail "[llength $open_pins] unconnected scan pins: [lrange $open_pins 0 4]"
+}
+puts "note scan chains not traced: $scan_cells scan flops await stitching"
 
 if {$failures > 0} {
   puts "floorplan check: $level FAILED ($failures)"

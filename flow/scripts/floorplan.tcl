@@ -1,12 +1,8 @@
 # Floorplan
 source [file dirname [info script]]/common.tcl
 
-# Read netlist and constraints
-read_verilog $out/1_synth.v
-link_design $level
-set mode func
-run_strict STA {read_sdc $::env(SDC_FILE)}
-apply_dont_use
+# Read the scan netlist and constraints
+read_stage 2_0_scan
 
 # Fail on unconstrained endpoints
 # An endpoint that only a set_max_delay bounds, such as a reset synchronizer's first stage, counts as

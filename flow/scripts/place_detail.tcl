@@ -6,8 +6,14 @@ set_parasitic_model
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # Repair slew, capacitance and fanout
+# The functional constraints hold scan_en and test_mode at 0, so repair_design would leave their
+# nets, which reach every scan flop and clock gate, unbuffered. Lift the case analysis for the
+# repair and restore it for the reports.
 estimate_parasitics -placement
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 
 # Legalize and check
 detailed_placement
