@@ -93,6 +93,7 @@ module ipt_port
   logic         write_valid;
   logic         write_head;
   logic         write_tail;
+  logic         write_pool;
   logic [127:0] write_flit;
   logic [6:0]   write_slot;
   logic         close_valid;
@@ -149,6 +150,7 @@ module ipt_port
     .write_valid      (write_valid),
     .write_head       (write_head),
     .write_tail       (write_tail),
+    .write_pool       (write_pool),
     .write_flit       (write_flit),
     .write_slot       (write_slot),
     .close_valid      (close_valid),
@@ -197,7 +199,7 @@ module ipt_port
     .write_vc      (flit_vc),
     .write_head    (write_head),
     .write_tail    (write_tail),
-    .write_pool    (flit_pool),
+    .write_pool    (write_pool),
     .write_flit    (write_flit),
     .write_slot    (write_slot),
     .close_valid   (close_valid),

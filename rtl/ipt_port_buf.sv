@@ -65,7 +65,6 @@ module ipt_port_buf
   logic [7:0]           append;
   logic [7:0]           fetch_request;
   logic [7:0]           fetch_grant;
-  logic [7:0]           fetch_last;
   logic [7:0]           fetch_above;
   logic [7:0]           fetch_upper;
   logic [7:0]           at_last;
@@ -105,7 +104,7 @@ module ipt_port_buf
       end
     end
     first_found = |group_any;
-    first_slot = {first_group, group_first[first_group]};
+    first_slot = {first_group, group_first[first_group[$clog2(GROUPS)-1:0]]};
   end
 
   // Keep one free slot ready for the next write
@@ -212,9 +211,9 @@ module ipt_port_buf
   end
 
   // Pick the VC to fetch, round robin
+  // The mask of VCs above the last grant is kept in a register to shorten the fetch path.
   always_comb begin
     fetch_request = fetch_pending & fetch_room;
-    fetch_above = ~(fetch_last | (fetch_last - 8'd1));
     fetch_upper = fetch_request & fetch_above;
     if (|fetch_upper) begin
       fetch_grant = fetch_upper & ~(fetch_upper - 8'd1);
@@ -257,10 +256,10 @@ module ipt_port_buf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pending <= 8'd0;
-      fetch_last <= 8'd1;
+      fetch_above <= 8'hFE;
     end else begin
       if (fetch_valid) begin
-        fetch_last <= fetch_grant;
+        fetch_above <= ~(fetch_grant | (fetch_grant - 8'd1));
       end
       for (int v = 0; v < NUM_VC; v++) begin
         if (fetch_grant[v]) begin

@@ -30,7 +30,7 @@ module ipt_port_credit
 
   logic [1:0] private_outstanding [NUM_VC];
   logic [6:0] shared_outstanding;
-  logic [6:0] total_outstanding;
+  logic [6:0] queue_room;
   logic [1:0] private_pending [NUM_VC];
   logic [6:0] shared_pending;
   logic [2:0] shared_tag;
@@ -39,9 +39,9 @@ module ipt_port_credit
   logic [8:0] return_request;
   logic [8:0] return_above;
   logic [8:0] return_upper;
-  logic [8:0] return_grant;
-  logic [7:0] return_bound;
+  logic [8:0] return_pick;
   logic       return_allowed;
+  logic       return_any;
   logic [2:0] grant_vc;
 
   logic [7:0] receive_private;
@@ -77,8 +77,9 @@ module ipt_port_credit
   end
 
   // Hold returns that would overfill the head queue
-  assign return_bound = 8'(total_outstanding) + 8'(hq_count);
-  assign return_allowed = cfg_enable & init_done & (return_bound < 8'(HQ_DEPTH));
+  // The room register holds HQ_DEPTH less the credits outstanding, so the late head count
+  // meets a compare and no adder.
+  assign return_allowed = cfg_enable & init_done & (7'(hq_count) < queue_room);
 
   // Pick one pending return, round robin
   always_comb begin
@@ -89,18 +90,17 @@ module ipt_port_credit
     return_above = ~(return_last | (return_last - 9'd1));
     return_upper = return_request & return_above;
     if (|return_upper) begin
-      return_grant = return_upper & ~(return_upper - 9'd1);
+      return_pick = return_upper & ~(return_upper - 9'd1);
     end else begin
-      return_grant = return_request & ~(return_request - 9'd1);
-    end
-    if (!return_allowed) begin
-      return_grant = 9'd0;
+      return_pick = return_request & ~(return_request - 9'd1);
     end
     grant_vc = 3'd0;
     for (int v = 0; v < NUM_VC; v++) begin
-      grant_vc = grant_vc | ({3{return_grant[v]}} & 3'(v));
+      grant_vc = grant_vc | ({3{return_pick[v]}} & 3'(v));
     end
   end
+
+  assign return_any = return_allowed & (|return_request);
 
   // Drive the return
   always_ff @(posedge clk) begin
@@ -110,17 +110,47 @@ module ipt_port_credit
       lnk_cr_shared <= 1'b0;
       return_last <= 9'd1;
     end else begin
-      lnk_cr_valid <= |return_grant;
-      lnk_cr_shared <= return_grant[8];
-      if (return_grant[8]) begin
+      lnk_cr_valid <= return_any;
+      lnk_cr_shared <= return_allowed & return_pick[8];
+      if (!return_allowed) begin
+        lnk_cr_vc <= 3'd0;
+      end else if (return_pick[8]) begin
         lnk_cr_vc <= shared_tag;
       end else begin
         lnk_cr_vc <= grant_vc;
       end
-      if (|return_grant) begin
-        return_last <= return_grant;
+      if (return_any) begin
+        return_last <= return_pick;
       end
     end
+  end
+
+  // Form each count with and without the return
+  // The return is known last in the cycle, so it only selects between two finished sums.
+  logic [1:0] private_kept     [NUM_VC];
+  logic [1:0] private_returned [NUM_VC];
+  logic [1:0] waiting_kept     [NUM_VC];
+  logic [1:0] waiting_returned [NUM_VC];
+  logic [6:0] shared_kept;
+  logic [6:0] shared_returned;
+  logic [6:0] pool_kept;
+  logic [6:0] pool_returned;
+  logic [6:0] room_kept;
+  logic [6:0] room_returned;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      private_kept[v] = private_outstanding[v] - 2'(receive_private[v]);
+      private_returned[v] = private_outstanding[v] + 2'(return_pick[v]) - 2'(receive_private[v]);
+      waiting_kept[v] = private_pending[v] + 2'(consume_private[v]) + 2'(free_private[v]) + 2'(release_private[v]);
+      waiting_returned[v] = waiting_kept[v] - 2'(return_pick[v]);
+    end
+    shared_kept = shared_outstanding - 7'(receive_shared);
+    shared_returned = shared_outstanding + 7'(return_pick[8]) - 7'(receive_shared);
+    pool_kept = shared_pending + 7'(consume_shared) + 7'(free_shared) + 7'(release_shared);
+    pool_returned = pool_kept - 7'(return_pick[8]);
+    room_kept = queue_room + 7'(receive_valid);
+    room_returned = room_kept - 7'(|return_request);
   end
 
   // Count credits granted and not yet used
@@ -130,13 +160,15 @@ module ipt_port_credit
         private_outstanding[v] <= 2'd0;
       end
       shared_outstanding <= 7'd0;
-      total_outstanding <= 7'd0;
+      queue_room <= 7'(HQ_DEPTH);
+    end else if (return_allowed) begin
+      private_outstanding <= private_returned;
+      shared_outstanding <= shared_returned;
+      queue_room <= room_returned;
     end else begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        private_outstanding[v] <= private_outstanding[v] + 2'(return_grant[v]) - 2'(receive_private[v]);
-      end
-      shared_outstanding <= shared_outstanding + 7'(return_grant[8]) - 7'(receive_shared);
-      total_outstanding <= total_outstanding + 7'(|return_grant) - 7'(receive_valid);
+      private_outstanding <= private_kept;
+      shared_outstanding <= shared_kept;
+      queue_room <= room_kept;
     end
   end
 
@@ -149,10 +181,13 @@ module ipt_port_credit
       shared_pending <= 7'(SHARED_CREDITS);
       shared_tag <= 3'd0;
     end else begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        private_pending[v] <= private_pending[v] - 2'(return_grant[v]) + 2'(consume_private[v]) + 2'(free_private[v]) + 2'(release_private[v]);
+      if (return_allowed) begin
+        private_pending <= waiting_returned;
+        shared_pending <= pool_returned;
+      end else begin
+        private_pending <= waiting_kept;
+        shared_pending <= pool_kept;
       end
-      shared_pending <= shared_pending - 7'(return_grant[8]) + 7'(consume_shared) + 7'(free_shared) + 7'(release_shared);
       // Tag shared returns with the VC of the last freed shared slot
       if (free_shared | release_shared) begin
         shared_tag <= free_vc;

@@ -23,13 +23,17 @@ module ipt_port_flowlet
   output logic [3:0]  flow_slot,
 
   input  logic        dec_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [6:0]  dec_slot,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        dec_writeback,
   input  logic [5:0]  dec_flow_port,
   input  logic [3:0]  dec_flow_slot,
 
   input  logic        wb_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [6:0]  wb_slot,
+  // verilator lint_on UNUSEDSIGNAL
   output logic        wb_ready
 );
 
@@ -37,6 +41,7 @@ module ipt_port_flowlet
   // flight, the response register and stage one.
   localparam int FLIGHT = 6;
   localparam int WB_DEPTH = 4;
+  localparam int SLOT_BITS = $clog2(BUF_DEPTH);
 
   // Compute prefix carries
   function automatic logic [15:0] carries(
@@ -114,7 +119,30 @@ module ipt_port_flowlet
   logic [1:0]          queue_tail;
   logic                queue_pop;
 
-  assign wb_ready = !(&queue_valid);
+  // Register the departure on entry
+  // The scheduler raises wb_valid late in its grant cycle, so the departure is taken one cycle
+  // later with its tick. Its record stays open meanwhile, and wb_ready counts the held
+  // departure as a queue entry so that the push never meets a full queue.
+  logic                 depart_valid;
+  logic [SLOT_BITS-1:0] depart_slot;
+  logic [TIME_BITS-1:0] depart_time;
+  logic [2:0]           queue_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depart_valid <= 1'b0;
+    end else begin
+      depart_valid <= wb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    depart_slot <= wb_slot[SLOT_BITS-1:0];
+    depart_time <= tick_time;
+  end
+
+  assign queue_used = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]) + 3'(depart_valid);
+  assign wb_ready = (queue_used < 3'(WB_DEPTH));
 
   // Drive the SRAM pins from registers
   // A read at head issue takes the port. A queued write-back drains in any other cycle.
@@ -122,7 +150,9 @@ module ipt_port_flowlet
   logic        memory_write;
   logic [7:0]  memory_address;
   logic [31:0] memory_data;
+  // verilator lint_off UNUSEDSIGNAL
   logic [31:0] memory_read_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign queue_pop = !clearing && !issue_valid && queue_valid[queue_head];
 
@@ -312,16 +342,42 @@ module ipt_port_flowlet
 
   assign decided_open = dec_valid && dec_writeback;
 
+  // Hold the decision for one cycle before it opens a record
+  // Writing the records straight from the decision registers would load them with every
+  // record, and they also feed the selector's last stage. The held copy is matched as an open
+  // packet meanwhile.
+  logic                 held_open;
+  logic [SLOT_BITS-1:0] held_slot;
+  logic [7:0]           held_flow;
+  logic [5:0]           held_flow_port;
+  logic [3:0]           held_flow_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_open <= 1'b0;
+    end else begin
+      held_open <= decided_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_slot <= dec_slot[SLOT_BITS-1:0];
+    held_flow <= decided_flow;
+    held_flow_port <= dec_flow_port;
+    held_flow_slot <= dec_flow_slot;
+  end
+
   // Match open packets
-  // Records, queued write-backs and the decision on the outputs are open until their write
-  // reaches the pins. All open packets of one index carry the same port and slot, so the
-  // matches are simply ORed.
+  // Records, queued write-backs, the held decision and the decision on the outputs are open
+  // until their write reaches the pins. All open packets of one index carry the same port and
+  // slot, so the matches are simply ORed.
   logic                 open_hit;
   logic [5:0]           open_port;
   logic [3:0]           open_slot;
   logic [BUF_DEPTH-1:0] record_hit;
   logic [WB_DEPTH-1:0]  queue_hit;
   logic                 decided_hit;
+  logic                 held_hit;
 
   for (genvar s = 0; s < BUF_DEPTH; s++) begin : g_record_match
     assign record_hit[s] = record_open[s] && (record_flow[s] == head_flow);
@@ -332,10 +388,11 @@ module ipt_port_flowlet
   end
 
   assign decided_hit = decided_open && (decided_flow == head_flow);
+  assign held_hit = held_open && (held_flow == head_flow);
 
   always_comb begin
-    open_port = decided_hit ? dec_flow_port : 6'd0;
-    open_slot = decided_hit ? dec_flow_slot : 4'd0;
+    open_port = (decided_hit ? dec_flow_port : 6'd0) | (held_hit ? held_flow_port : 6'd0);
+    open_slot = (decided_hit ? dec_flow_slot : 4'd0) | (held_hit ? held_flow_slot : 4'd0);
     for (int s = 0; s < BUF_DEPTH; s++) begin
       open_port = open_port | (record_hit[s] ? record_port[s] : 6'd0);
       open_slot = open_slot | (record_hit[s] ? record_slot[s] : 4'd0);
@@ -346,7 +403,7 @@ module ipt_port_flowlet
     end
   end
 
-  assign open_hit = decided_hit || (|record_hit) || (|queue_hit);
+  assign open_hit = decided_hit || held_hit || (|record_hit) || (|queue_hit);
 
   // Register the flowlet view for the selector's last stage
   logic       final_valid;
@@ -396,7 +453,9 @@ module ipt_port_flowlet
   assign flow_port = late_hit ? dec_flow_port : final_port;
   assign flow_slot = late_hit ? dec_flow_slot : final_slot;
 
-  // Open a record at the decision and close it when the tail leaves
+  // Open a record from the held decision and close it when the tail has left
+  // A tail that leaves in its decision cycle meets the held decision, which then goes to the
+  // queue and opens no record.
   logic       close_decided;
   logic       close_record;
   logic       queue_push;
@@ -404,19 +463,19 @@ module ipt_port_flowlet
   logic [5:0] push_port;
   logic [3:0] push_slot;
 
-  assign close_decided = wb_valid && decided_open && (dec_slot == wb_slot);
-  assign close_record = wb_valid && record_open[wb_slot];
+  assign close_decided = depart_valid && held_open && (held_slot == depart_slot);
+  assign close_record = depart_valid && record_open[depart_slot];
   assign queue_push = close_decided || close_record;
 
   always_comb begin
     if (close_decided) begin
-      push_flow = decided_flow;
-      push_port = dec_flow_port;
-      push_slot = dec_flow_slot;
+      push_flow = held_flow;
+      push_port = held_flow_port;
+      push_slot = held_flow_slot;
     end else begin
-      push_flow = record_flow[wb_slot];
-      push_port = record_port[wb_slot];
-      push_slot = record_slot[wb_slot];
+      push_flow = record_flow[depart_slot];
+      push_port = record_port[depart_slot];
+      push_slot = record_slot[depart_slot];
     end
   end
 
@@ -424,11 +483,11 @@ module ipt_port_flowlet
     if (!rst_n) begin
       record_open <= '0;
     end else begin
-      if (decided_open && !close_decided) begin
-        record_open[dec_slot] <= 1'b1;
+      if (held_open && !close_decided) begin
+        record_open[held_slot] <= 1'b1;
       end
       if (close_record) begin
-        record_open[wb_slot] <= 1'b0;
+        record_open[depart_slot] <= 1'b0;
       end
     end
   end
@@ -440,7 +499,7 @@ module ipt_port_flowlet
     logic [5:0] stored_port;
     logic [3:0] stored_slot;
 
-    assign record_write = decided_open && (dec_slot == 7'(s));
+    assign record_write = held_open && (held_slot == SLOT_BITS'(s));
 
     ipt_clock_gate u_record_gate (
       .clk       (clk),
@@ -450,9 +509,9 @@ module ipt_port_flowlet
     );
 
     always_ff @(posedge record_clk) begin
-      stored_flow <= decided_flow;
-      stored_port <= dec_flow_port;
-      stored_slot <= dec_flow_slot;
+      stored_flow <= held_flow;
+      stored_port <= held_flow_port;
+      stored_slot <= held_flow_slot;
     end
 
     assign record_flow[s] = stored_flow;
@@ -483,7 +542,7 @@ module ipt_port_flowlet
       queue_flow[queue_tail] <= push_flow;
       queue_port[queue_tail] <= push_port;
       queue_slot[queue_tail] <= push_slot;
-      queue_time[queue_tail] <= tick_time;
+      queue_time[queue_tail] <= depart_time;
     end
   end
 

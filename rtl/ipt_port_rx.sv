@@ -22,6 +22,7 @@ module ipt_port_rx
   output logic         write_valid,
   output logic         write_head,
   output logic         write_tail,
+  output logic         write_pool,
   output logic [127:0] write_flit,
   input  logic [6:0]   write_slot,
   output logic         close_valid,
@@ -50,6 +51,8 @@ module ipt_port_rx
   logic         rx_head;
   logic         rx_tail;
   logic         rx_shared;
+  logic         rx_claim;
+  logic         rx_opening;
 
   logic [7:0]   vc_open;
   logic [7:0]   vc_feedback;
@@ -91,9 +94,17 @@ module ipt_port_rx
     end
   end
 
+  // Copy the pool claim and the head mark for the checks
+  // The buffer's per-slot bits load rx_shared and rx_head heavily, so the credit check and the
+  // framing get their own flops, which hold the marks of a valid flit only.
+  always_ff @(posedge clk) begin
+    rx_claim <= lnk_rx_valid & lnk_rx_shared;
+    rx_opening <= lnk_rx_valid & lnk_rx_head;
+  end
+
   // Check the credit
   assign flit_vc = rx_vc;
-  assign flit_pool = rx_shared;
+  assign flit_pool = rx_claim;
   assign accept = rx_valid & credit_ok;
   assign receive_valid = accept;
 
@@ -101,14 +112,15 @@ module ipt_port_rx
   assign open_now = vc_open[rx_vc];
   assign feedback_now = vc_feedback[rx_vc];
   assign feedback_type = rx_flit[8];
-  assign head_on_open = accept & rx_head & open_now;
-  assign orphan = accept & ~rx_head & ~open_now;
-  assign feedback_head = accept & rx_head & feedback_type;
-  assign feedback_flit = feedback_head | (accept & ~rx_head & open_now & feedback_now);
+  assign head_on_open = accept & rx_opening & open_now;
+  assign orphan = accept & ~rx_opening & ~open_now;
+  assign feedback_head = accept & rx_opening & feedback_type;
+  assign feedback_flit = feedback_head | (accept & ~rx_opening & open_now & feedback_now);
 
-  assign write_valid = accept & ((rx_head & ~feedback_type) | (~rx_head & open_now & ~feedback_now));
+  assign write_valid = accept & ((rx_opening & ~feedback_type) | (~rx_opening & open_now & ~feedback_now));
   assign write_head = rx_head;
   assign write_tail = rx_tail;
+  assign write_pool = rx_shared;
   assign write_flit = rx_flit;
   assign close_valid = head_on_open & ~feedback_now;
   assign consume_valid = orphan | feedback_flit;
@@ -119,7 +131,7 @@ module ipt_port_rx
       vc_open <= 8'd0;
       vc_feedback <= 8'd0;
     end else if (accept) begin
-      if (rx_head) begin
+      if (rx_opening) begin
         vc_open[rx_vc] <= ~rx_tail;
         vc_feedback[rx_vc] <= feedback_type;
       end else if (rx_tail) begin
@@ -129,7 +141,7 @@ module ipt_port_rx
   end
 
   // Announce data heads to the decision path
-  assign hd_valid = accept & rx_head & ~feedback_type;
+  assign hd_valid = accept & rx_opening & ~feedback_type;
   assign hd_info = rx_flit[63:0];
   assign hd_vc = rx_vc;
   assign hd_slot = write_slot;

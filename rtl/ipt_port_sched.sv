@@ -89,12 +89,14 @@ module ipt_port_sched
   entry_t               offer [NUM_VC];
   logic [5:0]           offer_dest [NUM_VC];
   logic [6:0]           offer_active_slot [NUM_VC];
+  logic [6:0]           offer_packet_slot [NUM_VC];
   logic [7:0]           offer_active_pool;
   logic [7:0]           offer_discard;
   entry_t               chosen;
   logic                 chosen_discard;
   logic [5:0]           chosen_dest;
   logic [6:0]           chosen_active_slot;
+  logic [6:0]           chosen_packet_slot;
   logic                 chosen_active_pool;
   logic                 send;
   logic                 rbo_mark;
@@ -110,8 +112,32 @@ module ipt_port_sched
     end
   endfunction
 
+  // Hold the decision for one cycle before storing it
+  // The per-slot store would load the decision registers with every slot, and they also feed
+  // the grant. The store is written a cycle later from this copy, which the fetch forwards.
+  logic       held_valid;
+  logic [6:0] held_slot;
+  logic [5:0] held_dest;
+  logic       held_nonmin;
+  logic       held_discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_slot <= dec_slot;
+    held_dest <= dec_dest;
+    held_nonmin <= dec_nonmin;
+    held_discard <= dec_discard;
+  end
+
   // Store decisions by head slot
-  assign decision_hit = {BUF_DEPTH{dec_valid}} & BUF_DEPTH'(slot_decode(dec_slot));
+  assign decision_hit = {BUF_DEPTH{held_valid}} & BUF_DEPTH'(slot_decode(held_slot));
   assign write_hit = {BUF_DEPTH{write_valid}} & BUF_DEPTH'(slot_decode(write_slot));
 
   for (genvar s = 0; s < BUF_DEPTH; s++) begin : g_slot
@@ -126,7 +152,7 @@ module ipt_port_sched
     );
 
     always_ff @(posedge decision_clk) begin
-      decision_bits <= {dec_dest, dec_nonmin, dec_discard};
+      decision_bits <= {held_dest, held_nonmin, held_discard};
     end
 
     assign decision[s] = decision_bits;
@@ -151,21 +177,27 @@ module ipt_port_sched
     end
   end
 
+  // Forward a decision not yet in the store
+  // The forwarded bits are chosen from the slot compares alone, so the slower store read
+  // passes a single multiplexer.
+  logic       live_hit;
+  logic       held_hit;
+  logic [7:0] forward_decision;
+
+  assign live_hit = dec_valid & (dec_slot == fetch_slot);
+  assign held_hit = held_valid & (held_slot == fetch_slot);
+  assign forward_decision = live_hit ? {dec_dest, dec_nonmin, dec_discard} : {held_dest, held_nonmin, held_discard};
+
   always_comb begin
     fetched.slot = fetch_slot;
     fetched.head = fetch_head;
     fetched.tail = fetch_tail;
     fetched.pool = fetch_pool;
-    if (dec_valid & (dec_slot == fetch_slot)) begin
-      fetched.decided = 1'b1;
-      fetched.dest = dec_dest;
-      fetched.nonmin = dec_nonmin;
-      fetched.discard = dec_discard;
+    fetched.decided = live_hit | held_hit | stored_decided;
+    if (live_hit | held_hit) begin
+      {fetched.dest, fetched.nonmin, fetched.discard} = forward_decision;
     end else begin
-      fetched.decided = stored_decided;
-      fetched.dest = stored_decision[7:2];
-      fetched.nonmin = stored_decision[1];
-      fetched.discard = stored_decision[0];
+      {fetched.dest, fetched.nonmin, fetched.discard} = stored_decision;
     end
   end
 
@@ -249,6 +281,7 @@ module ipt_port_sched
     assign offer_discard[v] = grant[v] & discard_now;
     assign offer_dest[v] = grant[v] ? (front.head ? front_now.dest : active_dest) : 6'd0;
     assign offer_active_slot[v] = grant[v] ? active_slot : 7'd0;
+    assign offer_packet_slot[v] = grant[v] ? (front.head ? front.slot : active_slot) : 7'd0;
     assign offer_active_pool[v] = grant[v] & active_pool;
 
     // Remember the packet in progress
@@ -318,11 +351,13 @@ module ipt_port_sched
     chosen = '0;
     chosen_dest = 6'd0;
     chosen_active_slot = 7'd0;
+    chosen_packet_slot = 7'd0;
     for (int v = 0; v < NUM_VC; v++) begin
       grant_vc = grant_vc | ({3{grant[v]}} & 3'(v));
       chosen = chosen | offer[v];
       chosen_dest = chosen_dest | offer_dest[v];
       chosen_active_slot = chosen_active_slot | offer_active_slot[v];
+      chosen_packet_slot = chosen_packet_slot | offer_packet_slot[v];
     end
     chosen_discard = |offer_discard;
     chosen_active_pool = |offer_active_pool;
@@ -336,7 +371,7 @@ module ipt_port_sched
   // Hand the finished packet to the write-back queue
   // The pulse comes in the grant cycle so that wb_ready covers exactly this tail.
   assign wb_valid = grant_any & chosen.tail;
-  assign wb_slot = chosen.head ? chosen.slot : chosen_active_slot;
+  assign wb_slot = chosen_packet_slot;
 
   // Register the row-bus controls with the read address
   always_ff @(posedge clk) begin

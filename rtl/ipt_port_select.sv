@@ -13,7 +13,9 @@ module ipt_port_select (
   input  logic         cfg_lfsr_load,
 
   input  logic         resp_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0] resp_entry,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         resp_mark,
   input  logic [6:0]   resp_slot,
 
