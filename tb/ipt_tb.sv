@@ -9,6 +9,8 @@ module ipt_tb;
   localparam int GRACE_CYCLES = 8;
   localparam int AXI_TIMEOUT = 4000;
   localparam logic [31:0] TILE_ID_VALUE = 32'h1B0F0001;
+  localparam int PIPELINE_LATENCY = 11;
+  localparam int BUF_DEPTH = 64;
 
   // Register addresses
   localparam logic [15:0] REG_TILE_ID = 16'h0000;
@@ -751,6 +753,10 @@ module ipt_tb;
     reg_write(port_reg(p, FLOWLET_PRESCALE), 32'(prescale));
     reg_write(port_reg(p, SELECT_CTRL), 32'(bias));
     reg_write(port_reg(p, HASH_SEED), 32'(seed));
+    reg_check(port_reg(p, FLOWLET_TIMEOUT), 32'(timeout), $sformatf("port %0d FLOWLET_TIMEOUT", p));
+    reg_check(port_reg(p, FLOWLET_PRESCALE), 32'(prescale), $sformatf("port %0d FLOWLET_PRESCALE", p));
+    reg_check(port_reg(p, SELECT_CTRL), 32'(bias), $sformatf("port %0d SELECT_CTRL", p));
+    reg_check(port_reg(p, HASH_SEED), 32'(seed), $sformatf("port %0d HASH_SEED", p));
     model.timeout[p] = timeout;
     model.prescale[p] = prescale;
     model.nm_bias[p] = bias;
@@ -1084,18 +1090,25 @@ module ipt_tb;
     end
   endtask
 
+  // Isolated heads on both clock parities against the pipeline table
   task automatic isolated_latency(input int p, inout int worst);
-    int tag;
-    int latency;
-    wait_cycles(40);
-    tag = send_packet(p, (p + 2) % 8, 2, 1, random_flow());
-    wait_head(tag, 200);
-    if (!rb_head_at.exists(tag) || !link_head_at.exists(tag))
-      return;
-    latency = int'(rb_head_at[tag] - link_head_at[tag]);
-    note($sformatf("port %0d isolated packet: head sampled at %0d, on the row bus at %0d, latency %0d cycles", p, link_head_at[tag], rb_head_at[tag], latency));
-    if (latency > worst)
-      worst = latency;
+    for (int k = 0; k < 2; k++) begin
+      int tag;
+      int latency;
+      wait_cycles(40);
+      while (cycle % 2 != k)
+        wait_cycles(1);
+      tag = send_packet(p, (p + 2) % 8, 2, 1, random_flow());
+      wait_head(tag, 200);
+      if (!rb_head_at.exists(tag) || !link_head_at.exists(tag))
+        return;
+      latency = int'(rb_head_at[tag] - link_head_at[tag]);
+      note($sformatf("port %0d isolated packet: head sampled at %0d, on the row bus at %0d, latency %0d cycles", p, link_head_at[tag], rb_head_at[tag], latency));
+      if (latency != PIPELINE_LATENCY)
+        fail($sformatf("port %0d isolated head took %0d cycles from link to row bus, expected %0d", p, latency, PIPELINE_LATENCY));
+      if (latency > worst)
+        worst = latency;
+    end
   endtask
 
   task automatic test_workload();
@@ -1222,6 +1235,62 @@ module ipt_tb;
     end
   endtask
 
+  // Fill the buffer behind held crossbar credits, then let it drain. Every VC but
+  // idle_vc sends, so the link partner must end up holding that VC's whole reserve.
+  task automatic buffer_fill(input int p, input int length, input int index, input int idle_vc);
+    longint sent_before = partner[p].flits_sent;
+    longint out_before = rb_flits[p];
+    longint last_sent;
+    longint held;
+    int head_slots = 0;
+    int stalled = 0;
+    int waited = 0;
+    while (xbar[p].returns.size() > 0)
+      wait_cycles(1);
+    for (int v = 0; v < 8; v++)
+      xbar[p].set_hold(v, 1);
+    for (int i = 0; i < (3 * ipt_tb_agents::XB_CREDITS + length - 1) / length; i++)
+      for (int v = 0; v < 8; v++)
+        if (v != idle_vc)
+          void'(send_packet(p, v, length, index, random_flow()));
+
+    // wait until the link partner has sent nothing for some time
+    last_sent = partner[p].flits_sent;
+    while (stalled < 60 && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+      if (partner[p].queue.size() > 0 && partner[p].flits_sent == last_sent)
+        stalled++;
+      else
+        stalled = 0;
+      last_sent = partner[p].flits_sent;
+    end
+
+    // a packet that is partly sent still holds its head slot
+    held = (partner[p].flits_sent - sent_before) - (rb_flits[p] - out_before);
+    for (int v = 0; v < 8; v++)
+      if (rb_open[p][v])
+        head_slots++;
+    note($sformatf("port %0d: %0d flits and %0d head slots of partly sent packets held, link partner left with %0d credits",
+                   p, held, head_slots, partner[p].credits_total()));
+    if (stalled < 60)
+      fail($sformatf("port %0d: link partner never stalled behind held crossbar credits", p));
+    else begin
+      if (held + head_slots + partner[p].credits_total() != BUF_DEPTH)
+        fail($sformatf("port %0d: %0d slots held and %0d credits at the link partner, expected %0d together", p, held + head_slots, partner[p].credits_total(), BUF_DEPTH));
+      if (idle_vc < 0 && partner[p].credits_total() != 0)
+        fail($sformatf("port %0d: link partner stalled with %0d credits while every VC had flits to send", p, partner[p].credits_total()));
+      if (idle_vc >= 0 && partner[p].credits_for(idle_vc, 1'b0) != PRIVATE_CREDITS)
+        fail($sformatf("port %0d: link partner holds %0d private credits of idle vc %0d, expected its reserve of %0d", p, partner[p].credits_for(idle_vc, 1'b0), idle_vc, PRIVATE_CREDITS));
+    end
+
+    // keep the buffer full a while, then release the crossbar
+    wait_cycles(40);
+    for (int v = 0; v < 8; v++)
+      xbar[p].set_hold(v, 0);
+    drain_port(p);
+  endtask
+
   task automatic test_burst();
     int indexes [$];
     bit [127:0] entries [$];
@@ -1273,6 +1342,28 @@ module ipt_tb;
     wait_cycles(500);
     for (int p = 0; p < 4; p++)
       traffic_on[p] = 0;
+    drain(3000);
+
+    // every slot in use, then all but one VC's reserve
+    note("buffers filled behind held crossbar credits");
+    fork
+      begin
+        buffer_fill(0, 8, 11, -1);
+        buffer_fill(0, 5, 11, 3);
+      end
+      begin
+        buffer_fill(1, 8, 11, -1);
+        buffer_fill(1, 5, 11, 4);
+      end
+      begin
+        buffer_fill(2, 8, 11, -1);
+        buffer_fill(2, 5, 11, 5);
+      end
+      begin
+        buffer_fill(3, 8, 11, -1);
+        buffer_fill(3, 5, 11, 6);
+      end
+    join
     finish_checks(4'hF);
     note($sformatf("flowlet checks: %0d young decisions exact, %0d fresh choices", model.young_checked, model.old_checked));
   endtask
@@ -1502,6 +1593,60 @@ module ipt_tb;
     end
   endtask
 
+  task automatic wait_table_idle(input string what);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      reg_read(TBL_STATUS, status);
+      if (++polls > 200) begin
+        fail($sformatf("%s: TBL_STATUS.busy stays set", what));
+        break;
+      end
+    end while (status[0] !== 1'b0);
+  endtask
+
+  // Commit queued behind feedback records, with the staging words rewritten at once
+  task automatic staged_commit_case(input int index);
+    bit [127:0] first = {$urandom, $urandom, $urandom, $urandom};
+    bit [127:0] second = ~first;
+    longint start_cycle;
+    reg_write(TBL_INDEX, 32'(index));
+    for (int w = 0; w < 3; w++)
+      reg_write(TBL_DATA0 + 16'(4 * w), first[32 * w +: 32]);
+
+    // keep the update engine's queues full with feedback records
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 40; i++)
+        void'(send_packet(p, i % 8, 1, 200, feedback_flow(7, 5), 1'b0, 1'b1, cycle + 3 * i));
+    wait_cycles(40);
+
+    // commit, then stage the next entry while the commit is pending
+    model.table_commit_start(index, first, cycle);
+    start_cycle = cycle;
+    reg_write(TBL_DATA0 + 16'hC, first[127:96]);
+    note($sformatf("commit of entry %0d answered after %0d cycles", index, cycle - start_cycle));
+    for (int w = 0; w < 3; w++) begin
+      start_cycle = cycle;
+      reg_write(TBL_DATA0 + 16'(4 * w), second[32 * w +: 32]);
+      note($sformatf("TBL_DATA%0d write after the commit answered after %0d cycles", w, cycle - start_cycle));
+    end
+    reg_write(TBL_INDEX, 32'(index + 1));
+    wait_table_idle($sformatf("commit of entry %0d", index));
+    model.table_commit_done(index, cycle);
+    reg_check(TBL_INDEX, 32'(index + 1), "TBL_INDEX written during a commit");
+    for (int w = 0; w < 3; w++)
+      reg_check(TBL_DATA0 + 16'(4 * w), second[32 * w +: 32], $sformatf("TBL_DATA%0d written during a commit", w));
+    reg_check(TBL_DATA0 + 16'hC, first[127:96], "TBL_DATA3 after its commit");
+
+    // commit the second entry from the words held
+    model.table_commit_start(index + 1, second, cycle);
+    reg_write(TBL_DATA0 + 16'hC, second[127:96]);
+    wait_table_idle($sformatf("commit of entry %0d", index + 1));
+    model.table_commit_done(index + 1, cycle);
+    check_entry(index, first);
+    check_entry(index + 1, second);
+  endtask
+
   // Route-table rewrites under lookups, feedback overload
   task automatic test_rtab();
     int indexes [$];
@@ -1633,6 +1778,14 @@ module ipt_tb;
     check_entry(200, expected);
     model.table_commit_start(200, expected, cycle);
     model.table_commit_done(200, cycle);
+
+    // staging writes held while a commit is pending
+    note("staging writes while commits wait behind feedback records");
+    for (int r = 0; r < 3; r++) begin
+      staged_commit_case(34 + 2 * r);
+      drain(1000);
+    end
+    check_entry(200, expected);
     finish_checks(4'hF);
   endtask
 
@@ -1951,17 +2104,48 @@ module ipt_tb;
       void'(raw_head(p, v, 1, 50));
   endtask
 
+  // A discarded packet must leave its flowlet entry untouched. Entry 54 sends a fresh
+  // choice to port 41, and only a young entry naming slot 0 could send it to port 40.
+  task automatic discard_case(input int p);
+    bit [47:0] flow_x = random_flow();
+    bit [47:0] flow_d;
+    bit [47:0] flow_q;
+    int x;
+    int q;
+    do
+      flow_d = random_flow();
+    while (flow_hash(flow_d, model.hash_seed[p]) == flow_hash(flow_x, model.hash_seed[p]));
+    flow_q = flow_for_index(int'(flow_hash(flow_d, model.hash_seed[p])), model.hash_seed[p]);
+    x = send_packet(p, 1, 2, 52, flow_x);
+    wait_tail(x, 500);
+    wait_cycles(6);
+    void'(send_packet(p, 1, 1, 53, flow_d));
+    wait_cycles(14);
+    q = send_packet(p, 2, 1, 54, flow_q);
+    wait_head(q, 500);
+    expect_dest($sformatf("port %0d flow after a discarded packet on its index", p), q, 41);
+    expect_dest($sformatf("port %0d flow before the discarded packet", p), x, 5);
+  endtask
+
   task automatic test_framing();
     int indexes [$];
     bit [127:0] entries [$];
     bit [127:0] entry = four_minimal(16, 5);
     entry = set_cand(entry, 4, 44, 6);
-    indexes = '{50, 51};
-    entries = '{four_minimal(8, 7), entry};
+    indexes = '{50, 51, 52, 53, 54};
+    entries = '{four_minimal(8, 7), entry, set_cand(set_cand('0, 0, 5, 7), 1, 9, 0), '0, set_cand(set_cand('0, 0, 40, 0), 1, 41, 7)};
     bring_up(indexes, entries);
     for (int p = 0; p < 4; p++)
       configure_port(p, 48, 0, 4, 0);
     start_ports(4'hF);
+    note("discarded packets between two flows");
+    fork
+      discard_case(0);
+      discard_case(1);
+      discard_case(2);
+      discard_case(3);
+    join
+    wait_cycles(60);
     note("framing errors and flits without credit");
     for (int p = 0; p < 4; p++)
       framing_sequences(p);
