@@ -7,7 +7,7 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci bench-check early-check signoff clean
+.PHONY: all ci bench-check early-check clean
 
 all: ci
 

@@ -454,31 +454,36 @@ in the buffer's lists. The route-table partition has 4,541 cells (704 um2) and t
 (497 um2) of its own, both far below their estimates of 19,000 and 10,000, because their storage is
 in SRAM. The tile holds about 158,600 cells as synthesized, against the 125,000 estimated.
 
+The flow replaces every flip-flop by its scan twin (``SDFHx1``) before the floorplan, so the outlines
+below are sized on the scan netlist. On commit fb486dc the port has 37,847 cells with 7,715
+flip-flops, 5,901.3 um2 of cells after the swap, and the route table 816.9 um2.
+
 Port partition
-   The cells need 5,289.3 / 0.54 = 9,794.9 um2 of rows at 54%. The SRAM keep-outs with their halos
-   add 1,466.8 um2, for a core of 11,261.7 um2. The two buffer SRAMs stand one above the other at the
-   left edge, which sets the core height to 68.04 um (252 rows), and the width follows as 165.67 um.
-   With the rail margins the partition is 167.83 x 70.20 um. The buffer SRAMs are mirrored (MY) so
-   that their pins face the logic, 1.08 um from the edge so that the pins can escape, and the
-   flowlet SRAM (R0) stands near the right edge under the lookup pins.
+   The cells need 5,901.3 / 0.54 = 10,928 um2 of rows at 54%. The SRAM keep-outs with their halos add
+   1,466.8 um2, for a core of 12,395 um2. The two buffer SRAMs stand one above the other at the left
+   edge, which sets the core height to 68.04 um (252 rows), and the width follows as 182.30 um. With
+   the rail margins the partition is 184.46 x 70.20 um. The buffer SRAMs are mirrored (MY) so that
+   their pins face the logic, and the flowlet SRAM (R0) stands near the right edge under the lookup
+   pins.
 
 Route-table partition
-   The cells need 703.6 / 0.54 = 1,303 um2 of rows. The four table SRAMs stand on the bottom edge as
+   The cells need 816.9 / 0.54 = 1,512.8 um2 of rows. The four table SRAMs stand on the bottom edge as
    two facing pairs (MY, R0, MY, R0), so that every bank's pins face its own logic, and each pair
-   shares a channel of 8.32 um. The halo is 1.08 um on every side, because a halo of more than about
+   shares a channel of 9.50 um. The halo is 1.08 um on every side, because a halo of more than about
    1.4 um on the pin side would leave the channels too narrow for the cells at 54%. A band of rows
-   runs above them. The core is 84.62 x 88.56 um and the
-   partition 86.78 x 90.72 um. The plan's single row of R0 macros would have left bank 0's logic on
-   the side away from its pins.
+   runs above them. The core is 86.99 x 88.56 um and the partition 89.15 x 90.72 um. The plan's single
+   row of R0 macros would have left bank 0's logic on the side away from its pins.
 
 Tile
-   The left arm is the 5.4 um row-bus strip, a port and a 5.4 um channel wide: 178.63 um. It is a
-   2.7 um strip for the link pin buffers, four ports and three 5.4 um channels high, plus a 10.8 um
-   region at the top for the bridge and the congestion distribution: 312.66 um. The route-table
-   partition sits 5.4 um right of the arm, level with ports 0 and 1, which sets the die to
-   274.05 x 312.66 um with a notch of 93.26 x 177.66 um at the upper right. The notch is less than the
-   quarter that the switch floorplan asks for, because the ports came out larger than estimated. All
-   channels are 5.4 um, within the limit of 12 um.
+   The left arm is the 5.4 um row-bus strip, a port and a 5.4 um channel wide, and it is a 2.7 um
+   strip for the link pin buffers, four ports, three 5.4 um channels and a 10.8 um region at the top
+   for the bridge and the congestion distribution high. The die is twice the arm wide, so that its
+   notch is exactly the upper-right quarter that the switch keeps for the neighbouring tile's
+   repeaters: 392.69 x 312.66 um with a notch of 196.34 x 156.33 um, 92,083 um2 in all. The
+   route-table partition stands in the lower-right quarter at (196.34, 31.32), 5.4 um right of ports
+   0 and 1 and level with the channel between them, and ports 2 and 3 reach it down the channel along
+   the arm's right side. All channels are 5.4 um, within the limit of 12 um. Most of the lower-right
+   quarter is empty rows, because the ports came out larger than estimated.
 
 Port budgets
    ``flow/budgets.tcl`` holds the partition port budgets. A repeated top-level route at SS costs 0.65
@@ -513,10 +518,12 @@ Power grid
    partitions have M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um pitch and M6 straps of 0.288 um at
    5.4 um, with their supply pins on M6. At the kit's 5.4 um M5 pitch the route-table partition dropped
    1.06% next to the SRAM pins, and at 2.7 um 0.29%. The top has M7 straps of 0.544 um at 10.8 um and
-   M8 and M9 straps of 1.6 um at 10.8 um. For about 119 mW over 69,116 um2 the M8 and M9 mesh, with a
-   sheet resistance of 2.7 ohm a square, drops about 6.0 mV with feed points every 40 um on each net,
-   9.7 mV at 50 um and 14.5 mV at 60 um, so the feed points are 40 um apart, VSS offset by 20 um. These
-   top figures are estimates from a model of the mesh; no drop analysis of the top has run yet.
+   M8 and M9 straps of 1.6 um at 10.8 um. For about 119 mW over the 69,116 um2 of an earlier outline,
+   the M8 and M9 mesh, with an effective sheet resistance of 2.7 ohm a square for the straps of one
+   net, drops about 6.0 mV with feed points every 40 um on each net, 9.7 mV at 50 um and 14.5 mV at
+   60 um, so the feed points are 40 um apart, VSS offset by 20 um. These top figures are estimates from
+   a model of the mesh, made before the outline grew to 92,083 um2. No drop analysis of the top has
+   run yet.
 
 Power
 -----
@@ -568,25 +575,37 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
    * - ``workload``
      - all four ports, all eight VCs, two-flit packets, crossbar credits returned at once, a 24-cycle
        credit loop outside the tile, then one VC alone; prints ``port_gbps``,
-       ``cycles_per_decision`` and ``rowbus_latency_cycles``
+       ``cycles_per_decision`` and ``rowbus_latency_cycles``, and requires exactly 11 cycles for an
+       isolated head on either clock parity
    * - ``burst``
-     - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others
+     - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others,
+       and a buffer filled to its last slot with crossbar credits held, which must account for all 64
+       slots and each idle VC's three private credits
    * - ``flowlet``
      - flows that share an index, long packets on busy VCs, a flow held in the buffer past its timeout,
        write-back order
    * - ``rtab``
      - entry commits during lookups, feedback records and their credits, feedback overload and its
-       drop counter
+       drop counter, staging writes held while a commit waits behind feedback
    * - ``select``
      - scores, bias, disabled and throttled ports, the fallbacks, the LFSR sequence after a seed write,
        the congestion lag
    * - ``framing``
-     - every framing error, with no splicing and no stalled VC
+     - every framing error, with no splicing and no stalled VC, and a discarded packet followed by a
+       packet on the same flowlet index
    * - ``core_reset``
      - a core reset alone in mid-traffic, credits only after the enable, an AXI access and a link flit
        in the first cycle after the reset ends
    * - ``axi_reset``
      - an AXI reset alone in mid-access with core traffic running, and an access right after it
+
+The sign-off tool's mutants (one bit of an operator, condition, constant or register, inverted or
+stuck) are drawn over the whole RTL and run against these eight runs. On commit fb486dc the bench
+caught 26 of the 30 drawn over all modules and 17 of the 20 drawn in control logic. The four survivors
+over all modules change nothing that the pins can show: a clock inverted at one link register's gate,
+which is never read in the cycle it is written; one bit of the flow hash inverted, which relabels the
+256 flowlet entries without changing which flows share one; a second framing close on a flit that
+already carries its tail mark; and a lost reset on a free-list register that the reset forces anyway.
 
 ``workload`` defines the figures. ``port_gbps`` is the lowest row-bus rate over the four ports in a
 window of steady traffic, at 128 bits a cycle and 1 GHz. ``cycles_per_decision`` is the highest mean

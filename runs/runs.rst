@@ -1,0 +1,152 @@
+Runs
+====
+
+Each row is one flow run that decided something. WNS and TNS are setup figures at SS with ideal
+clocks unless the stage says otherwise. A dash means that the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S-01
+     - ``ipt_port``
+     - 782f68c
+     - synthesis, three depths
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 37,714 to 45,164 cells
+     - Buffer depth and mapping script
+   * - P-01
+     - ``ipt_port``
+     - 782f68c
+     - placement, two ABC scripts
+     - -313, -187
+     - -103, -55
+     - -
+     - -
+     - -
+     - +3.7% cell area for the second
+     - Buffer depth and mapping script
+   * - P-02
+     - ``ipt_port``
+     - d8439d0
+     - placement
+     - -186.6
+     - -54.4
+     - -
+     - 0 (earlier netlist)
+     - -
+     - 37,717 cells, 167.83 x 70.20 um
+     - First placement of the port partition
+   * - R-01
+     - ``ipt_rtab``
+     - before 782f68c
+     - floorplan, one R0 row
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan check failed
+     - Route-table macro arrangement
+   * - R-02
+     - ``ipt_rtab``
+     - d8439d0
+     - placement
+     - +110.5
+     - 0
+     - -
+     - 0 (earlier netlist)
+     - -
+     - 4,541 cells, 86.78 x 90.72 um
+     - Route-table macro arrangement
+   * - T-01
+     - ``bonefish_ipt``
+     - before 782f68c
+     - placement, global route stopped
+     - +160.7
+     - 0
+     - -
+     - not converged
+     - -
+     - 3,061 cells, L 274.05 x 312.66 um
+     - First placement of the tile top
+   * - P-03
+     - ``ipt_port``
+     - 88f4a03
+     - placement, with scan
+     - -32.7
+     - -1.62
+     - -
+     - -
+     - -
+     - 37,847 cells, 7,014 um2
+     - Port timing at placement
+   * - P-04
+     - ``ipt_port``, ``ipt_rtab``
+     - 53c5fe6
+     - placement, with and without scan
+     - -64.6, +92.0
+     - -9.70, 0
+     - -
+     - -
+     - -
+     - +10.6% and +16.1% cell area
+     - Scan replacement before the floorplan
+   * - T-02
+     - ``bonefish_ipt``
+     - 13b6f57
+     - placement, quarter notch
+     - +171.0
+     - 0
+     - -
+     - -
+     - -
+     - L 362.02 x 312.66 um
+     - Tile outline with a quarter notch
+   * - F-01
+     - ``ipt_port``
+     - fb486dc
+     - placement, with scan
+     - -32.7
+     - -1.62
+     - -
+     - -
+     - -
+     - 37,847 cells, 184.46 x 70.20 um, 57%
+     - Placement at the first landing
+   * - F-02
+     - ``ipt_rtab``
+     - fb486dc
+     - placement, with scan
+     - +92.0
+     - 0
+     - -
+     - -
+     - -
+     - 4,541 cells, 89.15 x 90.72 um
+     - Placement at the first landing
+   * - F-03
+     - ``bonefish_ipt``
+     - fb486dc
+     - placement, with scan
+     - +160.4
+     - 0
+     - -
+     - -
+     - -
+     - L 392.69 x 312.66 um
+     - Placement at the first landing
