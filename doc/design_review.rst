@@ -1,10 +1,9 @@
 Bonefish-IPT design review
 ==========================
 
-The plan was reviewed before design work began, by reviewers who had no part in it and who read only
-the requirements and the plan. They worked concrete cases through it and reported the faults that they
-could show. The plan was fixed, and each change of the architecture since then has had the same kind
-of review. The tables give the failing case, its severity, the fix or the reason for none, and the
+The plan was reviewed before design work began, from the requirements and the plan alone, by working
+concrete cases through it and keeping only the faults that a case could show. The plan was fixed, and
+each change of the architecture since then has had the same kind of review. The tables give the failing case, its severity, the fix or the reason for none, and the
 bench run, test or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review of the plan
@@ -163,8 +162,8 @@ These cases were found by reading the plan. Each is now a directed test.
 Review of the changed plan
 --------------------------
 
-The plan changed for the second review's fixes. A reviewer who read only the requirements and the
-changed plan worked cases through it.
+The plan changed for the second review's fixes. The changed plan was reviewed in the same way, from
+the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +221,8 @@ Review of the measured plan
 ---------------------------
 
 After the first synthesis and placement the plan took the measured sizes, the floorplan that they
-gave and the bridge's tag scheme. A reviewer who read only the requirements, the specification and
-the interface document worked cases through them.
+gave and the bridge's tag scheme. It was reviewed in the same way, from the requirements, the
+specification and the interface document alone.
 
 .. list-table::
    :header-rows: 1
