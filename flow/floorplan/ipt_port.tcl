@@ -39,7 +39,8 @@ if {[llength [[ord::get_db_block] getRows]] == 0} {
   # Macros by master, lower-left corners in instance-name order, pins toward their logic
   # The buffer SRAMs stand at the left edge, under the row-bus pins, and face the logic to their right.
   # They stand off the edge so that the left pins can leave on M4 and cross them on M6.
-  # The flowlet SRAM stands at the top edge near the lookup pins and faces the decision logic to its left.
+  # The flowlet SRAM stands at the top edge near the lookup pins and faces them, since the placer
+  # gathers the flowlet logic between the macro and the lookup pins on the right edge.
   set core_right [expr {$core_width + $margin}]
   set core_top [expr {$core_height + $margin}]
   set pin_escape 1.08
@@ -50,7 +51,7 @@ if {[llength [[ord::get_db_block] getRows]] == 0} {
   set flowlet_y [expr {$core_top - 42.0 - 0.12}]
   set macro_sites [list \
     fakeregfile_128x64 right [list [list $buffer_x $buffer_low] [list $buffer_x $buffer_high]] \
-    fakeram7_256x32 left [list [list [format %.3f $flowlet_x] [format %.3f $flowlet_y]]] \
+    fakeram7_256x32 right [list [list [format %.3f $flowlet_x] [format %.3f $flowlet_y]]] \
   ]
 }
 
