@@ -2,7 +2,9 @@ Placement at the first landing (F-01 to F-03)
 =============================================
 
 ``make place-ipt_port place-ipt_rtab abstract-ipt_port abstract-ipt_rtab place-bonefish_ipt`` and the
-three pictures were run on commit fb486dc on 2026-12-21 with four threads. Every flip-flop is a scan
+three pictures were run on commit fb486dc on 2026-12-21 with four threads. The port was placed again
+on commit 8dc35b1, which turns the flowlet SRAM to face the lookup pins (the floorplan check had found
+its logic on that side), and F-01 gives that run. Every flip-flop is a scan
 flip-flop, the clock gates are ``ICGx1`` cells, and timing is at SS with 5% derates, 30 ps setup
 uncertainty and ideal clocks. The top reads the partitions' placed abstracts with their SS views.
 
@@ -17,8 +19,8 @@ uncertainty and ideal clocks. The top reads the partitions' placed abstracts wit
    * - ``ipt_port``
      - 184.46 x 70.20
      - sized at 54%, 57% placed with the SRAMs
-     - -32.7
-     - -1.62
+     - -32.9
+     - -2.16
    * - ``ipt_rtab``
      - 89.15 x 90.72
      - sized at 54%
@@ -32,7 +34,7 @@ uncertainty and ideal clocks. The top reads the partitions' placed abstracts wit
 
 .. code-block:: text
 
-   ipt_port:      Design area 7014 um^2 57% utilization.  worst slack max -32.7   tns max -1616.7
+   ipt_port:      worst slack max -32.9   tns max -2164.8
    ipt_rtab:      Design area 6538 um^2 85% utilization.  worst slack max 92.0    tns max 0.0
    bonefish_ipt:  Design area 60813 um^2 50% utilization. worst slack max 160.4   tns max 0.0
 

@@ -119,10 +119,10 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - Tile outline with a quarter notch
    * - F-01
      - ``ipt_port``
-     - fb486dc
+     - 8dc35b1
      - placement, with scan
-     - -32.7
-     - -1.62
+     - -32.9
+     - -2.16
      - -
      - -
      - -

@@ -15,7 +15,8 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The figures here come from commit fb486dc (runs F-01 to F-03 and the CI checks on that commit).
+The figures here come from commit fb486dc (runs F-02 and F-03, and the bench) and commit 8dc35b1
+(run F-01 and the CI checks).
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
@@ -42,7 +43,7 @@ Open:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, port partition | WNS within 5% of 1.0 ns | -32.7 ps at placement | F-01 |
+| Core clock at SS, port partition | WNS within 5% of 1.0 ns | -32.9 ps at placement | F-01 |
 | Core clock at SS, route-table partition | WNS within 5% of 1.0 ns | +92.0 ps at placement | F-02 |
 | Core clock at SS, top | WNS within 5% of 1.0 ns | +160.4 ps at placement | F-03 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload`, fb486dc |
