@@ -28,7 +28,7 @@ Closed:
   5% of the 1.0 GHz period at SS.
 
 Open:
-- The workload misses two locked goals by a hair: 127.77 Gb/s against 128 and 2.004 cycles a
+- The workload narrowly misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a
   decision against 2 (listed in `signoff/pending`). Credits return one a cycle while a departing tail
   frees two slots, so the link partner now and then runs out of credits.
 - The port partition is about 1.6 times its estimate of 24,000 cells, and the tile about 158,000
@@ -49,7 +49,7 @@ Open:
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload`, fb486dc |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload`, fb486dc |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload`, fb486dc |
-| Lookup round trip | at most 6 cycles | 4 (assertion holds at 6) | every bench run |
+| Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run, fb486dc |
 | Starting utilization of each partition | 54% | sized at 54% on the scan netlist | F-01, F-02 |
 | Channels between partitions | at most 12 um | 5.4 um | F-03, floorplan check |
 | Notch | the upper-right quarter | 196.34 x 156.33 um of 392.69 x 312.66 um | F-03, floorplan check |
