@@ -661,11 +661,12 @@ module bonefish_ipt #(
 
     // A request still open after five cycles would be registered in the
     // port more than six cycles after it left
-    assert property (@(posedge clk) disable iff (!port_rst_n[p])
-      outstanding_q - 3'(port_lkr_valid[p]) <= recent);
-
-    assert property (@(posedge clk) disable iff (!port_rst_n[p])
-      !(port_lkr_valid[p] && outstanding_q == 3'd0));
+    always_ff @(posedge clk) begin
+      if (port_rst_n[p]) begin
+        assert (outstanding_q - 3'(port_lkr_valid[p]) <= recent);
+        assert (!(port_lkr_valid[p] && outstanding_q == 3'd0));
+      end
+    end
   end
 
 endmodule

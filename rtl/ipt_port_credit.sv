@@ -162,11 +162,15 @@ module ipt_port_credit
       shared_outstanding <= 7'd0;
       queue_room <= 7'(HQ_DEPTH);
     end else if (return_allowed) begin
-      private_outstanding <= private_returned;
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_outstanding[v] <= private_returned[v];
+      end
       shared_outstanding <= shared_returned;
       queue_room <= room_returned;
     end else begin
-      private_outstanding <= private_kept;
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_outstanding[v] <= private_kept[v];
+      end
       shared_outstanding <= shared_kept;
       queue_room <= room_kept;
     end
@@ -182,10 +186,14 @@ module ipt_port_credit
       shared_tag <= 3'd0;
     end else begin
       if (return_allowed) begin
-        private_pending <= waiting_returned;
+        for (int v = 0; v < NUM_VC; v++) begin
+          private_pending[v] <= waiting_returned[v];
+        end
         shared_pending <= pool_returned;
       end else begin
-        private_pending <= waiting_kept;
+        for (int v = 0; v < NUM_VC; v++) begin
+          private_pending[v] <= waiting_kept[v];
+        end
         shared_pending <= pool_kept;
       end
       // Tag shared returns with the VC of the last freed shared slot

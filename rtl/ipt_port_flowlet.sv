@@ -73,9 +73,13 @@ module ipt_port_flowlet
   );
     logic [15:0] age_carry;
     logic [15:0] age;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [15:0] limit_carry;
+    // verilator lint_on UNUSEDSIGNAL
     age_carry = carries(arrival, ~stamp, 1'b1);
     age = arrival ^ ~stamp ^ 16'({age_carry, 1'b1});
-    return valid && (age[15] || !carries({1'b0, age[14:0]}, {1'b0, ~timeout}, 1'b1)[14]);
+    limit_carry = carries({1'b0, age[14:0]}, {1'b0, ~timeout}, 1'b1);
+    return valid && (age[15] || !limit_carry[14]);
   endfunction
 
   // Count prescaler ticks

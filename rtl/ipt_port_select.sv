@@ -91,7 +91,7 @@ module ipt_port_select (
     assign congestion[24*group +: 24] = group_level;
   end
 
-  typedef logic [26:0] rows_t [12];
+  typedef logic [11:0][26:0] rows_t;
 
   // Compress rows with carry-save adders
   // Every sum here is a non-negative total below 2^27, so the carries shifted out are zero.
@@ -100,7 +100,7 @@ module ipt_port_select (
     input int    count_in,
     input int    levels
   );
-    logic [26:0] rows [12];
+    rows_t       rows;
     logic [26:0] a;
     logic [26:0] b;
     logic [26:0] c;
@@ -244,11 +244,13 @@ module ipt_port_select (
   );
 
   always_ff @(posedge one_clk) begin
-    one_score <= score;
-    one_port <= entry_port;
-    one_allowed <= entry_allowed;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      one_score[k] <= score[k];
+      one_port[k] <= entry_port[k];
+      one_allowed[k] <= entry_allowed[k];
+    end
     for (int row = 0; row < 6; row++) begin
-      one_total[row] <= total_rows[row][10:0];
+      one_total[row] <= 11'(total_rows[row]);
     end
     one_slot <= resp_slot;
   end
@@ -260,8 +262,8 @@ module ipt_port_select (
   // order. Its odd multiples up to 15 are kept in registers for the radix-16 product.
   logic [15:0] lfsr;
   logic [15:0] lfsr_next;
-  logic [19:0] lfsr_odd [8];
-  logic [19:0] lfsr_odd_next [8];
+  logic [7:0][19:0] lfsr_odd;
+  logic [7:0][19:0] lfsr_odd_next;
   logic [19:0] eleven_sum;
   logic [19:0] eleven_carry;
   logic [19:0] thirteen_sum;
@@ -304,7 +306,7 @@ module ipt_port_select (
   end
 
   // Pick a digit multiple
-  function automatic logic [19:0] multiple(input logic [3:0] digit, input logic [19:0] odd [8]);
+  function automatic logic [19:0] multiple(input logic [3:0] digit, input logic [7:0][19:0] odd);
     logic [19:0] value;
     if (digit == 4'd0) begin
       value = 20'd0;
@@ -327,7 +329,9 @@ module ipt_port_select (
 
   always_comb begin
     rows_t rows;
+    // verilator lint_off UNUSEDSIGNAL
     rows_t reduced;
+    // verilator lint_on UNUSEDSIGNAL
     for (int k = 0; k < CANDIDATES; k++) begin
       for (int row = 0; row < 12; row++) begin
         rows[row] = (row <= k) ? 27'(one_score[row]) : 27'd0;
@@ -355,7 +359,7 @@ module ipt_port_select (
     end
     for (int operand = 0; operand < 2; operand++) begin
       for (int digit = 0; digit < 3; digit++) begin
-        rows[3*operand+digit] = 27'(multiple(4'(reduced[operand][4*digit +: 4]), lfsr_odd)) << (4 * digit);
+        rows[3*operand+digit] = 27'(multiple(4'(reduced[operand] >> (4 * digit)), lfsr_odd)) << (4 * digit);
       end
     end
     reduced = compress(rows, 6, 6);
@@ -390,10 +394,12 @@ module ipt_port_select (
   );
 
   always_ff @(posedge two_clk) begin
-    two_prefix_sum <= prefix_sum;
-    two_prefix_carry <= prefix_carry;
-    two_port <= one_port;
-    two_allowed <= one_allowed;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      two_prefix_sum[k] <= prefix_sum[k];
+      two_prefix_carry[k] <= prefix_carry[k];
+      two_port[k] <= one_port[k];
+      two_allowed[k] <= one_allowed[k];
+    end
     two_scaled_sum <= scaled_sum;
     two_scaled_carry <= scaled_carry;
     two_slot <= one_slot;
@@ -402,16 +408,25 @@ module ipt_port_select (
   // Compare the prefix sums with the threshold
   // P > (X >> 16) holds exactly when P * 2^16 - X - 1 is not negative. The low 16 bits of X
   // only give a carry into the upper part.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [19:0]           low_carries;
+  // verilator lint_on UNUSEDSIGNAL
   logic                  low_carry;
   logic [CANDIDATES-1:0] above;
 
-  assign low_carry = carries(20'(~two_scaled_sum[15:0]), 20'(~two_scaled_carry[15:0]), 1'b1)[15];
+  assign low_carries = carries(20'(~two_scaled_sum[15:0]), 20'(~two_scaled_carry[15:0]), 1'b1);
+  assign low_carry = low_carries[15];
 
   always_comb begin
     rows_t rows;
+    // verilator lint_off UNUSEDSIGNAL
     rows_t reduced;
+    // verilator lint_on UNUSEDSIGNAL
     logic [11:0] first;
     logic [11:0] second;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [19:0] top_carries;
+    // verilator lint_on UNUSEDSIGNAL
     for (int k = 0; k < CANDIDATES; k++) begin
       for (int row = 0; row < 12; row++) begin
         rows[row] = 27'd0;
@@ -423,7 +438,8 @@ module ipt_port_select (
       reduced = compress(rows, 4, 6);
       first = reduced[0][11:0];
       second = reduced[1][11:0];
-      above[k] = !(first[11] ^ second[11] ^ carries(20'(first[10:0]), 20'(second[10:0]), low_carry)[10]);
+      top_carries = carries(20'(first[10:0]), 20'(second[10:0]), low_carry);
+      above[k] = !(first[11] ^ second[11] ^ top_carries[10]);
     end
   end
 

@@ -119,8 +119,11 @@ module ipt_rtab_update (
     assign channel_head[c] = channel_data[c][channel_read_ptr[c]];
 
     // Credits bound every channel to its depth
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(record_valid_q[c] && channel_count[c] == 3'(ipt_pkg::FBK_CREDITS) && !channel_pop[c]));
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(record_valid_q[c] && channel_count[c] == 3'(ipt_pkg::FBK_CREDITS) && !channel_pop[c]));
+      end
+    end
   end
 
   // Pick the next channel round robin
