@@ -470,7 +470,6 @@ foreach net_name {VDD VSS} {
 }
 
 # Scan flops
-# The chains are stitched in a later stage, so only the swap is judged here.
 set scan_cells 0
 set plain_flops {}
 set open_pins {}
@@ -495,7 +494,86 @@ if {[llength $plain_flops] > 0} {
 if {[llength $open_pins] > 0} {
   fail "[llength $open_pins] unconnected scan pins: [lrange $open_pins 0 4]"
 }
-puts "note scan chains not traced: $scan_cells scan flops await stitching"
+
+# Scan chains from scan_in to scan_out
+# Each hop is the one scan input or partition scan input that a net reaches through buffers, and a
+# chain passes through a partition from its scan_in[i] to its scan_out[i].
+proc scan_successors {net chain} {
+  set next {}
+  set at_end 0
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] >= 0} {
+      set at_end 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set mterm_name [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if {$mterm_name eq "SI" && [string match SDF* [$master getName]]} {
+        lappend next [list flop [[[$iterm getInst] findITerm QN] getNet]]
+      } elseif {[$master isBlock] && $mterm_name eq "scan_in\[$chain\]"} {
+        lappend next [list block [[[$iterm getInst] findITerm "scan_out\[$chain\]"] getNet]]
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $next $at_end]
+}
+set chain_count [expr {$level eq "bonefish_ipt" ? 12 : 8}]
+set chained 0
+set crossings 0
+set broken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend broken "scan_in\[$chain\] missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended 0
+  while {$length <= $scan_cells} {
+    lassign [scan_successors $net $chain] next at_end
+    if {$at_end} {
+      set ended 1
+      break
+    }
+    if {[llength $next] != 1 || [lindex $next 0 1] eq "NULL"} {
+      break
+    }
+    lassign [lindex $next 0] kind net
+    if {$kind eq "block"} {
+      incr crossings
+    }
+    incr length
+  }
+  if {$ended} {
+    incr chained $length
+  } else {
+    lappend broken "chain $chain stops after $length hops at [$net getName]"
+  }
+}
+set tied 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      incr tied
+    }
+  }
+}
+if {[llength $broken] > 0} {
+  fail "scan chains broken: [lrange $broken 0 3]"
+} elseif {$tied > 0} {
+  fail "$tied scan inputs tied off"
+} elseif {$chained - $crossings != $scan_cells} {
+  fail "[expr {$chained - $crossings}] of $scan_cells scan flops on the chains"
+} else {
+  pass "$chain_count scan chains hold all $scan_cells scan flops and cross partitions $crossings times"
+}
 
 if {$failures > 0} {
   puts "floorplan check: $level FAILED ($failures)"

@@ -1,17 +1,18 @@
 # Repair and legalization
 source [file dirname [info script]]/common.tcl
-read_stage 3_1_gplace
+read_stage 3_2_stitch
 source $flow_root/flow/floorplan/$level.tcl
 set_parasitic_model
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
-# Repair slew, capacitance and fanout
+# Buffer the ports, then repair slew, capacitance and fanout
 # The functional constraints hold scan_en and test_mode at 0, so repair_design would leave their
 # nets, which reach every scan flop and clock gate, unbuffered. Lift the case analysis for the
 # repair and restore it for the reports.
 estimate_parasitics -placement
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_controls
 

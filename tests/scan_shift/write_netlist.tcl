@@ -1,0 +1,15 @@
+# Shift simulation netlist
+read_db $::env(SCAN_DB)
+
+# Drop cells without logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
+puts "scan_shift: wrote $::env(SCAN_NETLIST)"
