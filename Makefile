@@ -7,12 +7,14 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci bench-check early-check clean
+.PHONY: all ci bench-check early-check signoff signoff-build signoff-runs handoff clean
 
 all: ci
 
 include flow/flow.mk
 include model/model.mk
+include tests/scan_shift/scan.mk
+include checks/checks.mk
 
 # Check each level's configuration, sources and bench
 # The mutants are drawn over the whole RTL, so they run once, at the top.
@@ -30,7 +32,56 @@ early-check: abstract-ipt_port abstract-ipt_rtab synth-bonefish_ipt
 	signoff run signoff/ipt_rtab.toml --early build/flow/ipt_rtab/3_place.odb --out build/signoff_ci/ipt_rtab-early
 	signoff run signoff/bonefish_ipt.toml --early build/flow/bonefish_ipt/1_synth.v --out build/signoff_ci/bonefish_ipt-early
 
-ci: bench-check flow-ci early-check floorplan-check floorplan-check-case
+ci: bench-check flow-ci early-check floorplan-check floorplan-check-case floorplan-check-scan-case
+
+# Release build and sign-off
+# Every level is rebuilt to GDS, the top on the partitions' final abstracts, and the command runs whole
+# at each level, partitions first. A level that fails does not stop the others, and the target fails
+# at the end.
+SIGNOFF_LEVELS := ipt_port ipt_rtab bonefish_ipt
+signoff-build:
+	$(MAKE) ABSTRACT_STAGE=6_final gds-ipt_port gds-ipt_rtab abstract-ipt_port abstract-ipt_rtab
+	$(MAKE) ABSTRACT_STAGE=6_final gds-bonefish_ipt
+
+signoff-runs:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff run: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+signoff: signoff-build
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) ABSTRACT_STAGE=6_final own-checks || status=1; \
+	exit $$status
+
+# Own scripts for the targets that the command does not measure
+# They read the whole runs, so they follow signoff-runs.
+own-checks:
+	status=0; \
+	for level in ipt_port ipt_rtab bonefish_ipt; do \
+	  $(MAKE) scan-shift-$$level SCAN_DESIGN_ipt_port=build/flow/ipt_port/6_final.odb \
+	    SCAN_DESIGN_ipt_rtab=build/flow/ipt_rtab/6_final.odb SCAN_DESIGN_bonefish_ipt=build/flow/bonefish_ipt/6_final.odb || status=1; \
+	done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# Hand-off views of each level
+handoff: signoff-build
+	mkdir -p build/handoff
+	for level in ipt_port ipt_rtab; do \
+	  cp build/flow/$$level/abstract/$$level.lef build/flow/$$level/abstract/$$level\_*.lib build/handoff/; \
+	done
+	for level in $(SIGNOFF_LEVELS); do \
+	  cp build/flow/$$level/6_final.gds build/handoff/$$level.gds; \
+	  cp build/flow/$$level/6_final.v build/handoff/$$level.v; \
+	  cp build/flow/$$level/6_final.spef build/handoff/$$level.spef; \
+	  cp flow/sdc/$$level.sdc build/handoff/; \
+	done
+	cp flow/budgets.tcl build/handoff/
+	ls build/handoff
 
 clean:
 	rm -rf build/*

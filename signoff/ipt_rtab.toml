@@ -1,10 +1,13 @@
 include = "signoff/ipt_rtab.limits.toml"
 design = "designs/ipt_rtab.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/ipt_rtab/1_synth.v"
-odb = "build/flow/ipt_rtab/6_final.odb"
-gds = "build/flow/ipt_rtab/6_final.gds"
+synth = "$flow/ipt_rtab/1_synth.v"
+odb = "$flow/ipt_rtab/6_final.odb"
+gds = "$flow/ipt_rtab/6_final.gds"
 
 [[mode]]
 name = "func"

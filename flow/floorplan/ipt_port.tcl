@@ -46,7 +46,8 @@ if {[llength [[ord::get_db_block] getRows]] == 0} {
   set pin_escape 1.08
   set buffer_x [expr {$margin + $pin_escape}]
   set buffer_low [expr {$margin + $row_height}]
-  set buffer_high [expr {$buffer_low + 33.6}]
+  # The upper one stands a row higher, because each moves up to a track pitch to put its pins on tracks.
+  set buffer_high [expr {$buffer_low + 33.6 + $row_height}]
   set flowlet_x [expr {round(($core_right - 40.0) / $site_width) * $site_width}]
   set flowlet_y [expr {$core_top - 42.0 - 0.12}]
   set macro_sites [list \

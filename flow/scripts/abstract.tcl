@@ -3,9 +3,21 @@ source [file dirname [info script]]/common.tcl
 
 # Load without the clock port's driver, which write_timing_model would add to every arc
 set ::views 1
-read_stage 3_place
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
+set clock_tree_built [expr {$stage ni {3_place}}]
+set ::clock_tree_built $clock_tree_built
+read_stage $stage
 set_parasitic_model
-estimate_parasitics -placement
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Read the final parasitics, or estimate them from the placement
+if {$stage eq "6_final"} {
+  read_spef $out/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write this corner's timing view and the layout view
 # Each corner runs in a session of its own, because with several loaded every view gets the slow
@@ -13,4 +25,4 @@ estimate_parasitics -placement
 set view ${level}_[string tolower $corner]
 write_timing_model -library_name $view -cell_name $level $out/abstract/$view.lib
 write_abstract_lef -bloat_occupied_layers $out/abstract/$level.lef
-puts "Abstract: $out/abstract/$level.lef and $view.lib"
+puts "Abstract: $out/abstract/$level.lef and $view.lib from $stage"

@@ -19,25 +19,37 @@ foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
 }
 
-# Read one corner's timing, the slow one unless CORNER names another
+# Read the timing of one corner, the slow one unless CORNER names another, or of every corner in CORNERS
+# Stages that repair hold load the slow and the fast corner together.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
 source $platform/liberty_suppressions.tcl
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-      read_liberty $file
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner_name $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner_name]] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE INVBUF SEQ} {
+      # Take the platform's release where the kit ships two of a library.
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_2*.lib*]]
+      read_liberty {*}$corner_option [lindex $files 0]
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+  }
+
+  # Read partition abstracts at the top
+  if {$level eq "bonefish_ipt"} {
+    foreach partition $partitions {
+      read_liberty {*}$corner_option $::env(FLOW_OUT)/$partition/abstract/${partition}_[string tolower $corner_name].lib
     }
   }
 }
-foreach master $sram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
-
-# Read partition abstracts at the top
 if {$level eq "bonefish_ipt"} {
   foreach partition $partitions {
     read_lef $::env(FLOW_OUT)/$partition/abstract/$partition.lef
-    read_liberty $::env(FLOW_OUT)/$partition/abstract/${partition}_[string tolower $corner].lib
   }
 }
 

@@ -32,6 +32,28 @@ source $flow_root/flow/floorplan/$level.tcl
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
+# Distance that puts an instance's pins on a layer onto that layer's tracks
+proc pin_track_shift {inst layer_name axis} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $layer_name]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    if {[$shape getTechLayer] ne $layer} continue
+    set box [$iterm getBBox]
+    if {$axis eq "x"} {
+      lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+      lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [expr {($step - ($center - $origin) % $step) % $step}]
+  }
+  return 0
+}
+
 # Place macros by master
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,6 +72,18 @@ foreach {master_name facing corners} $macro_sites {
       set orientation [orientation_facing [$inst getMaster] $side]
     }
     place_macro -macro_name [$inst getName] -location $corner -orientation $orientation -exact
+
+    # Move the macro onto its pins' tracks
+    # SRAM and partition pins are single-track shapes at the macro edge, so a pin between tracks has
+    # no access.
+    set shift_x [pin_track_shift $inst M5 x]
+    set shift_y [pin_track_shift $inst M4 y]
+    if {$shift_x != 0 || $shift_y != 0} {
+      lassign [$inst getLocation] location_x location_y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$location_x + $shift_x}] [expr {$location_y + $shift_y}]
+      set corner [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+    }
     $inst setPlacementStatus FIRM
     puts "Macro [$inst getName] ($master_name) at $corner, $orientation, pins $side"
   }

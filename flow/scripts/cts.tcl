@@ -1,0 +1,167 @@
+# Clock tree and timing repair
+source [file dirname [info script]]/common.tcl
+read_stage 3_place
+source $flow_root/flow/floorplan/$level.tcl
+set_parasitic_model
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, against 19 on M5 where the tree is routed.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off their nets
+# The tree builder would put them on a macro tree of their own, ahead of the registers they talk to.
+# Each is hung beside the leaf buffer of the nearest register of its old net once the tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance inf
+    foreach sink [$net getITerms] {
+      set sink_inst [$sink getInst]
+      if {[[$sink_inst getMaster] isBlock] || ![$sink isInputSignal]} continue
+      if {![string match SDF* [[$sink_inst getMaster] getName]]} continue
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts "Clock: [$inst getName]/[[$iterm getMTerm] getName] has no register on [$net getName] and stays on it"
+      continue
+    }
+    lappend sram_clock_pins [list $iterm $nearest]
+    $iterm disconnect
+  }
+}
+puts "Clock: [llength $sram_clock_pins] SRAM clock pins taken off for the tree"
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Hang each SRAM on a clock buffer beside its register's leaf buffer
+# The new buffer takes the leaf buffer's input, so the SRAM clock has the register's depth without
+# loading the register's leaf net.
+set clock_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_buffers {}
+foreach pair $sram_clock_pins {
+  lassign $pair iterm register_pin
+  set sram [$iterm getInst]
+  if {![dict exists $sram_buffers [$sram getName]]} {
+    set leaf_driver [[$register_pin getNet] getFirstOutput]
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    if {$leaf_input eq "NULL"} {
+      error "[$sram getName] has no clock buffer beside it to copy"
+    }
+    set parent [$leaf_input getNet]
+    set index [dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block $clock_buffer_master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers [$sram getName] $net
+  }
+  set net [dict get $sram_buffers [$sram getName]]
+  $iterm connect $net
+  puts "Clock: [$sram getName]/[[$iterm getMTerm] getName] on [$net getName] beside [[[[$register_pin getNet] getFirstOutput] getInst] getName]"
+}
+
+# Legalize the tree buffers
+detailed_placement
+
+# Time with the built tree
+# The SDC is read again so that port budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+run_strict STA {read_sdc $::env(SDC_FILE)}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clock arrival at the registers of a clock
+proc mean_register_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay the AXI clock tree to the core clock tree
+# The bridge crosses between the two clocks with timed single-register paths, and the core tree is
+# balanced to the partitions' insertion delay, so the AXI registers would clock hundreds of ps early.
+# A chain of buffers at the axi_clk port makes up the difference.
+set axi_port [$block findBTerm axi_clk]
+if {$axi_port ne "NULL"} {
+  set axi_net [[$axi_port getNet] getName]
+  lassign [$axi_port getFirstPinLocation] found port_x port_y
+  for {set step 0} {$step < 200} {incr step} {
+    set core_arrival [mean_register_arrival clk]
+    set axi_arrival [mean_register_arrival axi_clk]
+    if {$core_arrival - $axi_arrival < 10.0} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $axi_net \
+      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns [expr {$port_y - 2000}]]] \
+      -buffer_name axi_clk_delay_$step -net_name axi_clk_delay_$step
+    estimate_parasitics -placement
+  }
+  puts [format "Clock: %d buffers put axi_clk registers at %.1f ps against %.1f ps on clk" \
+    $step $axi_arrival $core_arrival]
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $out/4_cts_latency.rpt
+
+# Repair setup, then hold at both corners
+# The test controls are freed for hold repair, so that shift paths through SI are repaired too.
+# Hold buffers may cost setup on paths that have slack to spare, so setup is repaired again after them.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+# Free the kit's hold buffers, which the platform bars with the other fractional-drive cells.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8 -allow_setup_violations -verbose
+set_dont_use $hold_cells
+set_case_analysis 0 $test_controls
+repair_timing -setup -repair_tns 100 -verbose
+
+# Legalize and check
+detailed_placement
+check_placement -verbose
+puts "Placement: legal after the tree"
+
+# Report timing after the tree
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner_name [string tolower $corners] {
+  puts "Corner $corner_name"
+  report_checks -corner $corner_name -path_delay max -format end -digits 1
+  report_checks -corner $corner_name -path_delay min -format end -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_design_area
+
+write_db $out/4_cts.odb

@@ -1,0 +1,79 @@
+# Global and detailed routing
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_stage 4_cts
+source $flow_root/flow/floorplan/$level.tcl
+set_parasitic_model
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# Route on M2 up to the level's top layer
+# M1 carries the cell rails, and the layer adjustment keeps room on the lower layers for pin access.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+pin_access
+global_route -congestion_report_file $out/5_congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+# Free the kit's hold buffers, which the platform bars with the other fractional-drive cells.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8 -verbose
+set_dont_use $hold_cells
+set_case_analysis 0 $test_controls
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_congestion_timing.rpt
+
+# Report timing at global route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner_name [string tolower $corners] {
+  puts "Corner $corner_name"
+  report_checks -corner $corner_name -path_delay max -format end -digits 1
+  report_checks -corner $corner_name -path_delay min -format end -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+write_db $out/5_1_grt.odb
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 20
+
+# Fill the rows with decaps and fillers of each threshold voltage
+# Fill goes in ahead of detailed routing, so the router sees it.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# Route in detail
+detailed_route -output_drc $out/5_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+# Repair antennas left after detailed routing
+if {[check_antennas -report_file $out/5_antenna.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $out/5_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $out/5_antenna.rpt
+}
+
+write_db $out/5_route.odb
