@@ -15,6 +15,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/scan_shift/scan.mk
 include checks/checks.mk
+include tb/tb.mk
 
 # Check each level's configuration, sources and bench
 # The mutants are drawn over the whole RTL, so they run once, at the top.
@@ -65,6 +66,7 @@ own-checks:
 	  $(MAKE) scan-shift-$$level SCAN_DESIGN_ipt_port=build/flow/ipt_port/6_final.odb \
 	    SCAN_DESIGN_ipt_rtab=build/flow/ipt_rtab/6_final.odb SCAN_DESIGN_bonefish_ipt=build/flow/bonefish_ipt/6_final.odb || status=1; \
 	done; \
+	$(MAKE) xcheck || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

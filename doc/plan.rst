@@ -532,6 +532,32 @@ The static IR-drop limit of 2.5% per rail is shared between the levels, because 
 2.0% for the top and 0.5% for each partition. For the analysis each ``fakeram_256x128`` draws
 2.0 mW, each ``fakeregfile_128x64`` 1.2 mW and each ``fakeram7_256x32`` 0.6 mW.
 
+Clock trees
+-----------
+
+Each partition builds its own tree on ``clk``, with ``BUFx12f`` at the root and ``BUFx4`` to
+``BUFx12f`` below, and clock wires estimated on M5 (about 19 ohm/um, against the platform's 51). The
+tree builder balances the clock gates and the flip-flops as two trees, and in both partitions the
+registers behind a gate and the others arrive within a few picoseconds of each other on average. The
+SRAM clock pins are taken off the clock net before the tree is built, because the builder would put
+them on a tree of their own, and each SRAM is then hung on a new clock buffer that takes the input of
+the leaf buffer of the nearest flip-flop on its old net. The SRAM clock then has the flip-flops' depth
+without loading their leaf net.
+
+At the top the partitions' clock pins are sinks whose insertion delay the tree builder reads from
+the partitions' slow timing views (``max_clock_tree_path``), and it delays the top's own register
+tree to match. ``axi_clk`` enters on its own pin, and its tree would reach the bridge's registers
+several hundred picoseconds before the ``clk`` registers that they exchange data with, so the flow
+puts a chain of ``BUFx4`` at the ``axi_clk`` pin until the mean arrival at the ``axi_clk`` registers is
+within 10 ps of the mean at the ``clk`` registers.
+
+The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
+at the registers. Setup is then repaired at SS and hold at SS and FF together, with a hold margin of
+8 ps, because flat timing sees hold inside a partition a few picoseconds worse than the partition
+alone. Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars
+with the other fractional-drive cells. ``scan_en`` and ``test_mode`` are released for hold repair, so
+the shift paths from each flip-flop's output to the next scan input are repaired too.
+
 Timing method
 -------------
 
@@ -579,11 +605,13 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
        isolated head on either clock parity
    * - ``burst``
      - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others,
-       and a buffer filled to its last slot with crossbar credits held, which must account for all 64
-       slots and each idle VC's three private credits
+       the head queue held at its bound with a credit loop of one cycle outside the tile, and a buffer
+       filled to its last slot with crossbar credits held, which must account for all 64 slots and each
+       idle VC's three private credits
    * - ``flowlet``
      - flows that share an index, long packets on busy VCs, a flow held in the buffer past its timeout,
-       write-back order
+       write-back order, and a packet whose tail arrives long after its head, so that its head slot
+       could be given to another packet before its write-back
    * - ``rtab``
      - entry commits during lookups, feedback records and their credits, feedback overload and its
        drop counter, staging writes held while a commit waits behind feedback
@@ -595,7 +623,8 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
        packet on the same flowlet index
    * - ``core_reset``
      - a core reset alone in mid-traffic, credits only after the enable, an AXI access and a link flit
-       in the first cycle after the reset ends
+       in the first cycle after the reset ends, and core resets that meet a read or a write at each
+       step of its handshake
    * - ``axi_reset``
      - an AXI reset alone in mid-access with core traffic running, and an access right after it
 
@@ -607,11 +636,41 @@ which is never read in the cycle it is written; one bit of the flow hash inverte
 256 flowlet entries without changing which flows share one; a second framing close on a flit that
 already carries its tail mark; and a lost reset on a free-list register that the reset forces anyway.
 
+In every run the bench counts, for each port and cycle, the credits outstanding and the data heads
+not yet issued, and fails when their sum exceeds ``HQ_DEPTH``. A credit is outstanding from the edge
+that loads the return register until its flit is sampled into the link input register. A head counts
+from that sample, and it is taken as issued as early as the head queue allows, so the count of heads
+is never above the true one.
+
 ``workload`` defines the figures. ``port_gbps`` is the lowest row-bus rate over the four ports in a
 window of steady traffic, at 128 bits a cycle and 1 GHz. ``cycles_per_decision`` is the highest mean
 interval between row-bus heads over the ports in the same window. ``rowbus_latency_cycles`` is the
 number of clock edges from the edge that samples an isolated head on the link pins to the edge at
 which it is valid on the row bus.
+
+X check
+   ``make xcheck`` simulates the tile with four-state values in Icarus Verilog, with the bench
+   ``tb/ipt_xcheck_tb.sv``. Both resets are held for 24 cycles with the link, crossbar and AXI inputs
+   idle. The bench then reads ``TILE_ID``, programs one route-table entry, enables the four ports and
+   sends four data packets and one feedback packet on each. From the release of the resets on, the
+   outputs below must be 0 or 1 at every falling edge of ``clk``. The run is made twice, with the
+   idle data inputs at 0 and at X. ``make xcheck-case`` applies ``tests/cases/unreset_bvalid.sed``,
+   which removes the reset of ``s_axi_bvalid``, to a copy of the RTL and requires the check to fail.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Outputs
+        - Checked
+      * - ``lnkP_cr_valid``, ``lnkP_cr_vc``, ``lnkP_cr_shared``
+        - every cycle
+      * - ``rbP_valid``, ``rbP_head``, ``rbP_tail``, ``rbP_vc``, ``rbP_dest``
+        - every cycle
+      * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_arready``,
+          ``s_axi_rvalid``, ``s_axi_rresp``, ``scan_out``
+        - every cycle
+      * - ``rbP_flit``, ``s_axi_rdata``
+        - while ``rbP_valid`` or ``s_axi_rvalid`` is 1
 
 Scan
 ----
@@ -621,3 +680,13 @@ the outputs tied low and stitched by the flow. At the top, chains 0 to 7 run thr
 and the route-table partition in series. Chains 8 to 10 hold the top's own ``clk`` flip-flops and
 chain 11 the ``axi_clk`` flip-flops, so no chain mixes clocks. No chain ends on a synchronizer's
 first stage.
+
+The chains are stitched by the stage ``flow/scripts/scan_stitch.tcl`` between global and detailed
+placement. It orders the flip-flops of each clock along a Hilbert curve over the die, cuts the order
+into chains of equal length, shortens each chain by reversing crossing runs, and starts it near its
+``scan_in`` pin. A reset synchronizer's first stage is kept immediately ahead of its second stage, so
+its output reaches only the flip-flop that it already drives. ``SDFHx1`` has only an inverted output,
+so each hop inverts, and the stage writes each chain's length and inversion parity to
+``scan_chains.txt``. The floorplan check traces every chain from ``scan_in`` to ``scan_out`` through
+buffers, and ``make scan-shift-LEVEL`` flushes a pattern through every chain of the netlist in
+Verilator, with the partitions' own netlists inside the top.

@@ -282,6 +282,12 @@ module ipt_tb;
   longint link_heads_sampled [4];
   longint link_flits [4];
 
+  // Head-queue bound seen from the pins
+  int queued_heads [4];
+  bit issued_last [4];
+  int bound_peak [4];
+  int queued_peak [4];
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       probe_flit[p] = 0;
@@ -295,6 +301,10 @@ module ipt_tb;
       credits_returned[p] = 0;
       link_heads_sampled[p] = 0;
       link_flits[p] = 0;
+      queued_heads[p] = 0;
+      issued_last[p] = 0;
+      bound_peak[p] = 0;
+      queued_peak[p] = 0;
       for (int v = 0; v < 8; v++)
         rb_open[p][v] = 0;
     end
@@ -304,6 +314,7 @@ module ipt_tb;
     cycle = cycle + 1;
     handle_core_reset();
     if (monitor_on) begin
+      check_head_bound();
       sample_link();
       sample_rowbus();
       sample_credits();
@@ -347,13 +358,43 @@ module ipt_tb;
           rb_open[p][v] = 0;
         rb_open_vcs[p] = 0;
         nocredit_slack[p] = 0;
+        queued_heads[p] = 0;
+        issued_last[p] = 0;
       end
+    end
+  endfunction
+
+  // Credits outstanding plus heads not yet issued, for the cycle that ends at this edge.
+  // A credit is outstanding from the edge that loads the return register until its flit is
+  // sampled into the link input register, and a data head counts from that sample until it
+  // issues. Issues are taken as early as the queue allows (straight through when empty, at
+  // most one every two cycles), so the head count is never above the true one.
+  function automatic void check_head_bound();
+    for (int p = 0; p < 4; p++) begin
+      int outstanding;
+      if (model.in_reset)
+        continue;
+      outstanding = model.outstanding_credits(p) + ((lnk_cr_valid[p] === 1'b1) ? 1 : 0);
+      if (outstanding + queued_heads[p] > bound_peak[p])
+        bound_peak[p] = outstanding + queued_heads[p];
+      if (queued_heads[p] > queued_peak[p])
+        queued_peak[p] = queued_heads[p];
+      if (outstanding + queued_heads[p] > HQ_DEPTH)
+        fail($sformatf("port %0d: %0d credits outstanding and %0d heads not yet issued, above the head-queue depth of %0d",
+                       p, outstanding, queued_heads[p], HQ_DEPTH));
+      if (queued_heads[p] > 0 && !issued_last[p]) begin
+        queued_heads[p]--;
+        issued_last[p] = 1;
+      end
+      else
+        issued_last[p] = 0;
     end
   endfunction
 
   function automatic void sample_link();
     for (int p = 0; p < 4; p++) begin
       int tag;
+      longint heads_before;
       if (lnk_rx_valid[p] !== 1'b1)
         continue;
       tag = int'(lnk_rx_flit[p][127:96]);
@@ -369,7 +410,9 @@ module ipt_tb;
       end
       if (lnk_rx_tail[p])
         link_tail_at[tag] = cycle;
+      heads_before = model.rx_packets[p];
       model.on_link(p, cycle, int'(lnk_rx_vc[p]), lnk_rx_head[p], lnk_rx_tail[p], lnk_rx_shared[p], lnk_rx_flit[p]);
+      queued_heads[p] += int'(model.rx_packets[p] - heads_before);
     end
   endfunction
 
@@ -1344,6 +1387,34 @@ module ipt_tb;
       traffic_on[p] = 0;
     drain(3000);
 
+    // head queue at its bound, with the credit loop cut to one cycle on ports 0 and 1
+    note("single-flit packets on all channels at the head-queue bound");
+    for (int p = 0; p < 4; p++) begin
+      partner[p].loop_cycles = (p < 2) ? 1 : ipt_tb_agents::LOOP_CYCLES;
+      bound_peak[p] = 0;
+      queued_peak[p] = 0;
+      traffic_on[p] = 1;
+    end
+    fork
+      burst_traffic(0, 0, 8, 10);
+      burst_traffic(1, 0, 8, 10);
+      burst_traffic(2, 0, 8, 10);
+      burst_traffic(3, 0, 8, 10);
+    join_none
+    wait_cycles(600);
+    for (int p = 0; p < 4; p++)
+      traffic_on[p] = 0;
+    drain(3000);
+    for (int p = 0; p < 4; p++) begin
+      int least = (p < 2) ? HQ_DEPTH - 8 : HQ_DEPTH - 20;
+      partner[p].loop_cycles = ipt_tb_agents::LOOP_CYCLES;
+      note($sformatf("port %0d: at most %0d credits outstanding plus heads not yet issued, at most %0d heads not yet issued",
+                     p, bound_peak[p], queued_peak[p]));
+      if (queued_peak[p] < least)
+        fail($sformatf("port %0d: at most %0d heads waited for issue, so the head queue was not driven to its bound (%0d expected)",
+                       p, queued_peak[p], least));
+    end
+
     // every slot in use, then all but one VC's reserve
     note("buffers filled behind held crossbar credits");
     fork
@@ -1429,6 +1500,14 @@ module ipt_tb;
     indexes.push_back(25);
     entry = set_cand('0, 0, 60, 7);
     entries.push_back(set_cand(entry, 1, 5, 0));
+    indexes.push_back(26);
+    entries.push_back(set_cand(set_cand('0, 0, 5, 7), 1, 9, 0));
+    indexes.push_back(27);
+    entries.push_back(set_cand(set_cand('0, 0, 9, 7), 1, 5, 0));
+    indexes.push_back(28);
+    entries.push_back(set_cand('0, 0, 20, 7));
+    indexes.push_back(29);
+    entries.push_back(set_cand(set_cand('0, 0, 21, 7), 1, 20, 0));
     bring_up(indexes, entries);
     configure_port(0, 64, 0, 4, 0);
     configure_port(1, 64, 0, 4, 0);
@@ -1569,8 +1648,95 @@ module ipt_tb;
         end
       end
     join
+    drain(3000);
+
+    // head slots free for reuse while the write-back of their packet is pending
+    note("flows whose packet's head slot can be taken before its write-back");
+    fork
+      slot_reuse_case(0);
+      slot_reuse_case(1);
+      slot_reuse_case(2);
+      slot_reuse_case(3);
+    join
     finish_checks(4'hF);
     note($sformatf("flowlet checks: %0d young decisions exact, %0d fresh choices", model.young_checked, model.old_checked));
+  endtask
+
+  // Flowlet index that no packet has written on a port, other than those listed
+  function automatic int unused_index(int p, int avoid[$]);
+    for (int i = 0; i < 256; i++) begin
+      bit listed = 0;
+      foreach (avoid[k])
+        if (avoid[k] == i)
+          listed = 1;
+      if (!listed && model.flows[p][i].writers.size() == 0 && model.flows[p][i].hyp_port.size() == 0)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Packet A of flow X sends its head early and its tail late, so its head slot could be given to
+  // one of the packets B that arrive between them, before A has written its flowlet entry back.
+  // Entry 27 sends a fresh choice to port 9, and a packet that finds X's entry young, as stored
+  // by A (port 5, slot 0), to port 5. Entry 29 does the same for the flows of the B packets
+  // with ports 21 and 20.
+  task automatic slot_reuse_case(input int p);
+    int indexes [$];
+    bit [47:0] flow_x;
+    bit [47:0] flow_y [4];
+    int a;
+    int b [4];
+    int x_next;
+    int y_next [4];
+    longint start;
+    for (int j = 0; j < 5; j++) begin
+      int index = unused_index(p, indexes);
+      if (index < 0) begin
+        fail($sformatf("port %0d: no unused flowlet index left for the slot reuse case", p));
+        return;
+      end
+      indexes.push_back(index);
+    end
+    flow_x = flow_for_index(indexes[0], model.hash_seed[p]);
+    for (int j = 0; j < 4; j++)
+      flow_y[j] = flow_for_index(indexes[j + 1], model.hash_seed[p]);
+
+    // send A's head and first body flit, the B packets, then A's tail
+    start = cycle;
+    a = next_tag++;
+    partner[p].push(1, 1'b1, 1'b0, head_flit(26, flow_x, 1'b0, 1'b0, a));
+    partner[p].push(1, 1'b0, 1'b0, body_flit(a, 1));
+    for (int j = 0; j < 4; j++)
+      b[j] = urgent_packet(p, 2 + j, 28, flow_y[j], start + 20 + 5 * j);
+    partner[p].push(1, 1'b0, 1'b1, body_flit(a, 2), -1, start + 60);
+    wait_tail(a, 1000);
+    foreach (b[j])
+      wait_tail(b[j], 1000);
+    if (rb_head_at.exists(a) && rb_tail_at.exists(a)) begin
+      int late = 0;
+      foreach (b[j])
+        if (link_head_at.exists(b[j]) && link_head_at[b[j]] > rb_head_at[a] && link_head_at[b[j]] < rb_tail_at[a])
+          late++;
+      if (late < 2)
+        fail($sformatf("port %0d: only %0d packets arrived between the head and the tail of packet %0d leaving", p, late, a));
+    end
+
+    // send the next packets of every flow once A's write-back is due
+    wait_cycles(10);
+    x_next = send_packet(p, 6, 1, 27, flow_x);
+    for (int j = 0; j < 4; j++)
+      y_next[j] = send_packet(p, 7, 1, 29, flow_y[j]);
+    wait_head(x_next, 500);
+    foreach (y_next[j])
+      wait_head(y_next[j], 500);
+    note($sformatf("port %0d: packet %0d head left at %0d and tail at %0d, next packet of its flow left for port %0d",
+                   p, a, rb_head_at.exists(a) ? rb_head_at[a] : -1, rb_tail_at.exists(a) ? rb_tail_at[a] : -1, dest_of(x_next)));
+    expect_dest($sformatf("port %0d packet A with a late tail", p), a, 5);
+    expect_dest($sformatf("port %0d flow X after packet A, whose head slot could be reused", p), x_next, 5);
+    foreach (b[j]) begin
+      expect_dest($sformatf("port %0d packet B%0d", p, j), b[j], 20);
+      expect_dest($sformatf("port %0d flow of packet B%0d afterwards", p, j), y_next[j], 20);
+    end
   endtask
 
   // Single-flit packets on fresh flowlet indices
@@ -2357,6 +2523,58 @@ module ipt_tb;
     drain(500);
     for (int p = 0; p < 4; p++)
       check_counters(p);
+
+    // core resets that meet an access at each step of its handshake
+    note("core resets a few cycles after a read or a write is issued");
+    begin
+      int answered_error [2] = '{0, 0};
+      for (int kind = 0; kind < 2; kind++)
+        for (int delay = 0; delay < 16; delay++)
+          reset_meets_access(kind == 1, delay, answered_error[kind]);
+      note($sformatf("%0d reads and %0d writes of 16 each answered SLVERR", answered_error[0], answered_error[1]));
+      if (answered_error[0] == 0 || answered_error[1] == 0)
+        fail($sformatf("no access accepted before a core reset was answered SLVERR (%0d reads, %0d writes)", answered_error[0], answered_error[1]));
+    end
+    for (int p = 0; p < 4; p++)
+      wait_status(p, 32'h1);
+    reg_check(REG_TILE_ID, TILE_ID_VALUE, "TILE_ID after the resets");
+  endtask
+
+  // An access accepted before the reset reaches the front end is answered SLVERR with read data
+  // 0, and one completed before it OKAY. One not yet accepted waits for the end of the reset.
+  // The reset pin falls from about six cycles before the access is issued to nine cycles after it.
+  task automatic reset_meets_access(input bit write, input int delay, inout int answered_error);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] value = 32'hC0DE_0000 + 32'(delay);
+    @(posedge axi_clk);
+    fork
+      begin
+        wait_cycles(6);
+        if (write) begin
+          axi_write_issue(REG_SCRATCH, value, 4'hF, 0);
+          axi_write_response(-1, response);
+        end
+        else begin
+          axi_read_issue(REG_TILE_ID, 0);
+          axi_read_response(-1, data, response);
+        end
+      end
+      begin
+        wait_cycles(delay);
+        core_reset(GRACE_CYCLES + 4, 0);
+      end
+    join
+    if (response === 2'b10)
+      answered_error++;
+    note($sformatf("%s with the reset pin falling %0d cycles after the start: answered %b", write ? "write" : "read", delay, response));
+    if (write && response !== 2'b00 && response !== 2'b10)
+      fail($sformatf("write issued %0d cycles before a core reset answered %b", delay, response));
+    if (!write && !(response === 2'b00 && data === TILE_ID_VALUE) && !(response === 2'b10 && data === 32'h0))
+      fail($sformatf("read issued %0d cycles before a core reset answered %b with %h", delay, response, data));
+
+    // wait until the front end is ready again
+    reg_check(REG_TILE_ID, TILE_ID_VALUE, "TILE_ID after the reset");
   endtask
 
   // AXI reset alone

@@ -3,6 +3,7 @@ package ipt_tb_agents;
 
   localparam int NUM_VC = 8;
   localparam int XB_CREDITS = 16;
+  localparam int LOOP_CYCLES = 23;
 
   // One flit waiting at the link partner
   class link_item;
@@ -16,7 +17,7 @@ package ipt_tb_agents;
 
   class link_partner;
     int port;
-    int loop_cycles = 23;
+    int loop_cycles = LOOP_CYCLES;
     int private_credits[NUM_VC];
     int shared_credits;
     longint credit_time[$];
