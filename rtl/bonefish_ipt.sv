@@ -659,14 +659,27 @@ module bonefish_ipt #(
 
     assign recent = 3'(history_q[0]) + 3'(history_q[1]) + 3'(history_q[2]) + 3'(history_q[3]);
 
+`ifndef SYNTHESIS
+    // Arm the check at the port's first reset, because the state before it is arbitrary
+    // verilator lint_off PROCASSINIT
+    logic check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n[p]) begin
+        check_armed <= 1'b1;
+      end
+    end
+    // verilator lint_on PROCASSINIT
+
     // A request still open after five cycles would be registered in the
     // port more than six cycles after it left
     always_ff @(posedge clk) begin
-      if (port_rst_n[p]) begin
+      if (check_armed & port_rst_n[p]) begin
         assert (outstanding_q - 3'(port_lkr_valid[p]) <= recent);
         assert (!(port_lkr_valid[p] && outstanding_q == 3'd0));
       end
     end
+`endif
   end
 
 endmodule

@@ -286,11 +286,24 @@ module ipt_port_buf
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the check at the first reset, because the state before it is arbitrary
+  // verilator lint_off PROCASSINIT
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+  // verilator lint_on PROCASSINIT
+
   // Check that credits leave a free slot for every write
   always_ff @(posedge clk) begin
-    if (rst_n & write_valid) begin
+    if (check_armed & rst_n & write_valid) begin
       assert (spare_valid);
     end
   end
+`endif
 
 endmodule

@@ -118,12 +118,25 @@ module ipt_rtab_update (
     assign channel_ready[c] = channel_count[c] != 3'd0;
     assign channel_head[c] = channel_data[c][channel_read_ptr[c]];
 
+`ifndef SYNTHESIS
+    // Arm the check at the first reset, because the state before it is arbitrary
+    // verilator lint_off PROCASSINIT
+    logic check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        check_armed <= 1'b1;
+      end
+    end
+    // verilator lint_on PROCASSINIT
+
     // Credits bound every channel to its depth
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (check_armed & rst_n) begin
         assert (!(record_valid_q[c] && channel_count[c] == 3'(ipt_pkg::FBK_CREDITS) && !channel_pop[c]));
       end
     end
+`endif
   end
 
   // Pick the next channel round robin
