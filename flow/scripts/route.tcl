@@ -12,12 +12,22 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
+
+# Let the global router cross the partitions on M7
+# The router takes a top layer with a blocked layer under it as blocked over a macro, so the top would
+# reach no partition pin over another partition. M8 joins the range with no capacity, so no route is
+# put on it, and the detailed router is held to M7 again below.
+if {$level eq "bonefish_ipt"} {
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M8 1.0
+}
 pin_access
 global_route -congestion_report_file $out/5_congestion.rpt -verbose
 
 # Repair with global-route parasitics
+# The margins cover the rise in slew and load from global-route estimates to extraction.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_repair.rpt
@@ -65,6 +75,7 @@ global_connect
 check_placement
 
 # Route in detail
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 detailed_route -output_drc $out/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
