@@ -558,6 +558,20 @@ alone. Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, whi
 with the other fractional-drive cells. ``scan_en`` and ``test_mode`` are released for hold repair, so
 the shift paths from each flip-flop's output to the next scan input are repaired too.
 
+Routing
+-------
+
+The partitions route signals on M2 to M6 and the top on M2 to M7, with the clock from M4 up. The
+global router keeps half of M2 and a quarter of the other layers free for pin access. Fill and decap
+cells go into the rows before detailed routing, so the router sees them, and the final database is
+written before parasitic extraction, which would drop the router's patches.
+
+The global router takes the top layer of its range as blocked over a macro whose obstruction covers
+the layer under it, because a net there could not change direction. At the top that would close M7
+over every partition, and no net could reach a port past another. The top's global route therefore
+includes M8 with its whole capacity taken away, so no route is put on it, and detailed routing is held
+to M7.
+
 Timing method
 -------------
 
