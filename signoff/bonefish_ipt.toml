@@ -2,14 +2,14 @@ include = "signoff/bonefish_ipt.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# Folder of the partition views; -D abstracts=FOLDER reads others
+# Flow output folder; -D flow=FOLDER reads another build
 [vars]
-abstracts = "build/flow"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/bonefish_ipt/1_synth.v"
-odb = "build/flow/bonefish_ipt/6_final.odb"
-gds = "build/flow/bonefish_ipt/6_final.gds"
+synth = "$flow/bonefish_ipt/1_synth.v"
+odb = "$flow/bonefish_ipt/6_final.odb"
+gds = "$flow/bonefish_ipt/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -52,16 +52,16 @@ output_ns = [0.0, 0.5]
 # Port partition, placed four times
 [[macro]]
 name = "ipt_port"
-lef = "$abstracts/ipt_port/abstract/ipt_port.lef"
-gds = "build/flow/ipt_port/6_final.gds"
-lib = { slow = "$abstracts/ipt_port/abstract/ipt_port_ss.lib", typical = "$abstracts/ipt_port/abstract/ipt_port_tt.lib", fast = "$abstracts/ipt_port/abstract/ipt_port_ff.lib" }
+lef = "$flow/ipt_port/abstract/ipt_port.lef"
+gds = "$flow/ipt_port/6_final.gds"
+lib = { slow = "$flow/ipt_port/abstract/ipt_port_ss.lib", typical = "$flow/ipt_port/abstract/ipt_port_tt.lib", fast = "$flow/ipt_port/abstract/ipt_port_ff.lib" }
 
 # Route-table partition
 [[macro]]
 name = "ipt_rtab"
-lef = "$abstracts/ipt_rtab/abstract/ipt_rtab.lef"
-gds = "build/flow/ipt_rtab/6_final.gds"
-lib = { slow = "$abstracts/ipt_rtab/abstract/ipt_rtab_ss.lib", typical = "$abstracts/ipt_rtab/abstract/ipt_rtab_tt.lib", fast = "$abstracts/ipt_rtab/abstract/ipt_rtab_ff.lib" }
+lef = "$flow/ipt_rtab/abstract/ipt_rtab.lef"
+gds = "$flow/ipt_rtab/6_final.gds"
+lib = { slow = "$flow/ipt_rtab/abstract/ipt_rtab_ss.lib", typical = "$flow/ipt_rtab/abstract/ipt_rtab_tt.lib", fast = "$flow/ipt_rtab/abstract/ipt_rtab_ff.lib" }
 
 # Buffer SRAM inside the ports: the kit's model has single-port pins
 [[macro]]

@@ -12,7 +12,7 @@ set row_height 0.27
 set left_strip 5.4
 set bottom_strip 2.7
 set port_channel 5.4
-set table_channel 5.4
+set table_channel 10.8
 set table_clearance 10.8
 set channel_max 12.0
 
@@ -38,8 +38,10 @@ if {[llength [[ord::get_db_block] getRows]] == 0} {
   }
 
   # Size the arm from the strip, a port and the channel to the route table
-  # The arm's right edge is the quarter line, so the channel right of ports 2 and 3 is the same 5.4 um,
-  # of which the outer 1.08 um is core margin without rows.
+  # The arm's right edge is the quarter line, so the channel right of ports 2 and 3 is as wide as the
+  # one to the route table, of which the outer 1.08 um is core margin without rows. The lookup and
+  # feedback buses of ports 1 to 3 run down that channel, and at 5.4 um they overflowed it by about
+  # 6,000 tracks, so it takes 10.8 um.
   set arm_width [expr {$margin + ceil(($left_strip + $port_width + $table_channel) / $site_width - 1e-6) * $site_width}]
   set arm_channel [expr {$arm_width - $margin - $left_strip - $port_width - $margin}]
 

@@ -99,6 +99,16 @@ set_input_delay {*}$axi -min 0 $axi_scan_in
 set_output_delay {*}$axi -max 500 $axi_scan_out
 set_output_delay {*}$axi -min 0 $axi_scan_out
 
+# Scan hops outside shift mode
+if {$::mode eq "func"} {
+  # Skip setup from scan_in, through the partitions' scan outputs and to scan_out in functional mode,
+  # because scan_en holds every scan flop on its functional input there, so no value on these paths
+  # reaches a register. The equivalence checks compare the layout with the RTL at scan_en = 0.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -through [get_pins {u_port*/scan_out* u_rtab/scan_out*}]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # Asynchronous resets
 # Bound rst_n to one core cycle from pin to its synchronizer, because the reset is asynchronous to clk.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
