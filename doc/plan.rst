@@ -610,8 +610,9 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
        idle VC's three private credits
    * - ``flowlet``
      - flows that share an index, long packets on busy VCs, a flow held in the buffer past its timeout,
-       write-back order, and a packet whose tail arrives long after its head, so that its head slot
-       could be given to another packet before its write-back
+       write-back order, a packet whose tail arrives long after its head, so that its head slot
+       could be given to another packet before its write-back, and the age test on every port (see
+       below)
    * - ``rtab``
      - entry commits during lookups, feedback records and their credits, feedback overload and its
        drop counter, staging writes held while a commit waits behind feedback
@@ -623,18 +624,74 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
        packet on the same flowlet index
    * - ``core_reset``
      - a core reset alone in mid-traffic, credits only after the enable, an AXI access and a link flit
-       in the first cycle after the reset ends, and core resets that meet a read or a write at each
-       step of its handshake
+       in the first cycle after the reset ends, core resets that meet a read or a write at each
+       step of its handshake, and one-cycle core resets around the departure of a packet's tail
    * - ``axi_reset``
      - an AXI reset alone in mid-access with core traffic running, and an access right after it
 
+The age test in ``flowlet`` uses route-table entry 26, whose fresh choice is port 5, and entry 27,
+whose fresh choice is port 9 and whose young choice for a stored port 5 is port 5. A writer on entry
+26 stores port 5 in an unused flowlet entry as it leaves, and a probe of the same flow on entry 27
+arrives a set gap after that departure, so the probe's port shows how the entry was judged. With a
+prescaler of 0 a tick is one cycle, and the age is the gap plus a fixed pipeline offset. On every
+port the gap is swept from 10 cycles below to 2 cycles above timeouts of 31, 50 and 63 ticks. Each
+sweep must turn from young to old once, and the first old gap must lie at the same distance below
+the timeout in all twelve sweeps (3 cycles in this design). With a prescaler of 3 and a timeout of
+20 ticks, a gap that is less than 19 whole ticks of age must find the entry young and one of 20
+ticks or more old. Two more probes reach the upper bits of the age. One arrives before its writer's
+tail leaves and waits behind 24 heads, so the entry is stamped after its arrival and must count as
+young. The other is young and has a gap that spans time 2\ :sup:`14`, so the age subtraction borrows
+through the upper bits.
+
+In ``core_reset`` the first packet after a reset, twelve flits long, takes buffer slots from 0 on.
+A one-cycle reset of the pin then falls at each of seven cycles around its tail's departure, from 2
+to 8 cycles after the tail is sampled on the link, and the head of the next packet must leave
+whole. A head slot that a reset should take back but that is freed once more shows as a packet
+whose head is overwritten by its next flit. The top's row-bus stage takes the core reset two
+cycles before the ports, so a reset can cut a packet on the row bus. The crossbar is reset with the
+core, and the bench therefore compares no row-bus flit from the fall of the reset pin until it drops
+the traffic 8 cycles later.
+
 The sign-off tool's mutants (one bit of an operator, condition, constant or register, inverted or
-stuck) are drawn over the whole RTL and run against these eight runs. On commit fb486dc the bench
-caught 26 of the 30 drawn over all modules and 17 of the 20 drawn in control logic. The four survivors
-over all modules change nothing that the pins can show: a clock inverted at one link register's gate,
-which is never read in the cycle it is written; one bit of the flow hash inverted, which relabels the
-256 flowlet entries without changing which flows share one; a second framing close on a flit that
-already carries its tail mark; and a lost reset on a free-list register that the reset forces anyway.
+stuck, or a lost reset) are drawn over the whole RTL and run against these eight runs. On commit
+bb9b69a with the bench described here, ``signoff run signoff/bonefish_ipt.toml --only mutants -j 4``
+caught 27 of the 30 drawn over all modules and 19 of the 20 drawn in control logic. The survivors
+change nothing that the pins or the registers can show:
+
+- A clock inverted at the gate of the link register of buffer slot 30 in port 0. The register then
+  loads the same value half a cycle early. A link is read only by a fetch that is not at the last
+  slot of its VC, and that never happens in the cycle in which the link is written.
+- Bit 5 of the hash seed inverted where port 0 hashes. Every index moves by the same XOR, so the
+  256 flowlet entries are relabelled and the same flows share an index. No register shows an
+  index, and the table is cleared after every reset.
+- The framing close forced on a head that meets an open feedback packet (port 1). Before a
+  feedback head opens a VC, the last data flit of that VC already carries a tail mark, its own or
+  one set by the close that the feedback head makes, so the second close sets a mark that is set.
+- The index of the decided packet loaded in the cycles without a pop instead of the pop cycle
+  (port 1). Pops are at least two cycles apart, because heads issue at most every other cycle into
+  a lookup of fixed latency, and the oldest packet's index is registered from the cycle before its
+  pop on, so the value read in the cycle after the pop is the same.
+
+The three other mutants that survived the bench of commit bb9b69a were applied by hand to a copy of
+the RTL, one at a time, and each was caught by the run named below, while the unchanged copy passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - How it shows
+   * - prescaler compare inverted (port 1)
+     - ``flowlet``
+     - with a prescaler of 0 the time stops, so no sweep finds an old entry
+   * - a carry of the age test stuck at 1 (port 2)
+     - ``flowlet``
+     - each of the 59 carries that reach the young decision was tried alone and caught, and the
+       other 39 reach no output
+   * - lost reset of the head-slot release (port 2)
+     - ``core_reset``
+     - a reset in the cycle that grants the tail frees slot 0 again, and the next packet's head is
+       overwritten
 
 In every run the bench counts, for each port and cycle, the credits outstanding and the data heads
 not yet issued, and fails when their sum exceeds ``HQ_DEPTH``. A credit is outstanding from the edge

@@ -262,6 +262,22 @@ module ipt_tb;
   bit probe_flit [4];
   int nocredit_slack [4];
   longint reset_release_cycle = 0;
+  longint reset_pulse_cycle = -1;
+
+  // Estimated flowlet time of each port, from the reset release and the prescaler writes
+  longint tick_origin_cycle [4] = '{0, 0, 0, 0};
+  longint tick_origin_value [4] = '{0, 0, 0, 0};
+  int tick_prescale [4] = '{0, 0, 0, 0};
+
+  function automatic longint estimated_tick(int p);
+    return tick_origin_value[p] + (cycle - tick_origin_cycle[p]) / (tick_prescale[p] + 1);
+  endfunction
+
+  function automatic void retick(int p, int prescale);
+    tick_origin_value[p] = estimated_tick(p);
+    tick_origin_cycle[p] = cycle;
+    tick_prescale[p] = prescale;
+  endfunction
 
   // Row-bus observation
   longint rb_flits [4];
@@ -324,6 +340,8 @@ module ipt_tb;
   end
 
   function automatic void handle_core_reset();
+    if (cycle == reset_pulse_cycle)
+      reset_request = 1;
     if (reset_request > 0) begin
       rst_n <= 1'b0;
       reset_left = reset_request;
@@ -339,6 +357,11 @@ module ipt_tb;
       if (reset_left == 0) begin
         rst_n <= 1'b1;
         reset_release_cycle = cycle + 1;
+        for (int p = 0; p < 4; p++) begin
+          tick_origin_cycle[p] = reset_release_cycle + 3;
+          tick_origin_value[p] = 0;
+          tick_prescale[p] = 0;
+        end
         for (int p = 0; p < 4; p++)
           partner[p].hold = 0;
       end
@@ -416,11 +439,14 @@ module ipt_tb;
     end
   endfunction
 
+  // The top's row-bus stage takes the core reset two cycles before the ports, so a reset can cut
+  // a packet on the row bus. The crossbar is reset with the core, so flits from the fall of the
+  // reset pin until the traffic is forgotten are not compared.
   function automatic void sample_rowbus();
     for (int p = 0; p < 4; p++) begin
       int tag;
       int vc;
-      if (rb_valid[p] === 1'b0)
+      if (rb_valid[p] === 1'b0 || model.in_reset)
         continue;
       if (rb_valid[p] !== 1'b1) begin
         fail($sformatf("port %0d row-bus valid is unknown", p));
@@ -794,6 +820,7 @@ module ipt_tb;
   task automatic configure_port(input int p, input int timeout, input int prescale, input int bias, input int seed);
     reg_write(port_reg(p, FLOWLET_TIMEOUT), 32'(timeout));
     reg_write(port_reg(p, FLOWLET_PRESCALE), 32'(prescale));
+    retick(p, prescale);
     reg_write(port_reg(p, SELECT_CTRL), 32'(bias));
     reg_write(port_reg(p, HASH_SEED), 32'(seed));
     reg_check(port_reg(p, FLOWLET_TIMEOUT), 32'(timeout), $sformatf("port %0d FLOWLET_TIMEOUT", p));
@@ -1659,6 +1686,8 @@ module ipt_tb;
       slot_reuse_case(3);
     join
     finish_checks(4'hF);
+    flowlet_age_checks();
+    finish_checks(4'hF);
     note($sformatf("flowlet checks: %0d young decisions exact, %0d fresh choices", model.young_checked, model.old_checked));
   endtask
 
@@ -1737,6 +1766,230 @@ module ipt_tb;
       expect_dest($sformatf("port %0d packet B%0d", p, j), b[j], 20);
       expect_dest($sformatf("port %0d flow of packet B%0d afterwards", p, j), y_next[j], 20);
     end
+  endtask
+
+  // Flowlet timing, changed only while the port is disabled and drained
+  task automatic set_flowlet_timing(input int p, input int timeout, input int prescale);
+    disable_port(p);
+    reg_write(port_reg(p, FLOWLET_TIMEOUT), 32'(timeout));
+    reg_write(port_reg(p, FLOWLET_PRESCALE), 32'(prescale));
+    retick(p, prescale);
+    model.timeout[p] = timeout;
+    model.prescale[p] = prescale;
+    enable_port(p);
+  endtask
+
+  // A writer on entry 26 stores port 5 and slot 0 in an unused flowlet entry as it leaves. A probe
+  // of the same flow on entry 27 then arrives after the given gap from that departure, and it
+  // leaves for port 5 when it finds the entry young, or for port 9 when it makes a fresh choice.
+  task automatic age_probe(input int p, input int gap, output int young, output longint measured);
+    int none [$];
+    int index = unused_index(p, none);
+    bit [47:0] flow;
+    int writer;
+    int probe;
+    young = -1;
+    measured = 0;
+    if (index < 0) begin
+      fail($sformatf("port %0d: no unused flowlet index left for the age probes", p));
+      return;
+    end
+    flow = flow_for_index(index, model.hash_seed[p]);
+    writer = send_packet(p, 1, 1, 26, flow);
+    wait_tail(writer, 500);
+    if (!rb_tail_at.exists(writer))
+      return;
+    expect_dest($sformatf("port %0d age writer on flowlet index %0d", p, index), writer, 5);
+    probe = urgent_packet(p, 2, 27, flow, rb_tail_at[writer] + gap);
+    wait_head(probe, 1000);
+    if (!rb_head_at.exists(probe) || !link_head_at.exists(probe))
+      return;
+    measured = link_head_at[probe] - rb_tail_at[writer];
+    if (dest_of(probe) == 5)
+      young = 1;
+    else if (dest_of(probe) == 9)
+      young = 0;
+    else
+      fail($sformatf("port %0d age probe %0d left for port %0d, expected 5 or 9", p, probe, dest_of(probe)));
+  endtask
+
+  // Offsets of the young-to-old boundary from the timeout, over all ports and timeouts
+  int boundary_offsets [$];
+
+  // Sweep the gap across the timeout with a prescaler of 0. Each tick is one cycle, so the age
+  // is the gap plus a fixed pipeline offset, and the first old gap must sit at the same distance
+  // below the timeout for every timeout, time and port.
+  task automatic timeout_sweep(input int p, input int timeout);
+    int young [$];
+    longint gaps [$];
+    longint boundary = -1;
+    string trace = "";
+    set_flowlet_timing(p, timeout, 0);
+    for (int gap = timeout - 10; gap <= timeout + 2; gap++) begin
+      int outcome;
+      longint measured;
+      age_probe(p, gap, outcome, measured);
+      if (outcome < 0)
+        return;
+      young.push_back(outcome);
+      gaps.push_back(measured);
+      trace = {trace, outcome ? "y" : "o"};
+      if (!outcome && (boundary < 0 || measured < boundary))
+        boundary = measured;
+    end
+    note($sformatf("port %0d timeout %0d ticks of one cycle, gaps %0d to %0d: %s, first old gap %0d",
+                   p, timeout, gaps[0], gaps[gaps.size() - 1], trace, boundary));
+    if (boundary < 0 || young[0] != 1) begin
+      fail($sformatf("port %0d timeout %0d: no young-to-old boundary between gaps %0d and %0d (%s)",
+                     p, timeout, gaps[0], gaps[gaps.size() - 1], trace));
+      return;
+    end
+    foreach (gaps[i])
+      if ((gaps[i] < boundary) != (young[i] == 1))
+        fail($sformatf("port %0d timeout %0d: gap %0d found the entry %s, but the first old gap is %0d",
+                       p, timeout, gaps[i], young[i] ? "young" : "old", boundary));
+    boundary_offsets.push_back(int'(timeout - boundary));
+  endtask
+
+  // With a prescaler of P the age is the gap plus the offset, divided into ticks of P + 1 cycles
+  // at an unknown phase. It must be young below T - 1 whole ticks and old from T ticks on.
+  task automatic prescaled_sweep(input int p, input int timeout, input int prescale, input int offset);
+    int tick = prescale + 1;
+    string trace = "";
+    set_flowlet_timing(p, timeout, prescale);
+    for (int gap = (timeout - 3) * tick - offset; gap <= (timeout + 2) * tick - offset; gap += 3) begin
+      int outcome;
+      longint measured;
+      age_probe(p, gap, outcome, measured);
+      if (outcome < 0)
+        return;
+      trace = {trace, outcome ? "y" : "o"};
+      if (measured + offset < (timeout - 1) * tick && outcome != 1)
+        fail($sformatf("port %0d timeout %0d prescale %0d: gap %0d found the entry old", p, timeout, prescale, measured));
+      if (measured + offset >= timeout * tick && outcome != 0)
+        fail($sformatf("port %0d timeout %0d prescale %0d: gap %0d found the entry young", p, timeout, prescale, measured));
+    end
+    note($sformatf("port %0d timeout %0d ticks of %0d cycles: %s", p, timeout, tick, trace));
+  endtask
+
+  // The writer's tail leaves after the probe has arrived, and its write-back lands before the
+  // probe's decision, which waits behind a queue of other heads. The age then wraps to 2^15 or
+  // more, and the entry must count as young.
+  task automatic late_stamp_case(input int p);
+    int none [$];
+    int index = unused_index(p, none);
+    bit [47:0] flow;
+    int writer;
+    int probe;
+    if (index < 0) begin
+      fail($sformatf("port %0d: no unused flowlet index left for the late stamp case", p));
+      return;
+    end
+    flow = flow_for_index(index, model.hash_seed[p]);
+    writer = next_tag++;
+    partner[p].push(1, 1'b1, 1'b0, head_flit(26, flow, 1'b0, 1'b0, writer));
+    wait_cycles(30);
+    for (int i = 0; i < 24; i++) begin
+      bit [47:0] other;
+      do
+        other = random_flow();
+      while (flow_hash(other, model.hash_seed[p]) == 8'(index));
+      void'(send_packet(p, 3 + i % 5, 1, 28, other));
+    end
+    probe = send_packet(p, 2, 1, 27, flow);
+    partner[p].push(1, 1'b0, 1'b1, body_flit(writer, 1));
+    wait_head(probe, 1000);
+    wait_tail(writer, 1000);
+    if (!rb_head_at.exists(probe) || !rb_tail_at.exists(writer) || !link_head_at.exists(probe))
+      return;
+    note($sformatf("port %0d: probe arrived at %0d, writer's tail left at %0d, probe left at %0d for port %0d",
+                   p, link_head_at[probe], rb_tail_at[writer], rb_head_at[probe], dest_of(probe)));
+    if (link_head_at[probe] >= rb_tail_at[writer] - 2 || rb_head_at[probe] < rb_tail_at[writer] + 12)
+      fail($sformatf("port %0d: the late stamp case did not arise (probe arrived at %0d and left at %0d, writer's tail left at %0d)",
+                     p, link_head_at[probe], rb_head_at[probe], rb_tail_at[writer]));
+    expect_dest($sformatf("port %0d probe whose entry was stamped after it arrived", p), probe, 5);
+  endtask
+
+  // A young probe whose writer is stamped just before the time crosses 2^14 and which arrives
+  // just after, so the age subtraction borrows through the upper bits.
+  task automatic time_crossing_case(input int p);
+    int none [$];
+    int index = unused_index(p, none);
+    bit [47:0] flow;
+    int writer;
+    int probe;
+    if (index < 0) begin
+      fail($sformatf("port %0d: no unused flowlet index left for the time crossing case", p));
+      return;
+    end
+    set_flowlet_timing(p, 63, 0);
+    while (estimated_tick(p) < 16384 - 36)
+      wait_cycles(8);
+    flow = flow_for_index(index, model.hash_seed[p]);
+    writer = send_packet(p, 1, 1, 26, flow);
+    wait_tail(writer, 500);
+    if (!rb_tail_at.exists(writer))
+      return;
+    probe = urgent_packet(p, 2, 27, flow, rb_tail_at[writer] + 50);
+    wait_head(probe, 1000);
+    note($sformatf("port %0d: writer left near time %0d, probe arrived 50 cycles later", p, estimated_tick(p) - (cycle - rb_tail_at[writer])));
+    expect_dest($sformatf("port %0d probe across time 2^14", p), probe, 5);
+  endtask
+
+  // Age against the timeout on all four ports
+  task automatic flowlet_age_checks();
+    int prescaled_offset;
+    note("flowlet age against the timeout, with prescalers of 0 and 3");
+    fork
+      begin
+        timeout_sweep(0, 31);
+        timeout_sweep(0, 50);
+        timeout_sweep(0, 63);
+      end
+      begin
+        timeout_sweep(1, 31);
+        timeout_sweep(1, 50);
+        timeout_sweep(1, 63);
+      end
+      begin
+        timeout_sweep(2, 31);
+        timeout_sweep(2, 50);
+        timeout_sweep(2, 63);
+      end
+      begin
+        timeout_sweep(3, 31);
+        timeout_sweep(3, 50);
+        timeout_sweep(3, 63);
+      end
+    join
+    foreach (boundary_offsets[i])
+      if (boundary_offsets[i] != boundary_offsets[0])
+        fail($sformatf("first old gap lies %0d cycles below the timeout in one sweep and %0d in another",
+                       boundary_offsets[i], boundary_offsets[0]));
+    prescaled_offset = boundary_offsets.size() > 0 ? boundary_offsets[0] : 0;
+    note($sformatf("first old gap lies %0d cycles below the timeout in all %0d sweeps", prescaled_offset, boundary_offsets.size()));
+
+    note("entries stamped after the probe arrived");
+    fork
+      late_stamp_case(0);
+      late_stamp_case(1);
+      late_stamp_case(2);
+      late_stamp_case(3);
+    join
+    fork
+      prescaled_sweep(0, 20, 3, prescaled_offset);
+      prescaled_sweep(1, 20, 3, prescaled_offset);
+      prescaled_sweep(2, 20, 3, prescaled_offset);
+      prescaled_sweep(3, 20, 3, prescaled_offset);
+    join
+
+    note("young probes across time 2^14");
+    fork
+      time_crossing_case(0);
+      time_crossing_case(1);
+      time_crossing_case(2);
+      time_crossing_case(3);
+    join
   endtask
 
   // Single-flit packets on fresh flowlet indices
@@ -2538,6 +2791,56 @@ module ipt_tb;
     for (int p = 0; p < 4; p++)
       wait_status(p, 32'h1);
     reg_check(REG_TILE_ID, TILE_ID_VALUE, "TILE_ID after the resets");
+    short_resets_at_departure();
+  endtask
+
+  // Enable every port after a core reset and wait for its credits
+  task automatic restart_ports();
+    for (int p = 0; p < 4; p++)
+      wait_status(p, 32'h1);
+    for (int p = 0; p < 4; p++)
+      enable_port(p);
+    for (int p = 0; p < 4; p++)
+      wait_credits(p, HQ_DEPTH, 600);
+  endtask
+
+  // The first packet after a reset takes buffer slots from 0 on, and a reset of one cycle falls
+  // near the cycle in which its tail is granted, which also hands its head slot back. The next
+  // packet then shows whether slot 0 was handed out twice. Its head leaves before the next
+  // reset falls, because each packet is twelve flits long.
+  task automatic short_resets_at_departure();
+    int tags [4];
+    int latency = 0;
+    note("one-cycle core resets while the first packet after a reset leaves");
+    restart_ports();
+    for (int shift = -4; shift <= 3; shift++) begin
+      longint head_cycle = cycle + 20;
+      for (int p = 0; p < 4; p++)
+        tags[p] = send_packet(p, p + 1, 12, 60, random_flow(), 1'b0, 1'b0, head_cycle);
+      if (shift == -4) begin
+        for (int p = 0; p < 4; p++)
+          wait_tail(tags[p], 200);
+        if (!rb_tail_at.exists(tags[0]) || !link_tail_at.exists(tags[0]))
+          return;
+        latency = int'(rb_tail_at[tags[0]] - link_tail_at[tags[0]]);
+        for (int p = 1; p < 4; p++)
+          if (rb_tail_at.exists(tags[p]) && link_tail_at.exists(tags[p]) && rb_tail_at[tags[p]] - link_tail_at[tags[p]] != latency)
+            fail($sformatf("port %0d tail took %0d cycles from link to row bus, port 0 took %0d", p, rb_tail_at[tags[p]] - link_tail_at[tags[p]], latency));
+        reset_pulse_cycle = cycle + 2;
+      end
+      else
+        reset_pulse_cycle = head_cycle + 11 + latency - 6 + shift;
+      while (cycle <= reset_pulse_cycle + GRACE_CYCLES + 2)
+        wait_cycles(1);
+      if (shift > -4)
+        note($sformatf("reset pin low for one cycle, %0d cycles after the tail was sampled on the link (its tail takes %0d cycles to the row bus)",
+                       reset_fall_cycle - (head_cycle + 11), latency));
+      restart_ports();
+    end
+    start_traffic(60, 3);
+    wait_cycles(400);
+    stop_traffic();
+    finish_checks(4'hF);
   endtask
 
   // An access accepted before the reset reaches the front end is answered SLVERR with read data
