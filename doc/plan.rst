@@ -636,6 +636,19 @@ which is never read in the cycle it is written; one bit of the flow hash inverte
 256 flowlet entries without changing which flows share one; a second framing close on a flit that
 already carries its tail mark; and a lost reset on a free-list register that the reset forces anyway.
 
+The route-table partition has a draw of its own over ``ipt_rtab``, run through the tile with the same
+eight runs. The bench catches all 30 mutants drawn over its modules and 17 of the 20 drawn in control
+logic. The three control survivors change no result that the interface fixes at the tile's pins and
+registers. The first changes the reset value of the feedback round-robin pointer, so after a core
+reset another port is served first when records from several ports arrive together. The second clears
+``TBL_STATUS.busy`` one cycle after a request that finds the engine idle after a software operation,
+before the new operation is done, but the next register access reaches the partition at least 11
+cycles after the request, when the operation has finished. It also clears busy when a queued
+read-back leaves the queue, 2 or 3 cycles before the words are loaded, and one cycle late after a
+commit that waited behind feedback. Both only move the end of an operation by a few cycles, and the
+interface sets no latency for the update engine. The third loads bank 2's output register in cycles
+without a lookup, and the port takes that register only with the response valid.
+
 In every run the bench counts, for each port and cycle, the credits outstanding and the data heads
 not yet issued, and fails when their sum exceeds ``HQ_DEPTH``. A credit is outstanding from the edge
 that loads the return register until its flit is sampled into the link input register. A head counts

@@ -1813,6 +1813,150 @@ module ipt_tb;
     check_entry(index + 1, second);
   endtask
 
+  // Compare the applied feedback records with the ports' forwarded counts
+  task automatic check_applied(input string what);
+    logic [31:0] applied;
+    logic [31:0] forwarded;
+    logic [31:0] total = 0;
+    int polls = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_reg(p, FBK_FORWARDED), forwarded);
+      total += forwarded;
+    end
+    do begin
+      reg_read(FBK_APPLIED, applied);
+      polls++;
+    end while (applied < total && polls < 40);
+    if (applied != total)
+      fail($sformatf("%s: FBK_APPLIED %0d, expected the %0d records forwarded by the ports", what, applied, total));
+  endtask
+
+  task automatic wait_applied(input logic [31:0] target, input string what);
+    logic [31:0] applied;
+    int polls = 0;
+    do begin
+      reg_read(FBK_APPLIED, applied);
+      if (++polls > 100) begin
+        fail($sformatf("%s: FBK_APPLIED stays at %0d, expected %0d", what, applied, target));
+        break;
+      end
+    end while (applied < target);
+  endtask
+
+  // Send distinct records through every slot of each port's channel, among a commit and a read-back.
+  // Each record sets one candidate of its port's entry, so a lost, repeated or stale record shows
+  // in the entry.
+  task automatic distinct_records_case(input int first_index);
+    bit [127:0] expected [4];
+    bit [127:0] extra = {$urandom, $urandom, $urandom, $urandom};
+    int ports [12];
+    int weights [12];
+    logic [31:0] applied;
+    logic [31:0] dropped_before [4];
+    logic [31:0] dropped;
+
+    // program one entry for each port, candidate k on port 20 + k
+    for (int k = 0; k < 12; k++) begin
+      ports[k] = 20 + k;
+      weights[k] = 1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      expected[p] = entry_of(ports, weights);
+      expected[p][127:120] = 8'(p);
+      program_entry(first_index + p, expected[p]);
+      reg_read(port_reg(p, FBK_DROPS), dropped_before[p]);
+    end
+    reg_read(FBK_APPLIED, applied);
+
+    // send four records on every port at once, one for each channel slot
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 4; i++) begin
+          int k = 4 * round + i;
+          int weight = 2 + (p + k) % 6;
+          void'(send_packet(p, (p + i) % 8, 1, first_index + p, feedback_flow(20 + k, weight), 1'b0, 1'b1, cycle + 4));
+          expected[p][10 * k +: 3] = 3'(weight);
+        end
+      applied += 16;
+
+      // meet the records with a commit, then with a read-back
+      if (round == 0)
+        program_entry(first_index + 4, extra);
+      else
+        check_entry(first_index + 4, extra);
+      wait_applied(applied, $sformatf("distinct records, round %0d", round));
+    end
+
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_reg(p, FBK_DROPS), dropped);
+      if (dropped != dropped_before[p])
+        fail($sformatf("port %0d dropped %0d of its distinct feedback records", p, dropped - dropped_before[p]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_entry(first_index + p, expected[p]);
+      model.table_commit_start(first_index + p, expected[p], cycle);
+      model.table_commit_done(first_index + p, cycle);
+    end
+    check_applied("distinct records");
+  endtask
+
+  // A commit or read-back requested while a commit waits behind feedback is ignored, and its write
+  // is answered as fast as the commit's, never held. The second request reaches the partition well
+  // before the records ahead of the commit are applied, so TBL_DATA3 and TBL_RD must keep their words.
+  task automatic ignored_request_case(input int index, input bit read_request);
+    bit [127:0] data = {$urandom, $urandom, $urandom, $urandom};
+    logic [31:0] read_back [4];
+    logic [31:0] word;
+    longint start_cycle;
+    longint first_latency;
+    longint second_latency;
+    string what = read_request ? "read-back" : "commit";
+
+    // keep the words of the last read-back
+    for (int w = 0; w < 4; w++)
+      reg_read(TBL_RD0 + 16'(4 * w), read_back[w]);
+    reg_write(TBL_INDEX, 32'(index));
+    for (int w = 0; w < 3; w++)
+      reg_write(TBL_DATA0 + 16'(4 * w), data[32 * w +: 32]);
+
+    // keep the update engine's queues full with feedback records
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 40; i++)
+        void'(send_packet(p, i % 8, 1, 200, feedback_flow(7, 5), 1'b0, 1'b1, cycle + 3 * i));
+    wait_cycles(40);
+
+    // request the commit, then a second operation at once
+    model.table_commit_start(index, data, cycle);
+    start_cycle = cycle;
+    reg_write(TBL_DATA0 + 16'hC, data[127:96]);
+    first_latency = cycle - start_cycle;
+    start_cycle = cycle;
+    if (read_request)
+      reg_write(TBL_READ, 32'h1);
+    else
+      reg_write(TBL_DATA0 + 16'hC, ~data[127:96]);
+    second_latency = cycle - start_cycle;
+    note($sformatf("%s requested while busy, answered after %0d cycles, the commit after %0d", what, second_latency, first_latency));
+    if (second_latency > first_latency + 4)
+      fail($sformatf("%s request while busy held for %0d cycles, where the commit was answered in %0d", what, second_latency, first_latency));
+
+    // check that the second request changed nothing
+    wait_table_idle($sformatf("commit of entry %0d", index));
+    model.table_commit_done(index, cycle);
+    if (read_request) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_read(TBL_RD0 + 16'(4 * w), word);
+        if (word !== read_back[w])
+          fail($sformatf("TBL_RD%0d reads %h after a read-back requested while busy, expected it kept at %h", w, word, read_back[w]));
+      end
+    end
+    else
+      reg_check(TBL_DATA0 + 16'hC, data[127:96], "TBL_DATA3 after a commit requested while busy");
+    drain(1000);
+    check_entry(index, data);
+  endtask
+
   // Route-table rewrites under lookups, feedback overload
   task automatic test_rtab();
     int indexes [$];
@@ -1945,13 +2089,23 @@ module ipt_tb;
     model.table_commit_start(200, expected, cycle);
     model.table_commit_done(200, cycle);
 
+    // distinct records in every channel slot
+    note("distinct feedback records through every channel slot, with a commit and a read-back");
+    distinct_records_case(100);
+
     // staging writes held while a commit is pending
     note("staging writes while commits wait behind feedback records");
     for (int r = 0; r < 3; r++) begin
       staged_commit_case(34 + 2 * r);
       drain(1000);
     end
+
+    // commit and read-back requests ignored while busy
+    note("commit and read-back requested while a commit waits behind feedback records");
+    ignored_request_case(40, 1'b0);
+    ignored_request_case(41, 1'b1);
     check_entry(200, expected);
+    check_applied("end of run");
     finish_checks(4'hF);
   endtask
 
