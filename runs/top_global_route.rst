@@ -23,4 +23,4 @@ With M7 as the top of the range, no net could cross a partition.
 G-02 put M8 into the global range with an adjustment of 1.0, so it has no capacity. M7 then had
 1,389,890 tracks before derating, and detailed routing stays on M7 (``flow/scripts/route.tcl``). The
 congestion that remains after this change was not yet measured when the record was written; the
-top's run on the interim views (T-01) gives it.
+top's run on the interim views (L-04) gives it.

@@ -51,7 +51,7 @@ Attempts
 
 The first change alters the architecture (what a head slot identifies, and how the flowlet unit keeps
 open packets), adds about 150 flip-flops to the flowlet unit and lengthens the buffer's fetch path,
-which is already the port's longest (about 25 cell levels, run F-04). It was not taken, because it
+which is already the port's longest (about 25 cell levels, run L-03). It was not taken, because it
 does not reach the goals and would have needed its own review, Murphi model and timing run before
 the first full layout pass.
 

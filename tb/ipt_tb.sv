@@ -2217,6 +2217,7 @@ module ipt_tb;
     bit [127:0] entry_a = '0;
     bit [127:0] entry_b = '0;
     bit [127:0] target = '0;
+    bit [127:0] entry_33;
     bit [127:0] expected;
     bit [127:0] seen;
     int tags0 [$];
@@ -2256,6 +2257,8 @@ module ipt_tb;
     check_entry(200, target);
 
     // commit takes the index it was requested with
+    // Entry 33 is never written, so its content is whatever the SRAM held and is compared with itself.
+    read_entry(33, entry_33);
     reg_write(TBL_INDEX, 32'd32);
     reg_write(TBL_DATA0, 32'hFFFF_FFFF);
     reg_write(TBL_DATA0 + 16'h4, 32'hFFFF_FFFF);
@@ -2273,7 +2276,7 @@ module ipt_tb;
     end
     model.table_commit_done(32, cycle);
     check_entry(32, {32'h0000_00FF, {3{32'hFFFF_FFFF}}});
-    check_entry(33, '0);
+    check_entry(33, entry_33);
 
     // lookups while entry 30 is rewritten
     note("entry 30 rewritten ten times under lookups on ports 0 and 1");
