@@ -150,3 +150,102 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - -
      - L 392.69 x 312.66 um
      - Placement at the first landing
+   * - C-01
+     - ``ipt_rtab``, ``ipt_port``
+     - 414b62c
+     - clock tree and repair, SRAM clocks on the macro tree
+     - +90.4, -0.6
+     - 0, -0.6 (port)
+     - +7.5, -90.6 at FF
+     - -
+     - -
+     - 190 and 1 hold buffers
+     - Clock trees
+   * - C-02
+     - ``ipt_port``
+     - 414b62c
+     - clock tree, setup margin, hold allowed to cost setup
+     - -7.8
+     - -
+     - -14.9 at FF
+     - -
+     - -
+     - 2,941 hold buffers
+     - Clock trees
+   * - C-03
+     - ``ipt_rtab``
+     - dd524e9
+     - clock tree on stitched chains, SRAM clock buffers
+     - +61.3
+     - 0
+     - +7.5
+     - -
+     - -
+     - 762 hold buffers
+     - Clock trees
+   * - C-04
+     - ``bonefish_ipt``
+     - dd524e9
+     - clock tree on placed partition views
+     - -4,648 before repair
+     - -
+     - -538 at the AXI crossings
+     - -
+     - -
+     - 1,302 delay buffers from the tree builder
+     - Clock trees
+   * - C-05
+     - ``bonefish_ipt``
+     - dd524e9
+     - clock tree with the AXI delay chain
+     - -93.3
+     - -0.9
+     - -15.9
+     - -
+     - -
+     - 1,211 hold buffers
+     - Clock trees
+   * - G-01
+     - ``bonefish_ipt``
+     - dd524e9
+     - global route, M2 to M7
+     - -
+     - -
+     - -
+     - 141,997
+     - -
+     - -
+     - Top global route
+   * - G-02
+     - ``bonefish_ipt``
+     - bbd2d3d
+     - global route with M8 at no capacity
+     - -
+     - -
+     - -
+     - 18,486 (5.4 um channel), 4,640 (10.8 um)
+     - -
+     - -
+     - Top global route
+   * - L-01
+     - ``ipt_rtab``
+     - bb9b69a
+     - GDS and whole sign-off
+     - +20.8, extracted
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0 judged
+     - 7,047 cells
+     - Route-table partition to GDS
+   * - L-02
+     - ``ipt_rtab``
+     - 25c23b6
+     - GDS and whole sign-off
+     - +19.8, extracted
+     - 0
+     - -0.27 at FF
+     - 0
+     - 0 judged
+     - 6,914 cells
+     - Route-table partition to GDS

@@ -1,5 +1,5 @@
-Workload rate (B-02)
-====================
+Workload rate
+=============
 
 The workload run of the top bench measures 127.77 Gb/s on the slowest port against the goal of at
 least 128, and 2.004 cycles a decision against at most 2. Three changes were tried in copies of the

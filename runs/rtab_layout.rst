@@ -1,0 +1,64 @@
+Route-table partition to GDS (L-01, L-02)
+=========================================
+
+The route-table partition went through the whole flow twice, with ``make gds-ipt_rtab
+abstract-ipt_rtab ABSTRACT_STAGE=6_final THREADS=4 ROUTE_THREADS=8``, and each time through a whole
+``signoff run signoff/ipt_rtab.toml``. Detailed routing ended with no violation in both runs (in
+L-02 after seven iterations, from 3,535 markers), and the deck found nothing beyond the markers that
+stock blocks also show (16,435 in 12 rules in L-01, not judged).
+
+L-01 (commit bb9b69a)
+---------------------
+
+Setup and hold passed (+20.8 ps at SS, +5.4 ps at FF), as did DRC, LVS, IR drop (0.22%) and the
+clock checks. Four checks failed:
+
+::
+
+   FAIL  electrical   slew/func/SS: 19 pins over; worst _5020_/A2 0.3266 ns (at most 0.32)
+   FAIL  gatesim      synth/test=workload: ipt_port_buf.sv:292: Assertion failed in ipt_tb.dut.u_port0.u_buf
+   FAIL  mutants      control: 60 % (at least 70), 12 of 20 caught
+   ERROR record       runs/signoff.csv has no row for ipt_rtab
+
+The slews come from global-route estimates that fall short of extraction, so repair after global
+routing now keeps 10% margins on slew and load. The gate-level runs start every flip-flop at random
+or at one, and the buffer's assertion fired in the cycles before the port's reset arrived, so every
+RTL assertion now waits for a reset it has seen. The route-table mutants that survived pointed at
+stimulus that the bench lacked (distinct feedback records on all channels at once, commits and
+read-backs that meet them), which the ``rtab`` run now has.
+
+L-02 (commit 25c23b6)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-01
+     - L-02
+   * - Setup slack at SS (ps)
+     - +20.8
+     - +19.8
+   * - Hold slack at FF (ps)
+     - +5.4
+     - -0.27
+   * - Pins over the slew limit
+     - 19 to 41
+     - 0
+   * - Placed cells (with clock, hold and fill cells)
+     - 7,047
+     - 6,914
+   * - IR drop, worst rail
+     - 0.22%
+     - 0.23%
+   * - Control mutants caught
+     - 12 of 20
+     - 17 of 20
+
+Two checks still failed in L-02. Hold misses by 0.27 ps at FF on two write-data pins of a table
+SRAM, which hold repair had met with its 8 ps margin on global-route parasitics. The gate-level
+``rtab`` run compared an entry that was never written with zero, which only the RTL's SRAM model
+gives; the bench now compares it with its own earlier read-back, and ``signoff run --only
+lock,design,bench,gatesim`` passes on commit f08cfc5. The hold miss stands in ``signoff/pending``.
+
+Not done: an ECO hold repair on the routed database, and a whole run after the bench fix.

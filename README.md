@@ -8,70 +8,78 @@ bus toward the crossbar. The tile is built as a port partition (`ipt_port`, plac
 route-table partition (`ipt_rtab`, four replicas of a 256 x 128 table) and a top (`bonefish_ipt`)
 with the AXI4-Lite bridge, the congestion distribution and the row-bus stages.
 
-![Tile after placement, run F-03](runs/img/bonefish_ipt_place.png)
+![Tile after placement on interim port views, run L-04](runs/img/bonefish_ipt_interim_place.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst` and the
 design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The figures here come from commit fb486dc (runs F-02 and F-03, and the bench) and commit 8dc35b1
-(run F-01 and the CI checks).
+Nothing is signed off. The figures below come from commit bb9b69a for the port partition's layout
+(run L-03), commit 25c23b6 for the route-table partition's layout and its whole sign-off run (L-02),
+and commit f08cfc5 for the bench, the mutants and the CI checks.
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
-- The specification, the interface document and the design review with three reviews of the plan.
-- Two Rumur models (`make model`, about 2.5 minutes).
-- A self-checking top-level testbench of eight runs, all passing, with a transaction-level reference
-  model. The mutant draw catches 26 of 30 over all modules and 17 of 20 in control logic.
-- Synthesis, scan replacement, floorplan, power grid and placement of all three levels, each within
-  5% of the 1.0 GHz period at SS.
+- The specification, the interface document and the design review.
+- Two Rumur models (`make model`).
+- A self-checking top-level testbench of eight runs, all passing, with a reference model, bench tests
+  of both model counterexamples, and a four-state X check in Icarus (`make xcheck`). Mutants at the
+  top catch 27 of 30 over all modules and 19 of 20 in control logic; at the route-table partition 30
+  of 30 and 17 of 20. Line and branch coverage is above 98% at every level.
+- The flow from synthesis to GDS: scan replacement, floorplan, power grid, placement, scan stitching
+  by location, clock trees, hold repair at SS and FF, routing, fill and GDS, each a make stage with a
+  checkpoint. A scan shift simulation flushes every chain of a level's netlist (`make scan-shift-LEVEL`).
+- The route-table partition is routed and through a whole sign-off run: everything passes except one
+  hold miss of 0.27 ps at FF (run L-02, listed in `signoff/pending`).
 
 Open:
+- The port partition's routing (run L-03) and its whole sign-off run, the top on the partitions'
+  final views, flat timing with the one rebudget, RTL freeze and coverage in CI. The top was taken
+  through clock-tree synthesis on interim port views (run L-04), and its global route still
+  overflows where the link buses cross the power straps (see `runs/top_global_route.rst`).
 - The workload narrowly misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a
-  decision against 2 (listed in `signoff/pending`). Credits return one a cycle while a departing tail
-  frees two slots, so the link partner now and then runs out of credits.
-- The port partition is about 1.6 times its estimate of 24,000 cells, and the tile about 158,000
-  cells against 125,000, so the tile is 392.69 x 312.66 um.
-- Not run yet: scan stitching, clock trees, hold repair, routing, GDS, the whole sign-off, flat
-  timing, the IR-drop analysis of the top, coverage and the four-state simulation. Nothing is signed
-  off.
-- The credit model has one private slot a VC, so it does not show the case that three private slots
-  avoid.
+  decision against 2 (`signoff/pending`, `runs/workload_rate.rst`).
+- The port partition's buffer fetch path, about 25 cell levels, is its longest and is not closed
+  at placement (-117 ps before the clock tree, -42 ps at global route).
+- The port is about 1.6 times its estimate of 24,000 cells, so the tile is 401.33 x 312.66 um.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, port partition | WNS within 5% of 1.0 ns | -32.9 ps at placement | F-01 |
-| Core clock at SS, route-table partition | WNS within 5% of 1.0 ns | +92.0 ps at placement | F-02 |
-| Core clock at SS, top | WNS within 5% of 1.0 ns | +160.4 ps at placement | F-03 |
-| Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload`, fb486dc |
-| Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload`, fb486dc |
-| Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload`, fb486dc |
-| Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run, fb486dc |
-| Starting utilization of each partition | 54% | sized at 54% on the scan netlist | F-01, F-02 |
-| Channels between partitions | at most 12 um | 5.4 um | F-03, floorplan check |
-| Notch | the upper-right quarter | 196.34 x 156.33 um of 392.69 x 312.66 um | F-03, floorplan check |
-| Routing layers | M6 partitions, M7 top | set in the flow, not yet routed | |
-| SLVT share | at most 28% | 0% (synthesis uses RVT and LVT) | F-01 to F-03 |
-| Static IR drop | 2.5% a rail, 0.5% a partition | not measured | |
-| Cells as placed | about 125,000 | about 158,000 synthesized | F-01 to F-03 |
+| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +19.8 ps, extracted | L-02 |
+| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | -0.27 ps at FF (open) | L-02 |
+| Setup at SS, port partition | 0 ps | -42.2 ps at global route | L-03 |
+| Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
+| Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
+| Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
+| Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run |
+| Starting utilization of each partition | 54% | 53.3% port, 52.6% route table | own check on L-02, L-03 |
+| Channels between partitions | at most 12 um | 5.4 um between ports, 10.8 um beside them | L-04 |
+| Routing layers | M6 partitions, M7 top | M2 to M6 in the route table | L-02 |
+| SLVT share | at most 28% | 0% (synthesis uses RVT and LVT) | own check |
+| Static IR drop, route-table partition | 0.5% | 0.23% | L-02 |
+| Static IR drop, top and sum | 2.0% top, 2.5% a rail | not measured | |
+| Cells as placed | about 125,000 | about 158,000 synthesized | |
 
 ## Building
 
 You need the machine's `signoff` command (the project's sign-off tool), Yosys with `read_slang`,
-OpenROAD, Verilator, Rumur (Debian package `rumur`, for `make model` only), KLayout's Python module
-(`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Rumur (Debian package
+`rumur`, for `make model` only) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off checks lock, design and bench at every level, the flow of `ipt_port` through placement, `signoff run --early` at every level, and the floorplan check with its failing case |
-| `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `place-LEVEL` | one flow stage of `ipt_port`, `ipt_rtab` or `bonefish_ipt`, each with a checkpoint in `build/flow/LEVEL/` |
-| `make abstract-LEVEL` | a partition's LEF and its SS, TT and FF Liberty views, one corner a session |
-| `make image-LEVEL` | a picture of the placed level |
+| `make ci` | the test command: the sign-off checks lock, design and bench at every level with mutants at the top, the flow of `ipt_port` through placement, `signoff run --early` at every level, and the floorplan check, which traces every scan chain, with its two failing cases |
+| `make STAGE-LEVEL` | one flow stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final`, `gds`) of `ipt_port`, `ipt_rtab` or `bonefish_ipt`, with a checkpoint in `build/flow/LEVEL/` |
+| `make abstract-LEVEL` | a partition's LEF and its SS, TT and FF Liberty views, one corner a session, from the stage that `ABSTRACT_STAGE` names (`3_place` by default, `6_final` for the top's real build) |
+| `make signoff` | every level rebuilt to GDS, the top on the partitions' final views, then the whole `signoff run` at each level and the project's own checks |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and the budget file) in `build/handoff/` |
+| `make scan-shift-LEVEL`, `make xcheck` | the scan shift simulation and the four-state X check |
+| `make checks` | the project's own checks of SLVT share, utilization, channels, clock arrival at the partition boundaries, the IR-drop sum and flat timing, on the whole runs' results |
 | `make model` | the two Rumur models |
-| `make floorplan-check` | the floorplan check on the placed partitions |
 
-A stage runs again when the content of its inputs changes. `THREADS` (default 4) sets the thread
-count of every OpenROAD run, so that runs repeat exactly. CI runs `.ci/run`, which calls `make ci`.
+A stage runs again when the content of its inputs changes. `THREADS` (default 4) and `ROUTE_THREADS`
+(default 8, for the clock-tree, routing and final stages) set the thread counts, so that runs repeat
+exactly. CI runs `.ci/run`, which calls `make ci`.
