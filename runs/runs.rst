@@ -223,7 +223,7 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - -
      - -
      - -
-     - 18,486 (5.4 um channel), 4,640 (10.8 um)
+     - 18,486
      - -
      - -
      - Top global route
@@ -249,3 +249,25 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 judged
      - 6,914 cells
      - Route-table partition to GDS
+   * - G-03
+     - ``bonefish_ipt``
+     - 6fb9463
+     - global route, right channel at 10.8 um
+     - -
+     - -
+     - -
+     - 4,640 after three rounds, no convergence in 100
+     - -
+     - -
+     - Top global route
+   * - L-04
+     - ``bonefish_ipt``
+     - 6fb9463
+     - clock tree on interim port views, global route stopped
+     - -38.2
+     - -0.48
+     - +7.7
+     - see G-03
+     - -
+     - L 401.33 x 312.66 um, 992 hold buffers
+     - Top on interim views

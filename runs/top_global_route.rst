@@ -21,6 +21,26 @@ blocked over a macro when the layer under it is obstructed there, since a net co
 With M7 as the top of the range, no net could cross a partition.
 
 G-02 put M8 into the global range with an adjustment of 1.0, so it has no capacity. M7 then had
-1,389,890 tracks before derating, and detailed routing stays on M7 (``flow/scripts/route.tcl``). The
-congestion that remains after this change was not yet measured when the record was written; the
-top's run on the interim views (L-04) gives it.
+1,389,890 tracks before derating, and detailed routing stays on M7 (``flow/scripts/route.tcl``).
+Overflow fell to 18,486, nearly all of it in the 5.4 um channel right of the ports, where the 128-bit
+lookup responses and the feedback buses of ports 1 to 3 run down to the route-table partition
+(6,714 of the reported gcells on ``port_lkr_entry``). That channel is now 10.8 um, within the 12 um
+limit, and the tile 401.33 um wide.
+
+G-03 (run L-04, channel at 10.8 um) still overflowed, by 4,640 with three rounds and congestion
+allowed, and the flow's own global route did not converge in 100 rounds, so L-04 stopped there.
+What is left lies in single gcell columns over ports 0 and 1 that carry the link buses of the ports
+above:
+
+::
+
+   net:net2576 net:net2577 net:lnk2_rx_flit[70] net:lnk2_rx_flit[74]   capacity 3, usage 4, x 64.98 um
+   net:lnk2_rx_flit[79]                                                capacity 0, usage 1, x 67.26 um
+
+Two causes show. Bit k of the four ports enters the tile 0.128 um apart, so three or four link nets
+share one 0.57 um gcell column up the arm, and the column cannot give way because nothing crosses a
+partition sideways. And a column under a pair of M7 power straps (1.73 um every 10.8 um) has no
+capacity at all, so the bits whose pins lie under a strap must move to a free column in the 2.7 um
+strip under port 0. The next floorplan spreads the port's link pins over its whole bottom edge (they
+now span 14 to 85 um of 183 um) and places the tile's link pins off the strap columns. Not tried
+yet.

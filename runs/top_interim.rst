@@ -1,0 +1,46 @@
+Top on interim views (L-04)
+===========================
+
+The port partition's routing (L-03) was still running, so the top was built on interim views: the
+port's LEF and its SS, TT and FF Liberty written from its clock-tree database (``ABSTRACT_STAGE=4_cts``,
+parasitics estimated from placement) and the route-table partition's final views of L-02. The LEF
+is the same as the final one would be, since pins and outline are fixed before the tree. The stage
+scripts ran in make's order in a folder of their own (``build/flow_top1``), from synthesis to the
+clock tree, at commit 6fb9463 with the 10.8 um channel. Global routing did not converge (run G-03 in
+``runs/top_global_route.rst``) and the run was stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Note
+   * - detailed placement
+     - -81.9
+     - -0.47
+     - -
+     - ideal clocks
+   * - clock tree and repair
+     - -38.2
+     - -0.48
+     - +7.7
+     - 992 hold buffers, 25 ``BUFx4`` on ``axi_clk``
+
+After the tree, the worst setup paths are the link inputs of port 3, the farthest site, from the
+tile's bottom pins up the arm:
+
+::
+
+   u_port3/lnk_rx_flit[88] (ipt_port)   1355.7 1393.9  -38.2 (VIOLATED)
+   u_port3/lnk_rx_valid (ipt_port)      1357.9 1395.3  -37.4 (VIOLATED)
+
+The port's budget for ``lnk_rx`` assumes 234 ps of top wire for 255 um. That is the hop that the flat
+timing and the one rebudget are for; it has not been timed flat yet, because neither the port nor the
+top is routed.
+
+In the first interim run (before the channel was widened), the scan inputs into port 0 also missed
+setup in the functional mode by 34 ps, over about 200 um from the test pins between ports 2 and 3.
+The top's SDC now skips setup on the scan hops in the functional mode, where ``scan_en`` holds every
+scan flop on its functional input, and shift mode times them at 10 ns.
