@@ -475,15 +475,16 @@ Route-table partition
    row of R0 macros would have left bank 0's logic on the side away from its pins.
 
 Tile
-   The left arm is the 5.4 um row-bus strip, a port and a 5.4 um channel wide, and it is a 2.7 um
+   The left arm is the 5.4 um row-bus strip, a port and a 10.8 um channel wide, and it is a 2.7 um
    strip for the link pin buffers, four ports, three 5.4 um channels and a 10.8 um region at the top
    for the bridge and the congestion distribution high. The die is twice the arm wide, so that its
    notch is exactly the upper-right quarter that the switch keeps for the neighbouring tile's
-   repeaters: 392.69 x 312.66 um with a notch of 196.34 x 156.33 um, 92,083 um2 in all. The
-   route-table partition stands in the lower-right quarter at (196.34, 31.32), 5.4 um right of ports
-   0 and 1 and level with the channel between them, and ports 2 and 3 reach it down the channel along
-   the arm's right side. All channels are 5.4 um, within the limit of 12 um. Most of the lower-right
-   quarter is empty rows, because the ports came out larger than estimated.
+   repeaters: 401.33 x 312.66 um with a notch of 200.66 x 156.33 um, 94,109 um2 in all. The
+   route-table partition stands in the lower-right quarter at (200.66, 31.32), 10.8 um right of
+   ports 0 and 1 and level with the channel between them, and ports 2 and 3 reach it down the channel
+   along the arm's right side. The lookup and feedback buses of three ports run down that channel, and
+   at 5.4 um they overflowed it in global routing, so it is 10.8 um, within the limit of 12 um. Most
+   of the lower-right quarter is empty rows, because the ports came out larger than estimated.
 
 Port budgets
    ``flow/budgets.tcl`` holds the partition port budgets. A repeated top-level route at SS costs 0.65
