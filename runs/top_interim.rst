@@ -42,5 +42,9 @@ top is routed.
 
 In the first interim run (before the channel was widened), the scan inputs into port 0 also missed
 setup in the functional mode by 34 ps, over about 200 um from the test pins between ports 2 and 3.
-The top's SDC now skips setup on the scan hops in the functional mode, where ``scan_en`` holds every
-scan flop on its functional input, and shift mode times them at 10 ns.
+The top's SDC now skips setup from ``scan_in`` in the functional mode, where ``scan_en`` holds every
+scan flop on its functional input, and shift mode times those paths at 10 ns. The bench drives noise
+on ``scan_in`` in every run, so no run passes if a pin depends on it. The same exceptions through the
+partitions' scan pins and to ``scan_out`` matched no path in the early check of the synthesized top,
+whose chains are not yet stitched, and were dropped; the hops between partitions are timed in the
+functional mode.

@@ -226,6 +226,13 @@ module ipt_tb;
     end
   end
 
+  // Drive noise on the scan inputs
+  // Every run holds scan_en low, so nothing at the pins may depend on scan_in. The SDC skips setup
+  // from scan_in in the functional mode on that ground.
+  always @(negedge clk) begin
+    scan_in <= 12'($urandom);
+  end
+
   // Models and run state
   tile_model model = new("model");
   link_partner partner[4];

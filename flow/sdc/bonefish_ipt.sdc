@@ -101,12 +101,10 @@ set_output_delay {*}$axi -min 0 $axi_scan_out
 
 # Scan hops outside shift mode
 if {$::mode eq "func"} {
-  # Skip setup from scan_in, through the partitions' scan outputs and to scan_out in functional mode,
-  # because scan_en holds every scan flop on its functional input there, so no value on these paths
-  # reaches a register. The equivalence checks compare the layout with the RTL at scan_en = 0.
+  # Skip setup from scan_in in functional mode, because scan_en holds every scan flop on its
+  # functional input there, so no value from scan_in reaches a register. The equivalence checks
+  # compare the layout with the RTL at scan_en = 0.
   set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -through [get_pins {u_port*/scan_out* u_rtab/scan_out*}]
-  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Asynchronous resets
