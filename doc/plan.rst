@@ -586,6 +586,13 @@ the same port-partition constraints must hold at all four sites.
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, 30 ps setup
 and 10 ps hold uncertainty. At most 28% of the cells may be SLVT.
 
+The SDCs hold no multicycle path. Besides the case analysis of the two modes, only the top has
+exceptions: ``rst_n`` and ``axi_rst_n`` are bounded to one core cycle up to their synchronizers and
+have no hold check, because they are asynchronous, and in the functional mode no setup is checked
+from ``scan_in``, because ``scan_en`` holds every scan flip-flop on its functional input. Every bench
+run drives random values on ``scan_in`` with ``scan_en`` low, which shows that no result depends on
+it.
+
 Verification
 ------------
 
