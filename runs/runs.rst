@@ -271,3 +271,14 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - -
      - L 401.33 x 312.66 um, 992 hold buffers
      - Top on interim views
+   * - L-03
+     - ``ipt_port``
+     - bb9b69a
+     - detailed routing, stopped unconverged
+     - -42.2 at global route
+     - -0.79
+     - +7.4 at global route
+     - 0 at global route
+     - 2,999 router markers after two iterations
+     - 37,635 cells synthesized, 3,025 hold buffers
+     - Port partition toward GDS

@@ -15,9 +15,10 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-Nothing is signed off. The figures below come from commit bb9b69a for the port partition's layout
-(run L-03), commit 25c23b6 for the route-table partition's layout and its whole sign-off run (L-02),
-and commit f08cfc5 for the bench, the mutants and the CI checks.
+Nothing is signed off. The figures below come from commit 25c23b6 for the route-table partition's
+layout and its whole sign-off run (run L-02), commit bb9b69a for the port partition's layout (L-03),
+commit 6fb9463 for the top on interim views (L-04), and commit be61fcc for the bench, the mutants and
+the CI checks.
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
@@ -26,23 +27,31 @@ Closed:
 - A self-checking top-level testbench of eight runs, all passing, with a reference model, bench tests
   of both model counterexamples, and a four-state X check in Icarus (`make xcheck`). Mutants at the
   top catch 27 of 30 over all modules and 19 of 20 in control logic; at the route-table partition 30
-  of 30 and 17 of 20. Line and branch coverage is above 98% at every level.
-- The flow from synthesis to GDS: scan replacement, floorplan, power grid, placement, scan stitching
-  by location, clock trees, hold repair at SS and FF, routing, fill and GDS, each a make stage with a
-  checkpoint. A scan shift simulation flushes every chain of a level's netlist (`make scan-shift-LEVEL`).
-- The route-table partition is routed and through a whole sign-off run: everything passes except one
-  hold miss of 0.27 ps at FF (run L-02, listed in `signoff/pending`).
+  of 30 and 17 of 20. Line and branch coverage is above 98% at every level (not yet in CI).
+- The flow from synthesis to GDS as make stages with checkpoints: scan replacement, floorplan, power
+  grid, placement, scan stitching by location, clock trees, hold repair at SS and FF, routing, fill,
+  GDS and the partitions' final views. A scan shift simulation flushes every chain of a level's
+  netlist (`make scan-shift-LEVEL`); it passes on the routed route-table partition, the placed port
+  and the top of run L-04.
+- The route-table partition is routed and through a whole sign-off run. Every check passes but one
+  hold miss of 0.27 ps at FF (listed in `signoff/pending`) and the gate-level bench, which the later
+  bench fix passes.
 
 Open:
-- The port partition's routing (run L-03) and its whole sign-off run, the top on the partitions'
-  final views, flat timing with the one rebudget, RTL freeze and coverage in CI. The top was taken
-  through clock-tree synthesis on interim port views (run L-04), and its global route still
-  overflows where the link buses cross the power straps (see `runs/top_global_route.rst`).
+- The port partition's detailed routing did not converge in this pass (2,999 router markers after
+  two iterations, run L-03), so it has no GDS or whole sign-off run yet.
+- The top was built on interim port views through its clock tree (L-04); its global route still
+  overflows where the link buses of the upper ports cross ports 0 and 1 (`runs/top_global_route.rst`).
+- Not run yet: flat timing and the one rebudget, the top's IR drop and the IR sum, an ECO stage,
+  RTL freeze and coverage in CI. Nothing is signed off.
 - The workload narrowly misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a
   decision against 2 (`signoff/pending`, `runs/workload_rate.rst`).
-- The port partition's buffer fetch path, about 25 cell levels, is its longest and is not closed
-  at placement (-117 ps before the clock tree, -42 ps at global route).
+- The port's buffer fetch path, about 25 cell levels, is its longest. A retimed version reaches
+  -34.9 ps at placement against -117.2 ps (`runs/port_layout.rst`) and waits for the next layout pass.
 - The port is about 1.6 times its estimate of 24,000 cells, so the tile is 401.33 x 312.66 um.
+- A one-cycle core reset can leave a cut packet on the row bus, because the row-bus stages take the
+  reset two cycles before the ports; the bench ignores the row bus for 8 cycles after the reset pin
+  falls, and the plan states it.
 
 ## Targets
 
@@ -50,15 +59,16 @@ Open:
 |---|---|---|---|
 | Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +19.8 ps, extracted | L-02 |
 | Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | -0.27 ps at FF (open) | L-02 |
-| Setup at SS, port partition | 0 ps | -42.2 ps at global route | L-03 |
+| Setup at SS, port partition | 0 ps | -42.2 ps at global route (open) | L-03 |
+| Setup at SS, top | 0 ps | -38.2 ps after the clock tree, interim views (open) | L-04 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
 | Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run |
-| Starting utilization of each partition | 54% | 53.3% port, 52.6% route table | own check on L-02, L-03 |
-| Channels between partitions | at most 12 um | 5.4 um between ports, 10.8 um beside them | L-04 |
+| Starting utilization of each partition | 54% | 52.7% route table (L-02), 53.3% port (placement of commit 8dc35b1) | own check |
+| Channels between partitions | at most 12 um | 10.82 um widest | own check on L-04 |
 | Routing layers | M6 partitions, M7 top | M2 to M6 in the route table | L-02 |
-| SLVT share | at most 28% | 0% (synthesis uses RVT and LVT) | own check |
+| SLVT share | at most 28% | 0.4% in the route table (27 cells) | L-02 |
 | Static IR drop, route-table partition | 0.5% | 0.23% | L-02 |
 | Static IR drop, top and sum | 2.0% top, 2.5% a rail | not measured | |
 | Cells as placed | about 125,000 | about 158,000 synthesized | |
