@@ -43,7 +43,7 @@ Open:
 - The top was built on interim port views through its clock tree (L-04); its global route still
   overflows where the link buses of the upper ports cross ports 0 and 1 (`runs/top_global_route.rst`).
 - Not run yet: flat timing and the one rebudget, the top's IR drop and the IR sum, an ECO stage,
-  RTL freeze and coverage in CI. Nothing is signed off.
+  RTL freeze and coverage in CI.
 - The workload narrowly misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a
   decision against 2 (`signoff/pending`, `runs/workload_rate.rst`).
 - The port's buffer fetch path, about 25 cell levels, is its longest. A retimed version reaches
