@@ -5,11 +5,13 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(O
 set flow_root [file normalize [file dirname [info script]]/..]
 
 # Targets of each level
-# A partition starts at 54% and its placed figure includes the repair buffers, hence the range. The top's
+# A partition starts at 54% and its placed figure includes the repair and port buffers, hence the range.
+# The route table has 725 signal pins, and a buffer on each adds about 4 points to its placed figure. The
+# starting figure itself is judged on the floorplan database by checks/utilization.tcl. The top's
 # strips and channels are sized by wiring, so its utilization has only an upper limit.
 set targets {
   ipt_port {
-    utilization {0.50 0.62}
+    utilization {0.50 0.66}
     halo_max 8.0
     max_layer M6
     power_pin_layer M6
@@ -21,7 +23,7 @@ set targets {
     }
   }
   ipt_rtab {
-    utilization {0.50 0.62}
+    utilization {0.50 0.66}
     halo_max 5.0
     max_layer M6
     power_pin_layer M6
