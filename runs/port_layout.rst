@@ -2,8 +2,8 @@ Port partition toward GDS (L-03)
 ================================
 
 The port partition ran with ``make gds-ipt_port abstract-ipt_port ABSTRACT_STAGE=6_final THREADS=4
-ROUTE_THREADS=8`` on commit bb9b69a. It reached detailed routing, which had not converged when the
-session's runs had to stop, so the port has no routed database, GDS or whole sign-off run yet.
+ROUTE_THREADS=8`` on commit bb9b69a. It reached detailed routing, which had not converged when it was
+stopped, so the port has no routed database, GDS or whole sign-off run yet.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,8 @@ would have restarted the port's layout.
 
 Detailed routing started from 18,490 markers and stood at 3,783 after the first iteration and 2,999
 after the second (45 and 37 minutes at eight threads, about 19 GB), mostly M3 spacing and M2
-end-of-line keep-out. Where they lie was not read, because the router writes its marker file only at
+end-of-line keep-out. It was stopped at 1,703 markers, 70% through the third iteration, so that the
+session's last checks had the machine. Where they lie was not read, because the router writes its marker file only at
 the end:
 
 ::

@@ -279,6 +279,6 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - -0.79
      - +7.4 at global route
      - 0 at global route
-     - 2,999 router markers after two iterations
+     - 1,703 router markers when stopped in the third iteration
      - 37,635 cells synthesized, 3,025 hold buffers
      - Port partition toward GDS

@@ -38,8 +38,8 @@ Closed:
   bench fix passes.
 
 Open:
-- The port partition's detailed routing did not converge in this pass (2,999 router markers after
-  two iterations, run L-03), so it has no GDS or whole sign-off run yet.
+- The port partition's detailed routing did not converge in this pass (1,703 router markers when it
+  was stopped in its third iteration, run L-03), so it has no GDS or whole sign-off run yet.
 - The top was built on interim port views through its clock tree (L-04); its global route still
   overflows where the link buses of the upper ports cross ports 0 and 1 (`runs/top_global_route.rst`).
 - Not run yet: flat timing and the one rebudget, the top's IR drop and the IR sum, an ECO stage,
