@@ -61,4 +61,8 @@ SRAM, which hold repair had met with its 8 ps margin on global-route parasitics.
 gives; the bench now compares it with its own earlier read-back, and ``signoff run --only
 lock,design,bench,gatesim`` passes on commit f08cfc5. The hold miss stands in ``signoff/pending``.
 
-Not done: an ECO hold repair on the routed database, and a whole run after the bench fix.
+A third whole run on the L-02 layout, with the bench of commit 4a63194, ended ``SIGNOFF OPEN
+ipt_rtab (not signed off): 26 passed; open: slack``: every check passed, gate-level simulation
+included (16 of 16), except the listed hold miss. Its figures are the rows of ``runs/signoff.csv``.
+
+Not done: an ECO hold repair on the routed database.

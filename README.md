@@ -17,8 +17,8 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 Nothing is signed off. The figures below come from commit 25c23b6 for the route-table partition's
 layout and its whole sign-off run (run L-02), commit bb9b69a for the port partition's layout (L-03),
-commit 6fb9463 for the top on interim views (L-04), and commit be61fcc for the bench, the mutants and
-the CI checks.
+commit 6fb9463 for the top on interim views (L-04), and commit 4a63194 for the bench, the mutants and
+the CI checks (a trial of `.ci/run` on a clean clone with an empty HOME passed in 19 minutes).
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
@@ -33,9 +33,9 @@ Closed:
   GDS and the partitions' final views. A scan shift simulation flushes every chain of a level's
   netlist (`make scan-shift-LEVEL`); it passes on the routed route-table partition, the placed port
   and the top of run L-04.
-- The route-table partition is routed and through a whole sign-off run. Every check passes but one
-  hold miss of 0.27 ps at FF (listed in `signoff/pending`) and the gate-level bench, which the later
-  bench fix passes.
+- The route-table partition is routed and through a whole sign-off run, which ends SIGNOFF OPEN:
+  26 checks pass, gate-level simulation included, and the one open item is a hold miss of 0.27 ps at
+  FF on two SRAM write-data pins (listed in `signoff/pending`).
 
 Open:
 - The port partition's detailed routing did not converge in this pass (1,703 router markers when it
