@@ -82,6 +82,92 @@ foreach pair $sram_clock_pins {
   puts "Clock: [$sram getName]/[[$iterm getMTerm] getName] on [$net getName] beside [[[[$register_pin getNet] getFirstOutput] getInst] getName]"
 }
 
+# Collapse the trees below small clock gates
+# The tree builder gives every gated net at least two levels of BUFx12f and balances them with dummy
+# loads: in the port, 250 gates that clock 2 to 10 registers each had three such buffers, and the clock
+# buffers took a fifth of the cell area in the densest tiles, where detailed routing did not converge
+# (run L-08). A gate with at most 48 registers keeps one buffer at its registers' centroid, a BUFx4 up to
+# 12 registers, a BUFx8 up to 24 and a BUFx12f above, which drives them all. Its registers clock one
+# buffer level earlier. A buffer that remove_buffers declines (a dummy load, mostly) stays and is counted.
+proc clock_subtree {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {([string match clkbuf_* $name] && ![string match clkbuf_sram_* $name]) || [string match clkload* $name]} {
+      lappend buffers $inst
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lassign [clock_subtree [$output getNet]] below_buffers below_sinks
+        lappend buffers {*}$below_buffers
+        lappend sinks {*}$below_sinks
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+set sta_cells [dict create]
+foreach cell [get_cells {clk*}] {
+  dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set removed {}
+set removed_names {}
+set kept {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  lassign [clock_subtree $gated] buffers sinks
+  if {[llength $sinks] > 48 || [llength $buffers] < 2} continue
+  set keep ""
+  foreach iterm [$gated getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_* $name] && ![string match clkbuf_sram_* $name]} {
+      set keep [$iterm getInst]
+      break
+    }
+  }
+  if {$keep eq ""} continue
+  foreach buffer $buffers {
+    if {$buffer ne $keep} {
+      lappend removed [dict get $sta_cells [$buffer getName]]
+      lappend removed_names [$buffer getName]
+    }
+  }
+  lappend kept [list $keep [llength $sinks]]
+}
+# remove_buffers with no argument would take out every buffer, the tree too.
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+foreach pair $kept {
+  lassign $pair keep count
+  set size [expr {$count > 24 ? "BUFx12f_ASAP7_75t_L" : $count > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  replace_cell [dict get $sta_cells [$keep getName]] [lindex [get_lib_cells */$size] 0]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$keep findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+    incr loads
+  }
+  $keep setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+}
+set left 0
+foreach name $removed_names {
+  if {[$block findInst $name] ne "NULL"} {
+    incr left
+  }
+}
+puts "Clock: [llength $kept] gated trees collapsed to one buffer, [llength $removed_names] buffers removed, $left left in place"
+
 # Legalize the tree buffers
 detailed_placement
 
