@@ -168,6 +168,11 @@ foreach name $removed_names {
 }
 puts "Clock: [llength $kept] gated trees collapsed to one buffer, [llength $removed_names] buffers removed, $left left in place"
 
+# Run the level's own clock step, where its floorplan file defines one
+if {[info procs level_after_tree] ne ""} {
+  level_after_tree
+}
+
 # Legalize the tree buffers
 detailed_placement
 

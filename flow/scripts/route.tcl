@@ -108,6 +108,11 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
+# Run the level's own step ahead of detailed routing, where its floorplan file defines one
+if {[info procs level_before_detail_route] ne ""} {
+  level_before_detail_route
+}
+
 # Route in detail
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # The marker file is written after every iteration, so that a slow run shows where its markers lie.
