@@ -225,3 +225,186 @@ proc free_link_slot {x stride strap_low strap_width strap_pitch used} {
   }
   error "No free link pin slot near $x um"
 }
+
+# Clock steps of the tile after the tree
+# The tile's registers are sparse, so the tree builder's leaf buffers drive registers up to 140 um apart,
+# and after routing 66 clock pins in the left strip had 121 ps of slew against 60 (run L-07). A leaf net
+# whose registers spread further is split on a 30 um grid: the registers of each grid cell other than the
+# driver's own get a BUFx4 at their centroid.
+# The input registers of the row buses clocked 61 ps ahead of the mean of the registers on port paths,
+# against 50 allowed (run L-07). A port register more than 20 ps ahead of that mean gets a BUFx4 in front
+# of it, shared by the early registers of its leaf net, up to five times. The AXI registers are left to
+# the stage's own chain.
+proc level_after_tree {} {
+  set block [ord::get_db_block]
+
+  # Map the tree's pins from the database to the timer
+  set timer_pins [dict create]
+  foreach net [get_nets clknet_*] {
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        dict set timer_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+      }
+    }
+  }
+
+  # Split far-spread leaf nets
+  set grid 30.0
+  set limit 50.0
+  set splits 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_cell [list [expr {int([ord::dbu_to_microns $driver_x] / $grid)}] [expr {int([ord::dbu_to_microns $driver_y] / $grid)}]]
+    set groups [dict create]
+    set low_x inf
+    set low_y inf
+    set high_x -inf
+    set high_y -inf
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match clk* [$inst getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      set low_x [expr {min($low_x, $x)}]
+      set low_y [expr {min($low_y, $y)}]
+      set high_x [expr {max($high_x, $x)}]
+      set high_y [expr {max($high_y, $y)}]
+      dict lappend groups [list [expr {int($x / $grid)}] [expr {int($y / $grid)}]] [list $iterm $x $y]
+    }
+    if {[dict size $groups] < 2 || ($high_x - $low_x) + ($high_y - $low_y) <= $limit} continue
+    dict for {cell members} $groups {
+      if {$cell eq $driver_cell} continue
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        lassign $member iterm x y
+        lappend pins [dict get $timer_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $members]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+        -buffer_name clksplit_$splits -net_name clksplit_net_$splits
+      incr splits
+    }
+  }
+  puts "Clock: $splits leaf buffers added where a leaf net spread over $limit um"
+
+  # Delay the early port registers
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set timer_pins [dict create]
+  foreach net [get_nets {clknet_* clksplit_net_*}] {
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        dict set timer_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+      }
+    }
+  }
+  set port_clock_pins [dict create]
+  foreach inst [port_registers] {
+    set key [$inst getName]/CLK
+    # The AXI registers are balanced by their own chain later in the stage.
+    if {[dict exists $timer_pins $key] && [clock_root [$inst findITerm CLK]] eq "clk"} {
+      dict set port_clock_pins [$inst getName] [dict get $timer_pins $key]
+    }
+  }
+  set delays 0
+  for {set round 0} {$round < 5} {incr round} {
+    set total 0.0
+    dict for {name pin} $port_clock_pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / max(1, [dict size $port_clock_pins])}]
+    set early [dict create]
+    set earliest $mean
+    dict for {name pin} $port_clock_pins {
+      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+      if {[get_property $pin arrival_max_rise] < $mean - 20.0} {
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+      }
+    }
+    puts [format "Clock: round %d, %d port registers on clk, mean %.1f ps, earliest %.1f ps, %d leaf nets with early ones" \
+      $round [dict size $port_clock_pins] $mean $earliest [dict size $early]]
+    if {[dict size $early] == 0} break
+    dict for {net_name pins} $early {
+      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+      incr delays
+    }
+    estimate_parasitics -placement
+  }
+  puts "Clock: $delays delay buffers put in front of early port registers"
+}
+
+# Registers on the tile's port paths: the first register behind an input port and the last one ahead of
+# an output port, through up to three buffers or inverters
+proc port_registers {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set frontier [list $net]
+    for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach current $frontier {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set steps {}
+          foreach iterm [$current getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend steps $iterm
+            }
+          }
+        } else {
+          set driver [$current getFirstOutput]
+          set steps [expr {$driver eq "NULL" ? {} : [list $driver]}]
+        }
+        foreach iterm $steps {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master]} {
+            dict set found [$inst getName] $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+            set other [$inst findITerm $pin]
+            if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict values $found]
+}
+
+# Name of the port that a clock pin's tree starts from, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
