@@ -4,6 +4,11 @@
 set max_layer M7
 set utilization_target 0.54
 
+# Hold margin of the tile's repairs, in ps, in place of the common one
+# The tile's trees are about 800 ps deep, and from the global-route estimate to extraction its hold went
+# from -0.6 to -25.6 ps on the AXI registers and on scan hops near them (run L-07).
+set hold_margin 30
+
 # Strips, channels and margins around the partitions
 # Rows stop 0.54 um short of each partition's top and bottom edges, where the grid's M5 straps end
 # too, so that every M5 pin on those edges keeps room for a stub and a via to M6.
