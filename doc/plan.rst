@@ -554,6 +554,27 @@ them on a tree of their own, and each SRAM is then hung on a new clock buffer th
 the leaf buffer of the nearest flip-flop on its old net. The SRAM clock then has the flip-flops' depth
 without loading their leaf net.
 
+The builder gives every gated net at least two levels of ``BUFx12f`` and balances them with dummy
+loads. In the port, 250 of its 343 gates clock 2 to 10 registers each, and their trees made the clock
+buffers a fifth of the cell area in the densest tiles, where detailed routing did not converge (run
+L-08). The tree below a gate with at most 48 registers within 45 um (half perimeter of their bounding
+box) is therefore collapsed to its first buffer, resized to ``BUFx4`` up to 12 registers, ``BUFx8`` up
+to 24 and ``BUFx12f`` above, and moved to the registers' centroid. Wider gates keep their trees. The
+scheduler's slots spread their registers over 60 to 100 um, and without the width limit their single
+buffers, all near one centroid, overflowed one gcell twelve times over at global route. Those registers then clock one buffer level earlier than the builder balanced
+them, which timing repair sees. A buffer that ``remove_buffers`` declines, mostly a dummy load, stays.
+
+The top's registers are sparse, and the builder's leaf buffers there drove registers up to 140 um apart,
+which after routing gave 121 ps of clock slew against 60 (run L-07). The top therefore splits each
+leaf net whose registers spread over more than 50 um: the registers of each 30 um grid cell other than
+the driver's get a ``BUFx4`` of their own. Its port registers on ``clk`` (the first register behind an
+input port and the last ahead of an output port, through up to three buffers) are then brought to
+their mean arrival: a register more than 20 ps ahead of the mean gets a ``BUFx4`` in front, shared by
+the early registers of its leaf net, in up to five rounds. In run L-07 the row-bus input registers
+clocked 61 ps ahead of that mean, against the 50 ps that sign-off allows. Registers later than the
+mean are not moved. Both steps are the top's own and live in its floorplan file, which the tree
+stage calls after the tree is built.
+
 At the top the partitions' clock pins are sinks whose insertion delay the tree builder reads from
 the partitions' slow timing views (``max_clock_tree_path``), and it delays the top's own register
 tree to match. That puts the top's registers about 80 ps after the mean arrival inside the
@@ -567,9 +588,11 @@ within 10 ps of the mean at the ``clk`` registers.
 
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
 at the registers. Setup is then repaired at SS and hold at SS and FF together, with a hold margin of
-14 ps in the partitions and 8 ps at the top. The partitions keep more, because flat timing sees hold
-inside a partition a few picoseconds worse than the partition alone, and sign-off read the route
-table's SRAM inputs about 8 ps below the flow's own FF figure. Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars
+14 ps in the port, 8 ps in the route table and 30 ps at the top. The port keeps more than the route
+table, because flat timing sees hold inside a partition a few picoseconds worse than the partition
+alone; at 14 ps the route table's hold buffers crowded the rows near its left-edge pins (run L-06).
+The top keeps the most, because its trees are about 800 ps deep and its hold went from -0.6 ps at
+global route to -25.6 ps extracted (run L-07). Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars
 with the other fractional-drive cells. ``scan_en`` and ``test_mode`` are released for hold repair, so
 the shift paths from each flip-flop's output to the next scan input are repaired too.
 

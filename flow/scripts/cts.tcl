@@ -86,9 +86,12 @@ foreach pair $sram_clock_pins {
 # The tree builder gives every gated net at least two levels of BUFx12f and balances them with dummy
 # loads: in the port, 250 gates that clock 2 to 10 registers each had three such buffers, and the clock
 # buffers took a fifth of the cell area in the densest tiles, where detailed routing did not converge
-# (run L-08). A gate with at most 48 registers keeps one buffer at its registers' centroid, a BUFx4 up to
-# 12 registers, a BUFx8 up to 24 and a BUFx12f above, which drives them all. Its registers clock one
-# buffer level earlier. A buffer that remove_buffers declines (a dummy load, mostly) stays and is counted.
+# (run L-08). A gate with at most 48 registers within 45 um (half perimeter) keeps one buffer at its
+# registers' centroid, a BUFx4 up to 12 registers, a BUFx8 up to 24 and a BUFx12f above, which drives
+# them all. Its registers clock one buffer level earlier. A buffer that remove_buffers declines (a dummy
+# load, mostly) stays and is counted. Wider gates keep their trees, because the scheduler's slots spread
+# their registers over 60 to 100 um, and their single buffers, all at nearly one centroid, overflowed
+# one gcell 12 times over at global route.
 proc clock_subtree {net} {
   set buffers {}
   set sinks {}
@@ -123,6 +126,18 @@ foreach inst [$block getInsts] {
   if {$gated eq "NULL"} continue
   lassign [clock_subtree $gated] buffers sinks
   if {[llength $sinks] > 48 || [llength $buffers] < 2} continue
+  set low_x inf
+  set low_y inf
+  set high_x -inf
+  set high_y -inf
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set low_x [expr {min($low_x, $pin_x)}]
+    set low_y [expr {min($low_y, $pin_y)}]
+    set high_x [expr {max($high_x, $pin_x)}]
+    set high_y [expr {max($high_y, $pin_y)}]
+  }
+  if {[ord::dbu_to_microns [expr {round($high_x - $low_x + $high_y - $low_y)}]] > 45.0} continue
   set keep ""
   foreach iterm [$gated getITerms] {
     set name [[$iterm getInst] getName]
