@@ -420,3 +420,84 @@ where a case needed them. Rows of severity none are cases that were worked throu
      - none
      - None needed.
      - ``burst``, ``framing``, ``core_reset``, ``workload``
+
+Review of the clock-tree changes
+--------------------------------
+
+The plan then collapsed the trees below small clock gates in every level, split the tile's far-spread
+leaf nets, delayed the tile's early port registers and raised the tile's hold margin to 30 ps. These
+changes were reviewed from the requirements and the changed plan only. No case was run for the review.
+Where a later run answers a row, the row names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - A collapsed gate's registers lose the whole depth below the first buffer, not one level. A
+       port register behind a small gate can then clock tens of picoseconds ahead of the partition's
+       mean, which costs setup where it captures and hold where it launches, and can break the port
+       skew limit of 50 ps at every port site.
+     - serious
+     - Open. Timing repair sees the change. The partitions' whole sign-off runs judge the port skew.
+     - sign-off clocks check of each partition
+   * - CR-2
+     - The collapse chose by register count only. Forty-eight registers over 60 to 100 um on one
+       buffer give long leaf wires and clock slew over 60 ps after routing.
+     - serious
+     - Fixed: a gate collapses only when its registers lie within 45 um (half perimeter). The
+       scheduler's wide slot gates, collapsed first, overflowed one gcell at global route.
+     - port global route after the fix, sign-off clock slew
+   * - CR-3
+     - The tile's split gives no buffer to the registers in the driver's own grid cell, so they clock
+       one ``BUFx4`` ahead of the rest of the net. One ``BUFx4`` may take any number of registers,
+       and the leaf buffer still drives the whole span to the new buffers.
+     - moderate
+     - Open. The port-register step corrects early port registers. Clock slew is judged at sign-off.
+     - tile sign-off clocks check
+   * - CR-4
+     - If the partitions' clock pins and the ``axi_clk`` chain were aligned before the split and the
+       port-register delays, the top's mean would move away from them afterwards.
+     - none
+     - None needed. The tile's own steps run right after the tree, ahead of both alignments, and
+       leave partition clock pins out of the split.
+     - tree stage of the tile (order of steps)
+   * - CR-5
+     - The port-register step moves only early registers, at SS only. A register 55 ps after the
+       mean, or a branch of buffers that scales differently at FF, still fails the port skew limit.
+     - moderate
+     - Open. The stage reports the earliest register in each round. Late registers are not moved.
+     - tile sign-off clocks check at each corner
+   * - CR-6
+     - The partitions' clock pins are aligned to within 10 ps of the top, and the route table keeps
+       only 8 ps of hold margin. A route-table output that launches early into the nearest port,
+       which may clock late, can miss hold at FF across the boundary.
+     - moderate
+     - Open. Flat timing reports boundary hold at FF for every instance.
+     - flat timing
+   * - CR-7
+     - The tile's 30 ps margin rests on the drift of one run (L-07), before the split and delay
+       buffers added clock path that the two ends of a path do not share.
+     - moderate
+     - Open. The extracted hold of the next tile run shows whether 30 ps is enough.
+     - tile sign-off slack check
+   * - CR-8
+     - Hold buffers from the collapse skew and the port's 14 ps margin may refill the dense tiles
+       that the collapse cleared.
+     - moderate
+     - Open. Judged by the port's detailed routing.
+     - port detailed route
+   * - CR-9
+     - ``remove_buffers`` can decline a buffer and leave mixed depths under one gate, a dummy load
+       left in place loads the resized buffer, and an SRAM clock buffer inside a collapsed tree could
+       be removed.
+     - minor
+     - Partly fixed. The buffers are passed as an explicit list (an empty list would strip every
+       buffer, so it is never passed), and SRAM clock buffers are left out. Declined buffers stay
+       and are counted (137 in the port, mostly dummy loads).
+     - tree stage log of each level
