@@ -9,6 +9,12 @@ set utilization_target 0.54
 # from -0.6 to -25.6 ps on the AXI registers and on scan hops near them (run L-07).
 set hold_margin 30
 
+# Setup margin of the tile's repairs at global route, in ps
+# From the global-route estimate to extraction, port 3's link credit outputs lost 51 ps (+20.3 to -31.2):
+# 34 ps on their 240 um of M7 repeaters and 17 ps in the clock, whose delay chain to the top's registers
+# came out 63 ps faster where port 3's clock pin came out 46 ps faster.
+set setup_margin 60
+
 # Strips, channels and margins around the partitions
 # Rows stop 0.54 um short of each partition's top and bottom edges, where the grid's M5 straps end
 # too, so that every M5 pin on those edges keeps room for a stub and a via to M6.

@@ -53,8 +53,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_repair.rpt
 
+# Repair setup with the level's margin, none unless its floorplan file sets one
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 
@@ -65,7 +69,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 $test_controls
 
 # Repair setup again, keeping the hold buffers
-repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_timing.rpt
@@ -75,7 +79,7 @@ global_route -end_incremental -congestion_report_file $out/5_congestion_timing.r
 # INVx1 on a long wire and the output paths 60 ps worse than repaired. A second, smaller round settles.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_final.rpt
