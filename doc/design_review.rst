@@ -499,5 +499,5 @@ Where a later run answers a row, the row names it.
      - minor
      - Partly fixed. The buffers are passed as an explicit list (an empty list would strip every
        buffer, so it is never passed), and SRAM clock buffers are left out. Declined buffers stay
-       and are counted (137 in the port, mostly dummy loads).
+       and are counted (12 in each partition in run L-09, mostly dummy loads).
      - tree stage log of each level

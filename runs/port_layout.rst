@@ -196,3 +196,48 @@ The first detailed-routing iteration ended with 18,612 markers against 19,285 in
 The new adjustments moved markers from M2 and M3 (M3 spacing 1,949 to 1,180, M2 end-of-line keep-out
 4,305 to 3,573) to M4, M5 and M6 (M5 spacing 250 to 607, M5 shorts 150 to 479), so they do not by
 themselves make the port's routing converge faster. The run was still routing when the session ended.
+
+L-09 (flow of commit 3c23bfa, run again at a9b1251)
+---------------------------------------------------
+
+L-09 is the first port run with the gated trees collapsed (see the plan's clock-tree section). The
+tree stage collapsed 209 gated trees to one buffer each and removed 456 buffers, and 12 that
+``remove_buffers`` declined were left in place. The run was started once and cut off by the end of a
+session in the second detailed-routing iteration. It was then run again from synthesis on another
+machine with the same scripts (commit a9b1251 changes only records), and every figure that both runs
+reached came out the same, the first iteration's 19,212 markers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-08
+     - L-09
+   * - Setup WNS after the tree (ps)
+     - -16.0
+     - +0.3
+   * - Hold WNS after the tree (ps)
+     - -
+     - -22.3
+   * - Setup WNS and TNS at global route
+     - -33.1 ps, -0.30 ns
+     - -0.4 ps, -0.4 ps
+   * - Hold WNS at global route (ps)
+     - +0.5
+     - +10.4
+   * - Router markers after the first iteration
+     - 18,612
+     - 19,212
+
+Collapsing the trees did not make the first iteration any cleaner, but the later ones converged
+steadily, which L-05 and L-08 never showed:
+
+::
+
+   iteration   0      1      2     3     4     5     6     7     8     9
+   markers     19212  3655   3283  703   496   418   218   217   188   179
+
+The first three iterations rip up every net and took most of the time, and from the fourth on the
+router works only near its markers, at about 16 minutes an iteration on eight threads and 17 to 20 GB.
+At the time of this record the run was in its eleventh iteration. The routed database, the GDS and the
+whole sign-off run of the port follow from it and are not in this record.

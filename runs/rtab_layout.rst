@@ -121,3 +121,35 @@ The stages up to routing ran through make at commit 98b5697. The final views, th
 abstracts were then written by the same scripts at commit 136810d, run directly, because the ECO stage
 had been taken out of the flow again in between. The sign-off run read the RTL and bench of main at
 commit 37e4f70 or later, which have not changed since.
+
+L-09 (flow of commit 3c23bfa)
+-----------------------------
+
+L-09 collapses the gated clock trees (21 trees, 83 buffers removed, 12 left) and repairs hold with the
+common 8 ps margin. The tree came out at +48.5 ps of setup, routing was clean, and global route gave
++27.8 ps of setup and +8.0 ps of hold. The flow's own extraction read +21.9 and +0.1 ps. The whole
+sign-off run ended ``SIGNOFF PASS ipt_rtab`` with 27 checks passed, and its figures are the rows of
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-06
+     - L-09
+   * - Setup slack at SS (ps)
+     - +14.4
+     - +22.8
+   * - Hold slack at FF (ps)
+     - -0.50
+     - +0.075
+   * - Wire length (um)
+     - 85,864
+     - 83,579
+   * - Power (mW)
+     - 21.55
+     - 21.55
+
+The two hold rows of L-06 were taken out of ``signoff/pending``. A rebuild from synthesis on another
+machine at commit a9b1251, whose scripts are the same, repeated the tree, global-route and extracted
+figures exactly. The sign-off run itself was not repeated on the rebuild.

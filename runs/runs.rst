@@ -337,3 +337,36 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 18,612 router markers after the first iteration
      - 7 and 176 hold buffers
      - Port partition toward GDS
+   * - L-09
+     - ``ipt_rtab``
+     - 3c23bfa, rebuilt at a9b1251
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +22.8, extracted
+     - 0
+     - +0.075 at FF
+     - 0
+     - 0
+     - 4,337 cells
+     - Route-table partition to GDS
+   * - L-09
+     - ``ipt_port``
+     - 3c23bfa, rerun at a9b1251
+     - detailed routing, 120 markers after eleven iterations and converging
+     - -0.4 at global route
+     - -0.0004
+     - +10.4 at global route
+     - 0 at global route
+     - 19,212 markers after the first iteration
+     - 209 gated trees collapsed
+     - Port partition toward GDS
+   * - L-10
+     - ``bonefish_ipt``
+     - a9b1251
+     - routed and extracted on global-route port views
+     - -31.2, extracted
+     - -0.06
+     - +7.4 at FF
+     - 0
+     - 0 router markers
+     - 61,475 um2, 49% utilization, 2,202 hold buffers
+     - Top on interim views

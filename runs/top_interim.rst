@@ -122,3 +122,59 @@ shift-mode entry for the reset pins matched nothing any more and was removed. Th
 from leaf wires of the row-bus stages' tree in the left strip (40 ps of wire after a leaf buffer with
 ten sinks), which the flow's placement estimate on M5 read at 52 ps at worst, and the port skew from
 the row-bus output registers of port 0, 61 ps ahead of the mean. Neither is fixed yet.
+
+L-10: the tile's clock steps on global-route port views (commit a9b1251)
+------------------------------------------------------------------------
+
+L-10 builds the tile with the tree steps of commits eafcbe4 to 3c23bfa: the gated trees collapsed, the
+far-spread leaf nets split, the early port registers delayed and a hold margin of 30 ps. The ports are
+timed by views written from their global-route database (L-09), and the route table by its final views.
+The stages were run directly with the flow's scripts, in an output folder of their own.
+
+::
+
+   Clock: 15 leaf buffers added where a leaf net spread over 50.0 um
+   Clock: round 0, 792 port registers on clk, mean 725.0 ps, earliest 672.3 ps, 23 leaf nets with early ones
+   Clock: round 4, 792 port registers on clk, mean 736.2 ps, earliest 721.2 ps, 0 leaf nets with early ones
+   Clock: 43 delay buffers put in front of early port registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-07
+     - L-10
+   * - Setup WNS, extracted (ps)
+     - -32.5
+     - -31.2
+   * - Hold WNS at FF, extracted (ps)
+     - -25.6
+     - +7.4
+   * - Pins over the 320 ps slew limit
+     - 8, by up to 35 ps
+     - 7, by up to 43 ps
+   * - Router markers
+     - 0 after 18 iterations
+     - 0 after 18 iterations
+   * - Hold buffers at the tree
+     - -
+     - 2,202
+
+The hold margin cleared the AXI and scan-hop misses. The setup miss is still port 3's link credit
+outputs (``lnk3_cr_vc[0]`` -31.2 ps, ``lnk3_cr_shared`` -19.4 ps, ``lnk3_cr_valid`` -13.8 ps), which
+global route had put at +20.3 ps. Of the 51 ps lost, 34 ps lie in the 240 um of M7 repeaters from the
+port to the bottom-edge pins (three ``BUFx16f`` about 106 um apart, with input slews of 117 and 172
+ps), and 17 ps in the clock: the delay chain to the top's registers came out 63 ps faster than its
+global-route estimate, and port 3's clock pin 46 ps faster.
+
+::
+
+   u_port3/lnk_cr_vc[0] (ipt_port)       946.7
+   wire3655/A (BUFx16f_ASAP7_75t_R)     1056.3   slew 116.7
+   wire588/A (BUFx16f_ASAP7_75t_R)      1173.9   slew 172.0
+   lnk3_cr_vc[0] (out)                  1290.5   required 1259.4   slack -31.2
+
+The tile's setup repairs at global route now keep a 60 ps margin (``setup_margin`` in its floorplan
+file, none in the partitions). A rerun of routing from the L-10 tree with that margin (L-11) was
+started and had not finished when this record was written. No sign-off run, picture or GDS was made
+of L-10, because the port had no final views or GDS yet.

@@ -15,46 +15,43 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit 37e4f70 (see below). The figures come from these
-runs:
+The route-table partition is signed off (SIGNOFF PASS, run L-09). The port partition and the top are
+not. The RTL is frozen at commit 37e4f70 (see below). The figures come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
-| L-06 | `ipt_rtab` | 98b5697 to routing, 136810d after | GDS and a whole sign-off run, SIGNOFF OPEN |
-| L-05 | `ipt_port` | d075277 | detailed routing, stopped after three iterations at 2,901 markers |
-| L-08 | `ipt_port` | 5aacd86 | global route at -33.1 ps, detailed routing started at the end of the session |
-| L-07 | `bonefish_ipt` | 16ba9a4 and b4426a1 | routed and extracted on interim port views |
-| CI trial | all | 5aacd86 | `.ci/run` on a clean clone with an empty HOME, passed in 11 min 40 s; later commits change only records and the README |
+| L-09 | `ipt_rtab` | 3c23bfa, rebuilt at a9b1251 with the same figures | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
+| L-09 | `ipt_port` | 3c23bfa, rerun at a9b1251 | detailed routing converging, 120 markers after eleven iterations |
+| L-10 | `bonefish_ipt` | a9b1251 | routed and extracted on the port's global-route views |
+| CI trial | all | 5aacd86 | `.ci/run` on a clean clone with an empty HOME, passed in 11 min 40 s |
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
-- The specification, the interface document and the design review, including the review of the pin,
-  clock and hold changes of this pass.
+- The specification, the interface document and the design review, including the reviews of the pin,
+  clock and hold changes and of the clock-tree changes of this pass.
 - Two Rumur models (`make model`).
 - A self-checking top-level testbench of eight runs, all passing, with a reference model, bench tests
   of both model counterexamples, and a four-state X check in Icarus (`make xcheck`). Mutants at the
   top catch 27 of 30 over all modules and 19 of 20 in control logic; at the route-table partition 30
   of 30 and 17 of 20. Line and branch coverage at the top is 99.7% and 99.6%, and CI runs it.
 - The flow from synthesis to GDS as make stages with checkpoints: scan replacement, floorplan, power
-  grid, placement, scan stitching by location, clock trees with each partition's clock pin delayed
-  to the top's registers, hold repair at SS and FF, routing, fill, GDS and the partitions' final
-  views. A scan shift simulation flushes every chain of a level's netlist
-  (`make scan-shift-LEVEL`); it passes on the routed route-table partition of L-06.
-- The route-table partition is routed and through a whole sign-off run (L-06), which ends SIGNOFF
-  OPEN: 26 checks pass, gate-level simulation included, and the one open item is a hold miss of
-  0.50 ps at FF on one SRAM address pin (listed in `signoff/pending`).
-- The tile's global and detailed routing converge with the spread partition pins (runs G-04, L-07).
+  grid, placement, scan stitching by location, clock trees with the small gated trees collapsed and
+  each partition's clock pin delayed to the top's registers, hold repair at SS and FF, routing, fill,
+  GDS and the partitions' final views. A scan shift simulation flushes every chain of a level's
+  netlist (`make scan-shift-LEVEL`).
+- The route-table partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27
+  checks passed (L-09, +22.8 ps setup and +0.075 ps hold, `runs/rtab_layout.rst`).
+- The tile's global and detailed routing converge (runs G-04, L-07, L-10), and with a hold margin of
+  30 ps its extracted hold is +7.4 ps at FF (L-10).
 
 Open:
-- The port partition's detailed routing is slow to converge (2,901 markers after three iterations of
-  about 40 minutes each, run L-05), so it has no GDS or whole sign-off run yet. The flow now pushes
-  the partitions' routes from M2 and M3 up to M5 and M6 (run L-08), which moved the first
-  iteration's markers up the stack but cut them only from 19,285 to 18,612. Its global route came to -50.5 ps of setup on one link input, behind an
-  ``HB4xp67`` hold cell that the tree stage placed; the tree stage now repairs hold without breaking
-  setup (`runs/port_layout.rst`).
-- The top has been built only on interim port views (L-07). On extracted parasitics it misses setup by
-  32.5 ps on port 3's link credit outputs and hold by 25.6 ps at FF on the AXI registers, and eight
-  pins are over the slew limit by up to 35 ps (`runs/top_interim.rst`).
+- The port partition's detailed routing converges with the collapsed clock trees (19,212 markers after
+  the first iteration, 120 after the eleventh, run L-09), but it had not ended when these figures
+  were taken, so the port has no GDS or whole sign-off run yet (`runs/port_layout.rst`).
+- The top has been built only on interim port views. In L-10 it misses setup by 31.2 ps on port 3's
+  link credit outputs, which lose 51 ps from the global-route estimate to extraction, and seven pins
+  are over the slew limit by up to 43 ps (`runs/top_interim.rst`). The tile's setup repairs now keep
+  a 60 ps margin at global route, which no finished run has measured yet.
 - Not run yet: the top on the partitions' final views, flat timing and the one rebudget, the top's IR
   drop and the IR sum, and the clock check at the partition boundaries. No ECO stage is in the flow:
   two forms were tried on the route table and both made timing worse (`runs/rtab_layout.rst`).
@@ -64,8 +61,11 @@ Open:
 - A one-cycle core reset can leave a cut packet on the row bus, because the row-bus stages take the
   reset two cycles before the ports; the bench ignores the row bus for 8 cycles after the reset pin
   falls, and the plan states it.
-- The review of this pass left two items open: pin windows that miss a sliver of a dead gcell column
-  (PR-2) and scan hops between partitions timed at 1 GHz in the functional mode (PR-3).
+- The review of the pin changes left two items open: pin windows that miss a sliver of a dead gcell
+  column (PR-2) and scan hops between partitions timed at 1 GHz in the functional mode (PR-3). The
+  review of the clock-tree changes left its items open as its table lists.
+- The common hold margin for the top in `flow/scripts/common.tcl` (8 ps) is overridden by the 30 ps
+  of the tile's floorplan file.
 
 RTL freeze: the RTL is frozen at commit 37e4f70, whose last change retimed the port's buffer fetch
 path after the placed timing of run L-03 (-117.2 ps at placement, -57.3 ps after). A later RTL change
@@ -75,11 +75,11 @@ needs a reason from a report, a review or a failing test, and CI runs coverage f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +14.4 ps, extracted | L-06 |
-| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | -0.50 ps at FF (open) | L-06 |
+| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +22.8 ps, extracted | L-09 |
+| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.075 ps at FF | L-09 |
 | Port register skew, route-table partition | at most 50 ps | 21.1 ps | L-06 |
-| Setup at SS, port partition | 0 ps | -33.1 ps at global route (open) | L-08 |
-| Setup and hold, top | 0 ps | -32.5 ps setup, -25.6 ps hold at FF, interim views (open) | L-07 |
+| Setup at SS, port partition | 0 ps | -0.4 ps at global route (open) | L-09 |
+| Setup and hold, top | 0 ps | -31.2 ps setup, +7.4 ps hold at FF, interim views (open) | L-10 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
