@@ -151,6 +151,27 @@ proc clock_port {iterm} {
   return [expr {$inversions % 2 ? "$port inverted" : $port}]
 }
 
+# Nearest clock gate on a clock pin's path, or an empty string for a register on an ungated clock
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return [$inst getName]
+    }
+    if {![is_buffer $master_name] && ![is_inverter $master_name]} {
+      return ""
+    }
+    set net [[single_input $inst] getNet]
+  }
+  return ""
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -185,24 +206,50 @@ proc hilbert_index {order x y} {
 }
 
 # Shorten a chain by reversing any run of units whose ends cross, within a window of 100 units
-# A synchronizer pair is one unit and keeps its own order when its run is reversed.
+# A unit enters the chain at its first register and leaves it at its last. A reversed run turns each
+# unit in it too, except one that holds a synchronizer pair, which keeps its own order.
 proc shorten_chain {units} {
-  set points [lmap unit $units {center [lindex $unit 0]}]
+  global second_of
+  set entries {}
+  set exits {}
+  set turnable {}
+  foreach unit $units {
+    lappend entries [center [lindex $unit 0]]
+    lappend exits [center [lindex $unit end]]
+    set pairs [llength [lmap inst $unit {expr {[dict exists $second_of $inst] ? 1 : [continue]}}]]
+    lappend turnable [expr {$pairs == 0}]
+  }
   set count [llength $units]
   for {set pass 0} {$pass < 20} {incr pass} {
     set improved 0
     for {set i 0} {$i < $count - 2} {incr i} {
-      lassign [lindex $points $i] ax ay
-      lassign [lindex $points $i+1] bx by
+      lassign [lindex $exits $i] ax ay
+      lassign [lindex $entries $i+1] bx by
       set last [expr {min($count - 2, $i + 99)}]
       for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
-        lassign [lindex $points $j] cx cy
-        lassign [lindex $points $j+1] dx dy
+        lassign [lindex $exits $j] cx cy
+        lassign [lindex $entries $j+1] dx dy
         if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
             < abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
-          set points [lreplace $points $i+1 $j {*}[lreverse [lrange $points $i+1 $j]]]
-          set units [lreplace $units $i+1 $j {*}[lreverse [lrange $units $i+1 $j]]]
-          lassign [lindex $points $i+1] bx by
+          set run_units {}
+          set run_entries {}
+          set run_exits {}
+          for {set k $j} {$k > $i} {incr k -1} {
+            if {[lindex $turnable $k]} {
+              lappend run_units [lreverse [lindex $units $k]]
+              lappend run_entries [lindex $exits $k]
+              lappend run_exits [lindex $entries $k]
+            } else {
+              lappend run_units [lindex $units $k]
+              lappend run_entries [lindex $entries $k]
+              lappend run_exits [lindex $exits $k]
+            }
+          }
+          set units [lreplace $units $i+1 $j {*}$run_units]
+          set entries [lreplace $entries $i+1 $j {*}$run_entries]
+          set exits [lreplace $exits $i+1 $j {*}$run_exits]
+          set turnable [lreplace $turnable $i+1 $j {*}[lreverse [lrange $turnable $i+1 $j]]]
+          lassign [lindex $entries $i+1] bx by
           set improved 1
         }
       }
@@ -287,22 +334,57 @@ foreach inst $flops {
 set seconds [dict values $second_of]
 
 # Group flops into units, a synchronizer pair counting as one
+# The registers behind one clock gate form one unit, in curve order, placed on the curve at their
+# centroid. Each gate gets a clock subtree of its own, and a shift path between two gates' registers
+# carries the skew between their subtrees: with the chains in plain curve order, 3,423 of the port's
+# 3,466 shift paths that took hold buffers ran between registers of different gates (run L-09), and
+# those buffers crowded the buffer slots' corner, where detailed routing converged slowest.
 set die [$block getDieArea]
 set span [expr {max([$die dx], [$die dy])}]
 set order 10
 set cell [expr {double($span) / (1 << $order)}]
+proc curve_index {x y} {
+  global die order cell
+  set grid_x [expr {max(0, min(int(($x - [$die xMin]) / $cell), (1 << $order) - 1))}]
+  set grid_y [expr {max(0, min(int(($y - [$die yMin]) / $cell), (1 << $order) - 1))}]
+  return [hilbert_index $order $grid_x $grid_y]
+}
 set units [dict create]
+set gated [dict create]
 foreach inst $flops {
   if {$inst in $seconds} continue
   lassign [center $inst] x y
-  set grid_x [expr {min(int(($x - [$die xMin]) / $cell), (1 << $order) - 1)}]
-  set grid_y [expr {min(int(($y - [$die yMin]) / $cell), (1 << $order) - 1)}]
   set members [list $inst]
   if {[dict exists $second_of $inst]} {
     lappend members [dict get $second_of $inst]
   }
-  dict lappend units [dict get $flop_clock $inst] [list [hilbert_index $order $grid_x $grid_y] [$inst getName] $members]
+  set unit [list [curve_index $x $y] [$inst getName] $members]
+  set gate [clock_gate [$inst findITerm CLK]]
+  if {$gate eq ""} {
+    dict lappend units [dict get $flop_clock $inst] $unit
+  } else {
+    dict lappend gated [list [dict get $flop_clock $inst] $gate] $unit
+  }
 }
+dict for {key gate_units} $gated {
+  lassign $key clock gate
+  set gate_units [lsort -integer -index 0 [lsort -index 1 $gate_units]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set members {}
+  foreach unit $gate_units {
+    foreach inst [lindex $unit 2] {
+      lassign [center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend members $inst
+    }
+  }
+  set count [llength $members]
+  set index [curve_index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  dict lappend units $clock [list $index $gate $members]
+}
+puts "Scan: [dict size $gated] clock gates keep their registers together on the chains"
 
 # Cut each clock's curve into chains of near-equal length
 set chains [dict create]
