@@ -581,3 +581,75 @@ changed plan only. No case was run for the review. Where a later run answers a r
        clock-tree section gives that order.
      - tree stage log of each level
 
+
+Review of the scan order by clock gate and the dummy-load move
+---------------------------------------------------------------
+
+The plan then kept the flip-flops behind each clock gate together on the scan chains and let the
+tile move a far leaf driver together with the tree builder's dummy loads. These changes were reviewed
+from the requirements and the changed plan only. No case was run for the review. Where a later run
+answers a row, the row names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-9
+     - If the shortening reversed single flip-flops, a run from the middle of one gate's unit into the
+       next would interleave the two gates and give three shift paths between their subtrees in place
+       of one.
+     - serious
+     - None needed in the stage, which reverses whole units and turns each gate's unit as a whole. The
+       plan now says so. No check in the stage or the floorplan check tests that each gate's flip-flops
+       are contiguous on the stitched chains.
+     - count of shift hold buffers in the port after the tree
+   * - RV-10
+     - A chain must take a whole unit, so gates with many flip-flops leave the route table's chains at
+       90 to 276 flip-flops. A cut inside a unit would add no shift path between subtrees, so the
+       spread costs tester time for nothing.
+     - minor
+     - Open. The cut could fall inside a unit, though never between a synchronizer's two stages.
+     - chain lengths in ``scan_chains.txt``
+   * - RV-11
+     - At the top, chain N runs through chain N of the four ports and of the route table, so a long
+       port chain counts four times, and a long route-table chain with the same index adds to it.
+     - minor
+     - Open. The top's chain lengths are to be recorded with its run.
+     - the top's ``scan_chains.txt``
+   * - RV-12
+     - The plan did not say which unit an ungated flip-flop belongs to. Taken as one unit behind the
+       root, all of a clock's ungated flip-flops would fall on one chain.
+     - minor
+     - Fixed in the plan text. Each ungated flip-flop is a unit of its own, as the stage already did.
+     - scan stage log
+   * - RV-13
+     - A gate with more than 48 registers, or spread over more than 45 um, keeps its multi-level tree.
+       Its unit still crosses between leaf buffers, so it gains little from the grouping and gives most
+       of the extra scan wire and the uneven chain lengths.
+     - minor
+     - Open. Only gates whose trees are collapsed could be grouped.
+     - scan wire estimate and shift hold buffers in the port, grouped and ungrouped
+   * - RV-14
+     - Every hop leaves ``QN``, which also drives logic. A hop out of a wide unit can span 100 um, which
+       loads a functional net at SS. The port's placed setup went from -52.1 to -58.2 ps with the change.
+     - minor
+     - Open. A buffer beside the launching flip-flop on long hops would hide the load.
+     - setup at the port's placement and after routing
+   * - RV-15
+     - A moved leaf driver hands its long wire to its parent net, and no slew check or clock-net
+       repair runs on the parent after the move. Two such children on opposite sides could give the
+       parent 140 um of wire.
+     - serious
+     - Open, as RV-1. Sign-off's clock slew check on the tile shows it.
+     - sign-off clock check of the tile
+   * - RV-16
+     - If the dummy loads counted as sinks at the old position, the spread would read over 50 um and the
+       leaf would be split rather than moved.
+     - minor
+     - None needed. Dummy loads are left out of the spread and the centroid.
+     - tree stage log of the tile

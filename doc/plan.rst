@@ -572,7 +572,9 @@ leaf net whose registers spread over more than 50 um: the registers of each 30 u
 the driver's get a ``BUFx4`` of their own. A leaf whose registers lie closer together but more than
 50 um from its driver, with the driver counted in the spread, gets its driver moved to their centroid
 instead, and so does every leaf behind the repeaters that ``repair_clock_nets`` puts on long clock nets,
-provided the driver has no other load. Such leaves had up to 141 ps of slew at TT (run L-11), and split
+provided the driver has no other load than the builder's dummy loads, which move with it, since
+they balance its delay by their input capacitance. Left behind, they kept two such drivers in place,
+and their registers, 70 um off, had 156 ps of clock slew at TT (run L-14). Such leaves had up to 141 ps of slew at TT (run L-11), and split
 buffers there put their registers 76 ps after the mean of the port registers (run L-12), since each
 adds a stage at the far end of a long wire. Its port registers on ``clk`` (the first register behind an
 input port and the last ahead of an output port, through up to three buffers) are then brought to
@@ -830,8 +832,15 @@ first stage.
 
 The chains are stitched by the stage ``flow/scripts/scan_stitch.tcl`` between global and detailed
 placement. It orders the flip-flops of each clock along a Hilbert curve over the die, cuts the order
-into chains of equal length, shortens each chain by reversing crossing runs, and starts it near its
-``scan_in`` pin. A reset synchronizer's first stage is kept immediately ahead of its second stage, so
+into chains of nearly equal length, shortens each chain by reversing crossing runs, and starts it near
+its ``scan_in`` pin. The flip-flops behind one clock gate stay together as one unit, placed on the
+curve at their centroid and in curve order inside. A flip-flop on an ungated clock is a unit of its
+own, and so is a synchronizer pair. The shortening reverses whole units and turns each gate's unit as a
+whole, so a unit is never split. The grouping is kept because each gate has a clock subtree of its own, and a
+shift path from one gate's flip-flops to another's carries the skew between the subtrees, which in
+the port took about 3,400 hold buffers in curve order alone (run L-09). The price is longer scan
+wiring (about 43 mm in the port against 11 mm, by the stage's estimate) and chains of less even
+length where gates hold many flip-flops (90 to 276 in the route table). A reset synchronizer's first stage is kept immediately ahead of its second stage, so
 its output reaches only the flip-flop that it already drives. ``SDFHx1`` has only an inverted output,
 so each hop inverts, and the stage writes each chain's length and inversion parity to
 ``scan_chains.txt``. The floorplan check traces every chain from ``scan_in`` to ``scan_out`` through
