@@ -277,7 +277,8 @@ proc level_after_tree {} {
   # far from their driver, as behind the repeaters that repair_clock_nets puts on long clock nets, gets
   # its driver moved to their centroid instead. Such leaves, up to 150 um from their driver, had up to
   # 141 ps of slew at TT (run L-11), and split buffers there put the registers up to 83 ps after the
-  # mean of the port registers (run L-12).
+  # mean of the port registers (run L-12). A repeater's leaf is split by the same rule, since a
+  # repeater moved to the centroid of registers 96 um apart still stood 73 um from two of them (run L-16).
   set grid 30.0
   set limit 50.0
   set splits 0
@@ -301,9 +302,14 @@ proc level_after_tree {} {
     set sum_y 0.0
     set registers 0
     set others 0
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+        continue
+      }
       if {[[$inst getMaster] isBlock] || [string match clk* [$inst getName]]} {
         incr others
         continue
@@ -328,12 +334,20 @@ proc level_after_tree {} {
     set spread [expr {($high_x - $low_x) + ($high_y - $low_y)}]
     set reach [expr {(max($high_x, $driver_x) - min($low_x, $driver_x)) + (max($high_y, $driver_y) - min($low_y, $driver_y))}]
 
-    # Move a far driver whose only loads are registers
-    if {($spread <= $limit || $repeater) && $reach > $limit} {
+    # Move a far driver whose only loads are registers and the tree's dummy loads
+    # A dummy load balances the driver's delay by its input capacitance, so it moves with the driver.
+    # Left behind, it kept two far drivers in place, whose registers, 70 um off, had 156 ps of clock
+    # slew at TT (run L-14).
+    if {$spread <= $limit && $reach > $limit} {
       if {$others == 0 && ![$driver_inst isFixed]} {
-        set site_x [expr {$sum_x / $registers}]
-        set site_y [expr {$sum_y / $registers}]
-        $driver_inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $site_y]
+        set site_x [ord::microns_to_dbu [expr {$sum_x / $registers}]]
+        set site_y [ord::microns_to_dbu [expr {$sum_y / $registers}]]
+        $driver_inst setLocation $site_x $site_y
+        foreach dummy $dummies {
+          if {![$dummy isFixed]} {
+            $dummy setLocation $site_x $site_y
+          }
+        }
         incr moves
       }
       continue

@@ -4,6 +4,15 @@
 set max_layer M6
 set utilization_target 0.54
 
+# Keep a site free right of each cell
+# Abutted cells crowd the pin access on M2 and M3: in run L-09 the router began with 19,212 markers,
+# mostly M2 end-of-line keep-outs and M3 spacing, where local cell density reached 83%, and it took
+# over four hours to reach 120. The density is that of the padded cells, which fill about 64% at
+# global placement, so the placer spreads them nearly evenly.
+set place_padding 1
+set place_density 0.68
+set_placement_padding -global -right $place_padding
+
 # Keep-out around each SRAM and the margin that holds the outer rails
 set macro_halo {2.16 1.08}
 set margin 1.08

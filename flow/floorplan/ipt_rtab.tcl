@@ -4,6 +4,10 @@
 set max_layer M6
 set utilization_target 0.54
 
+# Slew margin of the design repairs at global route, in percent
+# With the common 10%, one pin came out at 323.5 ps after extraction at SS, against the limit of 320.
+set slew_margin 20
+
 # Keep-out around each SRAM and the margin that holds the outer rails
 set macro_halo {1.08 1.08}
 set margin 1.08

@@ -107,7 +107,9 @@ write_db $out/5_1_grt.odb
 repair_antennas -iterations 5 -ratio_margin 20
 
 # Fill the rows with decaps and fillers of each threshold voltage
-# Fill goes in ahead of detailed routing, so the router sees it.
+# Fill goes in ahead of detailed routing, so the router sees it. Fill closes the gaps that a level's
+# placement padding keeps, so the padding is dropped first, or the placement check fails on them.
+set_placement_padding -global -left 0 -right 0
 set fill_masters {}
 foreach vt {R L SL} {
   foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -124,16 +126,21 @@ if {[info procs level_before_detail_route] ne ""} {
 }
 
 # Route in detail
+# The port stops after five iterations. Its first three each reroute the whole block and took 32, 57
+# and 45 minutes on eight threads (run L-09), and the run then needed about 16 minutes an iteration to
+# come down from 500 markers, more than a machine session holds. The markers left stay in the sign-off
+# record until an ECO round clears them.
+set route_iterations [dict get {ipt_port 5 ipt_rtab 64 bonefish_ipt 64} $level]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # The marker file is written after every iteration, so that a slow run shows where its markers lie.
 detailed_route -output_drc $out/5_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $route_iterations -verbose 1
 
 # Repair antennas left after detailed routing
 if {[check_antennas -report_file $out/5_antenna.rpt] > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route -output_drc $out/5_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $route_iterations -verbose 1
   check_antennas -report_file $out/5_antenna.rpt
 }
 
