@@ -250,3 +250,56 @@ five and a half hours after synthesis started, and an unfinished run is lost whe
 replaced. This is the port's main open item. Its detailed routing needs checkpoints between iterations,
 or a placement that gives the router fewer markers to start with. The markers lie mostly in M2 end-of-line keep-outs and M3 spacing,
 which cell padding in detailed placement is meant for. Neither has been tried.
+
+L-15 (flow of commit c3d8e9e)
+-----------------------------
+
+Where the L-09 markers lay was read from the router's marker file after iterations 1 and 10. After
+iteration 10, 101 of the 120 lay in one 10 um square at the bottom edge, 60 to 70 um from the left,
+among the buffer slots' link registers and clock gates. That square held 289 scan flip-flops, 63 clock
+gates and 217 ``HB4xp67`` hold buffers, and its cells filled 83% of it, where most squares were near
+60%. The port had 3,982 hold buffers after the tree, and 3,466 of them drove a scan input. In 3,423
+of those shift paths the two flip-flops sat behind different clock gates, whose subtrees differ in
+delay, so the chains now keep each gate's flip-flops together (``doc/plan.rst``, Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-09
+     - L-15, chains by gate only
+     - L-15, chains by gate and padded cells
+   * - Scan wire estimate (um)
+     - 11,306
+     - 42,895
+     - 43,490
+   * - Setup WNS at placement (ps)
+     - -52.1
+     - -58.2
+     - -71.5
+   * - Hold buffers after the tree
+     - 3,982
+     - not counted
+     - 833
+   * - Cell area after the tree (um2)
+     - 7,779
+     - 7,453
+     - 7,457
+   * - Global-route wire length (um)
+     - 351,443
+     - 376,637
+     - 384,685
+   * - Router markers after the first iteration
+     - 19,212
+     - stopped at 60% (9,117)
+     - 21,129
+
+The grouping took out about 3,150 hold buffers, but the scan wire grew by about 32 mm, and the router
+was no faster. The cells were then padded by one site on their right in placement and legalization,
+at a padded density of 0.68, which spread them more evenly (the image, made by ``make image-ipt_port``,
+shows a smaller empty pocket at the lower left than before), but the first iteration still took 34 minutes on eight threads and left 21,129
+markers. Neither change was the cure for the router's time. Since the first three iterations reroute
+the whole block, the port's detailed routing now stops after five iterations, so that the port reaches
+a GDS and a whole sign-off run within one machine session, and the markers left are listed as a miss.
+
+.. image:: img/ipt_port_place_l15.png

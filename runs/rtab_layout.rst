@@ -155,3 +155,19 @@ machine at commit a9b1251, whose scripts are the same, repeated the tree, global
 figures exactly. The sign-off run itself was not repeated on that rebuild. A third rebuild from
 synthesis at commit 395e0b6 repeated them again, and its whole sign-off run ended ``SIGNOFF PASS
 ipt_rtab`` with the same 27 checks and the same figures (setup +22.8 ps, hold +0.075 ps).
+
+L-15 (flow of commit c3d8e9e)
+-----------------------------
+
+The scan chains now keep the registers behind each clock gate together (``runs/port_layout.rst``),
+which gave the route table chains of 90 to 276 flip-flops where they had been near 194. Its first
+whole sign-off run on that build failed the electrical check on one pin, ``_5473_/A`` at 323.5 ps of
+slew at SS against 320, so its design repairs at global route now aim 20% under the slew limit in
+place of 10%. The rebuild at c3d8e9e ended ``SIGNOFF PASS ipt_rtab`` with 27 checks passed:
+
+::
+
+   setup_slack_ns=0.029669 hold_slack_ns=0.000517 wire_length_um=85366 power_mw=21.556
+   SIGNOFF PASS ipt_rtab: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Hold at FF is still the thinnest figure, at +0.5 ps.

@@ -415,3 +415,25 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - clocks check failed (port skew 56 ps, 18 clock pins over 60 ps)
      - Top on interim views
 
+   * - L-15
+     - ``ipt_rtab``
+     - c3d8e9e
+     - GDS and whole sign-off run, SIGNOFF PASS
+     - +29.7, sign-off
+     - 0
+     - +0.5 at FF
+     - 0
+     - 0 router markers
+     - chains of 90 to 276 flip-flops
+     - ``runs/rtab_layout.rst``
+   * - L-15
+     - ``ipt_port``
+     - c3d8e9e
+     - chains by clock gate, padded cells, detailed routing stopped after five iterations
+     - -2.8, global route
+     - -0.01
+     - +14.0 at global route
+     - 0
+     - 21,129 after the first iteration
+     - 833 hold buffers after the tree
+     - ``runs/port_layout.rst``

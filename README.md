@@ -15,14 +15,15 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The route-table partition is signed off (SIGNOFF PASS, run L-09, repeated on a rebuild at 395e0b6).
+The route-table partition is signed off (SIGNOFF PASS, run L-15 at c3d8e9e).
 The port partition and the top are not. The RTL is frozen at commit 37e4f70 (see below). The figures
 come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
-| L-09 | `ipt_rtab` | 3c23bfa, rebuilt at 395e0b6 with the same figures | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
+| L-15 | `ipt_rtab` | c3d8e9e | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
 | L-09 | `ipt_port` | 3c23bfa, rebuilt at 395e0b6 | detailed routing converging (217 markers after eight iterations), not finished |
+| L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after five iterations (see `runs/port_layout.rst`) |
 | L-12 | `bonefish_ipt` | 2a153de | routed and extracted on the port's global-route views, partial sign-off run |
 | L-13 | `bonefish_ipt` | 1b72ccd | the same, with far clock leaf drivers moved |
 | L-14 | `bonefish_ipt` | 8470d00 | routing and extraction again from the L-13 tree, partial sign-off run |
@@ -43,7 +44,7 @@ Closed:
   GDS and the partitions' final views. A scan shift simulation flushes every chain of a level's
   netlist (`make scan-shift-LEVEL`).
 - The route-table partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27
-  checks passed (L-09, +22.8 ps setup and +0.075 ps hold, `runs/rtab_layout.rst`).
+  checks passed (L-15, +29.7 ps setup and +0.5 ps hold, `runs/rtab_layout.rst`).
 - The tile's global and detailed routing converge (runs G-04, L-07, L-10 to L-13, 0 markers each).
   On interim port views its slew and clock slew pass sign-off once the port chains' scan inputs sit
   beside port 0 and far leaves are split (L-12), and its setup, hold and slew pass once hold is repaired
@@ -85,8 +86,8 @@ needs a reason from a report, a review or a failing test, and CI runs coverage f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +22.8 ps, extracted | L-09 |
-| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.075 ps at FF | L-09 |
+| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +29.7 ps, extracted | L-15 |
+| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.5 ps at FF | L-15 |
 | Port register skew, route-table partition | at most 50 ps | 21.1 ps | L-06 |
 | Setup at SS, port partition | 0 ps | -0.4 ps at global route (open) | L-09 |
 | Setup and hold, top | 0 ps | sign-off on interim views: +15.5 ps setup, +6.3 ps hold at FF (open until the final views) | L-14 |
