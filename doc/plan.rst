@@ -833,14 +833,16 @@ first stage.
 The chains are stitched by the stage ``flow/scripts/scan_stitch.tcl`` between global and detailed
 placement. It orders the flip-flops of each clock along a Hilbert curve over the die, cuts the order
 into chains of nearly equal length, shortens each chain by reversing crossing runs, and starts it near
-its ``scan_in`` pin. The flip-flops behind one clock gate stay together as one unit, placed on the
+its ``scan_in`` pin. In a partition the flip-flops behind one clock gate stay together as one unit, placed on the
 curve at their centroid and in curve order inside. A flip-flop on an ungated clock is a unit of its
 own, and so is a synchronizer pair. The shortening reverses whole units and turns each gate's unit as a
 whole, so a unit is never split. The grouping is kept because each gate has a clock subtree of its own, and a
 shift path from one gate's flip-flops to another's carries the skew between the subtrees, which in
 the port took about 3,400 hold buffers in curve order alone (run L-09). The price is longer scan
 wiring (about 43 mm in the port against 11 mm, by the stage's estimate) and chains of less even
-length where gates hold many flip-flops (90 to 276 in the route table). A reset synchronizer's first stage is kept immediately ahead of its second stage, so
+length where gates hold many flip-flops (90 to 276 in the route table). The top keeps plain curve
+order, since its gated flip-flops lie far apart in the narrow strips and channels, and one hop out of
+such a unit took a short net on a 300 um detour at global route (run L-16). A reset synchronizer's first stage is kept immediately ahead of its second stage, so
 its output reaches only the flip-flop that it already drives. ``SDFHx1`` has only an inverted output,
 so each hop inverts, and the stage writes each chain's length and inversion parity to
 ``scan_chains.txt``. The floorplan check traces every chain from ``scan_in`` to ``scan_out`` through

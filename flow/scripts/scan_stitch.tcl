@@ -338,7 +338,9 @@ set seconds [dict values $second_of]
 # centroid. Each gate gets a clock subtree of its own, and a shift path between two gates' registers
 # carries the skew between their subtrees: with the chains in plain curve order, 3,423 of the port's
 # 3,466 shift paths that took hold buffers ran between registers of different gates (run L-09), and
-# those buffers crowded the buffer slots' corner, where detailed routing converged slowest.
+# those buffers crowded the buffer slots' corner, where detailed routing converged slowest. The top
+# keeps plain curve order: its gated registers lie far apart in narrow strips, and a hop out of such a
+# unit took a 31 um net on a 300 um detour at global route, 812 ps late (run L-16).
 set die [$block getDieArea]
 set span [expr {max([$die dx], [$die dy])}]
 set order 10
@@ -359,7 +361,7 @@ foreach inst $flops {
     lappend members [dict get $second_of $inst]
   }
   set unit [list [curve_index $x $y] [$inst getName] $members]
-  set gate [clock_gate [$inst findITerm CLK]]
+  set gate [expr {$level in $partitions ? [clock_gate [$inst findITerm CLK]] : ""}]
   if {$gate eq ""} {
     dict lappend units [dict get $flop_clock $inst] $unit
   } else {
