@@ -638,8 +638,11 @@ answers a row, the row names it.
      - Every hop leaves ``QN``, which also drives logic. A hop out of a wide unit can span 100 um, which
        loads a functional net at SS. The port's placed setup went from -52.1 to -58.2 ps with the change.
      - minor
-     - Open. A buffer beside the launching flip-flop on long hops would hide the load.
-     - setup at the port's placement and after routing
+     - Partly fixed. At the top it happened (run L-16): a hop out of a gated unit in the top strip
+       went on a 300 um detour at global route and left its path 812 ps late, so the top keeps plain
+       curve order. In the partitions a buffer beside the launching flip-flop on long hops would hide
+       the load, and it is not done.
+     - setup at the port's placement and after routing, top global route (L-16, L-17)
    * - RV-15
      - A moved leaf driver hands its long wire to its parent net, and no slew check or clock-net
        repair runs on the parent after the move. Two such children on opposite sides could give the
