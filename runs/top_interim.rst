@@ -363,3 +363,38 @@ Setup (+15.5 ps), hold (+6.3 ps at FF) and slew now pass in sign-off on interim 
 still fails on the tree that L-13 built: the three unsplit leaves and five crossbar credit input
 registers 56 to 60 ps after the mean. The tree was not changed in this run. The next run is the top on
 the partitions' final views, once the port is routed.
+
+L-16 and L-17: dummy loads moved, repeater leaves split, chains by gate (commits c3d8e9e, 57eabcb)
+---------------------------------------------------------------------------------------------------
+
+The three leaves that L-14 left unsplit were read in the L-14 tree. Each driver stood about 70 um from
+its registers, which lay within 50 um of one another, so the stage meant to move it, but every one of
+them also drove one of the tree builder's dummy loads (``clkload7``, ``clkload9``, ``clkload10``), which
+counted as another load and kept the driver in place. The dummy loads now move with the driver. A
+repeater's leaf was also moved to its registers' centroid however far they spread, and in the first
+L-16 tree one such repeater (``wire3811``) still stood 73 um from two of its six registers, so repeater
+leaves are now split by the same 50 um rule as the others. After the tree, no leaf driver stood more
+than 48 um from a register of its net (16 moves, 31 splits).
+
+L-16 was built on the L-15 port's global-route views with the scan chains grouped by clock gate at the
+top as well. At global route one path stood at -812.7 ps: the shift and functional net of
+``cfg_wdata[27]``, whose pins lie within 31 um in the top strip, went on a detour down to y = 229 um and
+back at global route (79 fF, 1286 ps of slew). The tile's last hold round then spent over 40 minutes in
+its global route without ending, and the run was stopped. L-17 repeated it with the top's chains in
+plain curve order, as the partitions' grouping does not apply to the top any more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-16, top chains by gate
+     - L-17, top chains in curve order
+   * - Top SI wire estimate (um)
+     - 5,336
+     - 3,558
+   * - Setup WNS at global route (ps)
+     - -812.7
+     - +59.5
+   * - After the hold round (setup, hold in ps)
+     - not reached
+     - +0.8, +27.8
