@@ -437,3 +437,25 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 21,129 after the first iteration
      - 833 hold buffers after the tree
      - ``runs/port_layout.rst``
+   * - L-16
+     - ``bonefish_ipt``
+     - c3d8e9e
+     - stopped in the last hold round's global route, on global-route port views
+     - -812.7, global route
+     - -0.84
+     - -8.8 at FF, global route
+     - 0
+     - -
+     - 16 leaf drivers moved, 31 split buffers
+     - ``runs/top_interim.rst``
+   * - L-17
+     - ``bonefish_ipt``
+     - 57eabcb
+     - routed and extracted on global-route port views, partial sign-off run
+     - -24.8, sign-off
+     - -0.02
+     - +5.0 at FF
+     - 0
+     - 0 router markers
+     - clocks check failed (port skew 93 ps, 8 clock pins over 60 ps)
+     - ``runs/top_interim.rst``

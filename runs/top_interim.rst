@@ -398,3 +398,23 @@ plain curve order, as the partitions' grouping does not apply to the top any mor
    * - After the hold round (setup, hold in ps)
      - not reached
      - +0.8, +27.8
+   * - Partial sign-off run
+     - not run
+     - setup -24.8 ps, hold +5.0 ps at FF, clocks and one slew pin failed
+
+::
+
+   FAIL  slack        fail setup/func/SS: -0.024813 ns (at least 0), lnk2_rx_flit[84] to u_port2/lnk_rx_flit[84]; 1 of 3844 endpoints miss
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst hold6467/A 0.3376 ns (at most 0.32)
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.092821 ns (at most 0.05), rb0_dest[2]$_SDFF_PN0_/CLK at 0.763, mean 0.6702; 27 of 832 port registers over
+                      fail slew/func/TT: 65.055 ps (at most 60), u_cong_dist.g_group[7].group_throttle_q[4]$_DFF_P_/CLK; 8 of 1187 pins over
+   figures: setup_slack_ns=-0.024813 hold_slack_ns=0.004983
+
+The clock slew misses fell from 18 pins at up to 156 ps (L-14) to 8 pins at up to 65 ps, all on
+congestion-group registers. The port skew grew from 56 to 93 ps instead: the row-bus 0 registers
+(``rb0_*``), spread over 52 um behind a repeater, are now split, and the split buffer puts them a
+stage later than the mean, while the stage corrects only early port registers. The setup miss is one
+link input of port 2, and the slew pin is a hold buffer of the last hold round. The partitions' views
+in this run are the port's global-route views and the route table's L-15 final views. Next for the
+tile: keep port registers on the driver side of a split, or delay the others, and run the tile on the
+port's final views.
