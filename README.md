@@ -24,10 +24,9 @@ come from these runs:
 | L-15 | `ipt_rtab` | c3d8e9e | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
 | L-09 | `ipt_port` | 3c23bfa, rebuilt at 395e0b6 | detailed routing converging (217 markers after eight iterations), not finished |
 | L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after five iterations (see `runs/port_layout.rst`) |
-| L-12 | `bonefish_ipt` | 2a153de | routed and extracted on the port's global-route views, partial sign-off run |
-| L-13 | `bonefish_ipt` | 1b72ccd | the same, with far clock leaf drivers moved |
-| L-14 | `bonefish_ipt` | 8470d00 | routing and extraction again from the L-13 tree, partial sign-off run |
-| CI trial | all | 5aacd86 | `.ci/run` on a clean clone with an empty HOME, passed in 11 min 40 s |
+| L-14 | `bonefish_ipt` | 8470d00 | routed and extracted on the port's global-route views, partial sign-off run |
+| L-17 | `bonefish_ipt` | 57eabcb | the same on the L-15 port's global-route views, with dummy loads moved and repeater leaves split |
+| CI trial | all | 79feb73 | `.ci/run` on a clean clone with an empty HOME, passed in 12 min 25 s |
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
@@ -45,26 +44,29 @@ Closed:
   netlist (`make scan-shift-LEVEL`).
 - The route-table partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27
   checks passed (L-15, +29.7 ps setup and +0.5 ps hold, `runs/rtab_layout.rst`).
-- The tile's global and detailed routing converge (runs G-04, L-07, L-10 to L-13, 0 markers each).
-  On interim port views its slew and clock slew pass sign-off once the port chains' scan inputs sit
-  beside port 0 and far leaves are split (L-12), and its setup, hold and slew pass once hold is repaired
-  last ahead of detailed routing and slew and setup after it (L-14).
+- The tile's global and detailed routing converge (runs G-04, L-07, L-10 to L-14, L-17, 0 markers
+  each). On interim port views its setup, hold and slew passed sign-off in L-14.
+- Scan chains keep the flip-flops behind each clock gate together in the partitions, which took the
+  port from 3,982 hold buffers after the tree to 833 (L-15).
 
 Open:
-- The port partition's detailed routing converges (19,212 markers after the first iteration, 217 after
-  the eighth, L-09 rebuilt at 395e0b6) but takes longer than the build machine is kept, so the port has
-  no GDS or whole sign-off run yet. Its routing needs checkpoints between iterations or a placement with
-  fewer markers at the start (`runs/port_layout.rst`).
-- The top has been built only on interim port views (`runs/top_interim.rst`). In the latest partial
-  sign-off run (L-14) setup (+15.5 ps), hold (+6.3 ps at FF) and slew pass, and the clock check fails:
-  five crossbar credit input registers sit up to 60 ps after the port registers' mean (limit 50), and
-  18 clock pins on three unsplit leaves reach 156 ps of slew at TT (limit 60).
+- The port partition's detailed routing takes longer than a machine session: its first three
+  iterations reroute the whole block at 34 to 57 minutes each, and neither the grouped chains nor
+  padded cells made them faster (L-15). It now stops after five iterations, and the markers left are a
+  listed miss. They lie mostly in the bottom strip 50 to 90 um from the left, where the link inputs
+  enter, and that was not studied further (`runs/port_layout.rst`).
+- The top has been built only on interim port views (`runs/top_interim.rst`). In its latest partial
+  sign-off run (L-17) setup misses by 24.8 ps on one port 2 link input, one hold buffer has 338 ps of
+  slew, and the clock check fails: the row-bus 0 registers clock 93 ps after the port registers' mean
+  (limit 50), where L-14 had 56 ps, and 8 pins reach 65 ps of clock slew at TT (limit 60), where L-14
+  had 18 pins at 156 ps. Late port registers are still never corrected (RV-3).
 - Not run yet: the top on the partitions' final views, the top's GDS and whole sign-off, flat timing
   and the one rebudget, the top's IR drop and the IR sum, and the clock check at the partition
   boundaries. No ECO stage is in the flow: two forms were tried on the route table and both made timing
   worse (`runs/rtab_layout.rst`).
-- The review of the tile's leaf moves, pin and margin changes left RV-1 to RV-7 open or partly fixed
-  (`doc/design_review.rst`). Among them, the tile's setup and slew margins are blanket values, and
+- The reviews of the tile's leaf moves, pin and margin changes and of the scan order by clock gate
+  left RV-1 to RV-7 and RV-10, RV-11, RV-13 to RV-15 open or partly fixed (`doc/design_review.rst`).
+  The route table's chains now run from 90 to 276 flip-flops, and the top's from 97 to 4,216. Among them, the tile's setup and slew margins are blanket values, and
   late port registers are never corrected.
 - The workload narrowly misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a
   decision against 2 (`signoff/pending`, `runs/workload_rate.rst`).
@@ -89,8 +91,8 @@ needs a reason from a report, a review or a failing test, and CI runs coverage f
 | Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +29.7 ps, extracted | L-15 |
 | Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.5 ps at FF | L-15 |
 | Port register skew, route-table partition | at most 50 ps | 21.1 ps | L-06 |
-| Setup at SS, port partition | 0 ps | -0.4 ps at global route (open) | L-09 |
-| Setup and hold, top | 0 ps | sign-off on interim views: +15.5 ps setup, +6.3 ps hold at FF (open until the final views) | L-14 |
+| Setup at SS, port partition | 0 ps | -2.8 ps at global route (open) | L-15 |
+| Setup and hold, top | 0 ps | sign-off on interim views: -24.8 ps setup, +5.0 ps hold at FF (open); L-14 had +15.5 and +6.3 | L-17 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
