@@ -299,7 +299,7 @@ was no faster. The cells were then padded by one site on their right in placemen
 at a padded density of 0.68, which spread them more evenly (the image, made by ``make image-ipt_port``,
 shows a smaller empty pocket at the lower left than before), but the first iteration still took 34 minutes on eight threads and left 21,129
 markers. Neither change was the cure for the router's time. Since the first three iterations reroute
-the whole block, the port's detailed routing now stops after five iterations, so that the port reaches
+the whole block, the port's detailed routing now stops after six iterations (0 to 5), so that the port reaches
 a GDS and a whole sign-off run within one machine session, and the markers left are listed as a miss.
 
 .. image:: img/ipt_port_place_l15.png

@@ -429,7 +429,7 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
    * - L-15
      - ``ipt_port``
      - c3d8e9e
-     - chains by clock gate, padded cells, detailed routing stopped after five iterations
+     - chains by clock gate, padded cells, detailed routing stopped after six iterations (0 to 5)
      - -2.8, global route
      - -0.01
      - +14.0 at global route

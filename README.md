@@ -23,7 +23,7 @@ come from these runs:
 |---|---|---|---|
 | L-15 | `ipt_rtab` | c3d8e9e | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
 | L-09 | `ipt_port` | 3c23bfa, rebuilt at 395e0b6 | detailed routing converging (217 markers after eight iterations), not finished |
-| L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after five iterations (see `runs/port_layout.rst`) |
+| L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after six iterations (0 to 5) (see `runs/port_layout.rst`) |
 | L-14 | `bonefish_ipt` | 8470d00 | routed and extracted on the port's global-route views, partial sign-off run |
 | L-17 | `bonefish_ipt` | 57eabcb | the same on the L-15 port's global-route views, with dummy loads moved and repeater leaves split |
 | CI trial | all | 79feb73 | `.ci/run` on a clean clone with an empty HOME, passed in 12 min 25 s |
@@ -52,7 +52,7 @@ Closed:
 Open:
 - The port partition's detailed routing takes longer than a machine session: its first three
   iterations reroute the whole block at 34 to 57 minutes each, and neither the grouped chains nor
-  padded cells made them faster (L-15). It now stops after five iterations, and the markers left are a
+  padded cells made them faster (L-15). It now stops after six iterations (0 to 5), and the markers left are a
   listed miss. They lie mostly in the bottom strip 50 to 90 um from the left, where the link inputs
   enter, and that was not studied further (`runs/port_layout.rst`).
 - The top has been built only on interim port views (`runs/top_interim.rst`). In its latest partial
