@@ -303,3 +303,16 @@ the whole block, the port's detailed routing now stops after six iterations (0 t
 a GDS and a whole sign-off run within one machine session, and the markers left are listed as a miss.
 
 .. image:: img/ipt_port_place_l15.png
+
+The padded L-15 run's router, on eight threads:
+
+::
+
+   iteration   0      1      2      3      4
+   markers     21129  4426   3733   1271   721
+   minutes     34     52     44     38     26
+
+After iteration 2 the markers lay as in L-09, mostly in the bottom strip 50 to 90 um from the left
+(492, 446, 424 and 267 markers in four 10 um squares there), where the link inputs enter on M5, and
+in two squares near (110, 40) um. The kinds were M3 spacing (620), M2 end-of-line keep-out (606) and
+M4 end-of-line keep-out (355). The padding did not clear that strip, and what crowds it was not read.
