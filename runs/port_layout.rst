@@ -316,3 +316,26 @@ After iteration 2 the markers lay as in L-09, mostly in the bottom strip 50 to 9
 (492, 446, 424 and 267 markers in four 10 um squares there), where the link inputs enter on M5, and
 in two squares near (110, 40) um. The kinds were M3 spacing (620), M2 end-of-line keep-out (606) and
 M4 end-of-line keep-out (355). The padding did not clear that strip, and what crowds it was not read.
+
+Iteration 5 ended at 464 markers, the antenna check found none, and the port reached its final
+database and GDS (flow estimate after extraction: -107.9 ps setup, +6.5 ps hold). Its first whole
+sign-off run, at c3d8e9e, ended ``SIGNOFF FAIL ipt_port`` with 18 checks passed:
+
+::
+
+   FAIL  slack        fail setup/func/SS: -0.10789 ns, u_headq.read_pointer[0]$_SDFFE_PN0P_/QN to u_flowlet.head_arrival[6]$_DFF_P_/D; 54 of 16134 endpoints miss
+   FAIL  electrical   fail slew/func/SS: 81 pins over; worst _38284_/A 0.4091 ns (at most 0.32)
+   FAIL  clocks       fail slew/func/TT: 68.145 ps (at most 60), u_headq.entry_flow[182]$_DFF_P_/CLK; 16 of 7799 pins over
+   FAIL  routing      190 violations in 12 rules, examples at (57, 5) to (86, 13) um
+   FAIL  lvs          fail shorts: 29 shorts
+   FAIL  drc          fail rule/M4.S.2: 12, rule/M4.AUX.3: 2, near (85, 13) um
+   FAIL  structure    fail unread_input: 24 unread inputs, cfg_wdata[16] and up
+   FAIL  mutants      fail all: 76.667 % (at least 85), 23 of 30 caught
+   FAIL  rtl          fail registers: 5072 of 7836 registers' next states differ from the RTL
+   figures: setup_slack_ns=-0.10789 hold_slack_ns=0.006488 wire_length_um=3.0035e+05 power_mw=28.789
+
+Hold (+6.5 ps), equivalence, gate-level simulation, the bench, coverage, IR, power, crossings and
+the constraints pass. Every miss stands in ``signoff/pending`` with its figure. The routing, LVS and
+DRC misses come from the unfinished router. The setup loss from -2.8 ps at global route to -107.9 ps,
+the slew pins, the ``rtl`` check's register mismatches (while ``equiv`` passes) and the mutant score
+were not read in this pass.

@@ -429,12 +429,12 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
    * - L-15
      - ``ipt_port``
      - c3d8e9e
-     - chains by clock gate, padded cells, detailed routing stopped after six iterations (0 to 5)
-     - -2.8, global route
-     - -0.01
-     - +14.0 at global route
+     - chains by clock gate, padded cells, detailed routing stopped after six iterations (0 to 5), GDS and whole sign-off run, SIGNOFF FAIL
+     - -107.9, sign-off
+     - -1.06
+     - +6.5 at FF
      - 0
-     - 21,129 after the first iteration
+     - 464 router markers after iteration 5
      - 833 hold buffers after the tree
      - ``runs/port_layout.rst``
    * - L-16

@@ -1,4 +1,23 @@
 name,figure,value
+ipt_port,bench_congestion_lag_bound_cycles,9
+ipt_port,bench_cycles,11819
+ipt_port,bench_cycles_per_decision,2.004
+ipt_port,bench_port_gbps,127.77
+ipt_port,bench_port_gbps_all_channels,127.77
+ipt_port,bench_port_gbps_one_channel,128
+ipt_port,bench_rowbus_latency_cycles,11
+ipt_port,cell_area_um2,6523.24
+ipt_port,core_area_um2,12462.8
+ipt_port,die_area_um2,13010
+ipt_port,excepted_endpoints,0
+ipt_port,exceptions,4
+ipt_port,hold_slack_ns,0.006488
+ipt_port,period_ns,1
+ipt_port,power_mw,28.7887
+ipt_port,setup_slack_ns,-0.107894
+ipt_port,synth_cells,38155
+ipt_port,timed_endpoints,32690
+ipt_port,wire_length_um,300346
 ipt_rtab,bench_congestion_lag_bound_cycles,9
 ipt_rtab,bench_cycles,11819
 ipt_rtab,bench_cycles_per_decision,2.004

@@ -23,7 +23,7 @@ come from these runs:
 |---|---|---|---|
 | L-15 | `ipt_rtab` | c3d8e9e | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
 | L-09 | `ipt_port` | 3c23bfa, rebuilt at 395e0b6 | detailed routing converging (217 markers after eight iterations), not finished |
-| L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after six iterations (0 to 5) (see `runs/port_layout.rst`) |
+| L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after six iterations (0 to 5), GDS and a whole sign-off run, SIGNOFF FAIL, 18 checks passed (`runs/port_layout.rst`) |
 | L-14 | `bonefish_ipt` | 8470d00 | routed and extracted on the port's global-route views, partial sign-off run |
 | L-17 | `bonefish_ipt` | 57eabcb | the same on the L-15 port's global-route views, with dummy loads moved and repeater leaves split |
 | CI trial | all | 79feb73 | `.ci/run` on a clean clone with an empty HOME, passed in 12 min 25 s |
@@ -53,7 +53,9 @@ Open:
 - The port partition's detailed routing takes longer than a machine session: its first three
   iterations reroute the whole block at 34 to 57 minutes each, and neither the grouped chains nor
   padded cells made them faster (L-15). It now stops after six iterations (0 to 5), and the markers left are a
-  listed miss. They lie mostly in the bottom strip 50 to 90 um from the left, where the link inputs
+  listed miss. The port then reached its GDS and its first whole sign-off run (L-15), which failed
+  routing (190), LVS (29 shorts), DRC (14), setup (-107.9 ps), slew (81 pins), clock slew (16 pins at
+  up to 68 ps), unread inputs, mutants (76.7%) and the `rtl` check. Every miss is in `signoff/pending`. They lie mostly in the bottom strip 50 to 90 um from the left, where the link inputs
   enter, and that was not studied further (`runs/port_layout.rst`).
 - The top has been built only on interim port views (`runs/top_interim.rst`). In its latest partial
   sign-off run (L-17) setup misses by 24.8 ps on one port 2 link input, one hold buffer has 338 ps of
@@ -91,7 +93,7 @@ needs a reason from a report, a review or a failing test, and CI runs coverage f
 | Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +29.7 ps, extracted | L-15 |
 | Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.5 ps at FF | L-15 |
 | Port register skew, route-table partition | at most 50 ps | 21.1 ps | L-06 |
-| Setup at SS, port partition | 0 ps | -2.8 ps at global route (open) | L-15 |
+| Setup at SS, port partition | 0 ps | -107.9 ps in sign-off (open) | L-15 |
 | Setup and hold, top | 0 ps | sign-off on interim views: -24.8 ps setup, +5.0 ps hold at FF (open); L-14 had +15.5 and +6.3 | L-17 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
