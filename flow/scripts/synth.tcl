@@ -97,6 +97,12 @@ foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
 
 hierarchy -check -top $top
 
+# Map register arrays to flops ahead of synth
+# The memory pass of synth joins an array's words into wider ones, and the flops then take names that
+# point at other RTL bits (two_prefix_carry[4][21] for bit [9][10]), so the rtl check paired 5,072 of
+# the port's registers wrongly (run L-15).
+memory -nowiden -nordff
+
 # Elaborate and flatten below the black boxes
 # No FSM recoding, so that every register keeps its RTL name.
 synth -top $top -flatten -nofsm -noabc
