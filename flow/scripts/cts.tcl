@@ -183,6 +183,34 @@ foreach name $removed_names {
 }
 puts "Clock: [llength $kept] gated trees collapsed to one buffer, [llength $removed_names] buffers removed, $left left in place"
 
+# Route the gated trees at the default width and spacing
+# The tree builder gives each gated net's root the double-spacing rule, and with 343 gates that made
+# 700 such nets, most of them now leaves. They took part in 1,341 of the port's 4,426 markers after the
+# router's second iteration, and its iterations took 26 to 52 minutes (run L-15). From the same global
+# routes without the rule, the first two iterations took 13 and 11 minutes on six threads, where eight
+# had taken 34 and 52, and left 13,240 and 1,595 markers against 21,129 and 4,426.
+set plain_nets 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain_nets
+    }
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [string match clkbuf_* $name]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
+puts "Clock: $plain_nets gated clock nets routed without the tree's spacing rule"
+
 # Run the level's own clock step, where its floorplan file defines one
 if {[info procs level_after_tree] ne ""} {
   level_after_tree

@@ -126,12 +126,11 @@ if {[info procs level_before_detail_route] ne ""} {
 }
 
 # Route in detail
-# The port stops after iteration 5, the sixth, since the router counts from 0. Its first three
-# iterations each reroute the whole block and took 32, 57 and 45 minutes on eight threads (run L-09),
-# and the run then needed about 16 minutes an iteration to come down from 500 markers, more than a
-# machine session holds. The markers left stay in the sign-off
-# record until an ECO round clears them.
-set route_iterations [dict get {ipt_port 5 ipt_rtab 64 bonefish_ipt 64} $level]
+# The port stops after iteration 20, the 21st, since the router counts from 0. With the tree's spacing
+# rule on its gated clock nets, its first three iterations each rerouted the whole block and took 32,
+# 57 and 45 minutes on eight threads (run L-09), so it was stopped after six with markers left (run
+# L-15). The cap keeps a slow run to a machine session.
+set route_iterations [dict get {ipt_port 20 ipt_rtab 64 bonefish_ipt 64} $level]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # The marker file is written after every iteration, so that a slow run shows where its markers lie.
 detailed_route -output_drc $out/5_route_drc.rpt -drc_report_iter_step 1 \
