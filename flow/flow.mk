@@ -57,7 +57,8 @@ $(call stage_inputs,$(1),3_2_stitch,$(FLOW_OUT)/$(1)/3_1_gplace.odb flow/scripts
 $(call stage_inputs,$(1),3_place,$(FLOW_OUT)/$(1)/3_2_stitch.odb flow/scripts/place_detail.tcl $(call level_setup,$(1)))
 $(call stage_inputs,$(1),4_cts,$(FLOW_OUT)/$(1)/3_place.odb flow/scripts/cts.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
 $(call stage_inputs,$(1),5_route,$(FLOW_OUT)/$(1)/4_cts.odb flow/scripts/route.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
-$(call stage_inputs,$(1),6_final,$(FLOW_OUT)/$(1)/5_route.odb flow/scripts/final.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
+$(call stage_inputs,$(1),5_3_eco,$(FLOW_OUT)/$(1)/5_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
+$(call stage_inputs,$(1),6_final,$(FLOW_OUT)/$(1)/5_3_eco.odb flow/scripts/final.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
 $(call stage_inputs,$(1),6_gds,$(FLOW_OUT)/$(1)/6_final.odb $(call level_gds,$(1)))
 $(call stage_inputs,$(1),abstract,$(FLOW_OUT)/$(1)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl $(call level_setup,$(1)))
 
@@ -81,6 +82,8 @@ $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/4_cts.inputs
 	$(call openroad_stage,$(1),cts,$(REPAIR_CORNERS))
 $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/5_route.inputs
 	$(call openroad_stage,$(1),route,$(REPAIR_CORNERS))
+$(FLOW_OUT)/$(1)/5_3_eco.odb: $(FLOW_OUT)/$(1)/5_3_eco.inputs
+	$(call openroad_stage,$(1),eco,$(REPAIR_CORNERS))
 $(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/6_final.inputs
 	$(call openroad_stage,$(1),final,$(REPAIR_CORNERS))
 $(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_gds.inputs
@@ -109,6 +112,7 @@ place-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 stitch-$(1): $(FLOW_OUT)/$(1)/3_2_stitch.odb
 cts-$(1): $(FLOW_OUT)/$(1)/4_cts.odb
 route-$(1): $(FLOW_OUT)/$(1)/5_route.odb
+eco-$(1): $(FLOW_OUT)/$(1)/5_3_eco.odb
 final-$(1): $(FLOW_OUT)/$(1)/6_final.odb
 gds-$(1): $(FLOW_OUT)/$(1)/6_final.gds
 abstract-$(1): $(FLOW_OUT)/$(1)/abstract/$(1).lef

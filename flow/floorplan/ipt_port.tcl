@@ -95,3 +95,9 @@ set ordered_pins {
     cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata init_done cgb_valid cgb_group cgb_level
   }
 }
+
+# Repair the routed database and route the marker nets again
+# Extraction put 81 pins over the slew limit and setup at -107.9 ps, where global route read -2.8: a
+# BUFx24 drives 135 selector inputs of the head queue in a 17 x 10 um box, and their wires gave 409 ps
+# of slew at the far pins (run L-15). The router stops with markers in the link-pin strip (route stage).
+set eco_route_iterations 10

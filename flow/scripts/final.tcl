@@ -1,7 +1,7 @@
 # Final views
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5_3_eco
 source $flow_root/flow/floorplan/$level.tcl
 set_propagated_clock [all_clocks]
 

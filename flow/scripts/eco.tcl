@@ -1,0 +1,166 @@
+# Routed-database ECO
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_stage 5_route
+source $flow_root/flow/floorplan/$level.tcl
+set_parasitic_model
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Keep the routing of a level without an ECO
+# A level takes part when its floorplan file sets eco_route_iterations.
+if {![info exists eco_route_iterations]} {
+  puts "ECO: none for $level, routing kept"
+  write_db $out/5_3_eco.odb
+  exit
+}
+
+# Extract the routed database in a session of its own and read its parasitics
+set ::env(EXTRACT_STAGE) 5_route
+exec openroad -no_init -no_splash -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+foreach corner_name [string tolower $corners] {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $out/5_route.spef
+}
+
+# Report the extracted timing and slew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Nets named by the detailed router's last markers
+# Power nets are never rerouted, and a marker between a power net and a signal net names the signal.
+set marker_nets [dict create]
+set channel [open $out/5_route_drc.rpt]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set name [string map {\\ ""} $name]
+    if {$name in {VDD VSS}} continue
+    dict set marker_nets $name 1
+  }
+}
+close $channel
+puts "ECO: [dict size $marker_nets] nets named in the router's last markers"
+
+# Note every cell's master and place, and the nets on its pins
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Repair slew and load, then setup and hold, on the extracted parasitics
+# Nets that the repair makes or changes are estimated from the placement until they are routed.
+foreach name {slew_margin cap_margin} {
+  if {![info exists $name]} {
+    set $name 10
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 $test_controls
+
+# Legalize only the new and resized cells
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Route again every net on a cell that is new, resized, moved or removed, and every marker net
+# A swap to another threshold voltage keeps the cell's pins, so its nets, clock nets among them, keep
+# their wires.
+set reroute $marker_nets
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    regsub {_ASAP7_75t_(R|L|SL)$} $master "" old_cell
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "" new_cell
+    if {$old_cell eq $new_cell && $location eq [$inst getLocation]} continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr changed
+  foreach net_name [lindex [dict get $before $name] 2] {
+    dict set reroute $net_name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set net_wire [$net getWire]
+  if {$net_wire ne "NULL"} {
+    odb::dbWire_destroy $net_wire
+    incr destroyed
+  }
+}
+puts "ECO: $changed cells new, resized, moved or removed; $destroyed nets' wires taken up"
+
+# Global routes for the changed nets, with the route stage's layers and adjustments
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+if {$level in $partitions} {
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.6
+  set_global_routing_layer_adjustment M4 0.4
+  set_global_routing_layer_adjustment M5 0.0
+  set_global_routing_layer_adjustment M6 0.0
+}
+global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
+
+# Fill the rows again, as the route stage does
+set_placement_padding -global -left 0 -right 0
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# Route the taken-up nets in detail around the kept wiring
+detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $eco_route_iterations -verbose 1
+if {[check_antennas -report_file $out/5_3_eco_antenna.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  check_antennas -report_file $out/5_3_eco_antenna.rpt
+}
+
+write_db $out/5_3_eco.odb
