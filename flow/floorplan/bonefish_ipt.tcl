@@ -257,9 +257,9 @@ proc free_link_slot {x stride strap_low strap_width strap_pitch used} {
 # whose registers spread further is split on a 30 um grid: the registers of each grid cell other than the
 # driver's own get a BUFx4 at their centroid.
 # The input registers of the row buses clocked 61 ps ahead of the mean of the registers on port paths,
-# against 50 allowed (run L-07). A port register more than 20 ps ahead of that mean gets a BUFx4 in front
-# of it, shared by the early registers of its leaf net, up to five times. The AXI registers are left to
-# the stage's own chain.
+# against 50 allowed (run L-07). A port register more than 20 ps ahead of that mean gets a delay buffer
+# in front of it, shared by the early registers of its leaf net, up to five times, and one more than
+# 25 ps after it moves to an on-time leaf nearby. The AXI registers are left to the stage's own chain.
 proc level_after_tree {} {
   set block [ord::get_db_block]
 
@@ -376,24 +376,63 @@ proc level_after_tree {} {
   puts "Clock: $moves leaf drivers moved to their registers, more than $limit um away"
   puts "Clock: $splits leaf buffers added where a leaf net spread over $limit um"
 
-  # Delay the early port registers
+  # Move late port registers to on-time leaves nearby
+  # A split buffer on a repeater's leaf put the row-bus 0 registers 93 ps after the mean of the port
+  # registers, against 50 allowed (run L-17). A port register more than 25 ps after that mean moves to
+  # the leaf of the nearest ungated register within 40 um that clocks within 10 ps of the mean. A leaf
+  # takes at most six such registers, and a split buffer left without loads is removed.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set timer_pins [dict create]
-  foreach pin [all_registers -clock_pins] {
+  set port_clock_pins [port_clock_pins]
+  set mean [mean_arrival $port_clock_pins]
+  set on_time {}
+  foreach pin [all_registers -clock clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      dict set timer_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+    if {$iterm eq "NULL" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    if {abs([get_property $pin arrival_max_rise] - $mean) > 10.0 || [behind_gate $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend on_time [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$iterm getNet]]
+  }
+  set taken [dict create]
+  set hoisted 0
+  dict for {name pin} $port_clock_pins {
+    if {[get_property $pin arrival_max_rise] <= $mean + 25.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[behind_gate $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set best ""
+    set best_distance 40.0
+    foreach candidate $on_time {
+      lassign $candidate candidate_x candidate_y net
+      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$distance > $best_distance || $net eq [$iterm getNet]} continue
+      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} continue
+      set best $net
+      set best_distance $distance
+    }
+    if {$best eq ""} continue
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $best
+    dict incr taken [$best getName]
+    incr hoisted
+    set driver [$old_net getFirstOutput]
+    if {$driver ne "NULL" && [string match clksplit_* [[$driver getInst] getName]] && [llength [$old_net getITerms]] == 1} {
+      set split [$driver getInst]
+      foreach split_iterm [$split getITerms] {
+        $split_iterm disconnect
+      }
+      odb::dbInst_destroy $split
+      odb::dbNet_destroy $old_net
     }
   }
-  set port_clock_pins [dict create]
-  foreach inst [port_registers] {
-    set key [$inst getName]/CLK
-    # The AXI registers are balanced by their own chain later in the stage.
-    if {[dict exists $timer_pins $key] && [clock_root [$inst findITerm CLK]] eq "clk"} {
-      dict set port_clock_pins [$inst getName] [dict get $timer_pins $key]
-    }
-  }
+  puts [format "Clock: %d late port registers moved to on-time leaves, mean %.1f ps" $hoisted $mean]
+
+  # Delay the early port registers
+  estimate_parasitics -placement
+  set port_clock_pins [port_clock_pins]
   set delays 0
   for {set round 0} {$round < 5} {incr round} {
     set total 0.0
@@ -412,9 +451,22 @@ proc level_after_tree {} {
     puts [format "Clock: round %d, %d port registers on clk, mean %.1f ps, earliest %.1f ps, %d leaf nets with early ones" \
       $round [dict size $port_clock_pins] $mean $earliest [dict size $early]]
     if {[dict size $early] == 0} break
+    # A delay buffer stands at its registers' centroid and is sized by their count as a collapsed gate's
+    # buffer is, since one BUFx4 at one end of 31 congestion registers 42 um apart gave them 65 ps of
+    # clock slew at TT (run L-17).
     dict for {net_name pins} $early {
-      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set count [llength $pins]
+      set x [expr {$x / $count}]
+      set y [expr {$y / $count}]
+      set size [expr {$count > 24 ? "BUFx12f_ASAP7_75t_L" : $count > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $size -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
       incr delays
@@ -464,6 +516,56 @@ proc port_registers {} {
     }
   }
   return [dict values $found]
+}
+
+# Clock pins of the port registers on clk, by instance name
+# The AXI registers are balanced by their own chain later in the stage.
+proc port_clock_pins {} {
+  set timer_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set timer_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+    }
+  }
+  set found [dict create]
+  foreach inst [port_registers] {
+    set key [$inst getName]/CLK
+    if {[dict exists $timer_pins $key] && [clock_root [$inst findITerm CLK]] eq "clk"} {
+      dict set found [$inst getName] [dict get $timer_pins $key]
+    }
+  }
+  return $found
+}
+
+# Mean clock arrival of a dictionary of clock pins
+proc mean_arrival {pins} {
+  set total 0.0
+  dict for {name pin} $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [dict size $pins])}]
+}
+
+# Whether a clock gate stands between a clock pin and its root
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 # Name of the port that a clock pin's tree starts from, through buffers, inverters and clock gates
