@@ -132,3 +132,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# Register bus and route-table entry bits that the port does not use
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every port register holds at most 16 bits (the interface document's port register table), so write data bits 31:16 are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["lkr_entry[120]", "lkr_entry[121]", "lkr_entry[122]", "lkr_entry[123]", "lkr_entry[124]", "lkr_entry[125]", "lkr_entry[126]", "lkr_entry[127]"]
+reason = "route-table entry bits 127:120 are reserved: the route table stores them and reads them back, and the port uses only the twelve candidates in bits 119:0"
