@@ -656,3 +656,71 @@ answers a row, the row names it.
      - minor
      - None needed. Dummy loads are left out of the spread and the centroid.
      - tree stage log of the tile
+
+
+Review of the late port registers at the tile and the port's ECO stage
+----------------------------------------------------------------------
+
+The plan then moved the tile's late port registers to on-time leaves, placed and sized the delay
+buffers of the early ones by their count, and added an ECO stage on the port's routed database. These
+changes were reviewed from the requirements and the changed plan only. No case was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-17
+     - The plan said only that the receiving register must be ungated. A gated late register moved to
+       an ungated leaf would load on every cycle.
+     - serious
+     - Fixed in the plan text. The step moves only ungated registers, as the script already did.
+     - tile tree stage, sign-off ``rtl`` and ``equiv`` at the tile
+   * - RV-18
+     - Within 40 um of the left strip the on-time registers sit on a few leaves, and at six to a leaf
+       some late row-bus registers find no place and stay late.
+     - serious
+     - Open. The tree stage estimate after the change still had row-bus 0 registers 53 ps after the
+       mean. Feeding their split buffer from an earlier point is not done.
+     - sign-off port skew at the tile
+   * - RV-19
+     - A moved register can lie 70 um from its new leaf driver, which gave 156 ps of clock slew at TT
+       in run L-14, and six added pins delay the leaf's own registers. The moves are not timed again.
+     - minor
+     - Open. The stage times the tree again only for the early-register rounds that follow.
+     - sign-off clock slew and port skew at the tile
+   * - RV-20
+     - With fill in every free site, the ECO's new and resized cells could only be legalized over
+       fill or by moving kept cells, and diodes need sites too.
+     - serious
+     - None needed in the script, which takes the fill out first, legalizes only new and resized
+       cells, and fills again before routing. The plan now says so.
+     - ``check_placement`` in the ECO stage, sign-off placement and DRC of the port
+   * - RV-21
+     - The ECO repairs on extracted parasitics and then reroutes the changed nets around kept wiring,
+       so setup repaired to zero can come back negative.
+     - minor
+     - Open. The final stage extracts again and the sign-off run judges it, but there is one round.
+     - sign-off setup and hold of the port
+   * - RV-22
+     - A cell swapped to another threshold voltage counted as changed, so a flip-flop's clock net would
+       be taken up and routed again after hold was repaired.
+     - minor
+     - Fixed. A swap that keeps the cell and its place keeps its nets' wires.
+     - ECO stage log
+   * - RV-23
+     - Without ``scan_en`` and ``test_mode`` released, the ECO's hold repair would miss the shift
+       paths that sign-off times in the shift mode.
+     - minor
+     - None needed in the script, which releases them for hold repair. The plan now says so.
+     - sign-off hold in the shift mode of the port
+   * - RV-24
+     - The full router failed to clear the markers with every net free to move, and the ECO routes the
+       marked nets around fixed neighbours, so markers can remain.
+     - serious
+     - Open. The markers left after the ECO are counted in its record.
+     - ECO marker file, sign-off routing, DRC and LVS of the port

@@ -578,11 +578,16 @@ and their registers, 70 um off, had 156 ps of clock slew at TT (run L-14). Such 
 buffers there put their registers 76 ps after the mean of the port registers (run L-12), since each
 adds a stage at the far end of a long wire. Its port registers on ``clk`` (the first register behind an
 input port and the last ahead of an output port, through up to three buffers) are then brought to
-their mean arrival: a register more than 20 ps ahead of the mean gets a ``BUFx4`` in front, shared by
-the early registers of its leaf net, in up to five rounds. In run L-07 the row-bus input registers
-clocked 61 ps ahead of that mean, against the 50 ps that sign-off allows. Registers later than the
-mean are not moved. Both steps are the top's own and live in its floorplan file, which the tree
-stage calls after the tree is built.
+their mean arrival. An ungated register more than 25 ps after the mean moves to the leaf net of the
+nearest ungated register within 40 um that clocks within 10 ps of the mean, at most six to a leaf, and a split
+buffer left without loads is removed. Split buffers on a repeater's leaf had put the row-bus 0
+registers 93 ps after the mean (run L-17). A register more than 20 ps ahead of the mean then gets a
+delay buffer in front, shared by the early registers of its leaf net, in up to five rounds. The
+buffer stands at their centroid and is sized by their count as a collapsed gate's buffer is, since one
+``BUFx4`` at one end of 31 congestion registers gave them 65 ps of clock slew at TT (run L-17). In
+run L-07 the row-bus input registers clocked 61 ps ahead of that mean, against the 50 ps that
+sign-off allows. These steps are the top's own and live in its floorplan file, which the tree stage
+calls after the tree is built.
 
 At the top the partitions' clock pins are sinks whose insertion delay the tree builder reads from
 the partitions' slow timing views (``max_clock_tree_path``), and it delays the top's own register
@@ -621,6 +626,18 @@ since that round alone left setup at -17.2 ps and four pins over the slew limit 
 also fed the flow hash cost the port 137 ps of setup. Fill and decap
 cells go into the rows before detailed routing, so the router sees them, and the final database is
 written before parasitic extraction, which would drop the router's patches.
+
+The port's detailed routing stops after six iterations, because each takes 26 to 57 minutes, and an
+ECO stage then works on the routed database. It extracts the database in a session of its own, reads
+those parasitics at SS and FF, takes out the fill, and repairs slew, setup and hold, with
+``scan_en`` and ``test_mode`` released for hold as in the tree stage. Global route estimates missed a
+``BUFx24`` that drives 135 selector inputs of the head queue in a 17 x 10 um box: extracted, its far
+pins had 409 ps of slew and setup fell from -2.8 to -107.9 ps (run L-15). Only new and resized cells
+are legalized. The wires of every net on a changed cell and of every net that the router's last
+markers name are taken up, except where a cell only changed its threshold voltage and kept its
+pins. The changed nets get global routes incrementally, the fill goes back, and the detailed router
+routes the nets around the kept wiring, with antennas checked and repaired after it. The final stage
+extracts the result again. The route table and the top keep their routing unchanged.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7
