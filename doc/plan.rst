@@ -565,6 +565,9 @@ to 24 and ``BUFx12f`` above, and moved to the registers' centroid. Wider gates k
 scheduler's slots spread their registers over 60 to 100 um, and without the width limit their single
 buffers, all near one centroid, overflowed one gcell twelve times over at global route. Those registers then clock one buffer level earlier than the builder balanced
 them, which timing repair sees. A buffer that ``remove_buffers`` declines, mostly a dummy load, stays.
+Every net below a gate is then routed at the default width and spacing. The builder gives each gated
+net's root its double-spacing rule, which in the port put 700 such nets, most of them leaves, into a
+third of the router's markers, and its iterations took 26 to 52 minutes (run L-15).
 
 The top's registers are sparse, and the builder's leaf buffers there drove registers up to 140 um apart,
 which after routing gave 121 ps of clock slew against 60 (run L-07). The top therefore splits each
@@ -627,8 +630,8 @@ also fed the flow hash cost the port 137 ps of setup. Fill and decap
 cells go into the rows before detailed routing, so the router sees them, and the final database is
 written before parasitic extraction, which would drop the router's patches.
 
-The port's detailed routing stops after six iterations, because each takes 26 to 57 minutes, and an
-ECO stage then works on the routed database. It extracts the database in a session of its own, reads
+The port's detailed routing stops after iteration 20 at the latest, and an ECO stage then works on
+the routed database. It extracts the database in a session of its own, reads
 those parasitics at SS and FF, takes out the fill, and repairs slew, setup and hold, with
 ``scan_en`` and ``test_mode`` released for hold as in the tree stage. Global route estimates missed a
 ``BUFx24`` that drives 135 selector inputs of the head queue in a 17 x 10 um box: extracted, its far
