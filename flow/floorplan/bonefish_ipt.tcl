@@ -23,9 +23,11 @@ set slew_margin 25
 set cap_margin 25
 
 # Strips, channels and margins around the partitions
-# Rows stop 0.54 um short of each partition's top and bottom edges, where the grid's M5 straps end
-# too, so that every M5 pin on those edges keeps room for a stub and a via to M6.
-set macro_halo {0 0.54}
+# Rows stop 1.08 um short of each partition's top and bottom edges, so that every M5 pin on those
+# edges keeps room for a stub and a via to M6. The grid's M5 straps end about half a micron inside
+# their 0.54 um halo, and at 0.54 um the outer rail of each channel row got no via: run L-18 read a
+# VSS drop of 26.8% (188 mV) on such a row.
+set macro_halo {0 1.08}
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
