@@ -155,11 +155,11 @@ global_connect
 check_placement
 
 # Route the taken-up nets in detail around the kept wiring
-detailed_route -top_routing_layer $max_layer -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
+detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $eco_route_iterations -verbose 1
 if {[check_antennas -report_file $out/5_3_eco_antenna.rpt] > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route -top_routing_layer $max_layer -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
   check_antennas -report_file $out/5_3_eco_antenna.rpt
 }
 

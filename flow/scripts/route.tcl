@@ -133,13 +133,13 @@ if {[info procs level_before_detail_route] ne ""} {
 set route_iterations [dict get {ipt_port 20 ipt_rtab 64 bonefish_ipt 64} $level]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # The marker file is written after every iteration, so that a slow run shows where its markers lie.
-detailed_route -top_routing_layer $max_layer -output_drc $out/5_route_drc.rpt -drc_report_iter_step 1 \
+detailed_route -output_drc $out/5_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_iterations -verbose 1
 
 # Repair antennas left after detailed routing
 if {[check_antennas -report_file $out/5_antenna.rpt] > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route -top_routing_layer $max_layer -output_drc $out/5_route_drc.rpt \
+  detailed_route -output_drc $out/5_route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
   check_antennas -report_file $out/5_antenna.rpt
 }
