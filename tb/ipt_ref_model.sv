@@ -161,6 +161,7 @@ package ipt_ref_model;
     int dest;
     bit bit9;
     bit young_possible;
+    int unstored = -1;
   endclass
 
   // Flowlet state of one hash index
@@ -393,6 +394,12 @@ package ipt_ref_model;
       end
     endfunction
 
+    // The last flit taken on a VC was never written to the buffer
+    function void mark_unstored(int p, int vc);
+      if (open_packet[p][vc] != null)
+        open_packet[p][vc].unstored = open_packet[p][vc].flits.size() - 1;
+    endfunction
+
     function bit any_allowed(packet pkt, longint now);
       bit any_with = 0;
       bit any_without = 0;
@@ -489,7 +496,11 @@ package ipt_ref_model;
         pkt.bit9 = flit[9];
         tx_heads[p]++;
       end
-      if (flit !== expected)
+      if (position == pkt.unstored) begin
+        if (flit[127:64] === expected[127:64] || flit[63:0] === expected[63:0])
+          error($sformatf("cycle %0d port %0d vc %0d: packet %0d flit %0d taken while test_mode was high, but the buffer sent it back (%h)", now, p, vc, pkt.id, position, flit));
+      end
+      else if (flit !== expected)
         error($sformatf("cycle %0d port %0d vc %0d: packet %0d flit %0d data %h, expected %h", now, p, vc, pkt.id, position, flit, expected));
       tx_flits[p]++;
       free_credit(p, vc, pkt.pool[position]);

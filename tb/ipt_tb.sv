@@ -305,6 +305,10 @@ module ipt_tb;
   longint link_heads_sampled [4];
   longint link_flits [4];
 
+  // Flit to be taken with test_mode high, by tag
+  int unstored_tag = -1;
+  bit test_mode_pulse = 0;
+
   // Head-queue bound seen from the pins
   int queued_heads [4];
   bit issued_last [4];
@@ -336,6 +340,10 @@ module ipt_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     handle_core_reset();
+    if (test_mode_pulse) begin
+      test_mode <= 1'b0;
+      test_mode_pulse = 0;
+    end
     if (monitor_on) begin
       check_head_bound();
       sample_link();
@@ -443,6 +451,15 @@ module ipt_tb;
       heads_before = model.rx_packets[p];
       model.on_link(p, cycle, int'(lnk_rx_vc[p]), lnk_rx_head[p], lnk_rx_tail[p], lnk_rx_shared[p], lnk_rx_flit[p]);
       queued_heads[p] += int'(model.rx_packets[p] - heads_before);
+
+      // The flit sits in the link register now and reaches the buffer at the next edge, so
+      // test_mode is high for exactly that edge.
+      if (!lnk_rx_head[p] && tag == unstored_tag) begin
+        test_mode <= 1'b1;
+        test_mode_pulse = 1;
+        unstored_tag = -1;
+        model.mark_unstored(p, int'(lnk_rx_vc[p]));
+      end
     end
   endfunction
 
@@ -1694,6 +1711,13 @@ module ipt_tb;
     join
     finish_checks(4'hF);
     flowlet_age_checks();
+    note("open-packet records of every head slot");
+    fork
+      record_sweeps(0);
+      record_sweeps(1);
+      record_sweeps(2);
+      record_sweeps(3);
+    join
     finish_checks(4'hF);
     note($sformatf("flowlet checks: %0d young decisions exact, %0d fresh choices", model.young_checked, model.old_checked));
   endtask
@@ -1773,6 +1797,75 @@ module ipt_tb;
       expect_dest($sformatf("port %0d packet B%0d", p, j), b[j], 20);
       expect_dest($sformatf("port %0d flow of packet B%0d afterwards", p, j), y_next[j], 20);
     end
+  endtask
+
+  // One writer of a fresh flowlet index waits in each of the 64 buffer slots behind held
+  // crossbar credits, so every head slot opens a record and each write-back comes from one.
+  // The writer's entry sends a fresh choice to the given port in slot 0. A probe of each flow
+  // on the other entry then finds the entry young and must leave for that port, where a fresh
+  // choice would take its slot 0 to another port.
+  task automatic record_sweep(input int p, input int writer_entry, input int probe_entry, input int port);
+    int indexes [$];
+    bit [47:0] flows [$];
+    bit [47:0] filler;
+    int writers [$];
+    int probes [$];
+    int waiting = 0;
+    int waited = 0;
+    for (int j = 0; j <= BUF_DEPTH; j++) begin
+      int index = unused_index(p, indexes);
+      if (index < 0) begin
+        fail($sformatf("port %0d: no unused flowlet index left for the record sweep", p));
+        return;
+      end
+      indexes.push_back(index);
+    end
+    filler = flow_for_index(indexes[BUF_DEPTH], model.hash_seed[p]);
+    for (int j = 0; j < BUF_DEPTH; j++)
+      flows.push_back(flow_for_index(indexes[j], model.hash_seed[p]));
+
+    // spend the crossbar credits, then fill the buffer
+    while (xbar[p].returns.size() > 0)
+      wait_cycles(1);
+    for (int v = 0; v < 8; v++)
+      xbar[p].set_hold(v, 1);
+    for (int v = 0; v < 8; v++)
+      repeat (ipt_tb_agents::XB_CREDITS)
+        void'(send_packet(p, v, 1, writer_entry, filler));
+    for (int j = 0; j < BUF_DEPTH; j++)
+      writers.push_back(send_packet(p, j % 8, 1, writer_entry, flows[j]));
+    while (partner[p].queue.size() > 0 && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+    foreach (writers[j])
+      if (!rb_head_at.exists(writers[j]))
+        waiting++;
+    note($sformatf("port %0d: %0d writers for port %0d wait in the buffer", p, waiting, port));
+    if (waiting != BUF_DEPTH)
+      fail($sformatf("port %0d: %0d writers held in the buffer, expected one in each of its %0d slots", p, waiting, BUF_DEPTH));
+
+    // release, then probe every flow once its write-back is done
+    for (int v = 0; v < 8; v++)
+      xbar[p].set_hold(v, 0);
+    foreach (writers[j])
+      wait_tail(writers[j], 1000);
+    wait_cycles(10);
+    foreach (flows[j])
+      probes.push_back(send_packet(p, j % 8, 1, probe_entry, flows[j]));
+    foreach (probes[j])
+      wait_head(probes[j], 1000);
+    foreach (probes[j]) begin
+      expect_dest($sformatf("port %0d writer %0d", p, j), writers[j], port);
+      expect_dest($sformatf("port %0d probe of the flow of writer %0d", p, j), probes[j], port);
+    end
+  endtask
+
+  task automatic record_sweeps(input int p);
+    set_flowlet_timing(p, 1000, 0);
+    record_sweep(p, 28, 29, 20);
+    record_sweep(p, 26, 27, 5);
   endtask
 
   // Flowlet timing, changed only while the port is disabled and drained
@@ -2372,6 +2465,31 @@ module ipt_tb;
     finish_checks(4'hF);
   endtask
 
+  // Twelve-candidate entries on egress ports 50 to 61, and congestion levels for those ports.
+  // Together they give score totals whose carry-save digits call for every odd multiple of the
+  // random number.
+  localparam int SPREAD_FIRST_ENTRY = 47;
+  localparam int SPREAD_FIRST_PORT = 50;
+  localparam int SPREAD_WEIGHTS [4][12] = '{
+    '{6, 1, 7, 7, 5, 6, 2, 4, 7, 7, 7, 1},
+    '{6, 2, 7, 5, 5, 6, 2, 2, 2, 4, 4, 5},
+    '{5, 4, 2, 2, 3, 6, 2, 4, 5, 5, 7, 1},
+    '{1, 7, 7, 2, 6, 3, 3, 1, 5, 6, 7, 2}
+  };
+  localparam int SPREAD_LEVELS [4][12] = '{
+    '{2, 3, 1, 4, 3, 5, 0, 2, 3, 5, 0, 1},
+    '{1, 3, 1, 5, 3, 0, 4, 1, 2, 3, 1, 2},
+    '{1, 2, 5, 0, 1, 3, 4, 2, 0, 4, 3, 5},
+    '{0, 3, 1, 0, 0, 2, 2, 3, 0, 3, 4, 1}
+  };
+
+  function automatic bit [127:0] spread_entry(int e);
+    bit [127:0] entry = '0;
+    for (int k = 0; k < 12; k++)
+      entry = set_cand(entry, k, SPREAD_FIRST_PORT + k, SPREAD_WEIGHTS[e][k]);
+    return entry;
+  endfunction
+
   // Selection, congestion lag, bias, marks and discards
   function automatic void set_level(int port, int level);
     egr_cong_lvl[3 * port +: 3] = 3'(level);
@@ -2445,6 +2563,10 @@ module ipt_tb;
     indexes.push_back(46);
     entry = set_cand('0, 0, 33, 7);
     entries.push_back(set_cand(entry, 1, 34, 7));
+    for (int e = 0; e < 4; e++) begin
+      indexes.push_back(SPREAD_FIRST_ENTRY + e);
+      entries.push_back(spread_entry(e));
+    end
     bring_up(indexes, entries);
     for (int p = 0; p < 4; p++)
       configure_port(p, 0, 0, 4, 0);
@@ -2543,6 +2665,7 @@ module ipt_tb;
           else
             note($sformatf("port 1: 16 choices after LFSR_SEED %h match the LFSR sequence", seeds[s]));
         end
+        spread_choices();
       end
 
       // bias, minimal-only mark, zero scores and discards on port 2
@@ -2589,6 +2712,98 @@ module ipt_tb;
     join
     $display("FIGURE congestion_lag_bound_cycles %0d", worst_lag);
     finish_checks(4'hF);
+  endtask
+
+  // Back-to-back packets on port 1 under each congestion pattern, every choice against the
+  // LFSR sequence from one seed write
+  task automatic spread_choices();
+    bit [15:0] state = 16'h5A5A;
+    int mismatches = 0;
+    int total = 0;
+    string observed = "";
+    reg_write(port_reg(1, LFSR_SEED), 32'(state));
+    for (int q = 0; q < 4; q++) begin
+      int levels [64];
+      int tags [$];
+      @(posedge clk);
+      settle();
+      for (int k = 0; k < 12; k++)
+        set_level(SPREAD_FIRST_PORT + k, SPREAD_LEVELS[q][k]);
+      push_levels(cycle + 1, cycle + 11);
+      wait_cycles(20);
+      for (int i = 0; i < 64; i++)
+        tags.push_back(send_packet(1, 0, 1, SPREAD_FIRST_ENTRY + i % 4, fresh_flow(1)));
+      foreach (tags[i])
+        wait_head(tags[i], 1000);
+      for (int e = 0; e < 64; e++)
+        levels[e] = 0;
+      for (int k = 0; k < 12; k++)
+        levels[SPREAD_FIRST_PORT + k] = SPREAD_LEVELS[q][k];
+      foreach (tags[i]) begin
+        int expected_now = weighted_pick(spread_entry(i % 4), 1'b0, levels, 4, state);
+        int picked = dest_of(tags[i]) - SPREAD_FIRST_PORT;
+        if (picked != expected_now) begin
+          mismatches++;
+          if (mismatches <= 8)
+            observed = {observed, $sformatf(" %0d/%0d", picked, expected_now)};
+        end
+        state = lfsr_next(state);
+        total++;
+      end
+      note($sformatf("port 1: congestion pattern %0d, %0d weighted choices of twelve candidates", q, tags.size()));
+    end
+    if (mismatches > 0)
+      fail($sformatf("port 1: %0d of %0d weighted choices of twelve candidates differ from the LFSR sequence (chosen/expected:%s)", mismatches, total, observed));
+    spread_edges(1, 1);
+    for (int k = 0; k < 12; k++)
+      set_level(SPREAD_FIRST_PORT + k, 0);
+    push_levels(cycle + 1, cycle + 11);
+  endtask
+
+  // Seeds that put the threshold on each prefix boundary of one entry, one step either side,
+  // where the rounding of r x S / 2^16 decides between two neighbouring candidates
+  task automatic spread_edges(input int e, input int q);
+    bit [127:0] entry = spread_entry(e);
+    int levels [64];
+    int total = 0;
+    int prefix = 0;
+    int mismatches = 0;
+    string observed = "";
+    @(posedge clk);
+    settle();
+    for (int k = 0; k < 12; k++)
+      set_level(SPREAD_FIRST_PORT + k, SPREAD_LEVELS[q][k]);
+    push_levels(cycle + 1, cycle + 11);
+    for (int i = 0; i < 64; i++)
+      levels[i] = 0;
+    for (int k = 0; k < 12; k++)
+      levels[SPREAD_FIRST_PORT + k] = SPREAD_LEVELS[q][k];
+    for (int k = 0; k < 12; k++)
+      total += cand_score(entry, k, 1'b0, levels[SPREAD_FIRST_PORT + k], 4);
+    wait_cycles(20);
+    for (int k = 0; k < 11; k++) begin
+      longint first_above;
+      prefix += cand_score(entry, k, 1'b0, levels[SPREAD_FIRST_PORT + k], 4);
+      first_above = (longint'(prefix) * 65536 + total - 1) / total;
+      for (longint seed = first_above - 1; seed <= first_above; seed++) begin
+        int tag;
+        int expected_now;
+        if (seed < 1 || seed > 65535)
+          continue;
+        reg_write(port_reg(1, LFSR_SEED), 32'(seed));
+        wait_cycles(4);
+        tag = send_packet(1, 0, 1, SPREAD_FIRST_ENTRY + e, fresh_flow(1));
+        wait_head(tag, 300);
+        expected_now = weighted_pick(entry, 1'b0, levels, 4, 16'(seed));
+        if (dest_of(tag) - SPREAD_FIRST_PORT != expected_now) begin
+          mismatches++;
+          observed = {observed, $sformatf(" %0d:%0d/%0d", seed, dest_of(tag) - SPREAD_FIRST_PORT, expected_now)};
+        end
+      end
+    end
+    note($sformatf("port 1: entry %0d under congestion pattern %0d, choices with the threshold at each prefix boundary", SPREAD_FIRST_ENTRY + e, q));
+    if (mismatches > 0)
+      fail($sformatf("port 1: %0d weighted choices at prefix boundaries differ from the rule (seed:chosen/expected:%s)", mismatches, observed));
   endtask
 
   function automatic bit [127:0] four_weights();
@@ -2710,6 +2925,57 @@ module ipt_tb;
     expect_dest($sformatf("port %0d flow before the discarded packet", p), x, 5);
   endtask
 
+  // Heads that close packets held behind crossbar credits. Each VC's open packet keeps four
+  // flits in the port, so the close finds its last flit still in the buffer's list and not in
+  // the scheduler's registers. Five flits a VC leave room in the shared pool for the last VC.
+  task automatic held_close_case(input int p);
+    int tags [8];
+    int waited = 0;
+    while (xbar[p].returns.size() > 0)
+      wait_cycles(1);
+    for (int v = 0; v < 8; v++)
+      xbar[p].set_hold(v, 1);
+    for (int v = 0; v < 8; v++) begin
+      tags[v] = raw_head(p, v, 0, 50);
+      for (int i = 1; i <= ipt_tb_agents::XB_CREDITS + 3; i++)
+        raw_body(p, v, 0, tags[v], i);
+      void'(raw_head(p, v, 1, 50));
+    end
+    while (partner[p].queue.size() > 0 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(30);
+    if (partner[p].queue.size() > 0)
+      fail($sformatf("port %0d: %0d flits of the held packets never sent", p, partner[p].queue.size()));
+    for (int v = 0; v < 8; v++)
+      if (xbar[p].held[v] != ipt_tb_agents::XB_CREDITS)
+        fail($sformatf("port %0d vc %0d: %0d flits sent before the close, expected the %0d crossbar credits", p, v, xbar[p].held[v], ipt_tb_agents::XB_CREDITS));
+    note($sformatf("port %0d: eight packets cut by a head after %0d cycles, four flits of each held", p, waited));
+    for (int v = 0; v < 8; v++)
+      xbar[p].set_hold(v, 0);
+    drain_port(p);
+  endtask
+
+  // A flit taken while test_mode is high is not written, so its slot sends back an older flit.
+  // The pulse reaches every SRAM of the tile, so the other ports stay idle meanwhile, and the
+  // head of the packet has its decision long before.
+  task automatic test_mode_case(input int p);
+    int tag = next_tag++;
+    longint start = cycle;
+    partner[p].push(1, 1'b1, 1'b0, head_flit(50, random_flow(), 1'b0, 1'b0, tag));
+    unstored_tag = tag;
+    raw_body(p, 1, 1'b0, tag, 1, -1, start + 40);
+    raw_body(p, 1, 1'b1, tag, 2, -1, start + 50);
+    wait_tail(tag, 500);
+    if (unstored_tag >= 0) begin
+      fail($sformatf("port %0d: flit for the test_mode pulse never sampled", p));
+      unstored_tag = -1;
+    end
+    note($sformatf("port %0d: flit taken with test_mode high left without its data", p));
+    wait_cycles(10);
+  endtask
+
   task automatic test_framing();
     int indexes [$];
     bit [127:0] entries [$];
@@ -2736,6 +3002,13 @@ module ipt_tb;
     for (int p = 0; p < 4; p++)
       if (model.drop_nocredit[p] == 0 || model.drop_framing[p] < 5)
         fail($sformatf("port %0d: framing cases produced %0d credit drops and %0d framing drops", p, model.drop_nocredit[p], model.drop_framing[p]));
+    note("heads that close packets held behind crossbar credits");
+    fork
+      held_close_case(0);
+      held_close_case(1);
+      held_close_case(2);
+      held_close_case(3);
+    join
     note("random framing errors");
     fork
       framing_random(0, 300);
@@ -2743,6 +3016,10 @@ module ipt_tb;
       framing_random(2, 300);
       framing_random(3, 300);
     join
+    drain(2000);
+    note("one flit on each port taken with test_mode high");
+    for (int p = 0; p < 4; p++)
+      test_mode_case(p);
     finish_checks(4'hF);
   endtask
 
