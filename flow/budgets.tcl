@@ -84,12 +84,66 @@ set budget(cfg,out,revised) {}
 set budget(min) 0
 
 # Boundary slack of each instance after flat timing
-# Worst setup and hold slack in ps over the interface's ports, as a pair, empty until the flat run.
-foreach instance {u_port0 u_port1 u_port2 u_port3} {
-  foreach name {lnk_rx lnk_cr rbo xbc lkq lkr fbk fbk_credit cgb cfg rst} {
-    set slack($name,$instance) {}
-  }
-}
-foreach name {lkq lkr fbk fbk_credit cfg rst} {
-  set slack($name,u_rtab) {}
-}
+# Worst setup and hold slack in ps over the interface's ports and over both modes at SS and FF, as a
+# pair. The lines below were written by checks/flat_summary.py (make flat-timing) from run L-18, the
+# tile on the L-15 port's final views, and are data only: no constraint reads them.
+set slack(cfg,u_port0) {102.9 70.5}
+set slack(cgb,u_port0) {285.5 61.6}
+set slack(fbk,u_port0) {216.8 132.3}
+set slack(fbk_credit,u_port0) {489.4 132.1}
+set slack(lkq,u_port0) {238.8 176.3}
+set slack(lkr,u_port0) {247.6 96.3}
+set slack(lnk_cr,u_port0) {296.2 105.3}
+set slack(lnk_rx,u_port0) {78.5 26.0}
+set slack(rbo,u_port0) {435.6 25.8}
+set slack(rst,u_port0) {481.5 115.9}
+set slack(scan,u_port0) {301.8 47.8}
+set slack(test,u_port0) {{} {}}
+set slack(xbc,u_port0) {426.3 96.1}
+set slack(cfg,u_port1) {121.9 42.0}
+set slack(cgb,u_port1) {302.9 53.0}
+set slack(fbk,u_port1) {275.5 112.6}
+set slack(fbk_credit,u_port1) {450.4 145.7}
+set slack(lkq,u_port1) {370.8 147.8}
+set slack(lkr,u_port1) {428.9 77.0}
+set slack(lnk_cr,u_port1) {207.7 146.8}
+set slack(lnk_rx,u_port1) {103.9 22.3}
+set slack(rbo,u_port1) {480.6 26.3}
+set slack(rst,u_port1) {566.6 62.7}
+set slack(scan,u_port1) {297.3 118.4}
+set slack(test,u_port1) {{} {}}
+set slack(xbc,u_port1) {484.8 57.8}
+set slack(cfg,u_port2) {117.9 37.0}
+set slack(cgb,u_port2) {341.0 36.9}
+set slack(fbk,u_port2) {104.6 140.0}
+set slack(fbk_credit,u_port2) {406.4 181.7}
+set slack(lkq,u_port2) {167.8 181.8}
+set slack(lkr,u_port2) {274.5 113.9}
+set slack(lnk_cr,u_port2) {94.0 190.1}
+set slack(lnk_rx,u_port2) {68.3 17.4}
+set slack(rbo,u_port2) {446.4 25.6}
+set slack(rst,u_port2) {486.4 115.7}
+set slack(scan,u_port2) {266.9 118.4}
+set slack(test,u_port2) {{} {}}
+set slack(xbc,u_port2) {461.9 106.2}
+set slack(cfg,u_port3) {98.7 47.8}
+set slack(cgb,u_port3) {388.2 49.4}
+set slack(fbk,u_port3) {147.4 167.6}
+set slack(fbk_credit,u_port3) {377.0 209.1}
+set slack(lkq,u_port3) {32.9 252.3}
+set slack(lkr,u_port3) {106.1 190.1}
+set slack(lnk_cr,u_port3) {54.7 236.2}
+set slack(lnk_rx,u_port3) {-35.2 63.2}
+set slack(rbo,u_port3) {409.3 17.6}
+set slack(rst,u_port3) {493.1 115.0}
+set slack(scan,u_port3) {59.5 121.1}
+set slack(test,u_port3) {{} {}}
+set slack(xbc,u_port3) {469.9 95.1}
+set slack(cfg,u_rtab) {-36.1 146.7}
+set slack(fbk,u_rtab) {104.6 112.6}
+set slack(fbk_credit,u_rtab) {377.0 132.1}
+set slack(lkq,u_rtab) {32.9 147.8}
+set slack(lkr,u_rtab) {106.1 77.0}
+set slack(rst,u_rtab) {455.7 110.0}
+set slack(scan,u_rtab) {59.5 194.3}
+set slack(test,u_rtab) {{} {}}

@@ -339,3 +339,66 @@ the constraints pass. Every miss stands in ``signoff/pending`` with its figure. 
 DRC misses come from the unfinished router. The setup loss from -2.8 ps at global route to -107.9 ps,
 the slew pins, the ``rtl`` check's register mismatches (while ``equiv`` passes) and the mutant score
 were not read in this pass.
+
+Causes of the L-15 misses
+-------------------------
+
+The worst setup paths and all 81 slew pins sit on one net. ``place5446``, a ``BUFx24`` behind
+``u_headq.read_pointer[0]``, drives 135 selector inputs of the head queue inside a 17 x 10 um box.
+Its output slew is 25 ps, but after extraction its far pins see 409 ps, and the ``NAND2x1`` behind one
+of them takes 205 ps. Global route had estimated the net at a fraction of that, so setup read -2.8 ps
+there and -107.9 ps after extraction.
+
+The ``rtl`` check paired registers by name, and the synthesized netlist named the flops of eight
+register arrays after words that the memory pass of ``synth`` had widened (for example
+``two_prefix_carry[4][21]`` for RTL bit ``[9][10]``). Mapped with ``memory -nowiden -nordff`` ahead of
+``synth``, the synthesized port passed every ``rtl`` item, at 150 more cells (0.4%). ``equiv`` had
+passed because both netlists carried the same names.
+
+The 24 unread inputs are write-data bits 31:16, which no port register holds, and the reserved bits
+127:120 of a route-table entry. They are now listed under ``[[allow]]``, and a run of the structure
+check on the L-15 netlist passed. Five new bench cases catch five of the seven surviving mutants, and
+the port's mutants check now catches 28 of 30 (93.3%).
+
+ECO trial on the L-15 routing (E-01)
+------------------------------------
+
+A first form of the ECO stage ran on the L-15 routed database with eight, then ten threads. On the
+extracted parasitics it inserted 7 buffers on 9 slew nets, swapped 35 cells to faster threshold
+voltages, which took setup from -107.9 to +0.2 ps on its own estimate, and added 73 hold buffers. It
+changed 115 cells and took up the wires of 298 nets, the 202 marker nets among them. The router then
+worked over the whole block again:
+
+::
+
+   iteration   0      1
+   markers     7941   5665
+   minutes     36     35
+
+The run was stopped there, with more markers than the 464 it started from. This form also took up
+the nets of cells that only changed threshold voltage, clock nets among them, which the stage no
+longer does (review row RV-22).
+
+Router without the spacing rule on gated clocks (R-01)
+------------------------------------------------------
+
+Of the 4,426 markers after L-15's second iteration, 1,341 named a gated clock net. The tree builder
+gives each gated net's root its double-spacing rule, and the port has 700 such nets, most of them
+leaves once the small trees are collapsed. From the L-15 global routes, with the rule taken off every
+net below a clock gate, the router ran two iterations on six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - L-15, eight threads
+     - R-01, six threads
+   * - 0
+     - 21,129 markers, 34 min
+     - 13,240 markers, 13 min
+   * - 1
+     - 4,426 markers, 52 min
+     - 1,595 markers, 11 min
+
+The tree stage now routes every gated net at the default width and spacing, and the port's cap rises
+to iteration 20. The port is rebuilt with both changes and the ECO stage as run L-19.

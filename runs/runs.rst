@@ -459,3 +459,36 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers
      - clocks check failed (port skew 93 ps, 8 clock pins over 60 ps)
      - ``runs/top_interim.rst``
+   * - E-01
+     - ``ipt_port``
+     - e86ffad, earlier form
+     - ECO trial on the L-15 routing, stopped after router iteration 1
+     - +0.2, ECO estimate
+     - -
+     - 73 hold buffers added
+     - -
+     - 5,665 router markers after iteration 1
+     - 115 cells changed, 298 nets taken up
+     - ``runs/port_layout.rst``
+   * - R-01
+     - ``ipt_port``
+     - dd1ae44
+     - L-15 global routes without the spacing rule on gated clock nets, router iterations 0 and 1
+     - -
+     - -
+     - -
+     - 0
+     - 1,595 router markers after iteration 1 (L-15: 4,426)
+     - 13 and 11 minutes on six threads
+     - ``runs/port_layout.rst``
+   * - L-18
+     - ``bonefish_ipt``
+     - cf46a2d, e86ffad
+     - routed on the L-15 partitions' final views, GDS, whole sign-off run, flat timing and own checks
+     - +38.6, sign-off
+     - 0
+     - +12.2, sign-off
+     - 0
+     - 0 router markers
+     - SIGNOFF FAIL with 22 checks passed; VSS drop 26.8% on the channel rows
+     - ``runs/top_layout.rst``

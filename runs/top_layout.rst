@@ -1,0 +1,85 @@
+Tile on the partitions' final views
+===================================
+
+The tile was built for the first time on the final views of both partitions: the L-15 port, routed
+to iteration 5 with its markers left, and the L-15 route table, which is signed off. The partitions'
+GDS files were merged into the tile's.
+
+L-18 (flow of commit cf46a2d, final stage of e86ffad)
+-----------------------------------------------------
+
+The stages up to routing ran with the scripts of cf46a2d. The final stage then read the database
+through the ECO stage of e86ffad, which copies a level without an ECO unchanged. The tree stage moved
+18 leaf drivers, split 31 leaves and put 46 delay buffers in front of early port registers. Detailed
+routing ended at 0 markers after 18 iterations, and the flow's own extraction read +27.8 ps of setup
+and +16.7 ps of hold.
+
+.. image:: img/bonefish_ipt_l18.png
+
+The whole sign-off run ended ``SIGNOFF FAIL bonefish_ipt`` with 22 checks passed. Setup (+38.6 ps)
+and hold (+12.2 ps) pass in both modes at every corner, as do the bench, coverage, mutants (27 of 30),
+equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings, LVS and
+power (142.1 mW). The bench, coverage and mutant checks read a working copy of the testbench with the
+new port cases in progress, which were committed later at 787aad2.
+
+::
+
+   FAIL  electrical   slew/func/SS: 1 pins over; worst input2967/Y 0.321 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/clk: 0.065143 ns (at most 0.05), rb2_valid$_SDFF_PN0_/CLK at 0.6691, mean 0.6039; 16 of 832 port registers over
+                      slew/func/TT: 80.341 ps (at most 60), cfg_req[5]$_SDFF_PN0_/CLK; 1 of 1187 pins over
+   FAIL  routing      top_layer: 15 nets above M7: _1454_ on M8 at 117.840 303.636 um, ... and 10 more
+   FAIL  ir           drop/VSS: 26.787 % (at most 2), 188 mV at delaybuf_91_clk (85.05, 154.44)
+   FAIL  drc          rule/M4.S.2: 10, rule/M4.AUX.3: 2, near (92, 168) um
+   FAIL  levels       ipt_port: its report says FAIL
+   ERROR record       runs/signoff.csv has no row for bonefish_ipt
+   figures: setup_slack_ns=0.038636 hold_slack_ns=0.012213 wire_length_um=272581 power_mw=142.14
+
+Causes, as far as they were read:
+
+- The VSS drop sits on the top row of each channel between ports. Rows stopped 0.54 um short of each
+  partition, but the grid's M5 straps end about half a micron inside their 0.54 um halo, so the outer
+  rail of the channel (VSS at 154.44 um under port 2) had no via and fed its row from the die's
+  ends. Rows now stop 1.08 um short.
+- The router put 23 um of 15 nets on M8, with no guide there, although it was given M2 to M7. Its
+  top-layer option is refused by this OpenROAD (DRT-0510), and the cause was not found.
+- The DRC markers are the port's own (its M4 markers near (85, 13) um, in port 2 at (6.5, 155) um).
+- The late port registers are the row-bus registers of ports 2 and 3 and the crossbar credit
+  registers of port 3. The clock slew pin is behind a split buffer whose repeater drives seven
+  registers over 70 x 40 um.
+- The record check needs a run with ``--record`` once the tile passes.
+
+Flat timing and the project's own checks
+----------------------------------------
+
+``make flat-timing`` and the other own checks ran on L-18's sign-off netlists and parasitics, with
+the L-15 port and route table (181,662 instances). They read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, functional mode
+     - setup -107.9 ps at SS (inside the port, as in its own run), +156.0 at FF; hold +36.8 at SS,
+       +4.1 at FF
+   * - Flat timing, shift mode
+     - hold +47.7 ps at SS, +9.4 at FF
+   * - Boundary slack
+     - setup -35.2 ps through port 3's link inputs and -36.1 ps through the route table's register bus,
+       every other interface positive; hold at least +17.4 ps (port 2's link inputs)
+   * - Clock arrival at the partition boundaries
+     - FAIL at SS: the route table's boundary registers clock 30.2 ps before port 2's (limit 30); PASS
+       at FF (13.7 ps)
+   * - SLVT share
+     - PASS, worst 2.55% at the top, 1.92% in the port, 0.29% in the route table, 1.89% over the tile
+   * - Starting utilization
+     - PASS for the route table (52.68%, 66.94% final); the port's L-15 floorplan database had been
+       replaced by the L-19 rebuild and was not checked
+   * - Channels
+     - PASS, widest 10.80 um against 12
+   * - IR-drop sum
+     - VDD 1.989% (top 1.554% plus port 0.435%) against 2.5%; FAIL on VSS, 27.196%, from the top's
+       channel rail
+
+The boundary slacks are written beside the first budgets in ``flow/budgets.tcl``. The one rebudget
+has not been made, since the port's own setup miss and the top's channel rails come first.
