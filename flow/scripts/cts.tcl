@@ -51,6 +51,41 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Reconnect clock gates that the tree builder dropped
+# The builder left the clock pin of one of the port's 343 gates unconnected, so its 39 registers took
+# no clock (run L-19). Such a gate joins the clock net of the nearest gate that kept its pin.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set rejoined 0
+foreach gate $gates {
+  set pin [$gate findITerm CLK]
+  if {[$pin getNet] ne "NULL"} continue
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance inf
+  foreach other $gates {
+    set other_net [[$other findITerm CLK] getNet]
+    if {$other_net eq "NULL"} continue
+    lassign [[$other findITerm CLK] getAvgXY] found other_x other_y
+    set distance [expr {abs($other_x - $pin_x) + abs($other_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $other_net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "[$gate getName] lost its clock pin in the tree and no gate is left to copy"
+  }
+  $pin connect $nearest
+  puts "Clock: [$gate getName]/CLK reconnected to [$nearest getName]"
+  incr rejoined
+}
+puts "Clock: $rejoined clock gates reconnected after the tree"
+
 # Hang each SRAM on a clock buffer beside its register's leaf buffer
 # The new buffer takes the leaf buffer's input, so the SRAM clock has the register's depth without
 # loading the register's leaf net.
