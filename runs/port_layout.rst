@@ -402,3 +402,43 @@ net below a clock gate, the router ran two iterations on six threads:
 
 The tree stage now routes every gated net at the default width and spacing, and the port's cap rises
 to iteration 20. The port is rebuilt with both changes and the ECO stage as run L-19.
+
+L-19 (flow of commit 991ba4f)
+-----------------------------
+
+The port was rebuilt from synthesis with the register arrays mapped ahead of ``synth`` (38,308
+cells, 7,797 flops), the gated clock nets routed without the spacing rule and the new ECO stage.
+Global route read -4.2 ps of setup and +14.0 ps of hold. The router converged in 28 minutes on
+eight threads:
+
+::
+
+   iteration   0      1      2      3    4    5    6
+   markers     13899  1506   1066   16   2    2    0
+   minutes     6.7    8.8    7.3    3.3  0.2  0    1.3
+
+Extracted, the routed database read -21.9 ps of setup (TNS -135.8 ps) and +7.4 ps of hold. The ECO
+stage inserted 2 buffers on 2 slew nets, resized 20 cells (14 of them to another threshold voltage)
+and added 53 hold buffers. It took up the wires of 65 nets, and the router cleared its 297 markers in
+four iterations (13 minutes). The final stage's extraction read +0.2 ps of setup and +14.1 ps of hold.
+
+The whole sign-off run ended ``SIGNOFF FAIL ipt_port`` with 15 checks passed. Routing, LVS, DRC,
+setup (+1.8 ps), hold (+9.3 ps), slew, clock slew (47.2 ps), IR, power, the bench, coverage and the
+mutants (28 of 30) pass; the run complained only that their rows were still pending. But the tree
+builder had left one clock gate's ``CLK`` pin unconnected, which took the clock from 39 registers of
+head-queue entry 31:
+
+::
+
+   FAIL  equiv        fail clocks: 39 of 7797 registers' clocks and edges differ from the synthesised netlist: u_headq.entry_flow[192], ...
+   FAIL  structure    fail undriven: u_headq.g_entry[31].u_entry_gate.u_icg.CLK
+   FAIL  crossings    fail clocked/func: 39 registers whose clock pin can switch and takes no clock of the SDC
+   FAIL  constrained  fail clock/func: 39 register clock pins have no clock; 80 endpoints are unconstrained
+   FAIL  gatesim      fail final/test=burst, flowlet, select: BENCH FAIL on the final netlist (the synthesized netlist passes)
+   OPEN  rtl          566 of 8151 registers' next states are undecided, with differences elsewhere; 39 clocks differ
+   FAIL  record       setup_slack_ns 0.001834 and wire_length_um 291173 against the L-15 row
+   figures: setup_slack_ns=0.001834 hold_slack_ns=0.009322 wire_length_um=291173 power_mw=28.64
+
+A probe of the tree stage showed the pin connected to ``clk`` before ``clock_tree_synthesis`` and
+unconnected after it. The tree stage now joins any such gate to the clock net of the nearest gate,
+and the port is rebuilt from the tree as L-22.

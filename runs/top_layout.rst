@@ -83,3 +83,44 @@ the L-15 port and route table (181,662 instances). They read:
 
 The boundary slacks are written beside the first budgets in ``flow/budgets.tcl``. The one rebudget
 has not been made, since the port's own setup miss and the top's channel rails come first.
+
+L-20 (flow of commit 991ba4f, on the L-15 port)
+-----------------------------------------------
+
+The tile was rebuilt on the same partition views with the tree, row and router changes that L-18
+called for: rows 1.08 um short of the partitions, delay buffers sized by their registers and placed
+at their centroid, late port registers moved to on-time leaves (none was more than 25 ps late at the
+tree stage's estimate, so none moved) and gated clock nets without the spacing rule. Routing ended
+at 0 markers, and the flow's extraction read +15.7 ps of setup and +17.5 ps of hold. A sign-off run
+of the layout checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - L-18
+     - L-20
+   * - Setup, hold (ps)
+     - +38.6, +12.2
+     - +3.4, +17.5
+   * - Slew
+     - 1 pin at 321 ps
+     - pass
+   * - Static IR drop, VDD and VSS
+     - 1.55%, 26.79%
+     - 1.55%, 1.20%
+   * - Clock slew at TT
+     - 80.3 ps on one pin
+     - pass, 40.4 ps worst
+   * - Port skew at SS
+     - 65.1 ps
+     - 57.7 ps (``u_rowbus3.xbc_cr_valid``), 23 of 832 registers over 50
+   * - Nets on M8
+     - 15
+     - 21
+   * - LVS, grid, placement
+     - pass
+     - pass
+
+The channel rows fixed the drop. Port skew and the M8 wires remain, and the late port registers show
+only after routing, where the tree stage cannot see them.
