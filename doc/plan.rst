@@ -556,6 +556,9 @@ them on a tree of their own, and each SRAM is then hung on a new clock buffer th
 the leaf buffer of the nearest flip-flop on its old net. The SRAM clock then has the flip-flops' depth
 without loading their leaf net.
 
+The builder left one of the port's 343 clock gates with its clock pin unconnected (run L-19), so the
+stage joins any such gate to the clock net of the nearest gate before it goes on.
+
 The builder gives every gated net at least two levels of ``BUFx12f`` and balances them with dummy
 loads. In the port, 250 of its 343 gates clock 2 to 10 registers each, and their trees made the clock
 buffers a fifth of the cell area in the densest tiles, where detailed routing did not converge (run
