@@ -442,3 +442,38 @@ head-queue entry 31:
 A probe of the tree stage showed the pin connected to ``clk`` before ``clock_tree_synthesis`` and
 unconnected after it. The tree stage now joins any such gate to the clock net of the nearest gate,
 and the port is rebuilt from the tree as L-22.
+
+L-22 (flow of commit 3bf16a1)
+-----------------------------
+
+The port was rebuilt from its placement with the tree stage joining any dropped clock gate to the
+nearest gate's clock net; the builder again dropped the pin of ``u_headq.g_entry[31]``'s gate, which
+went to ``clknet_leaf_16_clk``. The tree added 848 hold buffers, global route read -5.8 ps of setup
+and +14.0 ps of hold, and the router converged in 26 minutes:
+
+::
+
+   iteration   0      1      2      3    4    5    6
+   markers     13903  1797   1212   35   7    7    0
+   minutes     7.0    8.4    6.3    2.9  0.3  0.2  1.0
+
+Extracted, the routed database read -34.4 ps of setup (TNS -150.8 ps) and +6.6 ps of hold. The ECO
+stage inserted 5 buffers on 4 slew nets, resized 16 cells (10 to another threshold voltage) and added
+50 hold buffers, took up the wires of 66 nets, and the router cleared its 287 markers in five
+iterations. The final stage's extraction read -2.8 ps of setup and +14.0 ps of hold.
+
+The whole sign-off run, with ``--record``, ended ``SIGNOFF PASS ipt_port: 27 passed``. Its figures
+are the port's rows of ``runs/signoff.csv``:
+
+::
+
+   setup_slack_ns=0.004256 hold_slack_ns=0.01222 wire_length_um=291264 power_mw=28.637
+   clock_slew_ps=49.4 port_skew_ns=0.0314 clock_latency_ns=0.321 synth_cells=38305
+   rtl: not a full proof: 101 of 24392 compare points rest on 20000 random cycles
+   SIGNOFF PASS ipt_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup passes by 4.3 ps, so the port has no margin to spare, and hold by 12.2 ps at FF, where flat
+timing of a tile has read a block's hold 4 to 6 ps worse than alone. The mutants still leave two
+survivors, a change in the round-robin order of credit returns, which no stated rule fixes, and an
+inverted zero bit of the hash mask, which relabels every flowlet entry alike. The tile has not yet
+been built on these views.

@@ -492,3 +492,47 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers
      - SIGNOFF FAIL with 22 checks passed; VSS drop 26.8% on the channel rows
      - ``runs/top_layout.rst``
+   * - L-19
+     - ``ipt_port``
+     - 991ba4f
+     - rebuilt from synthesis, routed clean, ECO stage, GDS and whole sign-off run, SIGNOFF FAIL
+     - +1.8, sign-off
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0 router markers after iteration 6
+     - one clock gate's pin dropped by the tree builder, 39 registers unclocked
+     - ``runs/port_layout.rst``
+   * - L-20
+     - ``bonefish_ipt``
+     - 991ba4f
+     - routed on the L-15 partitions' views with the channel rows and tree changes, layout checks of sign-off
+     - +3.4, sign-off
+     - 0
+     - +17.5
+     - 0
+     - 0 router markers
+     - VSS drop 1.20% (L-18: 26.8%), port skew 57.7 ps
+     - ``runs/top_layout.rst``
+   * - L-21
+     - ``bonefish_ipt``
+     - 991ba4f
+     - routed on the L-19 port's views, GDS and whole sign-off run, SIGNOFF FAIL
+     - -6.8, sign-off
+     - -0.01
+     - +16.1
+     - 0
+     - 0 router markers
+     - 22 checks passed; 58 scan-enable slew pins, port skew 88.9 ps, 26 nets with M8 pieces
+     - ``runs/top_layout.rst``
+   * - L-22
+     - ``ipt_port``
+     - 3bf16a1
+     - rebuilt from the tree with the dropped clock gate reconnected, ECO stage, GDS and whole sign-off run, SIGNOFF PASS
+     - +4.3, sign-off
+     - 0
+     - +12.2 at FF
+     - 0
+     - 0 router markers after iteration 6
+     - 27 checks passed, 848 hold buffers after the tree
+     - ``runs/port_layout.rst``

@@ -124,3 +124,26 @@ of the layout checks gave:
 
 The channel rows fixed the drop. Port skew and the M8 wires remain, and the late port registers show
 only after routing, where the tree stage cannot see them.
+
+L-21 (flow of commit 991ba4f, on the L-19 port)
+-----------------------------------------------
+
+The tile was built again on the final views of the L-19 port, whose own run later showed one clock
+gate without its clock pin. The whole sign-off run ended ``SIGNOFF FAIL bonefish_ipt`` with 22 checks
+passed. Hold (+16.1 ps), IR drop, LVS, equivalence, ``rtl``, gate-level simulation, the bench,
+coverage and mutants pass, the port's M4 markers are gone from DRC, and the clock slew is 37.6 ps at
+worst.
+
+::
+
+   FAIL  slack        setup/func/SS: -0.006842 ns, xb0_cr_vc[0] to u_rowbus0.xbc_cr_vc[0]$_DFF_P_/D; 2 of 3844 endpoints miss
+   FAIL  electrical   slew/func/SS: 58 pins over; worst rb2_flit[116]$_DFF_P_/SE 0.4964 ns (at most 0.32)
+   OPEN  clocks       port_skew/func/SS/clk: 0.088864 ns (at most 0.05), rb2_valid$_SDFF_PN0_/CLK at 0.646, mean 0.5571; 33 of 832 port registers over
+   OPEN  routing      top_layer: 26 nets above M7
+   OPEN  drc          rule/M8.S.5: 1 at (2.82, 103.76), on one of the M8 pieces
+   figures: setup_slack_ns=-0.006842 hold_slack_ns=0.016138 wire_length_um=262505 power_mw=141.42
+
+From L-18 to L-21 the tile's setup moved between +38.6 and -6.8 ps and its port skew between 57.7 and
+88.9 ps with small changes in the partitions' views, so neither has margin. The scan-enable slew on
+the row-bus 2 registers is new in L-21 and its cause was not read. A tile on the L-22 port's views
+has not been built.

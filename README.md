@@ -15,61 +15,68 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-The route-table partition is signed off (SIGNOFF PASS, run L-15 at c3d8e9e).
-The port partition and the top are not. The RTL is frozen at commit 37e4f70 (see below). The figures
-come from these runs:
+Both partitions are signed off: the route table (SIGNOFF PASS, run L-15 at c3d8e9e) and the port
+(SIGNOFF PASS, run L-22 at 3bf16a1). The top is not. The RTL is frozen at commit 37e4f70 (see
+below). The figures come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
 | L-15 | `ipt_rtab` | c3d8e9e | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
-| L-09 | `ipt_port` | 3c23bfa, rebuilt at 395e0b6 | detailed routing converging (217 markers after eight iterations), not finished |
-| L-15 | `ipt_port` | c3d8e9e | chains grouped by clock gate, cells padded, detailed routing stopped after six iterations (0 to 5), GDS and a whole sign-off run, SIGNOFF FAIL, 18 checks passed (`runs/port_layout.rst`) |
-| L-14 | `bonefish_ipt` | 8470d00 | routed and extracted on the port's global-route views, partial sign-off run |
-| L-17 | `bonefish_ipt` | 57eabcb | the same on the L-15 port's global-route views, with dummy loads moved and repeater leaves split |
-| CI trial | all | 79feb73 | `.ci/run` on a clean clone with an empty HOME, passed in 12 min 25 s |
+| L-22 | `ipt_port` | 3bf16a1 | rebuilt from the tree with the dropped clock gate reconnected, GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed (`runs/port_layout.rst`) |
+| L-19 | `ipt_port` | 991ba4f | rebuilt from synthesis, routed clean in 28 minutes, ECO stage, GDS and a whole sign-off run, SIGNOFF FAIL with 15 checks passed: one clock gate had lost its clock pin in the tree builder |
+| L-18 | `bonefish_ipt` | cf46a2d, e86ffad | on the L-15 partitions' final views, GDS, whole sign-off run (SIGNOFF FAIL, 22 checks passed), flat timing and the own checks (`runs/top_layout.rst`) |
+| L-20 | `bonefish_ipt` | 991ba4f | the same views with the channel rows, tree and router changes, layout checks of sign-off only |
+| L-21 | `bonefish_ipt` | 991ba4f | on the L-19 port's final views, GDS, whole sign-off run, SIGNOFF FAIL, 22 checks passed |
+| CI | all | 38ec34a | `.ci/run` on a clean clone with an empty HOME, passed in 12 min 58 s |
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
 - The specification, the interface document and the design review, including the reviews of the pin,
-  clock and hold changes and of the clock-tree changes of this pass.
+  clock and hold changes, of the clock-tree changes and of the late-register moves and ECO stage.
 - Two Rumur models (`make model`).
 - A self-checking top-level testbench of eight runs, all passing, with a reference model, bench tests
   of both model counterexamples, and a four-state X check in Icarus (`make xcheck`). Mutants at the
-  top catch 27 of 30 over all modules and 19 of 20 in control logic; at the route-table partition 30
-  of 30 and 17 of 20. Line and branch coverage at the top is 99.7% and 99.6%, and CI runs it.
+  top catch 27 of 30 over all modules and 19 of 20 in control logic, at the port partition 28 of 30
+  and 18 of 20, and at the route-table partition 30 of 30 and 17 of 20. Line and branch coverage at
+  the top is 99.7% and 99.6%, and CI runs it.
 - The flow from synthesis to GDS as make stages with checkpoints: scan replacement, floorplan, power
   grid, placement, scan stitching by location, clock trees with the small gated trees collapsed and
   each partition's clock pin delayed to the top's registers, hold repair at SS and FF, routing, fill,
-  GDS and the partitions' final views. A scan shift simulation flushes every chain of a level's
-  netlist (`make scan-shift-LEVEL`).
+  an ECO stage on the routed database (used by the port), GDS and the partitions' final views. A scan
+  shift simulation flushes every chain of a level's netlist (`make scan-shift-LEVEL`).
 - The route-table partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27
   checks passed (L-15, +29.7 ps setup and +0.5 ps hold, `runs/rtab_layout.rst`).
-- The tile's global and detailed routing converge (runs G-04, L-07, L-10 to L-14, L-17, 0 markers
-  each). On interim port views its setup, hold and slew passed sign-off in L-14.
-- Scan chains keep the flip-flops behind each clock gate together in the partitions, which took the
-  port from 3,982 hold buffers after the tree to 833 (L-15).
+- The port partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27 checks
+  passed (L-22, +4.3 ps setup and +12.2 ps hold, `runs/port_layout.rst`).
+- The port's detailed routing converges. The tree builder's double-spacing rule on 700 gated clock
+  nets had made each iteration take 26 to 57 minutes, and without it the router reached 0 markers in
+  seven iterations and 28 minutes (L-19, L-22). The port's `rtl` check mismatch came from Yosys's
+  memory pass naming flops after widened words, and synthesis now maps register arrays first.
+- The top has been built on both partitions' final views, with a GDS and whole sign-off runs (L-18,
+  L-21). Its IR drop passes since rows stop 1.08 um short of the partitions (VDD 1.55%, VSS 1.20%
+  in L-20, where L-18 had 26.8% on VSS).
+- Flat timing of the assembled tile has run (L-18) at SS and FF in both modes, and its boundary
+  slacks stand beside the first budgets in `flow/budgets.tcl`. The own checks of SLVT share (2.55%
+  worst), channels (10.80 um widest) and the route table's utilization (52.68% at the start) pass.
 
 Open:
-- The port partition's detailed routing takes longer than a machine session: its first three
-  iterations reroute the whole block at 34 to 57 minutes each, and neither the grouped chains nor
-  padded cells made them faster (L-15). It now stops after six iterations (0 to 5), and the markers left are a
-  listed miss. The port then reached its GDS and its first whole sign-off run (L-15), which failed
-  routing (190), LVS (29 shorts), DRC (14), setup (-107.9 ps), slew (81 pins), clock slew (16 pins at
-  up to 68 ps), unread inputs, mutants (76.7%) and the `rtl` check. Every miss is in `signoff/pending`. They lie mostly in the bottom strip 50 to 90 um from the left, where the link inputs
-  enter, and that was not studied further (`runs/port_layout.rst`).
-- The top has been built only on interim port views (`runs/top_interim.rst`). In its latest partial
-  sign-off run (L-17) setup misses by 24.8 ps on one port 2 link input, one hold buffer has 338 ps of
-  slew, and the clock check fails: the row-bus 0 registers clock 93 ps after the port registers' mean
-  (limit 50), where L-14 had 56 ps, and 8 pins reach 65 ps of clock slew at TT (limit 60), where L-14
-  had 18 pins at 156 ps. Late port registers are still never corrected (RV-3).
-- Not run yet: the top on the partitions' final views, the top's GDS and whole sign-off, flat timing
-  and the one rebudget, the top's IR drop and the IR sum, and the clock check at the partition
-  boundaries. No ECO stage is in the flow: two forms were tried on the route table and both made timing
-  worse (`runs/rtab_layout.rst`).
-- The reviews of the tile's leaf moves, pin and margin changes and of the scan order by clock gate
-  left RV-1 to RV-7 and RV-10, RV-11, RV-13 to RV-15 open or partly fixed (`doc/design_review.rst`).
-  The route table's chains now run from 90 to 276 flip-flops, and the top's from 97 to 4,216. Among them, the tile's setup and slew margins are blanket values, and
-  late port registers are never corrected.
+- The port passes sign-off with little margin: setup +4.3 ps at SS and hold +12.2 ps at FF (L-22). The
+  tile has not been built on its L-22 views, so the levels check of the tile still fails.
+- The top (L-21) fails slew on 58 scan-enable pins of the row-bus 2 registers (496 ps at SS), setup
+  by 6.8 ps on a crossbar credit input of port 0, port skew (88.9 ps at SS against 50, row-bus 2
+  and port 3's crossbar credit registers late) and the top layer (26 nets with short M8 pieces, which
+  the router adds though it is given M2 to M7). DRC has one M8 spacing marker on one of those
+  pieces. Each miss is in `signoff/pending`. The late port registers appear only after routing,
+  where the tree stage, which moves late registers to on-time leaves, cannot see them (RV-18).
+- Flat timing (L-18) read -107.9 ps inside the L-15 port and -35.2 and -36.1 ps through port 3's
+  link inputs and the route table's register bus. The one rebudget has not been made. The clock check
+  at the partition boundaries failed at SS by 0.2 ps (the route table's boundary registers 30.2 ps
+  before port 2's, limit 30), and the IR sum failed on VSS (27.2%) from L-18's channel rows, which L-20
+  has fixed but which was not summed again. The port's starting utilization was not checked on its
+  rebuilt floorplan.
+- The reviews left RV-1 to RV-7, RV-10, RV-11, RV-13 to RV-15, RV-18, RV-19, RV-21 and RV-24 open or
+  partly fixed (`doc/design_review.rst`). The route table's chains run from 90 to 276 flip-flops, and
+  the top's from 97 to 4,216. The tile's setup and slew margins are blanket values.
 - The workload narrowly misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a
   decision against 2 (`signoff/pending`, `runs/workload_rate.rst`).
 - The port is about 1.6 times its estimate of 24,000 cells, so the tile is 405.22 x 312.66 um.
@@ -77,8 +84,7 @@ Open:
   reset two cycles before the ports; the bench ignores the row bus for 8 cycles after the reset pin
   falls, and the plan states it.
 - The review of the pin changes left two items open: pin windows that miss a sliver of a dead gcell
-  column (PR-2) and scan hops between partitions timed at 1 GHz in the functional mode (PR-3). The
-  review of the clock-tree changes left its items open as its table lists.
+  column (PR-2) and scan hops between partitions timed at 1 GHz in the functional mode (PR-3).
 - The common hold margin for the top in `flow/scripts/common.tcl` (8 ps) is overridden by the 30 ps
   of the tile's floorplan file.
 
@@ -92,19 +98,21 @@ needs a reason from a report, a review or a failing test, and CI runs coverage f
 |---|---|---|---|
 | Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +29.7 ps, extracted | L-15 |
 | Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.5 ps at FF | L-15 |
+| Port register skew, port partition | at most 50 ps | 31.4 ps | L-22 |
 | Port register skew, route-table partition | at most 50 ps | 21.1 ps | L-06 |
-| Setup at SS, port partition | 0 ps | -107.9 ps in sign-off (open) | L-15 |
-| Setup and hold, top | 0 ps | sign-off on interim views: -24.8 ps setup, +5.0 ps hold at FF (open); L-14 had +15.5 and +6.3 | L-17 |
+| Setup at SS, port partition | 0 ps | +4.3 ps in sign-off, hold +12.2 ps at FF | L-22 |
+| Setup and hold, top | 0 ps | sign-off on the L-19 port's views: -6.8 ps setup, hold +16.1 ps (open); on the L-15 views +38.6 and +12.2 (L-18), +3.4 and +17.5 (L-20) | L-21 |
+| Flat timing of the tile, setup and hold | 0 ps | -107.9 ps setup inside the L-15 port, -35.2 and -36.1 ps through two boundaries; hold +4.1 ps at FF | L-18 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
 | Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run |
-| Starting utilization of each partition | 54% | 52.7% route table (L-06), 53.4% port (L-05); 69.6% and 62.7% after routing and the tree | own check |
-| Channels between partitions | at most 12 um | 10.80 um widest | own check on L-07 |
-| Routing layers | M6 partitions, M7 top | M2 to M6 in the route table, M2 to M7 at the top | L-06, L-07 |
-| SLVT share | at most 28% | 0.2% route table (L-06), 0.6% top (L-07), counted in the final netlists; the own check needs every level's final netlist and has not run | |
+| Starting utilization of each partition | 54% | 52.68% route table, 66.94% final (own check on L-15); 53.4% port (L-05), not checked on its rebuild | own check |
+| Channels between partitions | at most 12 um | 10.80 um widest | own check on L-18 |
+| Routing layers | M6 partitions, M7 top | M2 to M6 in the partitions; the top puts short pieces of 15 to 26 nets on M8 (open) | L-18 to L-22 |
+| SLVT share | at most 28% | 2.55% top, 1.92% port, 0.29% route table, 1.89% over the tile | own check on L-18 |
 | Static IR drop, route-table partition | 0.5% | 0.23% | L-06 |
-| Static IR drop, top and sum | 2.0% top, 2.5% a rail | not measured | |
+| Static IR drop, top and sum | 2.0% top, 2.5% a rail | top VDD 1.55%, VSS 1.20% (L-20); sum on L-18: VDD 1.99%, VSS 27.2% from the top's channel rows since fixed, not summed again (open) | L-18, L-20 |
 | Cells as placed | about 125,000 | about 158,000 synthesized | |
 
 ## Building
@@ -116,7 +124,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Ru
 | Command | What it does |
 |---|---|
 | `make -j 3 --output-sync=target ci` | the test command: the sign-off checks lock, design and bench at every level with mutants and coverage at the top, the flow of `ipt_port` through placement, `signoff run --early` at every level, and the floorplan check, which traces every scan chain, with its two failing cases |
-| `make STAGE-LEVEL` | one flow stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final`, `gds`) of `ipt_port`, `ipt_rtab` or `bonefish_ipt`, with a checkpoint in `build/flow/LEVEL/` |
+| `make STAGE-LEVEL` | one flow stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `route`, `eco`, `final`, `gds`) of `ipt_port`, `ipt_rtab` or `bonefish_ipt`, with a checkpoint in `build/flow/LEVEL/` |
 | `make abstract-LEVEL` | a partition's LEF and its SS, TT and FF Liberty views, one corner a session, from the stage that `ABSTRACT_STAGE` names (`3_place` by default, `6_final` for the top's real build) |
 | `make signoff` | every level rebuilt to GDS, the top on the partitions' final views, then the whole `signoff run` at each level and the project's own checks |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and the budget file) in `build/handoff/` |
