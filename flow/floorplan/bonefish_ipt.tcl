@@ -377,14 +377,19 @@ proc level_after_tree {} {
   }
   puts "Clock: $moves leaf drivers moved to their registers, more than $limit um away"
   puts "Clock: $splits leaf buffers added where a leaf net spread over $limit um"
-
-  # Move late port registers to on-time leaves nearby
-  # A split buffer on a repeater's leaf put the row-bus 0 registers 93 ps after the mean of the port
-  # registers, against 50 allowed (run L-17). A port register more than 25 ps after that mean moves to
-  # the leaf of the nearest ungated register within 40 um that clocks within 10 ps of the mean. A leaf
-  # takes at most six such registers, and a split buffer left without loads is removed.
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  balance_port_registers -placement clkdelay
+}
+
+# Balance the port registers' clock arrivals
+# A split buffer on a repeater's leaf put the row-bus 0 registers 93 ps after the mean of the port
+# registers, against 50 allowed (run L-17). A port register more than 25 ps after that mean moves to
+# the leaf of the nearest ungated register within 40 um that clocks within 10 ps of the mean. A leaf
+# takes at most six such registers, and a split buffer left without loads is removed. Then a port
+# register more than 20 ps ahead of the mean gets a delay buffer, named with the prefix given. The
+# estimate is the placement's after the tree and the global routes' ahead of detailed routing.
+proc balance_port_registers {estimate prefix} {
+  estimate_parasitics $estimate
   set port_clock_pins [port_clock_pins]
   set mean [mean_arrival $port_clock_pins]
   set on_time {}
@@ -433,7 +438,7 @@ proc level_after_tree {} {
   puts [format "Clock: %d late port registers moved to on-time leaves, mean %.1f ps" $hoisted $mean]
 
   # Delay the early port registers
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   set port_clock_pins [port_clock_pins]
   set delays 0
   for {set round 0} {$round < 5} {incr round} {
@@ -470,10 +475,10 @@ proc level_after_tree {} {
       set size [expr {$count > 24 ? "BUFx12f_ASAP7_75t_L" : $count > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
       insert_buffer -buffer_cell $size -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+        -buffer_name ${prefix}_$delays -net_name ${prefix}_net_$delays
       incr delays
     }
-    estimate_parasitics -placement
+    estimate_parasitics $estimate
   }
   puts "Clock: $delays delay buffers put in front of early port registers"
 }
@@ -602,6 +607,15 @@ proc level_before_detail_route {} {
   remove_fillers
   estimate_parasitics -placement
   global_route -congestion_report_file $::out/5_congestion_hold.rpt
+
+  # Balance the port registers again on the global routes, ahead of the hold round
+  # After routing, the row-bus 2 registers and port 3's crossbar credit registers clocked up to 88.9 ps
+  # after the mean of the port registers, against 50 allowed, where the placement estimate after the
+  # tree had put them within 25 ps (run L-21, review row RV-18). The global routes show most of that.
+  global_route -start_incremental
+  balance_port_registers -global_routing clkdelay_route
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::out/5_congestion_balance.rpt
   estimate_parasitics -global_routing
   set test_controls [get_ports {scan_en test_mode}]
   unset_case_analysis $test_controls
@@ -614,8 +628,13 @@ proc level_before_detail_route {} {
   # Repair slew and negative setup after the round
   # The round resizes cells down, and alone it left port 3's link inputs at -17.2 ps of setup at global
   # route and four pins over the slew limit after extraction, one at 446 ps (run L-13).
+  # The test controls are freed for the slew repair. Held at 0 they carry no slew, so the repairs after
+  # placement never saw the scan-enable net, and run L-21 ended with 58 scan-enable pins of the row-bus 2
+  # registers at 496 ps against 320 in the shift mode.
   estimate_parasitics -global_routing
+  unset_case_analysis $test_controls
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 $test_controls
   repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement
@@ -633,4 +652,32 @@ proc level_before_detail_route {} {
   filler_placement $fill_masters
   global_connect
   check_placement
+
+  # Bar M8 to the detailed router
+  # Given M2 to M7, the router still put short pieces of 15 to 26 nets on M8, where they had no guide
+  # (runs L-18 to L-21), and one of them broke M8.S.5. This OpenROAD refuses the router's own top-layer
+  # option (DRT-0510), so a routing obstruction over the whole die bars M8. The straps there are special
+  # wiring, which it leaves alone. The stages after routing remove it when they source this file.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  puts "Routing: M8 barred to the detailed router"
 }
+
+# Remove the M8 bar that the routing stage leaves
+# Sourcing this file after routing takes it out, so that no later view carries it.
+proc remove_layer_bars {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M8"} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  if {$count > 0} {
+    puts "Routing: M8 bar removed"
+  }
+}
+remove_layer_bars

@@ -8,6 +8,14 @@ set utilization_target 0.54
 # With the common 10%, one pin came out at 323.5 ps after extraction at SS, against the limit of 320.
 set slew_margin 20
 
+# Setup margin of the repairs at global route, in ps, and a repair of the routed database
+# The entry outputs lost about 11 ps from the global-route estimate to extraction: lkr0_entry[96] went
+# from +0.9 ps to -9.8 ps in the flow and -7.0 ps in sign-off (run L-24), behind a scan flop whose QN
+# drives its inverter, the next scan input and 17 fF of wire. The ECO stage repairs what extraction
+# still shows.
+set setup_margin 15
+set eco_route_iterations 10
+
 # Keep-out around each SRAM and the margin that holds the outer rails
 set macro_halo {1.08 1.08}
 set margin 1.08
