@@ -661,11 +661,15 @@ module bonefish_ipt #(
 
 `ifndef SYNTHESIS
     // Arm the check at the port's first reset, because the state before it is arbitrary
+    // A reset counts only after four low cycles in a row. The reset stages power up with arbitrary
+    // values, so a shorter low run can end before the pin's reset has reached the route table.
     // verilator lint_off PROCASSINIT
+    logic [2:0] reset_low_q = 3'b000;
     logic check_armed = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (!port_rst_n[p]) begin
+      reset_low_q <= {reset_low_q[1:0], ~port_rst_n[p]};
+      if (!port_rst_n[p] && reset_low_q == 3'b111) begin
         check_armed <= 1'b1;
       end
     end

@@ -670,8 +670,12 @@ proc level_before_detail_route {} {
 proc remove_layer_bars {} {
   set block [ord::get_db_block]
   set count 0
+  set die [$block getDieArea]
   foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M8"} {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$obstruction isSystemReserved] || $layer eq "NULL" || [$layer getName] ne "M8"} continue
+    if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
       odb::dbObstruction_destroy $obstruction
       incr count
     }
