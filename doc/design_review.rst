@@ -685,7 +685,8 @@ changes were reviewed from the requirements and the changed plan only. No case w
        some late row-bus registers find no place and stay late.
      - serious
      - Open. The tree stage estimate after the change still had row-bus 0 registers 53 ps after the
-       mean. Feeding their split buffer from an earlier point is not done.
+       mean. Feeding their split buffer from an earlier point is not done. The routing stage now
+       balances the port registers again on the global routes, ahead of its last hold round.
      - sign-off port skew at the tile
    * - RV-19
      - A moved register can lie 70 um from its new leaf driver, which gave 156 ps of clock slew at TT
@@ -724,3 +725,77 @@ changes were reviewed from the requirements and the changed plan only. No case w
      - serious
      - Open. The markers left after the ECO are counted in its record.
      - ECO marker file, sign-off routing, DRC and LVS of the port
+
+
+Review of the tile's M8 bar, scan-enable repair and second balance, and the route table's ECO
+-------------------------------------------------------------------------------------------
+
+The plan then barred M8 to the tile's detailed router, released the test controls for the tile's last
+slew repair, balanced the tile's port registers again on the global routes, and gave the route table
+a setup margin and the ECO stage. These changes were reviewed from the requirements and the changed
+plan only. No case was run for the review. Where a finding is answered from the flow scripts, the
+answer says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-25
+     - The cause of the M8 pieces is unknown. A net that needed M8 to pass an M7 strap pair or reach a
+       pin would end open or as a marker once M8 is barred, and a routing step after the bar is removed
+       could put pieces back.
+     - serious
+     - Open. The bar stays until the end of the route stage, which holds every detailed-routing step of
+       the tile (the tile's ECO stage copies the database). A script count of M8 wires is not written.
+     - router markers, sign-off routing (top layer), LVS and DRC of the tile
+   * - RV-26
+     - The partitions' scan-enable nets are also repaired only at placement, with the test controls held
+       at 0 in every later repair, so their slew is never repaired after the tree.
+     - serious
+     - Open. Both partitions pass sign-off slew today. The partitions' flows were not changed, to keep
+       their signed-off results.
+     - sign-off electrical of each partition
+   * - RV-27
+     - The shift mode holds ``scan_en`` at 1, so a slew figure on the scan-enable pins cannot come from a
+       mode that holds it, and sign-off may never see that net's slew.
+     - minor
+     - The plan now names sign-off as the source of the 496 ps figure, as its electrical check reported
+       it. Why sign-off times that net was not read.
+     - sign-off electrical of the tile
+   * - RV-28
+     - If the case analysis stays released for the setup repair after the slew repair, shift paths at
+       1 GHz join the functional repair.
+     - minor
+     - Does not hold. The flow sets the case analysis again right after the slew repair.
+     - routing stage script of the tile
+   * - RV-29
+     - The move rule takes any ungated register within 10 ps of the mean, so once the ``axi_clk`` chain
+       has matched the bridge's registers, a late ``clk`` port register could move onto an ``axi_clk``
+       leaf. A late register with no target nearby stays late.
+     - serious
+     - The first part does not hold. The flow takes the targets from the ``clk`` registers only. The
+       second holds, and the step prints how many registers it moved but not the ones left late.
+     - sign-off crossings and port skew of the tile
+   * - RV-30
+     - Balancing moves the mean of the top's port registers, but the partition clock-pin and ``axi_clk``
+       matchings are not repeated, so the levels' means can drift apart by more than 10 ps.
+     - serious
+     - Open.
+     - own clock check at the partition boundaries, flat timing
+   * - RV-31
+     - The top might be built on route-table views from before its ECO stage.
+     - serious
+     - Does not hold. The views are written from the final database, which the final stage reads from
+       the ECO stage's output, and the top's stages depend on them.
+     - flow dependencies
+   * - RV-32
+     - The route table's ECO repairs hold last, in rows crowded with hold buffers, and nothing repairs
+       setup after it.
+     - minor
+     - Open. The ECO log's slack after the repair and the sign-off run show the result.
+     - ECO log, sign-off slack of the route table

@@ -628,7 +628,13 @@ outputs lost 51 ps from the global-route estimate to extraction (run L-10), and 
 25% of slew and load where the partitions keep 10%. Since the setup repairs run last and take back hold
 on inputs whose registers clock early at SS and late at FF, the top repairs hold once more ahead of
 detailed routing, spending setup slack down to zero, and then repairs slew and any negative setup,
-since that round alone left setup at -17.2 ps and four pins over the slew limit (run L-13). The delay cells stay barred there, because one ``HB4xp67`` (227 ps) on a net that
+since that round alone left setup at -17.2 ps and four pins over the slew limit (run L-13). That slew
+repair runs with ``scan_en`` and ``test_mode`` released, because held at 0 they carry no slew, and the
+scan-enable net reached 496 ps at 58 row-bus registers in sign-off (run L-21). Ahead of that
+hold round, the port registers are balanced again on the global routes, with the rules of the tree
+stage, because registers that the placement estimate put within 25 ps of the mean came out up to
+89 ps late after routing (run L-21). The route table keeps a 15 ps setup margin at global route,
+because its entry outputs lost about 11 ps to extraction (run L-24). The delay cells stay barred there, because one ``HB4xp67`` (227 ps) on a net that
 also fed the flow hash cost the port 137 ps of setup. Fill and decap
 cells go into the rows before detailed routing, so the router sees them, and the final database is
 written before parasitic extraction, which would drop the router's patches.
@@ -643,13 +649,14 @@ are legalized. The wires of every net on a changed cell and of every net that th
 markers name are taken up, except where a cell only changed its threshold voltage and kept its
 pins. The changed nets get global routes incrementally, the fill goes back, and the detailed router
 routes the nets around the kept wiring, with antennas checked and repaired after it. The final stage
-extracts the result again. The route table and the top keep their routing unchanged.
+extracts the result again. The port and the route table use it. The top keeps its routing unchanged.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7
 over every partition, and no net could reach a port past another. The top's global route therefore
-includes M8 with its whole capacity taken away, so no route is put on it, and detailed routing is held
-to M7.
+includes M8 with its whole capacity taken away, so no route is put on it. The detailed router still
+put short pieces of some nets on M8 when given M2 to M7, so a routing obstruction over the whole die
+on M8 bars the layer to it. The stages after routing remove that obstruction.
 
 Timing method
 -------------

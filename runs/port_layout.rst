@@ -477,3 +477,16 @@ timing of a tile has read a block's hold 4 to 6 ps worse than alone. The mutants
 survivors, a change in the round-robin order of credit returns, which no stated rule fixes, and an
 inverted zero bit of the hash mask, which relabels every flowlet entry alike. The tile has not yet
 been built on these views.
+
+L-25 (flow of commit c8dbd12)
+-----------------------------
+
+The port was rebuilt from synthesis on a new machine, with the same scripts as L-22 and the round-trip
+check of the bench fixed at e3c820f. The router's markers, the final stage's slack (-2.8 ps setup,
++14.0 ps hold) and every sign-off figure repeated L-22 exactly. The whole sign-off run ended
+``SIGNOFF PASS ipt_port: 28 passed``, the 28th being the record check against L-22's rows:
+
+::
+
+   setup_slack_ns=0.004256 hold_slack_ns=0.01222 wire_length_um=2.9126e+05 power_mw=28.637
+   SIGNOFF PASS ipt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -171,3 +171,56 @@ place of 10%. The rebuild at c3d8e9e ended ``SIGNOFF PASS ipt_rtab`` with 27 che
    SIGNOFF PASS ipt_rtab: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Hold at FF is still the thinnest figure, at +0.5 ps.
+
+L-24 and L-26 (flow of commits c8dbd12 and d32fa39)
+---------------------------------------------------
+
+The route table was rebuilt from synthesis on a new machine at c8dbd12 (L-24). Its tree and routing
+had changed since L-15 with the port's tree and router fixes, and synthesis now maps register arrays
+first. The whole sign-off run ended ``SIGNOFF FAIL`` with 25 checks passed:
+
+::
+
+   FAIL  slack     output_setup/func/SS: -0.006975 ns (at least 0), lkr0_entry[96]$_DFF_P_/QN to lkr0_entry[96]
+   FAIL  gatesim   synth/test=*: fails from seed1: bonefish_ipt.sv:678: Assertion failed in ipt_tb.dut.g_round_trip[3]
+   FAIL  record    setup_slack_ns: -0.006975, recorded as 0.029669 (within 0.02)
+
+The entry output had +0.9 ps at global route and -9.8 ps after extraction in the flow. Its scan
+flip-flop's QN drives the output inverter, the next scan input and 17 fF of wire. The route table now
+keeps a 15 ps setup margin at global route and uses the ECO stage on its routed database. The ECO
+changed 22 cells and rerouted 21 nets, and the router ended with 0 markers.
+
+The gate-level failure came from the bench's round-trip check, not from the netlist. With seed 1, the
+port's reset register powered up low for one cycle and high after it, before the pin's reset had
+passed the reset stages. The check armed on that cycle, and the route table's own reset register,
+which had powered up high, let a random read flag through as a response. The check now arms only on a
+reset held for four cycles (commit e3c820f). Seeds 2 and 3 and the all-ones start had passed, and the
+routed netlist had passed with seed 1, because the simulator draws each flip-flop's start value from
+its name. The check is not synthesized, so every netlist is unchanged.
+
+The rebuild at d32fa39, with the check fixed at e3c820f, ended ``SIGNOFF PASS ipt_rtab`` with 28 checks
+passed (L-26):
+
+::
+
+   setup_slack_ns=0.03578 hold_slack_ns=0.007805 wire_length_um=86728 power_mw=21.582
+   SIGNOFF PASS ipt_rtab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-24
+     - L-26
+   * - Setup at SS (ps)
+     - -7.0
+     - +35.8
+   * - Hold (ps)
+     - +3.9
+     - +7.8
+   * - Port skew (ps)
+     - not read
+     - 20.8
+   * - Wire length (um)
+     - 86,633
+     - 86,728

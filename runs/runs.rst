@@ -536,3 +536,36 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after iteration 6
      - 27 checks passed, 848 hold buffers after the tree
      - ``runs/port_layout.rst``
+   * - L-24
+     - ``ipt_rtab``
+     - c8dbd12
+     - rebuilt from synthesis on a new machine, GDS and whole sign-off run, SIGNOFF FAIL
+     - -7.0, sign-off
+     - -0.007
+     - +3.9
+     - 0
+     - 0 router markers
+     - entry output setup, and the bench's round-trip check armed on a power-up value with seed 1
+     - ``runs/rtab_layout.rst``
+   * - L-25
+     - ``ipt_port``
+     - c8dbd12
+     - rebuilt from synthesis on a new machine, ECO stage, GDS and whole sign-off run, SIGNOFF PASS
+     - +4.3, sign-off
+     - 0
+     - +12.2 at FF
+     - 0
+     - 0 router markers after iteration 6
+     - 28 checks passed, every figure as L-22
+     - ``runs/port_layout.rst``
+   * - L-26
+     - ``ipt_rtab``
+     - d32fa39
+     - 15 ps setup margin at global route and the ECO stage, GDS and whole sign-off run, SIGNOFF PASS
+     - +35.8, sign-off
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers after the ECO
+     - 28 checks passed
+     - ``runs/rtab_layout.rst``

@@ -478,6 +478,10 @@ proc balance_port_registers {estimate prefix} {
         -buffer_name ${prefix}_$delays -net_name ${prefix}_net_$delays
       incr delays
     }
+
+    # Stop after one round on the global routes
+    # A new estimate there after insert_buffer stops with EST-0104 (inconsistent parasitics state).
+    if {$estimate ne "-placement"} break
     estimate_parasitics $estimate
   }
   puts "Clock: $delays delay buffers put in front of early port registers"

@@ -15,12 +15,16 @@ design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
-Both partitions are signed off: the route table (SIGNOFF PASS, run L-15 at c3d8e9e) and the port
-(SIGNOFF PASS, run L-22 at 3bf16a1). The top is not. The RTL is frozen at commit 37e4f70 (see
+Both partitions are signed off: the route table (SIGNOFF PASS, run L-26 at d32fa39) and the port
+(SIGNOFF PASS, run L-25 at c8dbd12, the same scripts and figures as L-22). The top is not. The RTL is
+frozen at commit 37e4f70 (see
 below). The figures come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
+| L-26 | `ipt_rtab` | d32fa39 | 15 ps setup margin at global route and the ECO stage, GDS and a whole sign-off run, SIGNOFF PASS, 28 checks passed (`runs/rtab_layout.rst`) |
+| L-25 | `ipt_port` | c8dbd12 | rebuilt from synthesis on a new machine, GDS and a whole sign-off run, SIGNOFF PASS, 28 checks passed, every figure as L-22 (`runs/port_layout.rst`) |
+| L-24 | `ipt_rtab` | c8dbd12 | rebuilt from synthesis, SIGNOFF FAIL: entry output setup -7.0 ps, and the bench's round-trip check armed on a power-up value with seed 1 |
 | L-15 | `ipt_rtab` | c3d8e9e | GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed |
 | L-22 | `ipt_port` | 3bf16a1 | rebuilt from the tree with the dropped clock gate reconnected, GDS and a whole sign-off run, SIGNOFF PASS, 27 checks passed (`runs/port_layout.rst`) |
 | L-19 | `ipt_port` | 991ba4f | rebuilt from synthesis, routed clean in 28 minutes, ECO stage, GDS and a whole sign-off run, SIGNOFF FAIL with 15 checks passed: one clock gate had lost its clock pin in the tree builder |
@@ -44,10 +48,11 @@ Closed:
   each partition's clock pin delayed to the top's registers, hold repair at SS and FF, routing, fill,
   an ECO stage on the routed database (used by the port), GDS and the partitions' final views. A scan
   shift simulation flushes every chain of a level's netlist (`make scan-shift-LEVEL`).
-- The route-table partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27
-  checks passed (L-15, +29.7 ps setup and +0.5 ps hold, `runs/rtab_layout.rst`).
-- The port partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 27 checks
-  passed (L-22, +4.3 ps setup and +12.2 ps hold, `runs/port_layout.rst`).
+- The route-table partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 28
+  checks passed (L-26, +35.8 ps setup and +7.8 ps hold, `runs/rtab_layout.rst`).
+- The port partition is routed and signed off: `signoff run` ended SIGNOFF PASS with 28 checks
+  passed (L-25, +4.3 ps setup and +12.2 ps hold, `runs/port_layout.rst`), repeating L-22 exactly on a
+  rebuild from synthesis.
 - The port's detailed routing converges. The tree builder's double-spacing rule on 700 gated clock
   nets had made each iteration take 26 to 57 minutes, and without it the router reached 0 markers in
   seven iterations and 28 minutes (L-19, L-22). The port's `rtl` check mismatch came from Yosys's
@@ -60,8 +65,12 @@ Closed:
   worst), channels (10.80 um widest) and the route table's utilization (52.68% at the start) pass.
 
 Open:
-- The port passes sign-off with little margin: setup +4.3 ps at SS and hold +12.2 ps at FF (L-22). The
-  tile has not been built on its L-22 views, so the levels check of the tile still fails.
+- The port passes sign-off with little margin: setup +4.3 ps at SS and hold +12.2 ps at FF (L-25). The
+  tile has not been signed off on the L-25 and L-26 views, so the levels check of the tile is open.
+- The tile's flow now repairs the scan-enable net's slew before detailed routing, balances the port
+  registers again on the global routes and bars M8 to the detailed router (d32fa39 and later). These
+  steps are not yet measured by a sign-off run. The review of these changes (RV-25 to RV-32) left
+  RV-25, RV-26, RV-29, RV-30 and RV-32 open.
 - The top (L-21) fails slew on 58 scan-enable pins of the row-bus 2 registers (496 ps at SS), setup
   by 6.8 ps on a crossbar credit input of port 0, port skew (88.9 ps at SS against 50, row-bus 2
   and port 3's crossbar credit registers late) and the top layer (26 nets with short M8 pieces, which
@@ -90,17 +99,20 @@ Open:
 
 RTL freeze: the RTL is frozen at commit 37e4f70, whose last change retimed the port's buffer fetch
 path after the placed timing of run L-03 (-117.2 ps at placement, -57.3 ps after). A later RTL change
-needs a reason from a report, a review or a failing test, and CI runs coverage from here on.
+needs a reason from a report, a review or a failing test, and CI runs coverage from here on. One such
+change followed: commit e3c820f arms the top's round-trip check, which is not synthesized, only on a
+reset held four cycles, because gate-level simulation of the route table failed with seed 1 on a
+power-up value (L-24).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +29.7 ps, extracted | L-15 |
-| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +0.5 ps at FF | L-15 |
-| Port register skew, port partition | at most 50 ps | 31.4 ps | L-22 |
-| Port register skew, route-table partition | at most 50 ps | 21.1 ps | L-06 |
-| Setup at SS, port partition | 0 ps | +4.3 ps in sign-off, hold +12.2 ps at FF | L-22 |
+| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +35.8 ps, extracted | L-26 |
+| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +7.8 ps | L-26 |
+| Port register skew, port partition | at most 50 ps | 31.4 ps | L-25 |
+| Port register skew, route-table partition | at most 50 ps | 20.8 ps | L-26 |
+| Setup at SS, port partition | 0 ps | +4.3 ps in sign-off, hold +12.2 ps at FF | L-25 |
 | Setup and hold, top | 0 ps | sign-off on the L-19 port's views: -6.8 ps setup, hold +16.1 ps (open); on the L-15 views +38.6 and +12.2 (L-18), +3.4 and +17.5 (L-20) | L-21 |
 | Flat timing of the tile, setup and hold | 0 ps | -107.9 ps setup inside the L-15 port, -35.2 and -36.1 ps through two boundaries; hold +4.1 ps at FF | L-18 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
