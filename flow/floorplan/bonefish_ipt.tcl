@@ -437,6 +437,11 @@ proc balance_port_registers {estimate prefix} {
   }
   puts [format "Clock: %d late port registers moved to on-time leaves, mean %.1f ps" $hoisted $mean]
 
+  # Keep the delay buffers to the placement estimate
+  # On the global routes, an estimate after insert_buffer stops with EST-0104 (inconsistent parasitics
+  # state), so there only the late registers are moved.
+  if {$estimate ne "-placement"} return
+
   # Delay the early port registers
   estimate_parasitics $estimate
   set port_clock_pins [port_clock_pins]
@@ -478,10 +483,6 @@ proc balance_port_registers {estimate prefix} {
         -buffer_name ${prefix}_$delays -net_name ${prefix}_net_$delays
       incr delays
     }
-
-    # Stop after one round on the global routes
-    # A new estimate there after insert_buffer stops with EST-0104 (inconsistent parasitics state).
-    if {$estimate ne "-placement"} break
     estimate_parasitics $estimate
   }
   puts "Clock: $delays delay buffers put in front of early port registers"
