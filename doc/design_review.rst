@@ -686,7 +686,7 @@ changes were reviewed from the requirements and the changed plan only. No case w
      - serious
      - Open. The tree stage estimate after the change still had row-bus 0 registers 53 ps after the
        mean. Feeding their split buffer from an earlier point is not done. The routing stage now
-       balances the port registers again on the global routes, ahead of its last hold round.
+       moves late port registers again on the global routes, ahead of its last hold round.
      - sign-off port skew at the tile
    * - RV-19
      - A moved register can lie 70 um from its new leaf driver, which gave 156 ps of clock slew at TT

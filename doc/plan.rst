@@ -631,10 +631,15 @@ detailed routing, spending setup slack down to zero, and then repairs slew and a
 since that round alone left setup at -17.2 ps and four pins over the slew limit (run L-13). That slew
 repair runs with ``scan_en`` and ``test_mode`` released, because held at 0 they carry no slew, and the
 scan-enable net reached 496 ps at 58 row-bus registers in sign-off (run L-21). Ahead of that
-hold round, the port registers are balanced again on the global routes, with the rules of the tree
-stage, because registers that the placement estimate put within 25 ps of the mean came out up to
-89 ps late after routing (run L-21). The route table keeps a 15 ps setup margin at global route,
-because its entry outputs lost about 11 ps to extraction (run L-24). The delay cells stay barred there, because one ``HB4xp67`` (227 ps) on a net that
+hold round, late port registers move again to on-time leaves by the tree stage's rule, judged on the
+global routes, because registers that the placement estimate put within 25 ps of the mean came out
+up to 89 ps late after routing (run L-21). Early registers get no delay buffers there, since an
+estimate after inserting them on the global routes stopped with EST-0104.
+
+The route table keeps a 15 ps setup margin at global route, because its entry outputs lost about
+11 ps to extraction (run L-24).
+
+In hold repair after global routing, the delay cells stay barred at every level, because one ``HB4xp67`` (227 ps) on a net that
 also fed the flow hash cost the port 137 ps of setup. Fill and decap
 cells go into the rows before detailed routing, so the router sees them, and the final database is
 written before parasitic extraction, which would drop the router's patches.

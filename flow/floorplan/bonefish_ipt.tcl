@@ -617,10 +617,11 @@ proc level_before_detail_route {} {
   # After routing, the row-bus 2 registers and port 3's crossbar credit registers clocked up to 88.9 ps
   # after the mean of the port registers, against 50 allowed, where the placement estimate after the
   # tree had put them within 25 ps (run L-21, review row RV-18). The global routes show most of that.
-  global_route -start_incremental
+  # The moves add no cells, and the nets are routed again from a placement estimate, because an
+  # incremental global route here stopped with EST-0104 (inconsistent parasitics state).
   balance_port_registers -global_routing clkdelay_route
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::out/5_congestion_balance.rpt
+  estimate_parasitics -placement
+  global_route -congestion_report_file $::out/5_congestion_balance.rpt
   estimate_parasitics -global_routing
   set test_controls [get_ports {scan_en test_mode}]
   unset_case_analysis $test_controls

@@ -67,7 +67,7 @@ Closed:
 Open:
 - The port passes sign-off with little margin: setup +4.3 ps at SS and hold +12.2 ps at FF (L-25). The
   tile has not been signed off on the L-25 and L-26 views, so the levels check of the tile is open.
-- The tile's flow now repairs the scan-enable net's slew before detailed routing, balances the port
+- The tile's flow now repairs the scan-enable net's slew before detailed routing, moves late port
   registers again on the global routes and bars M8 to the detailed router (d32fa39 and later). These
   steps are not yet measured by a sign-off run. The review of these changes (RV-25 to RV-32) left
   RV-25, RV-26, RV-29, RV-30 and RV-32 open.
