@@ -70,3 +70,10 @@ max = 2.0
 [[goal]]
 figure = "bench_rowbus_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: the L that 54% starting utilization in each partition and channels of at
+# most 12 um give (405.22 x 312.66 um bounding box, 126,696 um2), with room for one report-driven
+# RTL change
+[[goal]]
+figure = "die_area_um2"
+max = 130000

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 54% starting utilization (13,056 um2), with room for one report-driven RTL
+# change
+[[goal]]
+figure = "die_area_um2"
+max = 13500

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 54% starting utilization (8,088 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 8300
