@@ -103,6 +103,11 @@ check-clock-boundary:
 	exit $$status
 
 # Flat timing of the assembled tile and each instance's boundary slack
+# The stamp names the commit and the netlists and parasitics read, so a hand-off can tie the reports
+# to its views. It is written whether or not the summary passes.
+flat_results = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner).tsv))
+flat_inputs = $(foreach level,$(FLOW_LEVELS),netlist.$(level)=$(subst {level},$(level),$(CHECKS_NETLIST)) \
+  $(foreach corner,$(FLAT_CORNERS),spef.$(level).$(corner)=$(subst {corner},$(corner),$(subst {level},$(level),$(CHECKS_SPEF)))))
 flat-timing:
 	rm -f $(CHECKS_OUT)/flat/*.tsv
 	for mode in $(FLAT_MODES); do \
@@ -111,8 +116,12 @@ flat-timing:
 	      || exit $$?; \
 	  done; \
 	done
-	$(PYTHON_EXE) checks/flat_summary.py --results $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner).tsv)) \
-	  --slack-out $(CHECKS_OUT)/flat/boundary_slack.tcl $(if $(checks_dev),--dev)
+	status=0; \
+	$(PYTHON_EXE) checks/flat_summary.py --results $(flat_results) --slack-out $(CHECKS_OUT)/flat/boundary_slack.tcl $(if $(checks_dev),--dev) \
+	  || status=$$?; \
+	$(PYTHON_EXE) handoff/stamp.py --sources "checks flow/sdc flow/budgets.tcl" $(CHECKS_OUT)/flat/commit $(flat_results) \
+	  $$(ls $(CHECKS_OUT)/flat/boundary_slack.tcl 2> /dev/null) $(flat_inputs); \
+	exit $$status
 
 # Cases that each check must fail
 checks-cases: check-slvt-case check-util-case check-channels-case check-ir-sum-case check-clock-boundary-case flat-timing-case

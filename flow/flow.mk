@@ -47,6 +47,12 @@ level_chains = $(if $(filter bonefish_ipt,$(1)),$(foreach part,$(FLOW_PARTITIONS
 level_views = $(if $(filter bonefish_ipt,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_OUT)/$(part)/abstract/$(part)_ff.lib $(FLOW_OUT)/$(part)/abstract/$(part)_ss_clock.txt))
 level_gds = $(if $(filter bonefish_ipt,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_OUT)/$(part)/6_final.gds))
 
+# Stamp a level's views with the commit that wrote them
+# The stamp is no stage input, so writing it starts no rebuild.
+flow_stamp = $(PYTHON_EXE) handoff/stamp.py --sources "rtl design.json designs flow" $(1) $(2)
+level_used = $(foreach file,$(call level_abstracts,$(1)) $(call level_views,$(1)),used.$(notdir $(file))=$(file))
+level_merged = $(foreach part,$(if $(filter bonefish_ipt,$(1)),$(FLOW_PARTITIONS)),merged.$(part).gds=$(FLOW_OUT)/$(part)/6_final.gds)
+
 define level_rules
 $(call stage_inputs,$(1),1_synth,$(sort $(shell find rtl -type f)) $(call level_description,$(1)) flow/scripts/synth.tcl $(call level_abstracts,$(1)))
 $(call stage_inputs,$(1),2_0_scan,$(FLOW_OUT)/$(1)/1_synth.v flow/scripts/scan.tcl $(FLOW_COMMON) $(call level_abstracts,$(1)))
@@ -86,6 +92,7 @@ $(FLOW_OUT)/$(1)/5_3_eco.odb: $(FLOW_OUT)/$(1)/5_3_eco.inputs
 	$(call openroad_stage,$(1),eco,$(REPAIR_CORNERS))
 $(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/6_final.inputs
 	$(call openroad_stage,$(1),final,$(REPAIR_CORNERS))
+	$(call flow_stamp,$(FLOW_OUT)/$(1)/6_final.commit,$(foreach ext,odb def v spef,$(FLOW_OUT)/$(1)/6_final.$(ext)) $(call level_used,$(1)))
 $(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_gds.inputs
 	@echo "flow: $(1) gds"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -96,6 +103,7 @@ $(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_gds.inputs
 	  -rd tech_file=$(FLOW_OUT)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(FLOW_OUT)/$(1)/gds.log 2>&1 || { tail -n 30 $(FLOW_OUT)/$(1)/gds.log; exit 1; }
 	@grep -iE 'error|warning' $(FLOW_OUT)/$(1)/gds.log | head -n 20 || true
+	$(call flow_stamp,$(FLOW_OUT)/$(1)/6_gds.commit,$(FLOW_OUT)/$(1)/6_final.gds $(call level_merged,$(1)))
 $(FLOW_OUT)/$(1)/abstract/$(1).lef $(FLOW_OUT)/$(1)/abstract/$(1)_ss.lib $(FLOW_OUT)/$(1)/abstract/$(1)_tt.lib $(FLOW_OUT)/$(1)/abstract/$(1)_ff.lib $(FLOW_OUT)/$(1)/abstract/$(1)_ss_clock.txt &: $(FLOW_OUT)/$(1)/abstract.inputs
 	@mkdir -p $(FLOW_OUT)/$(1)/abstract
 	CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(flow_env) $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract.tcl > $(FLOW_OUT)/$(1)/abstract_ff.log 2>&1 \
@@ -103,6 +111,7 @@ $(FLOW_OUT)/$(1)/abstract/$(1).lef $(FLOW_OUT)/$(1)/abstract/$(1)_ss.lib $(FLOW_
 	CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(flow_env) $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract.tcl > $(FLOW_OUT)/$(1)/abstract_tt.log 2>&1 \
 	  || { tail -n 30 $(FLOW_OUT)/$(1)/abstract_tt.log; exit 1; }
 	$(call openroad_stage,$(1),abstract,ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$(call flow_stamp,$(FLOW_OUT)/$(1)/abstract/commit,$(foreach file,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1)_ss_clock.txt,$(FLOW_OUT)/$(1)/abstract/$(file)) source.odb=$(FLOW_OUT)/$(1)/$(ABSTRACT_STAGE).odb)
 
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
 scan-$(1): $(FLOW_OUT)/$(1)/2_0_scan.odb
