@@ -7,7 +7,7 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci bench-check early-check signoff signoff-build signoff-runs handoff clean
+.PHONY: all ci bench-check early-check signoff signoff-build signoff-runs clean
 
 all: ci
 
@@ -16,6 +16,7 @@ include model/model.mk
 include tests/scan_shift/scan.mk
 include checks/checks.mk
 include tb/tb.mk
+include handoff/handoff.mk
 
 # Check each level's configuration, sources and bench
 # The mutants and coverage are taken over the whole RTL, so they run once, at the top.
@@ -69,21 +70,6 @@ own-checks:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
-
-# Hand-off views of each level
-handoff: signoff-build
-	mkdir -p build/handoff
-	for level in ipt_port ipt_rtab; do \
-	  cp build/flow/$$level/abstract/$$level.lef build/flow/$$level/abstract/$$level\_*.lib build/handoff/; \
-	done
-	for level in $(SIGNOFF_LEVELS); do \
-	  cp build/flow/$$level/6_final.gds build/handoff/$$level.gds; \
-	  cp build/flow/$$level/6_final.v build/handoff/$$level.v; \
-	  cp build/flow/$$level/6_final.spef build/handoff/$$level.spef; \
-	  cp flow/sdc/$$level.sdc build/handoff/; \
-	done
-	cp flow/budgets.tcl build/handoff/
-	ls build/handoff
 
 clean:
 	rm -rf build/*
