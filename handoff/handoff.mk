@@ -67,5 +67,10 @@ handoff-case:
 	 if ! grep -q '^handoff: FAIL .*whose sources differ' $(HANDOFF_CASE_OUT)/case.log; then \
 	   echo "handoff case: the hand-off failed, but not on the commits"; exit 1; \
 	 fi; \
-	 awk -F '\t' '$$2 != "ok" { print "handoff case: manifest " $$1 " " $$2 " " $$5 }' $(HANDOFF_CASE_OUT)/case/MANIFEST.tsv; \
+	 awk -F '\t' 'NR > 1 && $$2 != "ok" { print "handoff case: manifest " $$1 " " $$2 " " $$5 }' $(HANDOFF_CASE_OUT)/case/MANIFEST.tsv; \
 	 echo "handoff case: the hand-off failed as it must"
+
+# Regenerate the tile's pin tables in the integration notes
+integration-pins:
+	test -n "$(PINS_RUN)" || { echo "integration-pins: name the run that wrote $(PINS_DEF) in PINS_RUN"; exit 1; }
+	$(PYTHON_EXE) handoff/pin_table.py --def $(PINS_DEF) --run $(PINS_RUN) --rst doc/tile_pins.rst --csv doc/tile_pins.csv
