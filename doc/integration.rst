@@ -1,0 +1,324 @@
+Bonefish-IPT integration notes
+==============================
+
+Bonefish-IPT is one input tile of the 64-port switch, and the switch places 16 of them. This guide
+gives what you need to place the tile, connect its pins, clock, reset, supply and test it, and the
+figures that are still open. The behaviour behind the pins is in the specification
+(*Bonefish-IPT specification*) and the signals in the interface document (*Bonefish-IPT interface*).
+
+Every figure names the run that made it. L-25 is the port partition's build and sign-off, L-26 the
+route table's, and L-27 the tile's whole sign-off run on the L-25 and L-26 views
+(``build/signoff/bonefish_ipt_L27``), which ended SIGNOFF FAIL. L-27 has no row in ``runs/runs.rst``
+yet.
+
+Views
+-----
+
+``make handoff`` copies the views of the last build and sign-off runs into ``build/handoff/``. It
+builds nothing, so you run ``make signoff-build``, the sign-off runs and ``make flat-timing`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files
+     - Taken from
+   * - Tile (``bonefish_ipt``)
+     - GDS with both partitions merged, DEF, netlist, SPEF at SS, TT and FF
+     - the flow's ``6_final.gds`` and ``6_final.def``, the tile's sign-off run for the netlist and SPEF
+   * - ``ipt_port``, ``ipt_rtab``
+     - LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF
+     - the flow's ``abstract/``, the partition's sign-off run for the netlist and SPEF
+   * - Constraints
+     - ``sdc/LEVEL.sdc``, ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``, ``flow/budgets.tcl``
+     - the commit that built the views
+   * - Flat timing
+     - ``flat/{func,shift}_{SS,FF}.tsv``, ``flat/boundary_slack.tcl``
+     - ``build/checks/flat/``
+
+The netlists are the sign-off runs' exports, without fill, decap and tap cells, so their names match
+the SPEF files. ASAP7 has one extraction corner, so the three SPEF files of a level hold the same
+parasitics. The partitions' Liberty views and the flat timing reports rest on the kit's SRAM models,
+which are typical only, so every SRAM figure at SS and FF in them is an estimate. The GDS holds the
+three SRAM masters (``fakeram_256x128``, ``fakeregfile_128x64``, ``fakeram7_256x32``) as empty
+cells, because the kit gives them no layout. You must merge the memory layouts before tape-out.
+
+``MANIFEST.tsv`` lists every file with its size, SHA-256, commit, run and source. The flow writes a
+commit stamp next to each level's final, GDS and abstract views (``6_final.commit``, ``6_gds.commit``,
+``abstract/commit``), and ``make flat-timing`` writes one next to its reports. The sign-off views take
+the commit of the database that the run exported, found by its hash. ``make handoff`` fails, and the
+manifest marks the file, when a view is missing or empty, has no stamp, changed after its stamp, was
+built with uncommitted edits, or was built at a commit whose ``rtl``, ``designs``, ``flow`` or
+``checks`` files differ from those of the tile's GDS. It also fails when the tile's GDS holds only
+references to the partitions, or when the tile was built on other partition views than the ones
+delivered. The views of L-25 to L-27 were built before the flow wrote stamps, so a hand-off of them
+fails until the levels are rebuilt.
+
+Each level's SDC serves both modes, chosen by the Tcl variable ``mode`` (or ``SIGNOFF_MODE``) before
+it is read. To time one mode, read ``sdc/LEVEL_func.sdc`` or ``sdc/LEVEL_shift.sdc``, which set the
+mode and read the level's SDC. Read them in OpenSTA or OpenROAD with ``build/handoff`` as the working
+directory, because the partition SDCs read ``flow/budgets.tcl`` from there, and with the sign-off
+tool's ``/opt/signoff/sdc.tcl`` installed, because the budgets count from the mean clock arrival at
+the registers (``at_mean_arrival``).
+
+Outline and placement
+---------------------
+
+The tile is an L of 406.512 x 312.66 um with its upper-right quarter notched, 95,325 um2 in all (DEF
+of L-27). The notch, x 203.256 to 406.512 um and y 156.33 to 312.66 um, is kept free for the
+neighbouring tile's column-channel repeaters, and you may use it for them. The four ports are
+stacked in the left arm and the route table stands in the lower-right quarter.
+
+The route table covers 8,088 um2 of the 31,775 um2 quarter. The rest, about 23,700 um2, mostly the
+114 um wide strip right of x = 292.43 um, holds only the tile's empty rows, fill and decap, because
+the ports came out about 1.6 times their estimate and set the outline. The area lies inside the
+tile's outline, so you cannot place your own cells there.
+
+Pins
+----
+
+Signal pins are on three sides: M4 on the left edge, M5 on the bottom edge under the left arm and
+M5 on the top edge of the left arm. The right edge, the notch and the top of the lower-right arm have
+none. Connect each pin on its own layer at the edge. The tables below are generated from the DEF
+(``make integration-pins PINS_DEF=... PINS_RUN=...``).
+
+.. include:: tile_pins.rst
+
+Clocks
+------
+
+The tile has two clocks, both entering as pins. The switch's clock generator divides ``axi_clk``
+from ``clk`` with rising edges aligned, and the AXI bridge crosses between them through single
+registers on timed paths, with no synchronizer. You must deliver both clocks to the tile's pins with
+their rising edges aligned, because any skew between the two pins counts fully against those
+crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period (func, shift)
+     - Mean arrival at the tile's registers, SS / TT / FF (ps)
+     - Tree stage range, min to max (ps)
+   * - ``clk``
+     - left edge, y = 151.404 um, M4
+     - 1.0 ns, 10 ns
+     - 659.9 / 495.4 / 404.1 (L-27)
+     - 352.4 to 823.3 (``4_cts_latency.rpt`` of the L-27 build)
+   * - ``axi_clk``
+     - top edge, x = 0.492 um, M5
+     - 2.0 ns, 10 ns
+     - 681.1 / 506.0 / 402.2 (L-27)
+     - 383.3 to 838.3 (same report)
+
+The tile balances ``axi_clk`` to ``clk`` inside, so you see one insertion delay of about 660 ps at
+SS. Treat the tile's clock pins as sinks with that delay. Every pin budget below counts from the
+tile's mean register arrival, so a register of yours that talks to the tile must be clocked at
+that mean to keep the full budget. The tree stage's range comes before routing and is not a
+sign-off figure.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each passes a two-stage synchronizer
+in its own domain, so assertion needs a running clock. Each acts alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - First transfer accepted after it
+   * - ``rst_n`` (core)
+     - every ``clk`` register. The flowlet tables are cleared, the route tables kept. After a reset
+       with feedback traffic, commit the whole route table again.
+     - Link: a port returns its first credits only after its flowlet clear (256 cycles after the
+       reset reaches it, then ``init_done``) and after software sets ``PORT_CTRL.enable``, so the
+       link partner can send its first flit after the first credit return. Row bus: nothing is
+       sent before the ports' initialization ends, and crossbar credits restart at 16 for each VC.
+       AXI: the
+       readys stay low until the four ports' ``init_done`` is set and at least 8 cycles after the
+       reset ends, and accepted accesses are answered with SLVERR until then.
+   * - ``axi_rst_n``
+     - the AXI front end only. Core traffic goes on.
+     - The front end accepts its first access once its synchronizer releases and any register-bus
+       access launched before the reset has completed. The readys rise one ``axi_clk`` cycle after
+       the matching valid.
+
+The link partners and the crossbar's row buffers must be reset with the core reset, so that credit
+state starts consistent on both sides. No run has measured the exact cycle counts from the pins. The
+bench's ``core_reset`` and ``axi_reset`` runs check the order of events, not the counts.
+
+Scan
+----
+
+The tile has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. In shift mode ``scan_en`` and
+``test_mode`` are 1, both clocks run at 100 MHz, ``scan_en`` selects every scan input and opens every
+clock gate, and ``test_mode`` holds every SRAM enable low. Hold both at 0 in functional mode. Every
+flip-flop is an ``SDFHx1``, whose output is inverted, so each chain inverts once per flip-flop.
+
+.. list-table:: Chains of the L-27 build (``scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flip-flops
+   * - 0 to 7
+     - ``clk``
+     - the four ports and the route table in series
+     - 4,156, 4,045, 4,230, 4,138, 3,894, 4,134, 4,129, 4,015
+   * - 8 to 10
+     - ``clk``
+     - top logic
+     - 363, 364, 363
+   * - 11
+     - ``axi_clk``
+     - AXI front end
+     - 97
+
+Chain 2 is the longest, with 4,230 flip-flops, so each pattern takes 4,230 shift cycles, 42.3 us at
+100 MHz, before its capture. The chains hold 33,928 flip-flops in all. ``scan_in[7:0]`` enter on
+the left edge beside port 0, and the other test pins sit on the left edge in the channel between
+ports 2 and 3.
+
+Power
+-----
+
+The tile's supply mesh is on M8 and M9, with straps of 1.6 um every 10.8 um on each net, and its
+supply pins are the vertical M9 straps: 37 for VDD at x = 6.28 to 395.08 um and 38 for VSS at
+x = 2.48 to 402.68 um (DEF of L-27). You must feed both nets from above onto these straps with feed
+points at most 40 um apart on each net and VSS offset by 20 um, because the tile's IR-drop share was
+planned on that spacing.
+
+The static IR-drop limit of 2.5% a rail is shared between the levels: 2.0% for the tile's own grid
+and 0.5% in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop
+     - Power in the workload run (mW)
+     - Run
+   * - Tile top
+     - 1.448% (10.14 mV)
+     - 141.70 for the whole tile, of which 136.13 in the partitions (estimate)
+     - L-27
+   * - ``ipt_port``
+     - 0.438% (3.07 mV)
+     - 28.64 each, 16.87 of it in the SRAMs
+     - L-25
+   * - ``ipt_rtab``
+     - 0.146%
+     - 21.58, 19.37 of it in the SRAMs
+     - L-26
+
+The tile's power counts the partitions through their Liberty views and rests on the typical-only
+SRAM models, so it is an estimate. The sum of the top and the port is 1.89%, within 2.5%, but the
+project's own IR-sum check has not run on L-27.
+
+Routing and keep-outs
+---------------------
+
+The partitions route on M1 to M6 and the tile on M2 to M7, with M8 and M9 for power. You must not
+route or place anything inside the tile's outline on M1 to M9, other than your connections to its
+signal pins at the edge and to its M9 supply straps. Within the notch you are free. The tile's top
+routes over the partitions only on M7, so no wiring of yours may enter over them.
+
+Budgets at the tile pins
+------------------------
+
+The budgets come from ``flow/sdc/bonefish_ipt.sdc``. An input delay is the latest arrival after the
+clock edge that you may use, and an output delay the time that your receiver needs before the next
+edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`` and loaded with
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget (ps)
+   * - ``lnkP_rx_*``
+     - ``clk``
+     - input 450
+   * - ``lnkP_cr_*``
+     - ``clk``
+     - output 400
+   * - ``rbP_*``
+     - ``clk``
+     - output 550
+   * - ``xbP_cr_*``, ``egr_cong_lvl``, ``egr_cong_thr``
+     - ``clk``
+     - input 500
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - input and output 900
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - ``clk`` (``axi_clk`` for chain 11)
+     - input 500, with no setup check from ``scan_in`` in functional mode
+   * - ``scan_out``
+     - ``clk`` (``axi_clk`` for chain 11)
+     - output 500 in shift mode, 100 in functional mode
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - at most one core cycle to the synchronizer, no hold check
+
+The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
+boundary slack from the last flat timing run (L-18).
+
+Known misses and open items
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Tile sign-off
+     - SIGNOFF FAIL. Setup +24.5 ps and hold +16.3 ps pass, so do DRC, IR drop and the levels check.
+     - L-27
+   * - Nets above the tile's top layer
+     - 30 nets with short pieces on M8 (for example ``fbk_record[11]`` at 192.592, 53.476 um)
+     - L-27
+   * - Port register skew
+     - 63.9 ps at SS and 50.5 ps at TT against 50, 21 of 832 port registers late at SS, worst in
+       ``u_cong_dist``
+     - L-27
+   * - Clock slew
+     - 76.4 ps at TT against 60, on 6 of 1,187 clock pins (``cfg_req[0]``)
+     - L-27
+   * - Rate goals
+     - 127.77 Gb/s against 128, 2.004 cycles a decision against 2
+     - ``workload``, L-25 to L-27
+   * - Flat timing
+     - not run on the L-25 to L-27 views. On the L-15 views (L-18) it read -107.9 ps inside a port and
+       -35.2 and -36.1 ps through port 3's link inputs and the route table's register bus. The budgets
+       have not been revised.
+     - L-18
+   * - Port setup margin
+     - +4.3 ps at SS, hold +12.2 ps at FF
+     - L-25
+   * - IR-drop sum
+     - not summed by the own check on L-27
+     - L-27
+   * - Row bus after a one-cycle core reset
+     - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
+       before the ports
+     - by design
+   * - Pin windows and scan hops
+     - pins that miss a sliver of a dead gcell column (PR-2), and scan hops between partitions timed at
+       1 GHz in functional mode (PR-3)
+     - review
+   * - Commit stamps
+     - the L-25 to L-27 views have none, so ``make handoff`` fails on them
+     - L-25 to L-27
+   * - SRAM layout
+     - the three SRAM masters are empty cells in the GDS
+     - every run
+   * - Sign-off record
+     - ``runs/signoff.csv`` has no row for the tile
+     - L-27
