@@ -10,8 +10,9 @@ with the AXI4-Lite bridge, the congestion distribution and the row-bus stages.
 
 ![Tile routed on interim port views, run L-07](runs/img/bonefish_ipt_interim_route.png)
 
-The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst` and the
-design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
+The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
+design review in `doc/design_review.rst` and the notes for placing the tile in the switch in
+`doc/integration.rst`. Runs and their records are in `runs/`.
 
 ## Status
 
@@ -139,7 +140,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Ru
 | `make STAGE-LEVEL` | one flow stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `route`, `eco`, `final`, `gds`) of `ipt_port`, `ipt_rtab` or `bonefish_ipt`, with a checkpoint in `build/flow/LEVEL/` |
 | `make abstract-LEVEL` | a partition's LEF and its SS, TT and FF Liberty views, one corner a session, from the stage that `ABSTRACT_STAGE` names (`3_place` by default, `6_final` for the top's real build) |
 | `make signoff` | every level rebuilt to GDS, the top on the partitions' final views, then the whole `signoff run` at each level and the project's own checks |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and the budget file) in `build/handoff/` |
+| `make handoff` | copies the views of the last build, sign-off runs and flat timing into `build/handoff/` with `MANIFEST.tsv`, and fails on a view that is missing, empty, unstamped or of another commit; it builds nothing, and `HANDOFF_FLOW`, `HANDOFF_SIGNOFF`, `HANDOFF_SIGNOFF_LEVEL`, `HANDOFF_CHECKS` and `HANDOFF_RUNS` point it at other results (`doc/integration.rst`) |
+| `make handoff-case` | runs the hand-off on stamped stand-in views, which must pass, and again with `tests/cases/handoff_other_commit.sed` applied to one stamp, which must fail |
 | `make scan-shift-LEVEL`, `make xcheck` | the scan shift simulation and the four-state X check |
 | `make checks` | the project's own checks of SLVT share, utilization, channels, clock arrival at the partition boundaries, the IR-drop sum and flat timing, on the whole runs' results |
 | `make model` | the two Rumur models |
