@@ -45,7 +45,9 @@ cells, because the kit gives them no layout. You must merge the memory layouts b
 
 ``MANIFEST.tsv`` lists every file with its size, SHA-256, commit, run and source. The flow writes a
 commit stamp next to each level's final, GDS and abstract views (``6_final.commit``, ``6_gds.commit``,
-``abstract/commit``), and ``make flat-timing`` writes one next to its reports. The sign-off views take
+``abstract/commit``), and ``make flat-timing`` writes one next to its reports. The stamps are written
+by the final, GDS and abstract rules of ``flow/flow.mk`` and by the ``flat-timing`` rule of
+``checks/checks.mk``. Neither file is a stage input, so the stamps start no rebuild. The sign-off views take
 the commit of the database that the run exported, found by its hash. ``make handoff`` fails, and the
 manifest marks the file, when a view is missing or empty, has no stamp, changed after its stamp, was
 built with uncommitted edits, or was built at a commit whose ``rtl``, ``designs``, ``flow`` or

@@ -141,6 +141,8 @@ for dest, row in rows.items():
         mark(row, "no stamp", f"{view.stamp} is missing, so nothing records the commit that built it")
         continue
     row["commit"] = stamp.get("commit", "unknown")
+    if row["commit"] == "unknown":
+        mark(row, "no stamp", f"{view.stamp} names no commit")
     if stamp["files"].get(view.key) != row["sha256"]:
         mark(row, "changed", f"differs from the file that {view.stamp} recorded")
     if stamp.get("modified"):
@@ -165,6 +167,8 @@ for dest, row in rows.items():
         mark(row, "other database", f"the sign-off run read a database other than the one {flow}/{view.level}/6_final.commit recorded")
     else:
         row["commit"] = stamp.get("commit", "unknown")
+        if row["commit"] == "unknown":
+            mark(row, "no stamp", f"{flow}/{view.level}/6_final.commit names no commit")
         if stamp.get("modified"):
             mark(row, "uncommitted", f"built with uncommitted edits to {stamp['modified']}")
 
