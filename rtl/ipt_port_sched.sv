@@ -19,6 +19,7 @@ module ipt_port_sched
   input  logic [7:0]   fetch_pending,
 
   output logic [7:0]   fetch_room_next,
+  output logic [7:0]   fetch_ready_next,
   input  logic [7:0]   fetch_grant,
   input  logic [6:0]   fetch_slot,
   input  logic [BUF_DEPTH/8-1:0] fetch_group,
@@ -245,6 +246,7 @@ module ipt_port_sched
     logic       front_present;
     logic       back_present;
     logic       front_present_next;
+    logic       sending;
     logic       back_present_next;
     logic       fetch_here;
     logic       close_here;
@@ -351,6 +353,31 @@ module ipt_port_sched
 
     assign fetch_room_next[v] = ~back_present_next;
 
+    // Tell the fetch whether the VC is ready after this cycle
+    // A VC is ready when its front flit may leave, or when its registers are empty inside a
+    // packet that has begun on the row bus, whose next flit may then leave. The fetched record
+    // is not used, so it stays off this path.
+    always_comb begin
+      if (grant[v] & back_present) begin
+        fetch_ready_next[v] = ~back_next.head | back_next.decided;
+      end else if (grant[v]) begin
+        fetch_ready_next[v] = ~front.tail;
+      end else if (~front_present) begin
+        fetch_ready_next[v] = sending;
+      end else begin
+        fetch_ready_next[v] = ~front_next.head | front_next.decided;
+      end
+    end
+
+    // Remember whether the VC is inside a packet on the row bus
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sending <= 1'b0;
+      end else if (grant[v]) begin
+        sending <= ~front.tail;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         front_present <= 1'b0;
@@ -373,7 +400,9 @@ module ipt_port_sched
     end
   end
 
-  // Grant one VC, round robin
+  // Grant one VC, round robin by packet
+  // After a flit that is not a tail the pointer is left on the VC below the granted one, so the
+  // same VC comes first in the next cycle and its packet leaves whole when its flits are ready.
   always_comb begin
     grant_above = ~(grant_last | (grant_last - 8'd1));
     grant_upper = eligible & grant_above;
@@ -430,8 +459,10 @@ module ipt_port_sched
       rbo_vc <= grant_vc;
       rbo_dest <= chosen_dest;
       rbo_mark <= send & chosen.head & chosen.nonmin;
-      if (grant_any) begin
+      if (grant_any & chosen.tail) begin
         grant_last <= grant;
+      end else if (grant_any) begin
+        grant_last <= {grant[0], grant[7:1]};
       end
     end
   end
