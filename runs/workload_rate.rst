@@ -57,3 +57,67 @@ the first full layout pass.
 
 Two further steps were seen but not tried: letting the fetch see whether an empty VC's next head is
 decided, and merging queued write-backs of the same flowlet index.
+
+Redesign of the fill and the row-bus order
+------------------------------------------
+
+A cycle trace of the workload run was taken on the design as built, with a copy of the bench that
+prints each port's scheduler, fill and link state in every cycle from 2800 to 7900 (the copy is not in
+the repository). Each idle row-bus cycle from 2830 to 7800 was classed by what the port held. In
+none of them was the port without a decided flit, so the decision path never left the row bus idle.
+Of the 23 idle cycles over the four ports, 20 had a decided flit in the buffer whose VC's registers
+were empty (the fill had served other VCs), 6 of these and 3 others with the write-back queue full
+(``wb_ready`` low, a tail held), and in the first class the fill had mostly spent the cycles on VCs
+that were empty or whose front head waited for its decision, after the scheduler had sent the heads
+of several VCs in a row and left their tails in the buffer.
+
+The change has two parts, both in ``ipt_port_sched`` and ``ipt_port_buf``:
+
+- The fill serves ready VCs first: a VC whose front flit may leave, or whose registers are empty
+  inside a packet that has begun on the row bus (one flip-flop a VC). The mask comes from the
+  scheduler's next state without the fetched record, and the buffer registers the chosen request a
+  cycle ahead, so the fetch path gains no level.
+- The row-bus round robin keeps a begun packet first: after a flit that is not a tail the pointer is
+  loaded with the VC below the granted one. The grant logic is unchanged.
+
+.. list-table:: Workload run, trace copy of the bench (seed 1)
+   :header-rows: 1
+
+   * - RTL
+     - Slowest port (Gb/s)
+     - Cycles a decision
+     - Idle row-bus cycles with a decided flit held
+   * - as built
+     - 127.770
+     - 2.004
+     - 23
+   * - whole packets alone
+     - 127.668
+     - 2.005
+     - 38
+   * - fill first to VCs that are empty or whose front may leave
+     - 127.854
+     - 2.002
+     - 17
+   * - the same with whole packets
+     - 127.854
+     - 2.002
+     - 19
+   * - fill first to VCs whose front may leave or whose packet has begun
+     - 127.872
+     - 2.002
+     - 19
+   * - the same with whole packets (commit 49e4fea)
+     - 127.872
+     - 2.002
+     - 16
+
+With whole packets the write-back queue no longer held a tail in the window, and no link stalled. The
+goals are still missed: the remaining idle cycles all have a decided flit in the buffer and empty
+registers on its VC, because the fill, at one flit a cycle, has no spare cycle at line rate, and a
+VC whose next flit is a decided head behind a finished packet is not in the ready mask (its decision
+state is not known without reading the decided mark at the list's front). The steps not taken for
+lack of time are a ready bit for the head at each list front (a second, registered read of the
+decided marks), and a bypass that puts an arriving flit straight into an empty VC's registers, which
+would give the fill a second path. The crossbar credit, the credit-return rules and the flowlet unit
+are unchanged, so neither Rumur model changes.
