@@ -66,10 +66,11 @@ prints each port's scheduler, fill and link state in every cycle from 2800 to 79
 the repository). Each idle row-bus cycle from 2830 to 7800 was classed by what the port held. In
 none of them was the port without a decided flit, so the decision path never left the row bus idle.
 Of the 23 idle cycles over the four ports, 20 had a decided flit in the buffer whose VC's registers
-were empty (the fill had served other VCs), 6 of these and 3 others with the write-back queue full
-(``wb_ready`` low, a tail held), and in the first class the fill had mostly spent the cycles on VCs
-that were empty or whose front head waited for its decision, after the scheduler had sent the heads
-of several VCs in a row and left their tails in the buffer.
+were empty, because the fill had served other VCs; 4 of these also had the write-back queue full
+(``wb_ready`` low, a tail held), and 3 further cycles had only the full queue. In the cycles read
+one by one, the scheduler had sent the heads of several VCs in a row and left their tails in the
+buffer, and the fill had spent the following cycles on VCs that were empty or whose front head waited
+for its decision.
 
 The change has two parts, both in ``ipt_port_sched`` and ``ipt_port_buf``:
 
