@@ -400,9 +400,7 @@ module ipt_port_sched
     end
   end
 
-  // Grant one VC, round robin by packet
-  // After a flit that is not a tail the pointer is left on the VC below the granted one, so the
-  // same VC comes first in the next cycle and its packet leaves whole when its flits are ready.
+  // Grant one VC, round robin
   always_comb begin
     grant_above = ~(grant_last | (grant_last - 8'd1));
     grant_upper = eligible & grant_above;
@@ -459,10 +457,8 @@ module ipt_port_sched
       rbo_vc <= grant_vc;
       rbo_dest <= chosen_dest;
       rbo_mark <= send & chosen.head & chosen.nonmin;
-      if (grant_any & chosen.tail) begin
+      if (grant_any) begin
         grant_last <= grant;
-      end else if (grant_any) begin
-        grant_last <= {grant[0], grant[7:1]};
       end
     end
   end
