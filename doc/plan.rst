@@ -352,12 +352,8 @@ Scheduler
 
 Per VC, packets leave in arrival order. A VC may send when its oldest packet has its decision, its next
 flit may leave under the framing rule, and it holds a crossbar credit. A packet being discarded needs
-no crossbar credit. Among such VCs the scheduler picks round-robin by packet and sends one flit a
-cycle: after a flit that is not a tail, the VC that sent it comes first in the next cycle, so a packet
-whose flits are ready leaves whole, and flits of different VCs interleave on the row bus only when that
-VC cannot send. Whole packets keep the frees, and so the credit returns and the flowlet write-backs,
-in step with the link: a departing tail frees two slots and a head none, so with whole packets the
-frees alternate and one return a cycle keeps up. Each VC has a crossbar credit counter that starts at
+no crossbar credit. Among such VCs the scheduler picks round-robin and sends one flit a cycle, so flits
+of different VCs may interleave on the row bus. Each VC has a crossbar credit counter that starts at
 ``XB_CREDITS`` after core reset and is refilled by ``xbP_cr_valid``.
 
 The buffer fills each VC's two flit registers from its list, one flit a cycle. At line rate the fill,
