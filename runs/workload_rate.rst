@@ -57,3 +57,76 @@ the first full layout pass.
 
 Two further steps were seen but not tried: letting the fetch see whether an empty VC's next head is
 decided, and merging queued write-backs of the same flowlet index.
+
+Redesign of the fill and the row-bus order
+------------------------------------------
+
+A cycle trace of the workload run was taken on the design as built, with a copy of the bench that
+prints each port's scheduler, fill and link state in every cycle from 2800 to 7900 (the copy is not in
+the repository). Each idle row-bus cycle from 2830 to 7800 was classed by what the port held. In
+none of them was the port without a decided flit, so the decision path never left the row bus idle.
+Of the 23 idle cycles over the four ports, 20 had a decided flit in the buffer whose VC's registers
+were empty, because the fill had served other VCs; 4 of these also had the write-back queue full
+(``wb_ready`` low, a tail held), and 3 further cycles had only the full queue. In the cycles read
+one by one, the scheduler had sent the heads of several VCs in a row and left their tails in the
+buffer, and the fill had spent the following cycles on VCs that were empty or whose front head waited
+for its decision.
+
+The change is in ``ipt_port_sched`` and ``ipt_port_buf``. The fill serves ready VCs first: a VC whose
+front flit may leave, or whose registers are empty inside a packet that has begun on the row bus (one
+flip-flop a VC). The mask comes from the scheduler's next state without the fetched record, and the
+buffer registers the chosen request a cycle ahead, so the fetch path gains no level.
+
+A row-bus round robin by packet (after a flit that is not a tail, the same VC first in the next cycle)
+was also tried. It cleared the write-back queue's holds in the trace but did not raise the slowest
+port, and the ``flowlet`` run failed with it, because that run requires a short packet to leave before
+a 24-flit packet of another VC, which the specified flit-level round robin gives. It was taken out
+again (commit 49e4fea had it).
+
+.. list-table:: Workload run, trace copy of the bench (seed 1)
+   :header-rows: 1
+
+   * - RTL
+     - Slowest port (Gb/s)
+     - Cycles a decision
+     - Idle row-bus cycles with a decided flit held
+   * - as built
+     - 127.770
+     - 2.004
+     - 23
+   * - whole packets alone
+     - 127.668
+     - 2.005
+     - 38
+   * - fill first to VCs that are empty or whose front may leave
+     - 127.854
+     - 2.002
+     - 17
+   * - the same with whole packets
+     - 127.854
+     - 2.002
+     - 19
+   * - fill first to VCs whose front may leave or whose packet has begun (kept)
+     - 127.872
+     - 2.002
+     - 19
+   * - the same with whole packets (commit 49e4fea, fails the ``flowlet`` run)
+     - 127.872
+     - 2.002
+     - 16
+
+With the kept change no link stalled in the window, and the write-back queue held no tail. The goals
+are still missed: the remaining idle cycles all have a decided flit in the buffer and empty
+registers on its VC, because the fill, at one flit a cycle, has no spare cycle at line rate, and a
+VC whose next flit is a decided head behind a finished packet is not in the ready mask (its decision
+state is not known without reading the decided mark at the list's front). The steps not taken for
+lack of time are a ready bit for the head at each list front (a second, registered read of the
+decided marks), and a bypass that puts an arriving flit straight into an empty VC's registers, which
+would give the fill a second path. The crossbar credit, the credit-return rules and the flowlet unit
+are unchanged, so neither Rumur model changes.
+
+Size: ``make THREADS=2 synth-ipt_port scan-ipt_port`` gives 6,287.3 um2 of cells and 7,797 flip-flops
+on commit 739b2b1 and 6,268.8 um2 and 7,805 flip-flops on commit 49e4fea (synthesis before the scan
+swap; both scan stages swapped every flip-flop). The eight flip-flops are the per-VC packet marks; the
+cell area fell by 18.5 um2, within synthesis noise. The kept RTL differs from 49e4fea only by the
+round-robin pointer's input and was not synthesized again. Timing was not run.
