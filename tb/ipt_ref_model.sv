@@ -162,6 +162,8 @@ package ipt_ref_model;
     bit bit9;
     bit young_possible;
     int unstored = -1;
+    longint ready_at = FOREVER;
+    longint closed_at;
   endclass
 
   // Flowlet state of one hash index
@@ -215,6 +217,7 @@ package ipt_ref_model;
     longint hits_max[NUM_PORTS];
     longint tx_flits[NUM_PORTS];
     longint tx_heads[NUM_PORTS];
+    longint buffered_flits[NUM_PORTS];
     longint young_checked;
     longint old_checked;
     longint exact_checked;
@@ -279,6 +282,7 @@ package ipt_ref_model;
         hits_max[p] = 0;
         tx_flits[p] = 0;
         tx_heads[p] = 0;
+        buffered_flits[p] = 0;
         in_reset = 0;
         timeout[p] = 32;
         prescale[p] = 0;
@@ -343,6 +347,7 @@ package ipt_ref_model;
       // close a packet cut by a new head
       if (head && open_packet[p][vc] != null) begin
         open_packet[p][vc].closed = 1;
+        open_packet[p][vc].closed_at = now;
         open_packet[p][vc].framing_closed = 1;
         open_packet[p][vc] = null;
         drop_framing[p]++;
@@ -388,8 +393,11 @@ package ipt_ref_model;
       pkt.pool.push_back(shared);
       if (pkt.feedback || pkt.discard)
         free_credit(p, vc, shared);
+      else
+        buffered_flits[p]++;
       if (tail) begin
         pkt.closed = 1;
+        pkt.closed_at = now;
         open_packet[p][vc] = null;
       end
     endfunction
@@ -447,6 +455,11 @@ package ipt_ref_model;
       outstanding = outstanding_credits(p);
       if (outstanding > HQ_DEPTH)
         error($sformatf("cycle %0d port %0d: %0d credits outstanding, above the head-queue bound of %0d", now, p, outstanding, HQ_DEPTH));
+    endfunction
+
+    // Data flits in the buffer, with a discarded packet's flits taken as freed at once
+    function longint occupancy(int p);
+      return buffered_flits[p] - tx_flits[p];
     endfunction
 
     function int outstanding_credits(int p);

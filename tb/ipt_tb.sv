@@ -337,6 +337,140 @@ module ipt_tb;
     end
   end
 
+  // Row-bus work conservation and buffer occupancy, from the pins
+  // The bench takes the front flit of a VC's oldest packet as sendable in a cycle when all of
+  // these hold. Its head was issued at its link sample plus one, or two cycles after the previous
+  // head of the port (data or feedback), whichever is later, and it is now at least 10 cycles
+  // after that issue. The flit itself was sampled at least 11 cycles ago. The next flit of its
+  // packet, or for the last flit its tail or the head that closed the packet, was sampled at least
+  // 10 cycles ago. The VC holds a crossbar credit, where each flit on the row bus takes one and a
+  // return counts only from 12 cycles after the tile samples it.
+  // The leads are those of an isolated two-flit packet (head out 11 cycles after its sample, tail
+  // sampled one cycle after the head), so a port that meets the isolated latency can always send
+  // such a flit. The interface fixes no credit latency, and 12 cycles keep the 16 credits of a VC
+  // ahead of its flits at line rate. A write-back queue that holds a tail is not modelled.
+  localparam int HEAD_SPACING = 2;
+  localparam int FRAMING_LEAD = 10;
+  localparam int CREDIT_LEAD = 12;
+
+  // A flit is counted from its link sample and leaves no sooner than 11 cycles later, so up to 11
+  // flits sampled just before a window edge can be held by a port that sends as fast as it takes.
+  localparam int OCCUPANCY_SLACK = PIPELINE_LATENCY;
+
+  longint head_issue [4];
+  int xb_ready [4][8];
+  longint xb_return_at [4][8][$];
+  longint idle_ready [4];
+  longint idle_heads [4];
+  longint early_flits [4];
+  longint quiet_idle [4];
+  longint quiet_idle_heads [4];
+  longint quiet_early [4];
+  longint quiet_occupancy [4];
+  bit idle_watch = 0;
+  int trace_port = -1;
+  longint idle_cycle [4][$];
+  int idle_tag [4][$];
+  int idle_position [4][$];
+  string idle_text [4][$];
+
+  initial begin
+    void'($value$plusargs("trace_port=%d", trace_port));
+    for (int p = 0; p < 4; p++) begin
+      head_issue[p] = 0;
+      idle_ready[p] = 0;
+      idle_heads[p] = 0;
+      early_flits[p] = 0;
+      quiet_idle[p] = 0;
+      quiet_idle_heads[p] = 0;
+      quiet_early[p] = 0;
+      quiet_occupancy[p] = 0;
+      for (int v = 0; v < 8; v++)
+        xb_ready[p][v] = ipt_tb_agents::XB_CREDITS;
+    end
+  end
+
+  // Issue a head as early as the head queue allows
+  function automatic void issue_head(int p, packet pkt);
+    if (head_issue[p] + HEAD_SPACING > cycle + 1)
+      head_issue[p] = head_issue[p] + HEAD_SPACING;
+    else
+      head_issue[p] = cycle + 1;
+    if (pkt != null)
+      pkt.ready_at = head_issue[p] + PIPELINE_LATENCY - 1;
+  endfunction
+
+  // Count crossbar credits that the port has had time to see
+  function automatic void take_crossbar_credits();
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < 8; v++)
+        while (xb_return_at[p][v].size() > 0 && xb_return_at[p][v][0] + CREDIT_LEAD <= cycle) begin
+          void'(xb_return_at[p][v].pop_front());
+          xb_ready[p][v]++;
+        end
+  endfunction
+
+  function automatic bit may_send(int p, int vc, output packet pkt);
+    int position;
+    pkt = null;
+    if (model.vc_queue[p][vc].size() == 0)
+      return 0;
+    pkt = model.vc_queue[p][vc][0];
+    position = pkt.sent;
+    if (position >= pkt.flits.size() || xb_ready[p][vc] <= 0)
+      return 0;
+    if (position == 0 && cycle < pkt.ready_at)
+      return 0;
+    if (cycle < pkt.arrive[position] + PIPELINE_LATENCY)
+      return 0;
+    if (position + 1 < pkt.flits.size())
+      return cycle >= pkt.arrive[position + 1] + FRAMING_LEAD;
+    return pkt.closed && cycle >= pkt.closed_at + FRAMING_LEAD;
+  endfunction
+
+  function automatic string sendable_text(int p, int vc, packet pkt);
+    int position = pkt.sent;
+    string next_text = "";
+    if (position + 1 < pkt.flits.size())
+      next_text = $sformatf("next flit sampled %0d", pkt.arrive[position + 1]);
+    else if (pkt.framing_closed)
+      next_text = $sformatf("closed by a head sampled %0d", pkt.closed_at);
+    else
+      next_text = "tail";
+    return $sformatf("vc %0d tag %0d flit %0d: head sampled %0d, issued %0d, may leave from %0d, flit sampled %0d, %s, %0d crossbar credits",
+                     vc, int'(pkt.flits[0][127:96]), position, pkt.arrive[0], pkt.ready_at - PIPELINE_LATENCY + 1, pkt.ready_at,
+                     pkt.arrive[position], next_text, xb_ready[p][vc]);
+  endfunction
+
+  // Idle row bus with a sendable flit
+  function automatic void check_idle(int p);
+    string text = "";
+    int sendable = 0;
+    bit head_waiting = 0;
+    for (int v = 0; v < 8; v++) begin
+      packet pkt;
+      if (!may_send(p, v, pkt))
+        continue;
+      sendable++;
+      if (pkt.sent == 0)
+        head_waiting = 1;
+      text = {text, (text == "") ? "" : "; ", sendable_text(p, v, pkt)};
+      if (idle_watch && idle_cycle[p].size() < 400) begin
+        idle_cycle[p].push_back(cycle);
+        idle_tag[p].push_back(int'(pkt.flits[0][127:96]));
+        idle_position[p].push_back(pkt.sent);
+        idle_text[p].push_back(sendable_text(p, v, pkt));
+      end
+    end
+    if (p == trace_port && idle_watch)
+      $display("[%0d] trace port %0d idle%s", cycle, p, (sendable == 0) ? "" : {", sendable ", text});
+    if (sendable == 0)
+      return;
+    idle_ready[p]++;
+    if (head_waiting)
+      idle_heads[p]++;
+  endfunction
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     handle_core_reset();
@@ -398,6 +532,11 @@ module ipt_tb;
         nocredit_slack[p] = 0;
         queued_heads[p] = 0;
         issued_last[p] = 0;
+        head_issue[p] = 0;
+        for (int v = 0; v < 8; v++) begin
+          xb_ready[p][v] = ipt_tb_agents::XB_CREDITS;
+          xb_return_at[p][v].delete();
+        end
       end
     end
   endfunction
@@ -433,6 +572,7 @@ module ipt_tb;
     for (int p = 0; p < 4; p++) begin
       int tag;
       longint heads_before;
+      longint feedback_before;
       if (lnk_rx_valid[p] !== 1'b1)
         continue;
       tag = int'(lnk_rx_flit[p][127:96]);
@@ -449,8 +589,15 @@ module ipt_tb;
       if (lnk_rx_tail[p])
         link_tail_at[tag] = cycle;
       heads_before = model.rx_packets[p];
+      feedback_before = model.fbk_heads[p];
       model.on_link(p, cycle, int'(lnk_rx_vc[p]), lnk_rx_head[p], lnk_rx_tail[p], lnk_rx_shared[p], lnk_rx_flit[p]);
       queued_heads[p] += int'(model.rx_packets[p] - heads_before);
+      if (model.rx_packets[p] != heads_before)
+        issue_head(p, model.order[p][$]);
+      else if (model.fbk_heads[p] != feedback_before)
+        issue_head(p, null);
+      if (p == trace_port && idle_watch)
+        $display("[%0d] trace port %0d link vc %0d head %0d tail %0d tag %0d", cycle, p, lnk_rx_vc[p], lnk_rx_head[p], lnk_rx_tail[p], tag);
 
       // The flit sits in the link register now and reaches the buffer at the next edge, so
       // test_mode is high for exactly that edge.
@@ -467,17 +614,28 @@ module ipt_tb;
   // a packet on the row bus. The crossbar is reset with the core, so flits from the fall of the
   // reset pin until the traffic is forgotten are not compared.
   function automatic void sample_rowbus();
+    take_crossbar_credits();
     for (int p = 0; p < 4; p++) begin
       int tag;
       int vc;
-      if (rb_valid[p] === 1'b0 || model.in_reset)
+      packet front;
+      if (model.in_reset)
         continue;
+      if (rb_valid[p] === 1'b0) begin
+        check_idle(p);
+        continue;
+      end
       if (rb_valid[p] !== 1'b1) begin
         fail($sformatf("port %0d row-bus valid is unknown", p));
         continue;
       end
       tag = int'(rb_flit[p][127:96]);
       vc = int'(rb_vc[p]);
+      if (!may_send(p, vc, front))
+        early_flits[p]++;
+      xb_ready[p][vc]--;
+      if (p == trace_port && idle_watch)
+        $display("[%0d] trace port %0d rowbus vc %0d head %0d tail %0d tag %0d", cycle, p, vc, rb_head[p], rb_tail[p], tag);
       model.on_rowbus(p, cycle, vc, rb_head[p], rb_tail[p], int'(rb_dest[p]), rb_flit[p]);
       xbar[p].flit(cycle, vc);
       rb_flits[p]++;
@@ -504,6 +662,10 @@ module ipt_tb;
         quiet_cycle[p] = cycle;
         quiet_flits[p] = rb_flits[p];
         quiet_heads[p] = rb_heads[p];
+        quiet_idle[p] = idle_ready[p];
+        quiet_idle_heads[p] = idle_heads[p];
+        quiet_early[p] = early_flits[p];
+        quiet_occupancy[p] = model.occupancy(p);
       end
   endfunction
 
@@ -560,6 +722,7 @@ module ipt_tb;
       if (xbar[p].next(vc)) begin
         xb_cr_valid[p] <= 1'b1;
         xb_cr_vc[p] <= 3'(vc);
+        xb_return_at[p][vc].push_back(cycle + 1);
       end
       else
         xb_cr_valid[p] <= 1'b0;
@@ -1092,21 +1255,41 @@ module ipt_tb;
       fail($sformatf("%s: packet %0d left for port %0d, expected %0d", what, tag, dest_of(tag), port));
   endfunction
 
+  // Worst window of the work-conserving and occupancy checks
+  longint idle_ready_worst = 0;
+  longint occupancy_growth_worst = -1000000;
+  longint occupancy_start_worst = 0;
+  longint occupancy_end_worst = 0;
+
   // Row-bus rate over a window in steady state
   task automatic measure(input int length, input string phase_name, output real gbps_low, output real interval_high);
     longint start_cycle [4];
     longint start_flits [4];
     longint start_heads [4];
     longint start_link [4];
+    longint start_idle [4];
+    longint start_idle_heads [4];
+    longint start_early [4];
+    longint start_occupancy [4];
     longint stop_cycle;
     longint stop_flits;
     longint stop_heads;
+    longint stop_idle;
+    longint stop_idle_heads;
+    longint stop_early;
+    longint stop_occupancy;
     bit found [4];
     longint begin_cycle = cycle;
     gbps_low = 1.0e9;
     interval_high = 0.0;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       found[p] = 0;
+      idle_cycle[p].delete();
+      idle_tag[p].delete();
+      idle_position[p].delete();
+      idle_text[p].delete();
+    end
+    idle_watch = 1;
 
     // start each port where no packet is half sent
     while (cycle < begin_cycle + 200) begin
@@ -1118,6 +1301,10 @@ module ipt_tb;
           start_flits[p] = quiet_flits[p];
           start_heads[p] = quiet_heads[p];
           start_link[p] = link_flits[p];
+          start_idle[p] = quiet_idle[p];
+          start_idle_heads[p] = quiet_idle_heads[p];
+          start_early[p] = quiet_early[p];
+          start_occupancy[p] = quiet_occupancy[p];
         end
       for (int p = 0; p < 4; p++)
         all_found &= found[p];
@@ -1131,8 +1318,13 @@ module ipt_tb;
         start_flits[p] = rb_flits[p];
         start_heads[p] = rb_heads[p];
         start_link[p] = link_flits[p];
+        start_idle[p] = idle_ready[p];
+        start_idle_heads[p] = idle_heads[p];
+        start_early[p] = early_flits[p];
+        start_occupancy[p] = model.occupancy(p);
       end
     wait_cycles(length);
+    idle_watch = 0;
 
     // stop at the last such point
     for (int p = 0; p < 4; p++) begin
@@ -1142,11 +1334,19 @@ module ipt_tb;
         stop_cycle = quiet_cycle[p];
         stop_flits = quiet_flits[p];
         stop_heads = quiet_heads[p];
+        stop_idle = quiet_idle[p];
+        stop_idle_heads = quiet_idle_heads[p];
+        stop_early = quiet_early[p];
+        stop_occupancy = quiet_occupancy[p];
       end
       else begin
         stop_cycle = cycle;
         stop_flits = rb_flits[p];
         stop_heads = rb_heads[p];
+        stop_idle = idle_ready[p];
+        stop_idle_heads = idle_heads[p];
+        stop_early = early_flits[p];
+        stop_occupancy = model.occupancy(p);
       end
       gbps = 128.0 * real'(stop_flits - start_flits[p]) / real'(stop_cycle - start_cycle[p]);
       interval = (stop_heads > start_heads[p]) ? real'(stop_cycle - start_cycle[p]) / real'(stop_heads - start_heads[p]) : 1.0e9;
@@ -1157,8 +1357,48 @@ module ipt_tb;
         gbps_low = gbps;
       if (interval > interval_high)
         interval_high = interval;
+      window_checks(p, phase_name, start_cycle[p], stop_cycle, stop_idle - start_idle[p], stop_idle_heads - start_idle_heads[p],
+                    stop_early - start_early[p], start_occupancy[p], stop_occupancy);
     end
   endtask
+
+  // Work conservation and occupancy of one port over one window
+  function automatic void window_checks(int p, string phase_name, longint start_cycle, longint stop_cycle, longint idle, longint idle_with_head,
+                                        longint early, longint occupancy_start, longint occupancy_end);
+    int shown = 0;
+    note($sformatf("%s port %0d: row bus idle with a sendable flit in %0d cycles (%0d with a head waiting), %0d flits sent ahead of the rule; buffer %0d flits at the start, %0d at the end",
+                   phase_name, p, idle, idle_with_head, early, occupancy_start, occupancy_end));
+
+    // show the sendable flits of the first idle cycles
+    for (int i = 0; i < idle_cycle[p].size(); i++) begin
+      string left = "";
+      int tag = idle_tag[p][i];
+      if (idle_cycle[p][i] <= start_cycle || idle_cycle[p][i] > stop_cycle)
+        continue;
+      if (i == 0 || idle_cycle[p][i] != idle_cycle[p][i - 1])
+        shown++;
+      if (shown > 4)
+        break;
+      if (idle_position[p][i] == 0 && rb_head_at.exists(tag))
+        left = $sformatf(", left at %0d", rb_head_at[tag]);
+      else if (idle_position[p][i] > 0 && rb_tail_at.exists(tag))
+        left = $sformatf(", tail left at %0d", rb_tail_at[tag]);
+      note($sformatf("%s port %0d cycle %0d: row bus idle, sendable %s%s", phase_name, p, idle_cycle[p][i], idle_text[p][i], left));
+    end
+
+    if (idle > 0)
+      fail($sformatf("%s port %0d: row bus idle in %0d cycles of the window while a flit could be sent", phase_name, p, idle));
+    if (occupancy_end > occupancy_start + OCCUPANCY_SLACK)
+      fail($sformatf("%s port %0d: buffer grew from %0d to %0d flits over the window, more than the %0d in the pipeline",
+                     phase_name, p, occupancy_start, occupancy_end, OCCUPANCY_SLACK));
+    if (idle > idle_ready_worst)
+      idle_ready_worst = idle;
+    if (occupancy_end - occupancy_start > occupancy_growth_worst) begin
+      occupancy_growth_worst = occupancy_end - occupancy_start;
+      occupancy_start_worst = occupancy_start;
+      occupancy_end_worst = occupancy_end;
+    end
+  endfunction
 
   // Workload traffic: two-flit packets of recurring flows
   bit traffic_on [4];
@@ -1272,6 +1512,9 @@ module ipt_tb;
     $display("FIGURE port_gbps_one_channel %.3f", gbps_solo);
     $display("FIGURE cycles_per_decision %.3f", (interval_all > interval_solo) ? interval_all : interval_solo);
     $display("FIGURE rowbus_latency_cycles %0d", worst_latency);
+    $display("FIGURE rowbus_idle_ready_cycles %0d", idle_ready_worst);
+    $display("FIGURE buffer_flits_window_start %0d", occupancy_start_worst);
+    $display("FIGURE buffer_flits_window_end %0d", occupancy_end_worst);
   endtask
 
   // Entry with four equal minimal candidates
