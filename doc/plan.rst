@@ -716,7 +716,9 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
      - all four ports, all eight VCs, two-flit packets, crossbar credits returned at once, a 24-cycle
        credit loop outside the tile, then one VC alone; prints ``port_gbps``,
        ``cycles_per_decision`` and ``rowbus_latency_cycles``, and requires exactly 11 cycles for an
-       isolated head on either clock parity
+       isolated head on either clock parity; in each measurement window it also requires that no
+       port's row bus idles while a flit may be sent (``rowbus_idle_ready_cycles``) and that no
+       port's buffer grows (``buffer_flits_window_start`` and ``buffer_flits_window_end``)
    * - ``burst``
      - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others,
        the head queue held at its bound with a credit loop of one cycle outside the tile, and a buffer
@@ -831,6 +833,19 @@ window of steady traffic, at 128 bits a cycle and 1 GHz. ``cycles_per_decision``
 interval between row-bus heads over the ports in the same window. ``rowbus_latency_cycles`` is the
 number of clock edges from the edge that samples an isolated head on the link pins to the edge at
 which it is valid on the row bus.
+
+``rowbus_idle_ready_cycles`` is the highest count, over the ports and the two windows, of cycles in
+which the row bus is idle while the front flit of some VC may be sent. The bench judges that from
+the pins alone, with leads taken from an isolated two-flit packet. A head may leave 10 cycles after
+its issue, which is its link sample plus one, or two cycles after the port's previous head if that is
+later. A flit may leave 11 cycles after its own sample, and a flit that is not a tail 10 cycles after
+the next flit of its packet (or the head that closes the packet) is sampled. Its VC must hold a
+crossbar credit, and a returned credit is counted from 12 cycles after the tile samples it. The bench does not model a write-back queue that
+holds a tail, so such a hold counts as an idle cycle. The buffer occupancy of a port is the number of
+data flits taken into the buffer less those sent on the row bus, with the flits of a discarded packet
+taken as freed on arrival. It may rise by at most 11 flits over a window, since a flit stays in the
+port for at least 11 cycles. ``buffer_flits_window_start`` and ``buffer_flits_window_end`` give
+the port and window with the largest rise.
 
 X check
    ``make xcheck`` simulates the tile with four-state values in Icarus Verilog, with the bench
