@@ -725,9 +725,10 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
      - all four ports, all eight VCs, two-flit packets, crossbar credits returned at once, a 24-cycle
        credit loop outside the tile, then one VC alone; prints ``port_gbps``,
        ``cycles_per_decision`` and ``rowbus_latency_cycles``, and requires exactly 11 cycles for an
-       isolated head on either clock parity; in each measurement window it also requires that no
-       port's row bus idles while a flit may be sent (``rowbus_idle_ready_cycles``) and that no
-       port's buffer grows (``buffer_flits_window_start`` and ``buffer_flits_window_end``)
+       isolated head on either clock parity; in each measurement window it counts the cycles in which
+       a port's row bus idles while a flit may be sent (``rowbus_idle_ready_cycles``, which must be
+       0 and is reported as a miss) and requires that no port's buffer grows
+       (``buffer_flits_window_start`` and ``buffer_flits_window_end``)
    * - ``burst``
      - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others,
        the head queue held at its bound with a credit loop of one cycle outside the tile, and a buffer
