@@ -40,7 +40,9 @@ proc port_budget {name direction} {
 # Link receive and credit return
 # The tile budget at the pins plus the wire up to the port.
 set budget(lnk_rx,in,first) [expr {450 + $wire(lnk)}]
-set budget(lnk_rx,in,revised) {}
+# Flat timing of L-27 read -17.6 ps at port 3, whose link-data registers clock 98 ps before the tile's
+# mean, and 44.4 to 70.7 ps at the other sites. The port takes the deficit and 12 ps of margin.
+set budget(lnk_rx,in,revised) [expr {$budget(lnk_rx,in,first) + 30}]
 set budget(lnk_cr,out,first) [expr {400 + $wire(lnk)}]
 set budget(lnk_cr,out,revised) {}
 
@@ -80,70 +82,91 @@ set budget(cfg,out,first) [expr {$top_register + $wire(cfg)}]
 set budget(cfg,out,revised) {}
 
 # Hold side
-# Partition ports take no credit for a launch register or wire on the far side.
+# Partition ports take no credit for a launch register or wire on the far side at first.
 set budget(min) 0
 
-# Boundary slack of each instance after flat timing
+# Revised hold budgets of the route table's inputs
+# Flat timing of L-27 read at least 92 ps of hold slack at every route-table input at FF (feedback 92.0,
+# lookup 114.7, register bus 172.1, scan 217.2), while the hold chains that a zero budget put behind
+# those inputs cost up to 414 ps at SS, and the scan hop from port 3 missed setup by 18.0 ps behind one.
+# The route table credits 50 ps at FF to the far register and its wire, which keeps 42 ps of that
+# slack.
+foreach name {lkq fbk cfg scan} {
+  set budget(ipt_rtab,$name,min,revised) 50
+}
+
+# Pick the revised hold budget of a partition's input where there is one
+proc port_min_budget {level name} {
+  global budget
+  if {[info exists budget($level,$name,min,revised)]} {
+    return $budget($level,$name,min,revised)
+  }
+  return $budget(min)
+}
+
+# Boundary slack of each instance before the rebudget
 # Worst setup and hold slack in ps over the interface's ports and over both modes at SS and FF, as a
-# pair. The lines below were written by checks/flat_summary.py (make flat-timing) from run L-18, the
-# tile on the L-15 port's final views, and are data only: no constraint reads them.
-set slack(cfg,u_port0) {102.9 70.5}
-set slack(cgb,u_port0) {285.5 61.6}
-set slack(fbk,u_port0) {216.8 132.3}
-set slack(fbk_credit,u_port0) {489.4 132.1}
-set slack(lkq,u_port0) {238.8 176.3}
-set slack(lkr,u_port0) {247.6 96.3}
-set slack(lnk_cr,u_port0) {296.2 105.3}
-set slack(lnk_rx,u_port0) {78.5 26.0}
-set slack(rbo,u_port0) {435.6 25.8}
-set slack(rst,u_port0) {481.5 115.9}
-set slack(scan,u_port0) {301.8 47.8}
-set slack(test,u_port0) {{} {}}
-set slack(xbc,u_port0) {426.3 96.1}
-set slack(cfg,u_port1) {121.9 42.0}
-set slack(cgb,u_port1) {302.9 53.0}
-set slack(fbk,u_port1) {275.5 112.6}
-set slack(fbk_credit,u_port1) {450.4 145.7}
-set slack(lkq,u_port1) {370.8 147.8}
-set slack(lkr,u_port1) {428.9 77.0}
-set slack(lnk_cr,u_port1) {207.7 146.8}
-set slack(lnk_rx,u_port1) {103.9 22.3}
-set slack(rbo,u_port1) {480.6 26.3}
-set slack(rst,u_port1) {566.6 62.7}
-set slack(scan,u_port1) {297.3 118.4}
-set slack(test,u_port1) {{} {}}
-set slack(xbc,u_port1) {484.8 57.8}
-set slack(cfg,u_port2) {117.9 37.0}
-set slack(cgb,u_port2) {341.0 36.9}
-set slack(fbk,u_port2) {104.6 140.0}
-set slack(fbk_credit,u_port2) {406.4 181.7}
-set slack(lkq,u_port2) {167.8 181.8}
-set slack(lkr,u_port2) {274.5 113.9}
-set slack(lnk_cr,u_port2) {94.0 190.1}
-set slack(lnk_rx,u_port2) {68.3 17.4}
-set slack(rbo,u_port2) {446.4 25.6}
-set slack(rst,u_port2) {486.4 115.7}
-set slack(scan,u_port2) {266.9 118.4}
-set slack(test,u_port2) {{} {}}
-set slack(xbc,u_port2) {461.9 106.2}
-set slack(cfg,u_port3) {98.7 47.8}
-set slack(cgb,u_port3) {388.2 49.4}
-set slack(fbk,u_port3) {147.4 167.6}
-set slack(fbk_credit,u_port3) {377.0 209.1}
-set slack(lkq,u_port3) {32.9 252.3}
-set slack(lkr,u_port3) {106.1 190.1}
-set slack(lnk_cr,u_port3) {54.7 236.2}
-set slack(lnk_rx,u_port3) {-35.2 63.2}
-set slack(rbo,u_port3) {409.3 17.6}
-set slack(rst,u_port3) {493.1 115.0}
-set slack(scan,u_port3) {59.5 121.1}
-set slack(test,u_port3) {{} {}}
-set slack(xbc,u_port3) {469.9 95.1}
-set slack(cfg,u_rtab) {-36.1 146.7}
-set slack(fbk,u_rtab) {104.6 112.6}
-set slack(fbk_credit,u_rtab) {377.0 132.1}
-set slack(lkq,u_rtab) {32.9 147.8}
-set slack(lkr,u_rtab) {106.1 77.0}
-set slack(rst,u_rtab) {455.7 110.0}
-set slack(scan,u_rtab) {59.5 194.3}
-set slack(test,u_rtab) {{} {}}
+# pair. The lines below were written by checks/flat_summary.py (make flat-timing) from run L-27, the
+# tile on the L-25 port and L-26 route table, built on the first values, and are data only: no
+# constraint reads them. Run L-18 on the L-15 port's views read -35.2 ps at port 3's link inputs and
+# -36.1 ps on the route table's register bus.
+set slack_first(cfg,u_port0) {89.4 77.1}
+set slack_first(cgb,u_port0) {178.8 145.2}
+set slack_first(fbk,u_port0) {250.3 105.7}
+set slack_first(fbk_credit,u_port0) {479.0 134.5}
+set slack_first(lkq,u_port0) {341.1 177.5}
+set slack_first(lkr,u_port0) {265.2 90.3}
+set slack_first(lnk_cr,u_port0) {282.0 103.9}
+set slack_first(lnk_rx,u_port0) {59.1 24.5}
+set slack_first(rbo,u_port0) {461.3 25.4}
+set slack_first(rst,u_port0) {487.4 56.0}
+set slack_first(scan,u_port0) {278.5 31.4}
+set slack_first(test,u_port0) {{} {}}
+set slack_first(xbc,u_port0) {462.2 38.9}
+set slack_first(cfg,u_port1) {104.4 48.8}
+set slack_first(cgb,u_port1) {193.2 146.9}
+set slack_first(fbk,u_port1) {292.9 92.0}
+set slack_first(fbk_credit,u_port1) {503.3 114.2}
+set slack_first(lkq,u_port1) {411.9 114.7}
+set slack_first(lkr,u_port1) {417.5 84.7}
+set slack_first(lnk_cr,u_port1) {195.9 144.7}
+set slack_first(lnk_rx,u_port1) {70.7 26.8}
+set slack_first(rbo,u_port1) {482.0 26.3}
+set slack_first(rst,u_port1) {531.0 39.7}
+set slack_first(scan,u_port1) {250.4 105.1}
+set slack_first(test,u_port1) {{} {}}
+set slack_first(xbc,u_port1) {363.7 64.6}
+set slack_first(cfg,u_port2) {128.7 55.5}
+set slack_first(cgb,u_port2) {222.1 135.4}
+set slack_first(fbk,u_port2) {211.7 131.0}
+set slack_first(fbk_credit,u_port2) {448.1 154.4}
+set slack_first(lkq,u_port2) {190.2 202.8}
+set slack_first(lkr,u_port2) {246.1 132.0}
+set slack_first(lnk_cr,u_port2) {113.8 182.5}
+set slack_first(lnk_rx,u_port2) {44.4 33.4}
+set slack_first(rbo,u_port2) {480.5 24.0}
+set slack_first(rst,u_port2) {563.0 49.6}
+set slack_first(scan,u_port2) {250.4 102.5}
+set slack_first(test,u_port2) {{} {}}
+set slack_first(xbc,u_port2) {461.3 61.0}
+set slack_first(cfg,u_port3) {112.8 47.3}
+set slack_first(cgb,u_port3) {346.6 100.1}
+set slack_first(fbk,u_port3) {10.1 176.1}
+set slack_first(fbk_credit,u_port3) {333.7 218.4}
+set slack_first(lkq,u_port3) {30.8 251.9}
+set slack_first(lkr,u_port3) {121.3 206.9}
+set slack_first(lnk_cr,u_port3) {52.9 233.3}
+set slack_first(lnk_rx,u_port3) {-17.6 52.9}
+set slack_first(rbo,u_port3) {469.2 31.3}
+set slack_first(rst,u_port3) {609.3 25.6}
+set slack_first(scan,u_port3) {-18.0 102.5}
+set slack_first(test,u_port3) {{} {}}
+set slack_first(xbc,u_port3) {448.0 40.3}
+set slack_first(cfg,u_rtab) {45.4 172.1}
+set slack_first(fbk,u_rtab) {10.1 92.0}
+set slack_first(fbk_credit,u_rtab) {333.7 114.2}
+set slack_first(lkq,u_rtab) {30.8 114.7}
+set slack_first(lkr,u_rtab) {121.3 84.7}
+set slack_first(rst,u_rtab) {256.8 193.0}
+set slack_first(scan,u_rtab) {-18.0 217.2}
+set slack_first(test,u_rtab) {{} {}}

@@ -17,8 +17,8 @@ sdc = ["flow/sdc/ipt_port.sdc"]
 name = "shift"
 sdc = ["flow/sdc/ipt_port.sdc"]
 
-# Port budgets, equal to the first values of flow/budgets.tcl
-# A revision there must be copied here.
+# Port budgets, equal to the revised values of flow/budgets.tcl where it has them and to the first
+# ones elsewhere
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -26,7 +26,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "lnk_rx_*"
-input_ns = [0.0, 0.684]
+input_ns = [0.0, 0.714]
 
 [[timing.port]]
 name = "lnk_cr_*"

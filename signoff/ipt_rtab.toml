@@ -17,8 +17,8 @@ sdc = ["flow/sdc/ipt_rtab.sdc"]
 name = "shift"
 sdc = ["flow/sdc/ipt_rtab.sdc"]
 
-# Port budgets, equal to the first values of flow/budgets.tcl
-# A revision there must be copied here.
+# Port budgets, equal to the revised values of flow/budgets.tcl where it has them and to the first
+# ones elsewhere
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -26,7 +26,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "lkq*"
-input_ns = [0.0, 0.591]
+input_ns = [0.05, 0.591]
 
 [[timing.port]]
 name = "lkr*"
@@ -34,11 +34,11 @@ output_ns = [0.0, 0.591]
 
 [[timing.port]]
 name = "fbk*_valid"
-input_ns = [0.0, 0.591]
+input_ns = [0.05, 0.591]
 
 [[timing.port]]
 name = "fbk*_record*"
-input_ns = [0.0, 0.591]
+input_ns = [0.05, 0.591]
 
 [[timing.port]]
 name = "fbk*_credit"
@@ -46,19 +46,19 @@ output_ns = [0.0, 0.591]
 
 [[timing.port]]
 name = "cfg_req"
-input_ns = [0.0, 0.36]
+input_ns = [0.05, 0.36]
 
 [[timing.port]]
 name = "cfg_write"
-input_ns = [0.0, 0.36]
+input_ns = [0.05, 0.36]
 
 [[timing.port]]
 name = "cfg_addr*"
-input_ns = [0.0, 0.36]
+input_ns = [0.05, 0.36]
 
 [[timing.port]]
 name = "cfg_wdata*"
-input_ns = [0.0, 0.36]
+input_ns = [0.05, 0.36]
 
 [[timing.port]]
 name = "cfg_ack"
@@ -82,7 +82,7 @@ input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.591]
+input_ns = [0.05, 0.591]
 
 [[timing.port]]
 name = "scan_out*"

@@ -58,7 +58,7 @@ set outside [at_mean_arrival clk]
 # Lookup requests and responses of the four ports
 set ports [get_ports lkq*]
 set_input_delay {*}$outside -max [port_budget lkq in] $ports
-set_input_delay {*}$outside -min $budget(min) $ports
+set_input_delay {*}$outside -min [port_min_budget ipt_rtab lkq] $ports
 set ports [get_ports lkr*]
 set_output_delay {*}$outside -max [port_budget lkr out] $ports
 set_output_delay {*}$outside -min $budget(min) $ports
@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min $budget(min) $ports
 # Feedback records and credits
 set ports [get_ports {fbk*_valid fbk*_record*}]
 set_input_delay {*}$outside -max [port_budget fbk in] $ports
-set_input_delay {*}$outside -min $budget(min) $ports
+set_input_delay {*}$outside -min [port_min_budget ipt_rtab fbk] $ports
 set ports [get_ports fbk*_credit]
 set_output_delay {*}$outside -max [port_budget fbk_credit out] $ports
 set_output_delay {*}$outside -min $budget(min) $ports
@@ -74,7 +74,7 @@ set_output_delay {*}$outside -min $budget(min) $ports
 # Register bus
 set ports [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -max [port_budget cfg in] $ports
-set_input_delay {*}$outside -min $budget(min) $ports
+set_input_delay {*}$outside -min [port_min_budget ipt_rtab cfg] $ports
 set ports [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$outside -max [port_budget cfg out] $ports
 set_output_delay {*}$outside -min $budget(min) $ports
@@ -90,7 +90,7 @@ set_input_delay {*}$outside -min $budget(min) $ports
 # Scan chains
 set ports [get_ports scan_in*]
 set_input_delay {*}$outside -max [port_budget scan in] $ports
-set_input_delay {*}$outside -min $budget(min) $ports
+set_input_delay {*}$outside -min [port_min_budget ipt_rtab scan] $ports
 set ports [get_ports scan_out*]
 set_output_delay {*}$outside -max [port_budget scan out] $ports
 set_output_delay {*}$outside -min $budget(min) $ports
