@@ -389,7 +389,9 @@ proc level_after_tree {} {
 # register more than 20 ps ahead of the mean gets a delay buffer, named with the prefix given. The
 # estimate is the placement's after the tree and the global routes' ahead of detailed routing.
 proc balance_port_registers {estimate prefix} {
-  estimate_parasitics $estimate
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
   set port_clock_pins [port_clock_pins]
   set mean [mean_arrival $port_clock_pins]
   set on_time {}
@@ -421,6 +423,7 @@ proc balance_port_registers {estimate prefix} {
     }
     if {$best eq ""} continue
     set old_net [$iterm getNet]
+    lappend ::balance_nets [$old_net getName] [$best getName]
     $iterm disconnect
     $iterm connect $best
     dict incr taken [$best getName]
@@ -439,7 +442,7 @@ proc balance_port_registers {estimate prefix} {
 
   # Keep the delay buffers to the placement estimate
   # On the global routes, an estimate after insert_buffer stops with EST-0104 (inconsistent parasitics
-  # state), so there only the late registers are moved.
+  # state), so there and on the routed tile only the late registers are moved.
   if {$estimate ne "-placement"} return
 
   # Delay the early port registers
@@ -659,16 +662,147 @@ proc level_before_detail_route {} {
   global_connect
   check_placement
 
-  # Bar M8 to the detailed router
-  # Given M2 to M7, the router still put short pieces of 15 to 26 nets on M8, where they had no guide
-  # (runs L-18 to L-21), and one of them broke M8.S.5. This OpenROAD refuses the router's own top-layer
-  # option (DRT-0510), so a routing obstruction over the whole die bars M8. The straps there are special
-  # wiring, which it leaves alone. The stages after routing remove it when they source this file.
+}
+
+# ECO on the routed tile
+# The tile's ECO routes again every signal net that reached M8, and moves late port registers by their
+# extracted clock arrivals. Extraction is close to sign-off, so its margins are small.
+set eco_route_iterations 10
+set eco_setup_margin 10
+set eco_hold_margin 10
+
+proc level_eco_edits {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+
+  # Take up every signal wire on M8 and bar the layer for the reroute
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    # Opcodes 4 and 5 are wire points, 12 ends the wire.
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode in {4 5} && [[$decoder getLayer] getName] eq "M8"} {
+        dict set nets [$net getName] 1
+        break
+      }
+    }
+  }
+  puts "ECO: [dict size $nets] signal nets with wire on M8"
+  bar_layer_m8
+
+  # Clock late port registers one level earlier, on the extracted arrivals
+  set ::balance_nets {}
+  hoist_late_port_registers
+  foreach name $::balance_nets {
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
+
+# Clock late port registers one level earlier
+# After routing, the congestion registers at the top of the arm and the register-bus requests came 40 to
+# 64 ps after the mean at SS (run L-27), against 50 allowed, where the estimates had them on time. The
+# mean here is the one that sign-off and the SDC take: every register of the level, midway between early
+# and late latency, at the slow corner. A port register more than 30 ps after it moves to the input net
+# of the buffer that drives its leaf, which takes that buffer's delay off. Behind a clock gate, the gate's
+# clock pin moves instead, so that the gating stays.
+proc hoist_late_port_registers {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set totals [dict create]
+  dict for {pin corners} $latencies {
+    dict for {corner time} $corners {
+      dict lappend totals $corner $time
+    }
+  }
+  set mean 0.0
+  dict for {corner times} $totals {
+    set corner_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$corner_mean > $mean} {
+      set mean $corner_mean
+      set slow $corner
+    }
+  }
+  set arrival [dict create]
+  dict for {pin corners} $latencies {
+    dict set arrival [sta::get_full_name $pin] [dict get $corners $slow]
+  }
+  set mean [sta::time_sta_ui $mean]
+
+  # Take the registers on port paths as sign-off does, through any logic
+  set data_inputs [delete_from_list [all_inputs] [get_ports {clk axi_clk}]]
+  set port_path [dict create]
+  set ends [sta::get_fanout -from $data_inputs -endpoints_only -flat -only_cells]
+  set starts [sta::get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]
+  foreach instance [concat $ends $starts] {
+    dict set port_path [sta::get_full_name $instance]/CLK 1
+  }
+
+  set moved [dict create]
+  set hoisted 0
+  foreach full_name [dict keys $port_path] {
+    if {![dict exists $arrival $full_name]} continue
+    set late [expr {[sta::time_sta_ui [dict get $arrival $full_name]] - $mean}]
+    if {$late <= 30.0} continue
+    set clock_pin [sta::sta_to_db_pin [get_pins $full_name]]
+    if {[behind_gate $clock_pin]} {
+      set gate [gate_of $clock_pin]
+      if {$gate eq ""} continue
+      set clock_pin [$gate findITerm CLK]
+    }
+    set key [[$clock_pin getInst] getName]
+    if {[dict exists $moved $key]} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    lappend ::balance_nets [[$clock_pin getNet] getName] [[$input getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect [$input getNet]
+    dict set moved $key 1
+    incr hoisted
+  }
+  puts [format "Clock: %d late port registers or their gates moved one level up, mean %.1f ps at %s" $hoisted $mean $slow]
+}
+
+# Clock gate that drives a clock pin through buffers
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Bar M8 to the detailed router
+# Given M2 to M7, the router still put short pieces of 15 to 30 nets on M8 (runs L-18 to L-21, L-27),
+# and one of them broke M8.S.5. This OpenROAD refuses the router's own top-layer option (DRT-0510), so a
+# routing obstruction over the whole die bars M8. The straps there are special wiring, which it leaves
+# alone. The router reads the design once, at pin access, so the bar must stand before that: set ahead
+# of detailed routing in L-27, it was never seen. The stages after routing remove it when they source
+# this file.
+proc bar_layer_m8 {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
     [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   puts "Routing: M8 barred to the detailed router"
+}
+
+proc level_before_pin_access {} {
+  bar_layer_m8
 }
 
 # Remove the M8 bar that the routing stage leaves

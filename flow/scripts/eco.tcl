@@ -66,6 +66,22 @@ foreach name {slew_margin cap_margin} {
   }
 }
 global_route -start_incremental
+
+# Run the level's own edits first, where its floorplan file defines them
+# They return the nets whose wires must be taken up, because a moved pin or a barred layer leaves the
+# cells in place.
+set edited_nets {}
+if {[info procs level_eco_edits] ne ""} {
+  set edited_nets [level_eco_edits]
+}
+
+# Use the level's ECO margins where it sets them
+# Its other margins are for the estimates ahead of routing.
+foreach name {setup_margin hold_margin} {
+  if {[info exists eco_$name]} {
+    set $name [set eco_$name]
+  }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {![info exists setup_margin]} {
   set setup_margin 0
@@ -95,6 +111,9 @@ foreach inst $unchanged {
 # A swap to another threshold voltage keeps the cell's pins, so its nets, clock nets among them, keep
 # their wires.
 set reroute $marker_nets
+foreach name $edited_nets {
+  dict set reroute $name 1
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

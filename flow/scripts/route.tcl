@@ -42,6 +42,11 @@ if {$level eq "bonefish_ipt"} {
 if {$level eq "bonefish_ipt"} {
   set_global_routing_layer_adjustment M7 0.0
 }
+# Run the level's own step ahead of pin access, where its floorplan file defines one
+# The detailed router reads the design once, at pin access, so a layer bar set later never reaches it.
+if {[info procs level_before_pin_access] ne ""} {
+  level_before_pin_access
+}
 pin_access
 global_route -congestion_report_file $out/5_congestion.rpt -verbose
 
