@@ -799,3 +799,65 @@ answer says so.
      - minor
      - Open. The ECO log's slack after the repair and the sign-off run show the result.
      - ECO log, sign-off slack of the route table
+
+Review of the ready-first fill
+------------------------------
+
+A change of the Scheduler section let the buffer fill serve ready VCs first, to raise the workload
+rate. A reviewer with only the requirements and the changed plan worked cases through it in a cycle
+model. The change was withdrawn after these findings, so the fill is the frozen design's round robin
+over the VCs that have flits and room. The rate record is ``runs/workload_rate.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - A VC inside an open packet whose next flit is late is ready with nothing to fetch, takes every
+       fill, and keeps the fallback to the other VCs from running.
+     - serious
+     - Does not hold for the RTL that was tried, which ranked only VCs with flits and room, but the text
+       did not say so. Withdrawn with the change.
+     - none
+   * - FR-2
+     - A VC whose registers are empty at a packet boundary is never ready, even with its next head
+       decided. With two or more other VCs backlogged, one flit filled and one sent each cycle keep a
+       ready VC with room in every cycle, and the VC sent no flit in 2,000 model cycles.
+     - serious
+     - Holds for the RTL that was tried, and no bench run has that traffic. Change withdrawn. A later
+       attempt needs a bound on how long a VC with flits and room is passed over, and a bench run with
+       seven busy VCs and a head arriving into an empty eighth.
+     - none yet
+   * - FR-3
+     - A discarded packet never begins on the row bus, so by the text its VC is not ready again and its
+       remaining flits are neither fetched nor freed under a backlog.
+     - serious
+     - The RTL set its mark on every grant of the VC, a discard's included, which no run checked.
+       Withdrawn with the change.
+     - none
+   * - FR-4
+     - A framing close sets the tail mark in the buffer slot, but not on a copy already in a flit
+       register or landing there, so the last flit could leave without a tail and the closing head follow
+       it.
+     - minor
+     - The scheduler takes the close (``close_valid``, ``close_vc``) and marks its own copy in the
+       frozen design, which the plan's Framing section does not state. Open as a text fault.
+     - ``framing``
+   * - FR-5
+     - Ready-first is not work-conserving. A VC with a tail and an undecided head behind it can take the
+       fill from a VC whose sendable flit is still in the buffer, and the row bus idles a cycle.
+     - minor
+     - Holds. It is one of the causes left in the rate record.
+     - ``workload`` (``rowbus_idle_ready_cycles``)
+   * - FR-6
+     - The text did not say whether the record that is landing counts against a VC's room, or whether a
+       VC may be filled two cycles running, and one reading loses a flit while another halves one VC's
+       rate.
+     - minor
+     - Withdrawn with the change.
+     - none

@@ -356,15 +356,6 @@ no crossbar credit. Among such VCs the scheduler picks round-robin and sends one
 of different VCs may interleave on the row bus. Each VC has a crossbar credit counter that starts at
 ``XB_CREDITS`` after core reset and is refilled by ``xbP_cr_valid``.
 
-The buffer fills each VC's two flit registers from its list, one flit a cycle. At line rate the fill,
-like the row bus, runs at one flit a cycle, so a cycle spent on a VC whose flit is not needed soon can
-leave a decided flit in the buffer while the row bus idles. The fill therefore serves ready VCs first:
-a VC is ready when its front flit may leave (a body flit, a tail or a decided head), or when its
-registers are empty inside a packet that has begun on the row bus. Among ready VCs, and among all VCs
-when none is ready, the fill picks round-robin. The scheduler forms the ready mask from its next state
-without the fetched record, and the buffer registers the chosen request a cycle ahead, so the fetch
-path from the request registers to the flit registers gains no logic level.
-
 Feedback and route-table updates
 --------------------------------
 

@@ -98,7 +98,6 @@ module ipt_port
   logic [6:0]   write_slot;
   logic         close_valid;
   logic [7:0]   fetch_room_next;
-  logic [7:0]   fetch_ready_next;
   logic [7:0]   fetch_grant;
   logic [6:0]   fetch_slot;
   logic [BUF_DEPTH/8-1:0] fetch_group;
@@ -207,7 +206,6 @@ module ipt_port
     .close_valid     (close_valid),
     .close_vc        (flit_vc),
     .fetch_room_next (fetch_room_next),
-    .fetch_ready_next (fetch_ready_next),
     .fetch_grant     (fetch_grant),
     .fetch_slot      (fetch_slot),
     .fetch_group     (fetch_group),
@@ -240,7 +238,6 @@ module ipt_port
     .close_vc        (flit_vc),
     .fetch_pending   (fetch_pending),
     .fetch_room_next (fetch_room_next),
-    .fetch_ready_next (fetch_ready_next),
     .fetch_grant     (fetch_grant),
     .fetch_slot      (fetch_slot),
     .fetch_group     (fetch_group),

@@ -19,7 +19,6 @@ module ipt_port_buf
   input  logic [2:0]   close_vc,
 
   input  logic [7:0]   fetch_room_next,
-  input  logic [7:0]   fetch_ready_next,
   output logic [7:0]   fetch_grant,
   output logic [6:0]   fetch_slot,
   output logic [BUF_DEPTH/8-1:0] fetch_group,
@@ -68,8 +67,6 @@ module ipt_port_buf
   logic [7:0]           append;
   logic [7:0]           pending_next;
   logic [7:0]           request_next;
-  logic [7:0]           ready_next;
-  logic [7:0]           room_request;
   logic [7:0]           above_next;
   logic [7:0]           fetch_request;
   logic [7:0]           fetch_upper;
@@ -303,14 +300,9 @@ module ipt_port_buf
   end
 
   // Prepare the next cycle's fetch request
-  // VCs that are ready in the scheduler (registers empty, or a front flit that may leave) are
-  // served first, and the others only in cycles that no ready VC asks for. The choice is made
-  // here, a cycle ahead, so the fetch itself still picks from one request register.
   always_comb begin
     pending_next = (fetch_pending & ~(fetch_grant & at_last)) | append;
-    room_request = pending_next & fetch_room_next;
-    ready_next = room_request & fetch_ready_next;
-    request_next = (|ready_next) ? ready_next : room_request;
+    request_next = pending_next & fetch_room_next;
     above_next = fetch_valid ? ~(fetch_grant | (fetch_grant - 8'd1)) : fetch_above;
   end
 

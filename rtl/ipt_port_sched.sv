@@ -19,7 +19,6 @@ module ipt_port_sched
   input  logic [7:0]   fetch_pending,
 
   output logic [7:0]   fetch_room_next,
-  output logic [7:0]   fetch_ready_next,
   input  logic [7:0]   fetch_grant,
   input  logic [6:0]   fetch_slot,
   input  logic [BUF_DEPTH/8-1:0] fetch_group,
@@ -246,7 +245,6 @@ module ipt_port_sched
     logic       front_present;
     logic       back_present;
     logic       front_present_next;
-    logic       sending;
     logic       back_present_next;
     logic       fetch_here;
     logic       close_here;
@@ -352,31 +350,6 @@ module ipt_port_sched
     end
 
     assign fetch_room_next[v] = ~back_present_next;
-
-    // Tell the fetch whether the VC is ready after this cycle
-    // A VC is ready when its front flit may leave, or when its registers are empty inside a
-    // packet that has begun on the row bus, whose next flit may then leave. The fetched record
-    // is not used, so it stays off this path.
-    always_comb begin
-      if (grant[v] & back_present) begin
-        fetch_ready_next[v] = ~back_next.head | back_next.decided;
-      end else if (grant[v]) begin
-        fetch_ready_next[v] = ~front.tail;
-      end else if (~front_present) begin
-        fetch_ready_next[v] = sending;
-      end else begin
-        fetch_ready_next[v] = ~front_next.head | front_next.decided;
-      end
-    end
-
-    // Remember whether the VC is inside a packet on the row bus
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        sending <= 1'b0;
-      end else if (grant[v]) begin
-        sending <= ~front.tail;
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

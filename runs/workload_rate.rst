@@ -58,8 +58,8 @@ the first full layout pass.
 Two further steps were seen but not tried: letting the fetch see whether an empty VC's next head is
 decided, and merging queued write-backs of the same flowlet index.
 
-Redesign of the fill and the row-bus order
-------------------------------------------
+Fourth attempt: ready VCs first in the fill
+-------------------------------------------
 
 A cycle trace of the workload run was taken on the design as built, with a copy of the bench that
 prints each port's scheduler, fill and link state in every cycle from 2800 to 7900 (the copy is not in
@@ -130,3 +130,21 @@ on commit 739b2b1 and 6,268.8 um2 and 7,805 flip-flops on commit 49e4fea (synthe
 swap; both scan stages swapped every flip-flop). The eight flip-flops are the per-VC packet marks; the
 cell area fell by 18.5 um2, within synthesis noise. The kept RTL differs from 49e4fea only by the
 round-robin pointer's input and was not synthesized again. Timing was not run.
+
+Review and withdrawal
+~~~~~~~~~~~~~~~~~~~~~
+
+The changed plan was given to a reviewer who had only the requirements and the plan. It showed that a
+VC whose registers are empty at a packet boundary is never ready, even with its next head decided,
+so while other VCs keep a backlog of ready flits the fill never serves it. One flit a cycle is filled
+and one sent, so ready VCs with room never run out: in the reviewer's cycle model such a VC sent no
+flit in 2,000 cycles with three to eight busy VCs. The bench passed, because no run holds that
+traffic. The same review found that a discarded packet is not "begun on the row bus" in the text (the
+RTL's mark is set on the discard's grant too) and that the text did not say which VCs the fill may
+pick. The findings are FR-1 to FR-6 in the review table.
+
+The change was taken out again, so the RTL is the frozen design (127.77 Gb/s, 2.004 cycles a
+decision, 9 idle cycles with a sendable flit). A ready-first fill needs a bound on how long a VC with
+room and flits can be passed over, for example a second round-robin turn that advances only in fixed
+cycles, and a bench run with that traffic, before it can be tried again.
+
