@@ -665,8 +665,8 @@ proc level_before_detail_route {} {
 }
 
 # ECO on the routed tile
-# The tile's ECO routes again every signal net that reached M8, and moves late port registers by their
-# extracted clock arrivals. Extraction is close to sign-off, so its margins are small.
+# The tile's ECO routes again every signal net that reached M8, and clocks late port registers earlier
+# by their extracted arrivals. Extraction is close to sign-off, so its margins are small.
 set eco_route_iterations 10
 set eco_setup_margin 10
 set eco_hold_margin 10
@@ -675,7 +675,12 @@ proc level_eco_edits {} {
   set block [ord::get_db_block]
   set nets [dict create]
 
-  # Take up every signal wire on M8 and bar the layer for the reroute
+  # Take up every signal wire on M8
+  # Given M2 to M7, the route stage's detailed router still put short pieces of 15 to 30 nets on M8
+  # (runs L-18 to L-21, L-27), and one of them broke M8.S.5. It takes its layers at pin access, ahead of
+  # which the tile's global route needs M8 in its range. An obstruction over M8 left 812 violations
+  # after the first iteration of an ECO on L-27, so these nets are routed again here instead, in a
+  # session whose router starts with M2 to M7.
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -689,7 +694,6 @@ proc level_eco_edits {} {
     }
   }
   puts "ECO: [dict size $nets] signal nets with wire on M8"
-  bar_layer_m8
 
   # Clock late port registers one level earlier, on the extracted arrivals
   set ::balance_nets {}
@@ -786,42 +790,3 @@ proc gate_of {iterm} {
   return ""
 }
 
-# Bar M8 to the detailed router
-# Given M2 to M7, the router still put short pieces of 15 to 30 nets on M8 (runs L-18 to L-21, L-27),
-# and one of them broke M8.S.5. This OpenROAD refuses the router's own top-layer option (DRT-0510), so a
-# routing obstruction over the whole die bars M8. The straps there are special wiring, which it leaves
-# alone. The router reads the design once, at pin access, so the bar must stand before that: set ahead
-# of detailed routing in L-27, it was never seen. The stages after routing remove it when they source
-# this file.
-proc bar_layer_m8 {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
-    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-  puts "Routing: M8 barred to the detailed router"
-}
-
-proc level_before_pin_access {} {
-  bar_layer_m8
-}
-
-# Remove the M8 bar that the routing stage leaves
-# Sourcing this file after routing takes it out, so that no later view carries it.
-proc remove_layer_bars {} {
-  set block [ord::get_db_block]
-  set count 0
-  set die [$block getDieArea]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {[$obstruction isSystemReserved] || $layer eq "NULL" || [$layer getName] ne "M8"} continue
-    if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-      odb::dbObstruction_destroy $obstruction
-      incr count
-    }
-  }
-  if {$count > 0} {
-    puts "Routing: M8 bar removed"
-  }
-}
-remove_layer_bars
