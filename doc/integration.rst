@@ -7,9 +7,8 @@ figures that are still open. The behaviour behind the pins is in the specificati
 (*Bonefish-IPT specification*) and the signals in the interface document (*Bonefish-IPT interface*).
 
 Every figure names the run that made it. L-25 is the port partition's build and sign-off, L-26 the
-route table's, and L-27 the tile's whole sign-off run on the L-25 and L-26 views
-(``build/signoff/bonefish_ipt_L27``), which ended SIGNOFF FAIL. L-27 has no row in ``runs/runs.rst``
-yet.
+route table's, and L-27 the tile's whole sign-off run on the L-25 and L-26 views, which ended SIGNOFF
+FAIL (``runs/top_layout.rst``).
 
 Views
 -----

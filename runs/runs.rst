@@ -569,3 +569,14 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO
      - 28 checks passed
      - ``runs/rtab_layout.rst``
+   * - L-27
+     - ``bonefish_ipt``
+     - c90322e
+     - on the L-25 and L-26 views, GDS, whole sign-off run (SIGNOFF FAIL, 22 checks passed) and flat timing
+     - +24.5, sign-off; -18.0 flat
+     - 0; -0.084 flat
+     - +16.3; +8.9 flat at FF
+     - 0
+     - 0 markers; 30 nets on M8
+     - 127,100 um2 die; port skew 63.9 ps
+     - ``runs/top_layout.rst``

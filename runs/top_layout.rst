@@ -147,3 +147,81 @@ From L-18 to L-21 the tile's setup moved between +38.6 and -6.8 ps and its port 
 88.9 ps with small changes in the partitions' views, so neither has margin. The scan-enable slew on
 the row-bus 2 registers is new in L-21 and its cause was not read. A tile on the L-22 port's views
 has not been built.
+
+L-27 (flow of commit c90322e, on the L-25 port and L-26 route table)
+---------------------------------------------------------------------
+
+The tile was built on the final views of both signed-off partitions, with the slew repair of the
+scan-enable net, the second move of late port registers on the global routes and an M8 obstruction
+ahead of detailed routing. The detailed router reached 0 violations in 40 minutes. The whole sign-off
+run ended ``SIGNOFF FAIL bonefish_ipt`` with 22 checks passed. Setup, slew, DRC and the levels check
+pass, and their four pending rows had to be removed, which is what failed them.
+
+::
+
+   FAIL  slack        nothing fails under the pending row bonefish_ipt:slack: remove the row
+   OPEN  clocks       port_skew/func/SS/clk: 0.063918 ns (at most 0.05), u_cong_dist.g_group[1].group_level_q[17]$_DFF_P_/CLK at 0.7238, mean 0.6599; 21 of 832 port registers over
+   OPEN  clocks       slew/func/TT: 76.428 ps (at most 60), cfg_req[0]$_SDFF_PN0_/CLK; 6 of 1187 pins over
+   OPEN  routing      top_layer: 30 nets above M7: _1410_ on M8 at 118.160 303.396 um, ...
+   PASS  drc, lvs, ir (1.45%), electrical, gatesim, bench, coverage, mutants
+   figures: setup_slack_ns=0.024495 hold_slack_ns=0.016325 port_skew_ns=0.0789 clock_slew_ps=76.428 die_area_um2=127100
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-21
+     - L-27
+   * - Setup at SS (ps)
+     - -6.8
+     - +24.5
+   * - Hold (ps)
+     - +16.1
+     - +16.3 at TT
+   * - Scan-enable slew at SS (ps)
+     - 496
+     - within the limit
+   * - Port skew at SS (ps)
+     - 88.9
+     - 63.9
+   * - Nets on M8
+     - 26
+     - 30
+   * - M8.S.5 markers
+     - 1
+     - 0
+
+The M8 obstruction had no effect. The route stage calls ``pin_access`` before the global route, and
+the detailed router reads the design and its layer range there, once. Its log has a single
+``DRT-0150 Reading design``, ahead of the global route, so neither the obstruction made before
+detailed routing nor the later ``set_routing_layers -signal M2-M7`` reached it, and the tile's
+global route needs M8 in its range to reach partition pins. The ECO stage, whose router starts from
+the design with M2 to M7, now takes up every net with wire on M8 and routes it again. An obstruction
+over M8 in that ECO was tried on the L-27 database and left 812 violations after the first
+iteration, so it was dropped.
+
+The late port registers are the congestion registers at the top of the arm, behind their clock gates,
+and the register-bus requests, whose leaf spans about 140 um and carries two repair buffers. Both
+were on time in the estimates. The flow's own balance took the mean of the port registers at the
+late corner edge (699.8 ps) and found nothing late, while sign-off takes the mean of every register
+midway between early and late latency (659.9 ps). The ECO stage now measures with sign-off's mean on
+the extracted parasitics and clocks each port register more than 30 ps late one level earlier, or its
+clock gate where it has one.
+
+Flat timing of L-27 (``make flat-timing`` on the signed-off netlists and parasitics) read:
+
+::
+
+   flat-timing: func  SS setup WNS     -18.0 ps
+   flat-timing: func  FF hold  WNS       8.9 ps
+   flat-timing: u_port3  lnk_rx     setup    -17.6 hold     52.9
+   flat-timing: u_port3  scan       setup    -18.0 hold    102.5
+   flat-timing: u_rtab   fbk        setup     10.1 hold     92.0
+   flat-timing: u_rtab   lkq        setup     30.8 hold    114.7
+
+The scan hop from port 3 into the route table crosses a 312 ps hold buffer (``HB4xp67``) inside the
+route table, which its zero hold budget put there, and lands on a register 112 ps earlier than port
+3's launch. Port 3's link-data register clocks 98 ps before the tile's mean. The clock check at the
+partition boundaries passed (15.9 ps worst mean offset at FF, limit 30). These figures set the one
+rebudget in ``flow/budgets.tcl``: 30 ps more for the port's link inputs at every site, and a 50 ps
+hold budget at the route table's inputs, whose hold slack in this run was at least 92 ps.
