@@ -196,9 +196,10 @@ the detailed router reads the design and its layer range there, once. Its log ha
 ``DRT-0150 Reading design``, ahead of the global route, so neither the obstruction made before
 detailed routing nor the later ``set_routing_layers -signal M2-M7`` reached it, and the tile's
 global route needs M8 in its range to reach partition pins. The ECO stage, whose router starts from
-the design with M2 to M7, now takes up every net with wire on M8 and routes it again. An obstruction
-over M8 in that ECO was tried on the L-27 database and left 812 violations after the first
-iteration, so it was dropped.
+the design with M2 to M7, now takes up every net with wire on M8 and routes it again, and the
+obstruction was dropped. A first ECO on the L-27 database that also set the obstruction was stopped
+after one iteration (812 violations, where the route stage's first iteration had 2,764), so it shows
+nothing about the obstruction itself.
 
 The late port registers are the congestion registers at the top of the arm, behind their clock gates,
 and the register-bus requests, whose leaf spans about 140 um and carries two repair buffers. Both

@@ -677,10 +677,9 @@ proc level_eco_edits {} {
 
   # Take up every signal wire on M8
   # Given M2 to M7, the route stage's detailed router still put short pieces of 15 to 30 nets on M8
-  # (runs L-18 to L-21, L-27), and one of them broke M8.S.5. It takes its layers at pin access, ahead of
-  # which the tile's global route needs M8 in its range. An obstruction over M8 left 812 violations
-  # after the first iteration of an ECO on L-27, so these nets are routed again here instead, in a
-  # session whose router starts with M2 to M7.
+  # (runs L-18 to L-21, L-27), and one of them broke M8.S.5. It reads the design and its layers once, at
+  # the pin access ahead of the global route, which needs M8 in its range to reach partition pins. These
+  # nets are routed again here, in a session whose router starts with M2 to M7.
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
