@@ -226,3 +226,41 @@ route table, which its zero hold budget put there, and lands on a register 112 p
 partition boundaries passed (15.9 ps worst mean offset at FF, limit 30). These figures set the one
 rebudget in ``flow/budgets.tcl``: 30 ps more for the port's link inputs at every site, and a 50 ps
 hold budget at the route table's inputs, whose hold slack in this run was at least 92 ps.
+
+The project's own checks on L-27 (``make check-slvt check-util check-channels check-ir-sum
+check-clock-boundary`` on the signed-off results):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - SLVT share
+     - 3.85% top, 1.09% port, 0.37% route table, 1.19% over the tile
+     - 28%
+     - pass
+   * - Starting utilization
+     - port 53.36% (floorplan of the build at ae8764c, with the withdrawn fill change), route table 52.65%
+     - 54% +- 2
+     - pass
+   * - Channels
+     - 10.82 um widest
+     - 12 um
+     - pass
+   * - IR drop summed over the levels
+     - VDD 1.448% + 0.438% = 1.887%, VSS 1.072% + 0.412% = 1.484%
+     - 2.5% a rail
+     - pass
+   * - Clock arrival at the partition boundaries
+     - 15.9 ps worst mean offset, at FF
+     - 30 ps
+     - pass
+   * - Flat timing
+     - setup -18.0 ps at SS in func, hold +8.9 ps at FF
+     - 0 ps
+     - fail
+
+The port's final utilization was not checked, because its final database was from L-25 while its
+floorplan was already rebuilt, and the check stops on such a pair.
