@@ -264,3 +264,28 @@ check-clock-boundary`` on the signed-off results):
 
 The port's final utilization was not checked, because its final database was from L-25 while its
 floorplan was already rebuilt, and the check stops on such a pair.
+
+ECO trial on the L-27 database
+------------------------------
+
+The tile's new ECO stage was run by hand on L-27's routed database (flow of 806b584). It found the
+30 nets with wire on M8, measured the mean clock arrival as sign-off does (659.9 ps at SS, the same
+figure as sign-off's) and moved 7 late port registers or their clock gates one level up. Hold repair
+then found 27 endpoints, and the stage took up the wires of 139 nets for 81 new, resized or moved
+cells.
+
+::
+
+   ECO: 30 signal nets with wire on M8
+   Clock: 7 late port registers or their gates moved one level up, mean 659.9 ps at ss
+   [INFO RSZ-0046] Found 27 endpoints with hold violations.
+   ECO: 81 cells new, resized, moved or removed; 139 nets' wires taken up
+   [INFO DRT-0199]   Number of violations = 1047.
+
+The detailed router's first iteration ended with 1,047 violations and took about 25 minutes on a
+loaded machine, and the run was stopped in the second, so neither the M8 count nor the port skew
+after it was measured. Among the nets taken up are the clock nets that the moved pins joined, two of
+them upper-level nets of the tree (``clknet_1_1_0_clk`` and a delay-chain net), which span much of
+the tile and are routed again whole. A move onto a nearby leaf of an earlier branch, rather than onto
+the branch's trunk, would keep those nets' wires. This is the next change to try, judged on the
+router's first iteration.
