@@ -286,6 +286,8 @@ The detailed router's first iteration ended with 1,047 violations and took about
 loaded machine, and the run was stopped in the second, so neither the M8 count nor the port skew
 after it was measured. Among the nets taken up are the clock nets that the moved pins joined, two of
 them upper-level nets of the tree (``clknet_1_1_0_clk`` and a delay-chain net), which span much of
-the tile and are routed again whole. A move onto a nearby leaf of an earlier branch, rather than onto
-the branch's trunk, would keep those nets' wires. This is the next change to try, judged on the
-router's first iteration.
+the tile and are routed again whole. The stage was changed to move a late register, or its clock gate, only onto a leaf within 40 um
+whose ungated registers clock within 10 ps of the mean, which keeps the tree's upper nets. On the
+L-27 database that rule found 91 port registers more than 30 ps late and moved none, because every
+leaf near them is late as well: the whole top of the arm clocks late after routing. The cause has to
+be fixed where that branch of the tree is built, and an ECO that only moves pins cannot reach it.
