@@ -170,3 +170,16 @@ set slack_first(lkr,u_rtab) {121.3 84.7}
 set slack_first(rst,u_rtab) {256.8 193.0}
 set slack_first(scan,u_rtab) {-18.0 217.2}
 set slack_first(test,u_rtab) {{} {}}
+
+# Boundary slack of the route table after the rebudget
+# From flat timing of the L-28 route table, built on the revised values, in the L-27 tile with the L-25
+# port, which was built on the first values. The ports' figures after the rebudget need a port and a
+# tile built on the revised values.
+set slack_revised(cfg,u_rtab) {44.4 163.2}
+set slack_revised(fbk,u_rtab) {133.1 39.1}
+set slack_revised(fbk_credit,u_rtab) {334.7 111.9}
+set slack_revised(lkq,u_rtab) {120.7 68.7}
+set slack_revised(lkr,u_rtab) {115.1 87.9}
+set slack_revised(rst,u_rtab) {281.9 181.7}
+set slack_revised(scan,u_rtab) {140.6 222.9}
+set slack_revised(test,u_rtab) {{} {}}

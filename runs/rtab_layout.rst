@@ -224,3 +224,46 @@ passed (L-26):
    * - Wire length (um)
      - 86,633
      - 86,728
+
+L-28 (flow of commit ae8764c, on the revised budgets)
+-----------------------------------------------------
+
+The route table was rebuilt from its floorplan on the one rebudget, which gives its lookup, feedback,
+register-bus and scan inputs a hold budget of 50 ps in place of 0. The flow's extracted report after
+the ECO stage read +15.8 ps setup and +7.9 ps hold. The whole sign-off run passed 28 checks and
+failed only ``record``, because the bench now prints three figures that ``runs/signoff.csv`` does not
+hold, so a run with ``--record`` followed (L-28r).
+
+::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  record       3 figures are not in runs/signoff.csv (--record writes them): bench_buffer_flits_window_end, bench_buffer_flits_window_start, bench_rowbus_idle_ready_cycles
+   SIGNOFF FAIL ipt_rtab (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-26 (first budgets)
+     - L-28 (revised)
+   * - Setup at SS (ps)
+     - +35.8
+     - +23.0
+   * - Hold (ps)
+     - +7.8
+     - +7.9
+   * - Hold buffers (``HB*`` cells)
+     - 428
+     - 313
+   * - Cells, cell area (um2)
+     - 6,825, 1,056.3
+     - 6,718, 1,045.3
+   * - Port register skew (ps)
+     - 20.8
+     - 21.8
+   * - Wire length (um)
+     - 86,728
+     - 86,031
+
+The hold budget took 115 hold buffers off the inputs. Setup inside the partition fell by 12.8 ps,
+which was not read path by path, and it still passes.

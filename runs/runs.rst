@@ -580,3 +580,14 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 markers; 30 nets on M8
      - 127,100 um2 die; port skew 63.9 ps
      - ``runs/top_layout.rst``
+   * - L-28
+     - ``ipt_rtab``
+     - ae8764c
+     - on the revised budgets, ECO stage, GDS and whole sign-off run, 28 checks passed, ``record`` failed on three new bench figures
+     - +23.0, sign-off
+     - 0
+     - +7.9
+     - 0
+     - 0 router markers after the ECO
+     - 6,718 cells, 1,045.3 um2
+     - ``runs/rtab_layout.rst``

@@ -291,3 +291,40 @@ whose ungated registers clock within 10 ps of the mean, which keeps the tree's u
 L-27 database that rule found 91 port registers more than 30 ps late and moved none, because every
 leaf near them is late as well: the whole top of the arm clocks late after routing. The cause has to
 be fixed where that branch of the tree is built, and an ECO that only moves pins cannot reach it.
+
+Flat timing with the rebudgeted route table
+-------------------------------------------
+
+Flat timing was run again on the L-27 tile and the L-25 port with the L-28 route table, which was
+built on the revised values (``make flat-timing`` on the three signed-off netlists and parasitics).
+The port and the tile were still on the first values, so this run shows the route table's side of
+the rebudget only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary, setup / hold (ps)
+     - L-27
+     - L-27 with L-28
+   * - ``u_rtab`` scan (from port 3)
+     - -18.0 / 217.2
+     - +140.6 / 222.9
+   * - ``u_rtab`` feedback
+     - +10.1 / 92.0
+     - +133.1 / 39.1
+   * - ``u_rtab`` lookup requests
+     - +30.8 / 114.7
+     - +120.7 / 68.7
+   * - ``u_port3`` link inputs
+     - -17.6 / 52.9
+     - -16.7 / 54.0
+   * - Tile, worst
+     - -18.0 / +8.9
+     - -16.7 / +8.5
+
+::
+
+   flat-timing: FAIL setup WNS -16.7 ps, hold WNS 8.5 ps over 4 mode and corner runs, 2 negative figures
+
+The route table's inputs gained 90 to 159 ps of setup and kept at least 39 ps of hold. Port 3's link
+inputs are the one boundary left, and the port's revised budget is meant for them.
