@@ -19,13 +19,15 @@ design review in `doc/design_review.rst` and the notes for placing the tile in t
 The design is not signed off. Both partitions passed sign-off on the first budgets (port L-25,
 route table L-26), and the tile built on their views (L-27) passes setup, hold, slew, DRC, LVS, IR
 drop and the levels check but misses port skew, clock slew at TT and the top layer. Flat timing of
-L-27 missed setup by 18.0 ps, and the one rebudget in `flow/budgets.tcl` answers it; both partitions
-are being rebuilt on it (route table L-28, port L-29), and the tile has not yet been built on those
-views. The workload misses its two rate goals by 0.2%. The RTL is frozen at commit 37e4f70 (see
+L-27 missed setup by 18.0 ps, and the one rebudget in `flow/budgets.tcl` answers it. The route table
+rebuilt on it (L-28) passes every sign-off check but `record`, and with it the scan hop and the route
+table's inputs pass flat timing; port 3's link inputs still miss by 16.7 ps until the port and the
+tile are built on the revised values, which has not been done. The workload misses its two rate goals by 0.2%. The RTL is frozen at commit 37e4f70 (see
 below). The figures come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
+| L-28 | `ipt_rtab` | ae8764c | on the revised budgets, GDS and a whole sign-off run, 28 checks passed, `record` failed on three new bench figures (`runs/rtab_layout.rst`) |
 | L-27 | `bonefish_ipt` | c90322e | on the L-25 and L-26 views, GDS, whole sign-off run, SIGNOFF FAIL with 22 checks passed: port skew 63.9 ps, clock slew 76.4 ps at TT, 30 nets on M8; flat timing -18.0 ps setup, +8.9 ps hold; own checks pass (`runs/top_layout.rst`) |
 | L-26 | `ipt_rtab` | d32fa39 | 15 ps setup margin at global route and the ECO stage, GDS and a whole sign-off run, SIGNOFF PASS, 28 checks passed (`runs/rtab_layout.rst`) |
 | L-25 | `ipt_port` | c8dbd12 | rebuilt from synthesis on a new machine, GDS and a whole sign-off run, SIGNOFF PASS, 28 checks passed, every figure as L-22 (`runs/port_layout.rst`) |
@@ -61,14 +63,16 @@ Closed:
   gives the outline, pins, clocks, resets, scan, power and open items.
 
 Open:
-- Flat timing of L-27 misses setup by 18.0 ps on the scan hop from port 3 into the route table and by
-  17.6 ps on port 3's link inputs. The partitions are being rebuilt on the rebudget, and flat timing
-  must be run again on the tile built from them.
+- Flat timing misses setup by 16.7 ps on port 3's link inputs (L-27 tile and L-25 port with the L-28
+  route table). The port and the tile have not been built on the revised values, and flat timing
+  must be run again on them. The stages do not list `flow/budgets.tcl` among their inputs, although
+  the partitions' constraints source it, so a change of budgets alone starts no rebuild.
 - The tile misses port skew (63.9 ps at SS against 50, the congestion registers at the top of the arm
   and the register-bus requests late after routing), clock slew at TT (76.4 ps against 60 at 6
   pins) and the top layer (30 nets with short M8 pieces). The ECO stage now reroutes the M8 nets and
-  clocks late port registers one level earlier on extracted arrivals. It is being tried on the L-27
-  database and is not yet measured by sign-off.
+  looks for on-time leaves near late port registers. On the L-27 database it found none, because the
+  whole top of the arm clocks late after routing, so that branch must be built earlier in the tree
+  stage. No sign-off has measured the ECO.
 - The workload misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a decision against
   2, with 9 row-bus cycles lost in the window while a flit could be sent. A fourth attempt, a
   ready-first fill, reached 127.87 and was withdrawn after its review showed that a VC could starve
@@ -93,13 +97,13 @@ power-up value (L-24).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +35.8 ps, extracted | L-26 |
-| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +7.8 ps | L-26 |
+| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +35.8 ps on the first budgets, +23.0 ps on the revised ones | L-26, L-28 |
+| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +7.8 ps, +7.9 ps | L-26, L-28 |
 | Setup at SS, port partition | 0 ps | +4.3 ps in sign-off, hold +12.2 ps at FF | L-25 |
 | Port register skew, port and route table | at most 50 ps | 31.4 ps, 20.8 ps | L-25, L-26 |
 | Setup and hold, tile | 0 ps | +24.5 ps setup, +16.3 ps hold | L-27 |
 | Port register skew, tile | at most 50 ps | 63.9 ps at SS (open) | L-27 |
-| Flat timing of the tile, setup and hold | 0 ps | -18.0 ps setup at SS (open), +8.9 ps hold at FF | L-27 |
+| Flat timing of the tile, setup and hold | 0 ps | -18.0 ps setup at SS (open), +8.9 ps hold at FF; -16.7 and +8.5 with the L-28 route table | L-27, L-28 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
