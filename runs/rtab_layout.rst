@@ -232,7 +232,7 @@ The route table was rebuilt from its floorplan on the one rebudget, which gives 
 register-bus and scan inputs a hold budget of 50 ps in place of 0. The flow's extracted report after
 the ECO stage read +15.8 ps setup and +7.9 ps hold. The whole sign-off run passed 28 checks and
 failed only ``record``, because the bench now prints three figures that ``runs/signoff.csv`` does not
-hold, so a run with ``--record`` followed (L-28r).
+hold. A second run with ``--record`` wrote them and ended ``SIGNOFF PASS ipt_rtab: 28 passed`` (L-28r).
 
 ::
 

@@ -583,7 +583,7 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
    * - L-28
      - ``ipt_rtab``
      - ae8764c
-     - on the revised budgets, ECO stage, GDS and whole sign-off run, 28 checks passed, ``record`` failed on three new bench figures
+     - on the revised budgets, ECO stage, GDS and whole sign-off run, 28 checks passed, ``record`` failed on three new bench figures; a second run with ``--record`` ended SIGNOFF PASS
      - +23.0, sign-off
      - 0
      - +7.9
