@@ -490,3 +490,23 @@ check of the bench fixed at e3c820f. The router's markers, the final stage's sla
 
    setup_slack_ns=0.004256 hold_slack_ns=0.01222 wire_length_um=2.9126e+05 power_mw=28.637
    SIGNOFF PASS ipt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+L-29 (flow of commit 0ab0a07, on the revised budgets)
+-----------------------------------------------------
+
+The port was rebuilt from synthesis on the one rebudget, whose link inputs take 714 ps of the cycle
+in place of 684. The detailed router reached 0 violations after nine iterations. The flow's extracted
+timing read -28.8 ps setup before the ECO stage. The ECO changed 56 cells and routed clean, and the
+final stage then read:
+
+::
+
+   worst slack max -26.6
+   worst slack min 14.1
+   u_rx.u_link_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1076.3 1102.9  -26.6 (VIOLATED)
+
+The one failing endpoint is the enable of the link input register's clock gate, which the link's
+valid input reaches with 30 ps less than before. The next worst endpoint has +100.3 ps at the other
+corner's report. No sign-off run was made on L-29, and the GDS and views were being written when the
+session ended, so the port on the revised budgets is not closed. The enable path is the one to
+repair, by ECO on the routed database or by a stronger driver at the pin.

@@ -591,3 +591,14 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO
      - 6,718 cells, 1,045.3 um2
      - ``runs/rtab_layout.rst``
+   * - L-29
+     - ``ipt_port``
+     - 0ab0a07
+     - on the revised budgets, routed clean, ECO stage and final extraction; no sign-off run
+     - -26.6, flow extraction, one clock-gate enable
+     - -0.029
+     - +14.1
+     - 0
+     - 0 router markers after the ECO
+     - -
+     - ``runs/port_layout.rst``

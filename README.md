@@ -22,11 +22,12 @@ drop and the levels check but misses port skew, clock slew at TT and the top lay
 L-27 missed setup by 18.0 ps, and the one rebudget in `flow/budgets.tcl` answers it. The route table
 rebuilt on it is signed off (L-28, SIGNOFF PASS with `--record`), and with it the scan hop and the route
 table's inputs pass flat timing; port 3's link inputs still miss by 16.7 ps until the port and the
-tile are built on the revised values, which has not been done. The workload misses its two rate goals by 0.2%. The RTL is frozen at commit 37e4f70 (see
+tile are built on the revised values. The port rebuilt on them (L-29) reads -26.6 ps setup at one clock-gate enable behind the link's valid input in the flow's extraction and has had no sign-off run, and the tile has not been built on the revised views. The workload misses its two rate goals by 0.2%. The RTL is frozen at commit 37e4f70 (see
 below). The figures come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
+| L-29 | `ipt_port` | 0ab0a07 | on the revised budgets, routed clean, ECO stage; -26.6 ps setup at one clock-gate enable in the flow's extraction, no sign-off run (`runs/port_layout.rst`) |
 | L-28 | `ipt_rtab` | ae8764c | on the revised budgets, GDS and a whole sign-off run, 28 checks passed, `record` failed on three new bench figures; the run with `--record` ended SIGNOFF PASS (`runs/rtab_layout.rst`) |
 | L-27 | `bonefish_ipt` | c90322e | on the L-25 and L-26 views, GDS, whole sign-off run, SIGNOFF FAIL with 22 checks passed: port skew 63.9 ps, clock slew 76.4 ps at TT, 30 nets on M8; flat timing -18.0 ps setup, +8.9 ps hold; own checks pass (`runs/top_layout.rst`) |
 | L-26 | `ipt_rtab` | d32fa39 | 15 ps setup margin at global route and the ECO stage, GDS and a whole sign-off run, SIGNOFF PASS, 28 checks passed (`runs/rtab_layout.rst`) |
