@@ -32,10 +32,13 @@ define openroad_stage
 endef
 
 # Record the hash of a stage's inputs, touching the record only when it changes
+# The partitions' constraints read the budget values from flow/budgets.tcl, which also keeps the boundary
+# slack of each flat timing run, so only its other lines count.
 define stage_inputs
-$(FLOW_OUT)/$(1)/$(2).inputs: $(3) FORCE
+$(FLOW_OUT)/$(1)/$(2).inputs: $(3) flow/budgets.tcl FORCE
 	@mkdir -p $$(@D)
-	@{ echo "threads $(THREADS) $(ROUTE_THREADS)"; sha256sum $(3); } > $$@.new
+	@{ echo "threads $(THREADS) $(ROUTE_THREADS)"; sha256sum $(3); \
+	  $(if $(filter $(FLOW_COMMON),$(3)),grep -v -e '^set slack_' -e '^ *#' flow/budgets.tcl | sha256sum | sed 's|-$$$$|budget values|';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
 endef
 
@@ -63,7 +66,7 @@ $(call stage_inputs,$(1),3_2_stitch,$(FLOW_OUT)/$(1)/3_1_gplace.odb flow/scripts
 $(call stage_inputs,$(1),3_place,$(FLOW_OUT)/$(1)/3_2_stitch.odb flow/scripts/place_detail.tcl $(call level_setup,$(1)))
 $(call stage_inputs,$(1),4_cts,$(FLOW_OUT)/$(1)/3_place.odb flow/scripts/cts.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
 $(call stage_inputs,$(1),5_route,$(FLOW_OUT)/$(1)/4_cts.odb flow/scripts/route.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
-$(call stage_inputs,$(1),5_3_eco,$(FLOW_OUT)/$(1)/5_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
+$(call stage_inputs,$(1),5_3_eco,$(FLOW_OUT)/$(1)/5_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(wildcard flow/eco/$(1).tcl) $(call level_setup,$(1)) $(call level_views,$(1)))
 $(call stage_inputs,$(1),6_final,$(FLOW_OUT)/$(1)/5_3_eco.odb flow/scripts/final.tcl $(call level_setup,$(1)) $(call level_views,$(1)))
 $(call stage_inputs,$(1),6_gds,$(FLOW_OUT)/$(1)/6_final.odb $(call level_gds,$(1)))
 $(call stage_inputs,$(1),abstract,$(FLOW_OUT)/$(1)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl $(call level_setup,$(1)))

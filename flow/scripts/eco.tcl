@@ -3,6 +3,9 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 read_stage 5_route
 source $flow_root/flow/floorplan/$level.tcl
+if {[file exists $flow_root/flow/eco/$level.tcl]} {
+  source $flow_root/flow/eco/$level.tcl
+}
 set_parasitic_model
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
