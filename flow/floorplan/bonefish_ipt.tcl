@@ -382,63 +382,142 @@ proc level_after_tree {} {
 }
 
 # Balance the port registers' clock arrivals
-# A split buffer on a repeater's leaf put the row-bus 0 registers 93 ps after the mean of the port
-# registers, against 50 allowed (run L-17). A port register more than 25 ps after that mean moves to
-# the leaf of the nearest ungated register within 40 um that clocks within 10 ps of the mean. A leaf
-# takes at most six such registers, and a split buffer left without loads is removed. Then a port
-# register more than 20 ps ahead of the mean gets a delay buffer, named with the prefix given. The
-# estimate is the placement's after the tree and the global routes' ahead of detailed routing.
+# Sign-off holds every register on a port path within 50 ps of the mean of all the level's registers,
+# each taken midway between early and late latency at the slow corner. Run L-27 balanced only the
+# registers next to a port, against their own mean, which lay 40 ps after sign-off's, and so kept the
+# congestion registers behind their clock gates 64 ps late. Here a port register more than 25 ps after
+# sign-off's mean moves to the nearest leaf within 40 um that lands it within 10 ps of the mean, at most
+# six to a leaf. Behind a clock gate, the gate's clock pin moves instead, to a leaf earlier by the gate's
+# own delay. Where no such leaf is near, the pin moves one level up the tree, or the leaf's driver does
+# when every register on the leaf is late, as long as no port register below it then clocks more than
+# 25 ps ahead of the mean. Then a port register more than 20 ps ahead of the mean gets a delay buffer,
+# named with the prefix given. The estimate is the placement's after the tree and the global routes'
+# ahead of detailed routing. The ECO passes none, to time on the extracted parasitics.
 proc balance_port_registers {estimate prefix} {
   if {$estimate ne ""} {
     estimate_parasitics $estimate
   }
-  set port_clock_pins [port_clock_pins]
-  set mean [mean_arrival $port_clock_pins]
-  set on_time {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
-    if {abs([get_property $pin arrival_max_rise] - $mean) > 10.0 || [behind_gate $iterm]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend on_time [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$iterm getNet]]
-  }
-  set taken [dict create]
-  set hoisted 0
-  dict for {name pin} $port_clock_pins {
-    if {[get_property $pin arrival_max_rise] <= $mean + 25.0} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[behind_gate $iterm]} continue
-    lassign [$iterm getAvgXY] found x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    set best ""
-    set best_distance 40.0
-    foreach candidate $on_time {
-      lassign $candidate candidate_x candidate_y net
-      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-      if {$distance > $best_distance || $net eq [$iterm getNet]} continue
-      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} continue
-      set best $net
-      set best_distance $distance
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [signoff_arrivals] mean arrival pins
+    set port_pins [port_clock_pins $pins]
+
+    # Note the on-time ungated leaves
+    set on_time {}
+    dict for {name time} $arrival {
+      if {abs($time - $mean) > 10.0} continue
+      set iterm [sta::sta_to_db_pin [dict get $pins $name]]
+      if {$iterm eq "NULL" || [behind_gate $iterm]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend on_time [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$iterm getNet] $time]
     }
-    if {$best eq ""} continue
-    set old_net [$iterm getNet]
-    lappend ::balance_nets [$old_net getName] [$best getName]
-    $iterm disconnect
-    $iterm connect $best
-    dict incr taken [$best getName]
-    incr hoisted
-    set driver [$old_net getFirstOutput]
-    if {$driver ne "NULL" && [string match clksplit_* [[$driver getInst] getName]] && [llength [$old_net getITerms]] == 1} {
-      set split [$driver getInst]
-      foreach split_iterm [$split getITerms] {
-        $split_iterm disconnect
+
+    # Take the late port registers, latest first
+    set late {}
+    dict for {name pin} $port_pins {
+      set time [dict get $arrival $name]
+      if {$time > $mean + 25.0} {
+        lappend late [list $name $time]
       }
-      odb::dbInst_destroy $split
-      odb::dbNet_destroy $old_net
+    }
+    set late [lsort -real -decreasing -index 1 $late]
+    set taken [dict create]
+    set done [dict create]
+    set moved 0
+    set hoisted 0
+    foreach entry $late {
+      lassign $entry name time
+      set iterm [sta::sta_to_db_pin [dict get $port_pins $name]]
+      set lead 0.0
+      if {[behind_gate $iterm]} {
+        set gate [gate_of $iterm]
+        if {$gate eq ""} continue
+        set lead [expr {[get_property [dict get $port_pins $name] arrival_max_rise]
+          - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+        set iterm [$gate findITerm CLK]
+      }
+      set key [[$iterm getInst] getName]
+      if {[dict exists $done $key]} continue
+      dict set done $key 1
+
+      # Move to the nearest leaf that lands it near the mean
+      set target [expr {$mean - $lead}]
+      lassign [$iterm getAvgXY] found x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      set best ""
+      set best_distance 40.0
+      foreach leaf $on_time {
+        lassign $leaf leaf_x leaf_y net leaf_time
+        if {abs($leaf_time - $target) > 10.0 || $net eq [$iterm getNet]} continue
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        lappend ::balance_nets [[$iterm getNet] getName] [$best getName]
+        $iterm disconnect
+        $iterm connect $best
+        dict incr taken [$best getName]
+        incr moved
+        continue
+      }
+
+      # Move one level up the tree
+      # The leaf's driver moves when every register on the leaf is late, so that the parent net takes one
+      # load where it would take many. On the routed tile such a move takes up whole upper nets of the
+      # tree, and the ECO router of run L-27's trial stood at 1,047 markers after one iteration, so it is
+      # left to the stages ahead of routing.
+      if {$estimate eq ""} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match *_clk_delay_* [$driver_inst getName]]} continue
+      set all_late 1
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set sink_name [timer_name [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        if {![dict exists $arrival $sink_name] || [dict get $arrival $sink_name] <= $mean + 25.0} {
+          set all_late 0
+          break
+        }
+      }
+      if {$all_late && ![dict exists $done [$driver_inst getName]]} {
+        set iterm [$driver_inst findITerm A]
+        set net [$iterm getNet]
+        dict set done [$driver_inst getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match *_clk_delay_* [$driver_inst getName]]} continue
+      }
+      set upper [[$driver_inst findITerm A] getNet]
+      if {$upper eq "NULL" || ([dict exists $taken [$upper getName]] && [dict get $taken [$upper getName]] >= 6)} continue
+      set driver_name [$driver_inst getName]
+      set step [expr {[get_property [get_pins $driver_name/Y] arrival_max_rise] - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
+      set earliest inf
+      foreach sink_name [registers_below $iterm] {
+        if {[dict exists $port_pins $sink_name]} {
+          set earliest [expr {min($earliest, [dict get $arrival $sink_name] - $step)}]
+        }
+      }
+      if {$earliest < $mean - 25.0} continue
+      lappend ::balance_nets [$net getName] [$upper getName]
+      $iterm disconnect
+      $iterm connect $upper
+      dict incr taken [$upper getName]
+      incr hoisted
+    }
+    puts [format "Clock: round %d, %d port registers on clk, mean %.1f ps, %d late, %d moved to on-time leaves, %d moved up a level" \
+      $round [dict size $port_pins] $mean [llength $late] $moved $hoisted]
+    if {$moved + $hoisted == 0} break
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
     }
   }
-  puts [format "Clock: %d late port registers moved to on-time leaves, mean %.1f ps" $hoisted $mean]
 
   # Keep the delay buffers to the placement estimate
   # On the global routes, an estimate after insert_buffer stops with EST-0104 (inconsistent parasitics
@@ -446,25 +525,21 @@ proc balance_port_registers {estimate prefix} {
   if {$estimate ne "-placement"} return
 
   # Delay the early port registers
-  estimate_parasitics $estimate
-  set port_clock_pins [port_clock_pins]
   set delays 0
   for {set round 0} {$round < 5} {incr round} {
-    set total 0.0
-    dict for {name pin} $port_clock_pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    set mean [expr {$total / max(1, [dict size $port_clock_pins])}]
+    lassign [signoff_arrivals] mean arrival pins
+    set port_pins [port_clock_pins $pins]
     set early [dict create]
     set earliest $mean
-    dict for {name pin} $port_clock_pins {
-      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-      if {[get_property $pin arrival_max_rise] < $mean - 20.0} {
+    dict for {name pin} $port_pins {
+      set time [dict get $arrival $name]
+      set earliest [expr {min($earliest, $time)}]
+      if {$time < $mean - 20.0} {
         dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
       }
     }
     puts [format "Clock: round %d, %d port registers on clk, mean %.1f ps, earliest %.1f ps, %d leaf nets with early ones" \
-      $round [dict size $port_clock_pins] $mean $earliest [dict size $early]]
+      $round [dict size $port_pins] $mean $earliest [dict size $early]]
     if {[dict size $early] == 0} break
     # A delay buffer stands at its registers' centroid and is sized by their count as a collapsed gate's
     # buffer is, since one BUFx4 at one end of 31 congestion registers 42 um apart gave them 65 ps of
@@ -491,75 +566,94 @@ proc balance_port_registers {estimate prefix} {
   puts "Clock: $delays delay buffers put in front of early port registers"
 }
 
-# Registers on the tile's port paths: the first register behind an input port and the last one ahead of
-# an output port, through up to three buffers or inverters
-proc port_registers {} {
-  set found [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set frontier [list $net]
-    for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
-      set next {}
-      foreach current $frontier {
-        if {[$bterm getIoType] eq "INPUT"} {
-          set steps {}
-          foreach iterm [$current getITerms] {
-            if {[$iterm isInputSignal]} {
-              lappend steps $iterm
-            }
-          }
-        } else {
-          set driver [$current getFirstOutput]
-          set steps [expr {$driver eq "NULL" ? {} : [list $driver]}]
-        }
-        foreach iterm $steps {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[string match SDF* $master]} {
-            dict set found [$inst getName] $inst
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
-            set other [$inst findITerm $pin]
-            if {$other ne "NULL" && [$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-      set frontier $next
+# Sign-off's mean clock arrival on clk, and each register's arrival in ps at the slow corner and its pin
+# Each register counts midway between its early and late latency, and the partitions are left out.
+proc signoff_arrivals {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set totals [dict create]
+  dict for {pin corners} $latencies {
+    dict for {corner time} $corners {
+      dict lappend totals $corner $time
     }
   }
-  return [dict values $found]
+  set mean -inf
+  dict for {corner times} $totals {
+    set corner_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$corner_mean > $mean} {
+      set mean $corner_mean
+      set slow $corner
+    }
+  }
+  set arrival [dict create]
+  set pins [dict create]
+  dict for {pin corners} $latencies {
+    dict set arrival [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners $slow]]
+    dict set pins [sta::get_full_name $pin] $pin
+  }
+  return [list [sta::time_sta_ui $mean] $arrival $pins]
 }
 
-# Clock pins of the port registers on clk, by instance name
-# The AXI registers are balanced by their own chain later in the stage.
-proc port_clock_pins {} {
-  set timer_pins [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      dict set timer_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
-    }
-  }
+# Clock pins of the registers on the tile's port paths, on clk, by full name
+# As sign-off takes them, these are the first registers behind the data inputs and the last ones ahead
+# of the outputs, through any logic. The scan enable and test mode are held constant in both modes.
+proc port_clock_pins {pins} {
+  set data_inputs [delete_from_list [all_inputs] [get_ports -quiet {clk axi_clk scan_en test_mode}]]
+  set ends [sta::get_fanout -from $data_inputs -endpoints_only -flat -only_cells]
+  set starts [sta::get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]
   set found [dict create]
-  foreach inst [port_registers] {
-    set key [$inst getName]/CLK
-    if {[dict exists $timer_pins $key] && [clock_root [$inst findITerm CLK]] eq "clk"} {
-      dict set found [$inst getName] [dict get $timer_pins $key]
+  foreach instance [concat $ends $starts] {
+    set name [sta::get_full_name $instance]/CLK
+    if {[dict exists $pins $name]} {
+      dict set found $name [dict get $pins $name]
     }
   }
   return $found
 }
 
-# Mean clock arrival of a dictionary of clock pins
-proc mean_arrival {pins} {
-  set total 0.0
-  dict for {name pin} $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+# Full names of the register clock pins below a clock pin, through buffers and clock gates
+proc registers_below {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|ICG)} $master]} {
+    return [list [timer_name [$inst getName]/[[$iterm getMTerm] getName]]]
   }
-  return [expr {$total / max(1, [dict size $pins])}]
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  set found {}
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $found
+  }
+  foreach sink [[$output getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend found {*}[registers_below $sink]
+    }
+  }
+  return $found
+}
+
+# Timer's name of a database pin or instance, whose brackets the database escapes
+proc timer_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Clock gate that drives a clock pin through buffers
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # Whether a clock gate stands between a clock pin and its root
@@ -581,26 +675,6 @@ proc behind_gate {iterm} {
     set net [$input getNet]
   }
   return 0
-}
-
-# Name of the port that a clock pin's tree starts from, through buffers, inverters and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
 }
 
 # Repair hold once more ahead of detailed routing
