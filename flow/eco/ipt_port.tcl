@@ -1,0 +1,28 @@
+# Port ECO edits
+
+# Mend late clock-gate enables
+# The link's valid input reaches the enable of the link register's clock gate, which sits at a leaf
+# of the tree and so clocks about 120 ps before the mean, and the RVT gate needs 60 ps of enable setup
+# at SS. With the revised link budget that path read -26.6 ps after extraction, which resizing cannot
+# mend (run L-29). Such a gate becomes the SLVT cell of its size, which needs 35 ps (the kit's tables)
+# and keeps the footprint and wires. On the tree stage's estimate this took the link gate from -24.3 to
+# +19.1 ps. Moving the gate later instead is bounded by the link inputs' hold, 9 ps on that estimate.
+set eco_gate_margin 10
+proc level_eco_edits {} {
+  global eco_gate_margin
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {^(ICG.*)_ASAP7_75t_(R|L)$} $master {\1_ASAP7_75t_SL} faster]} continue
+    set name [$inst getName]
+    set enable [get_pins $name/ENA]
+    set before [get_property $enable slack_max]
+    if {$before >= $eco_gate_margin} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+    puts [format "ECO: %s from %s to %s, enable from %.1f to %.1f ps" $name $master $faster \
+      $before [get_property $enable slack_max]]
+  }
+  puts "ECO: $swapped clock gates swapped to SLVT"
+  return {}
+}
