@@ -582,13 +582,22 @@ provided the driver has no other load than the builder's dummy loads, which move
 they balance its delay by their input capacitance. Left behind, they kept two such drivers in place,
 and their registers, 70 um off, had 156 ps of clock slew at TT (run L-14). Such leaves had up to 141 ps of slew at TT (run L-11), and split
 buffers there put their registers 76 ps after the mean of the port registers (run L-12), since each
-adds a stage at the far end of a long wire. Its port registers on ``clk`` (the first register behind an
-input port and the last ahead of an output port, through up to three buffers) are then brought to
-their mean arrival. An ungated register more than 25 ps after the mean moves to the leaf net of the
-nearest ungated register within 40 um that clocks within 10 ps of the mean, at most six to a leaf, and a split
-buffer left without loads is removed. Split buffers on a repeater's leaf had put the row-bus 0
-registers 93 ps after the mean (run L-17). A register more than 20 ps ahead of the mean then gets a
-delay buffer in front, shared by the early registers of its leaf net, in up to five rounds. The
+adds a stage at the far end of a long wire. Its port registers on ``clk`` are then brought to the mean
+that sign-off takes, that of every register of the top, each midway between its early and late
+latency at the slow corner. The port registers are also sign-off's, the first registers behind the
+data inputs and the last ones ahead of the outputs, through any logic, with ``scan_en`` and
+``test_mode`` left out because both modes hold them constant. Run L-27 balanced only the registers
+next to a port, through up to three buffers, against their own mean, which lay 40 ps after
+sign-off's, and its congestion registers behind their clock gates ended 64 ps late. A port register
+more than 25 ps after the mean moves to the leaf net of the nearest ungated register within 40 um that
+clocks within 10 ps of the mean, at most six to a leaf. Behind a clock gate, the gate's clock pin moves
+instead, to a leaf that clocks earlier by the delay from the gate to the register. Where no such leaf
+is near, the pin moves one level up the tree, onto the input net of its leaf's driver, or that driver
+moves up when every register on its leaf is late, so that the parent net takes one load where it
+would take many. A move up stands only if no port register below the pin then clocks more than 25 ps
+ahead of the mean. These moves run in up to four rounds. Split buffers on a repeater's leaf had put
+the row-bus 0 registers 93 ps after the mean (run L-17). A register more than 20 ps ahead of the mean
+then gets a delay buffer in front, shared by the early registers of its leaf net, in up to five rounds. The
 buffer stands at their centroid and is sized by their count as a collapsed gate's buffer is, since one
 ``BUFx4`` at one end of 31 congestion registers gave them 65 ps of clock slew at TT (run L-17). In
 run L-07 the row-bus input registers clocked 61 ps ahead of that mean, against the 50 ps that
@@ -654,14 +663,28 @@ are legalized. The wires of every net on a changed cell and of every net that th
 markers name are taken up, except where a cell only changed its threshold voltage and kept its
 pins. The changed nets get global routes incrementally, the fill goes back, and the detailed router
 routes the nets around the kept wiring, with antennas checked and repaired after it. The final stage
-extracts the result again. The port and the route table use it. The top keeps its routing unchanged.
+extracts the result again.
+
+In the port the link's valid input reaches the enable of the link register's clock gate. The gate sits
+at a leaf and clocks about 120 ps before the mean, and the RVT gate needs 60 ps of enable setup at SS,
+so with the revised link budget that enable read -26.6 ps after extraction (run L-29). The port's ECO
+therefore first swaps every clock gate whose enable has less than 10 ps of setup slack to the SLVT cell
+of its size, which needs 35 ps and keeps the footprint and wiring. Moving the gate later instead is
+bounded by the link inputs' hold, which had 9 ps on the tree stage's estimate.
+
+At the top the ECO takes up every signal net that the router put on M8 and routes it again, and moves
+late port registers to on-time leaves by the tree stage's rule, judged on the extracted parasitics. It
+moves no pin up the tree there, because on the routed tile such a move takes up whole upper nets of
+the tree, and a trial on L-27 stood at 1,047 router markers after one iteration.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7
 over every partition, and no net could reach a port past another. The top's global route therefore
 includes M8 with its whole capacity taken away, so no route is put on it. The detailed router still
-put short pieces of some nets on M8 when given M2 to M7, so a routing obstruction over the whole die
-on M8 bars the layer to it. The stages after routing remove that obstruction.
+put short pieces of 15 to 30 nets on M8 when given M2 to M7 (runs L-18 to L-27). It reads the design
+and its layers once, at the pin access ahead of the global route, which needs M8 in its range to reach
+the partition pins, so a routing obstruction on M8 set after that never reached it. The top's ECO
+stage routes those nets again in a session whose router starts with M2 to M7.
 
 Timing method
 -------------
