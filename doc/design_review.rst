@@ -861,3 +861,119 @@ over the VCs that have flits and room. The rate record is ``runs/workload_rate.r
      - minor
      - Withdrawn with the change.
      - none
+
+Review of the port-register balance and the clock-gate swap
+-----------------------------------------------------------
+
+The Clock trees section changed the top's port-register balance to sign-off's mean and set of port
+registers, with clock-gate moves and moves one level up the tree, and the Routing section added the
+port's SLVT clock-gate swap and the top's ECO. A reviewer with only the requirements and the changed
+plan looked for cases that break them. The fixes named below were made in the flow and the plan before
+the tile was built on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-1
+     - The mean of every register would count the ``axi_clk`` registers, which clock hundreds of ps
+       early until their chain is added after the balance.
+     - fault
+     - Does not hold for the flow, which takes the mean of the ``clk`` registers only. The plan now says
+       so.
+     - tree stage log
+   * - CB-2
+     - Moving a large late group lowers the mean, so registers that were 13 to 25 ps late end more than
+       25 ps late.
+     - weakness
+     - The mean is computed again in every round, as the plan now states. The rounds stop at four.
+     - sign-off ``clocks``
+   * - CB-3
+     - A moved register can sit 70 um from its new leaf's driver, which spreads the leaf past the split
+       rule's 50 um and raises its clock slew.
+     - weakness
+     - Open. The leaf's spread and slew with the moved pins are not judged.
+     - sign-off ``clocks``
+   * - CB-4
+     - Registers moved to a leaf that turns late can move back in the next round.
+     - weakness
+     - Open. The limit of six a leaf counts within a round. A trial on the port's tree database with a
+       5 ps threshold moved 8 to 10 registers in every later round.
+     - tree stage log
+   * - CB-5
+     - A gate move sized for its latest register can pull its other port registers more than 50 ps
+       ahead of the mean.
+     - fault
+     - A gate move now stands only if no port register behind the gate then clocks more than the floor
+       ahead of the mean (50 ps after the tree, 25 ps later).
+     - sign-off ``clocks``
+   * - CB-6
+     - A leaf driver moved up onto a repeater's input restores the long net that the repeater split, and
+       several moves can load one parent net.
+     - fault
+     - A move up now needs the parent net's driver within 50 um of the pin, and a parent net takes at
+       most two such pins in a round. The parent net's slew is not judged.
+     - sign-off ``clocks``
+   * - CB-7
+     - A move up that saves more than 55 ps is refused at 25 ps, so a late register with no near leaf
+       stays late.
+     - fault
+     - The floor is 50 ps after the tree, where delay buffers follow, and 25 ps on the global routes and
+       in the ECO.
+     - tree stage log
+   * - CB-8
+     - Registers moved in the top's ECO launch earlier into their loads and scan successors, and the
+       plan named no hold repair there.
+     - fault
+     - Does not hold for the flow, whose ECO repairs slew, setup and hold after the level's edits with
+       the test controls released. The plan now says so.
+     - ECO log, sign-off ``timing``
+   * - CB-9
+     - Moves on the global routes shift the top's mean after the partition and ``axi_clk`` chains were
+       matched to it.
+     - weakness
+     - Open. The clock check at the partition boundaries measures the result.
+     - ``check-clock-boundary``
+   * - CB-10
+     - The top's ECO routed with M2 to M7, where the global router takes M7 as blocked over every
+       partition, so nets that cross one had no route.
+     - fault
+     - The ECO's global routes now take in M8 with no capacity, as the route stage's do, and the
+       detailed router is then held to M7.
+     - ECO log, sign-off ``routing``
+   * - CB-11
+     - At a 25 ps gain the swap would leave the L-29 enable at about -1.6 ps, and hold repair after the
+       swap is not judged against it again.
+     - weakness
+     - On the tree stage's estimate the swap gained 43 ps, since the SLVT gate's setup falls faster with
+       slew. The final extraction and sign-off show the result.
+     - final stage log, sign-off ``timing``
+   * - CB-12
+     - The SLVT gate's clock output is faster, so the link registers clock earlier and the link data
+       inputs lose as much setup.
+     - weakness
+     - Open. Sign-off's setup and port skew on the port show it.
+     - sign-off ``timing``, ``clocks``
+   * - CB-13
+     - The top's registers that drive partition pins are not port registers of the top, so a late one is
+       first seen in flat timing.
+     - weakness
+     - Open. Flat timing reports each partition's boundary slack.
+     - ``flat-timing``
+   * - CB-14
+     - The first stage of a reset synchronizer is a port register, and a move can part it from the second
+       stage's leaf.
+     - text fault
+     - Open. Hold repair covers the pair, and crossings judges the synchronizer.
+     - sign-off ``crossings``
+   * - CB-15
+     - The plan left the gate move's radius, tolerance and limit and the round counts of each stage
+       unstated.
+     - text fault
+     - The plan now states them: 40 um, 10 ps and six a leaf for every move, four rounds in each stage.
+     - none

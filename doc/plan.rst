@@ -583,21 +583,23 @@ they balance its delay by their input capacitance. Left behind, they kept two su
 and their registers, 70 um off, had 156 ps of clock slew at TT (run L-14). Such leaves had up to 141 ps of slew at TT (run L-11), and split
 buffers there put their registers 76 ps after the mean of the port registers (run L-12), since each
 adds a stage at the far end of a long wire. Its port registers on ``clk`` are then brought to the mean
-that sign-off takes, that of every register of the top, each midway between its early and late
-latency at the slow corner. The port registers are also sign-off's, the first registers behind the
-data inputs and the last ones ahead of the outputs, through any logic, with ``scan_en`` and
-``test_mode`` left out because both modes hold them constant. Run L-27 balanced only the registers
-next to a port, through up to three buffers, against their own mean, which lay 40 ps after
-sign-off's, and its congestion registers behind their clock gates ended 64 ps late. A port register
-more than 25 ps after the mean moves to the leaf net of the nearest ungated register within 40 um that
-clocks within 10 ps of the mean, at most six to a leaf. Behind a clock gate, the gate's clock pin moves
-instead, to a leaf that clocks earlier by the delay from the gate to the register. Where no such leaf
-is near, the pin moves one level up the tree, onto the input net of its leaf's driver, or that driver
-moves up when every register on its leaf is late, so that the parent net takes one load where it
-would take many. A move up stands only if no port register below the pin then clocks more than 25 ps
-ahead of the mean. These moves run in up to four rounds. Split buffers on a repeater's leaf had put
-the row-bus 0 registers 93 ps after the mean (run L-17). A register more than 20 ps ahead of the mean
-then gets a delay buffer in front, shared by the early registers of its leaf net, in up to five rounds. The
+that sign-off takes, that of every register of the top on ``clk``, each midway between its early and
+late latency at the slow corner, computed again in each round. The port registers are also sign-off's,
+the first registers behind the data inputs and the last ones ahead of the outputs, through any logic,
+with ``scan_en`` and ``test_mode`` left out because both modes hold them constant. Run L-27 balanced
+only the registers next to a port, through up to three buffers, against their own mean, which lay
+40 ps after sign-off's, and its congestion registers behind their clock gates ended 64 ps late. A port
+register more than 25 ps after the mean moves to the leaf net of the nearest ungated register within
+40 um that lands it within 10 ps of the mean, at most six to a leaf. Behind a clock gate, the gate's
+clock pin moves instead, to a leaf that clocks earlier by the delay from the gate to its latest port
+register. Where no such leaf is near, the pin moves one level up the tree, onto the input net of its
+leaf's driver, or that driver moves up when every register on its leaf is late, so that the parent net
+takes one load where it would take many. A move up needs the parent net's driver within 50 um of the
+pin, and a parent net takes at most two such pins in a round. No move may bring a port register below
+the pin more than 50 ps ahead of the mean after the tree, where delay buffers follow, or more than
+25 ps on the global routes and in the ECO, where none do. These moves run in up to four rounds. Split
+buffers on a repeater's leaf had put the row-bus 0 registers 93 ps after the mean (run L-17). A
+register more than 20 ps ahead of the mean then gets a delay buffer in front, shared by the early registers of its leaf net, in up to five rounds. The
 buffer stands at their centroid and is sized by their count as a collapsed gate's buffer is, since one
 ``BUFx4`` at one end of 31 congestion registers gave them 65 ps of clock slew at TT (run L-17). In
 run L-07 the row-bus input registers clocked 61 ps ahead of that mean, against the 50 ps that
@@ -673,9 +675,12 @@ of its size, which needs 35 ps and keeps the footprint and wiring. Moving the ga
 bounded by the link inputs' hold, which had 9 ps on the tree stage's estimate.
 
 At the top the ECO takes up every signal net that the router put on M8 and routes it again, and moves
-late port registers to on-time leaves by the tree stage's rule, judged on the extracted parasitics. It
-moves no pin up the tree there, because on the routed tile such a move takes up whole upper nets of
-the tree, and a trial on L-27 stood at 1,047 router markers after one iteration.
+late port registers to leaves by the tree stage's rule, judged on the extracted parasitics. It moves no
+pin up the tree there, because on the routed tile such a move takes up whole upper nets of the tree,
+and a trial on L-27 stood at 1,047 router markers after one iteration. The repairs of slew, setup and
+hold that follow are the partitions', with ``scan_en`` and ``test_mode`` released for hold. Its global
+routes take in M8 with no capacity, as the route stage's do, and the detailed router is then held to
+M7.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7

@@ -397,18 +397,18 @@ proc balance_port_registers {estimate prefix} {
   if {$estimate ne ""} {
     estimate_parasitics $estimate
   }
+  set floor [expr {$estimate eq "-placement" ? 50.0 : 25.0}]
   for {set round 0} {$round < 4} {incr round} {
     lassign [signoff_arrivals] mean arrival pins
     set port_pins [port_clock_pins $pins]
 
-    # Note the on-time ungated leaves
-    set on_time {}
+    # Note the ungated leaves and their arrivals
+    set leaves {}
     dict for {name time} $arrival {
-      if {abs($time - $mean) > 10.0} continue
       set iterm [sta::sta_to_db_pin [dict get $pins $name]]
       if {$iterm eq "NULL" || [behind_gate $iterm]} continue
       lassign [$iterm getAvgXY] found x y
-      lappend on_time [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$iterm getNet] $time]
+      lappend leaves [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$iterm getNet] $time]
     }
 
     # Take the late port registers, latest first
@@ -440,15 +440,25 @@ proc balance_port_registers {estimate prefix} {
       dict set done $key 1
 
       # Move to the nearest leaf that lands it near the mean
+      # A gate's other port registers move by as much, and none may then clock more than the floor
+      # ahead of the mean.
       set target [expr {$mean - $lead}]
+      set below {}
+      foreach sink_name [registers_below $iterm] {
+        if {[dict exists $port_pins $sink_name]} {
+          lappend below [dict get $arrival $sink_name]
+        }
+      }
+      set earliest [expr {[llength $below] > 0 ? [tcl::mathfunc::min {*}$below] : $time}]
       lassign [$iterm getAvgXY] found x y
       set x [ord::dbu_to_microns $x]
       set y [ord::dbu_to_microns $y]
       set best ""
       set best_distance 40.0
-      foreach leaf $on_time {
+      foreach leaf $leaves {
         lassign $leaf leaf_x leaf_y net leaf_time
         if {abs($leaf_time - $target) > 10.0 || $net eq [$iterm getNet]} continue
+        if {$earliest + $leaf_time - $target - ($time - $mean) < $mean - $floor} continue
         if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -495,7 +505,12 @@ proc balance_port_registers {estimate prefix} {
         if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match *_clk_delay_* [$driver_inst getName]]} continue
       }
       set upper [[$driver_inst findITerm A] getNet]
-      if {$upper eq "NULL" || ([dict exists $taken [$upper getName]] && [dict get $taken [$upper getName]] >= 6)} continue
+      if {$upper eq "NULL" || ([dict exists $taken [$upper getName]] && [dict get $taken [$upper getName]] >= 2)} continue
+      set upper_driver [$upper getFirstOutput]
+      if {$upper_driver eq "NULL"} continue
+      lassign [$upper_driver getAvgXY] found upper_x upper_y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {[ord::dbu_to_microns [expr {abs($upper_x - $pin_x) + abs($upper_y - $pin_y)}]] > 50.0} continue
       set driver_name [$driver_inst getName]
       set step [expr {[get_property [get_pins $driver_name/Y] arrival_max_rise] - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
       set earliest inf
@@ -504,7 +519,7 @@ proc balance_port_registers {estimate prefix} {
           set earliest [expr {min($earliest, [dict get $arrival $sink_name] - $step)}]
         }
       }
-      if {$earliest < $mean - 25.0} continue
+      if {$earliest < $mean - $floor} continue
       lappend ::balance_nets [$net getName] [$upper getName]
       $iterm disconnect
       $iterm connect $upper

@@ -154,6 +154,9 @@ foreach name [dict keys $reroute] {
 puts "ECO: $changed cells new, resized, moved or removed; $destroyed nets' wires taken up"
 
 # Global routes for the changed nets, with the route stage's layers and adjustments
+# The top's range takes in M8 with no capacity, as in the route stage, because without it the router
+# takes M7 as blocked over every partition and a net that crosses one has no route. The detailed router
+# is held to the level's layers again below.
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 if {$level in $partitions} {
   set_global_routing_layer_adjustment M2 0.6
@@ -161,8 +164,16 @@ if {$level in $partitions} {
   set_global_routing_layer_adjustment M4 0.4
   set_global_routing_layer_adjustment M5 0.0
   set_global_routing_layer_adjustment M6 0.0
+} else {
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M2-$max_layer 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
 }
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # Fill the rows again, as the route stage does
 set_placement_padding -global -left 0 -right 0
