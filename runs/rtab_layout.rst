@@ -267,3 +267,19 @@ hold. A second run with ``--record`` wrote them and ended ``SIGNOFF PASS ipt_rta
 
 The hold budget took 115 hold buffers off the inputs. Setup inside the partition fell by 12.8 ps,
 which was not read path by path, and it still passes.
+
+L-30 (flow of commit c15c645, rebuilt on a new machine)
+-------------------------------------------------------
+
+The route table was rebuilt from synthesis on a new machine, with the budget values now hashed into
+every stage and the ECO stage's edits in a file of their own, neither of which changes its scripts'
+effect. The whole sign-off run ended ``SIGNOFF PASS ipt_rtab: 29 passed``, and its record check
+matched every figure of L-28:
+
+::
+
+   setup_slack_ns=0.023004 hold_slack_ns=0.007912 wire_length_um=86031 power_mw=21.582 die_area_um2=8088.1
+   SIGNOFF PASS ipt_rtab: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO stage ran again after the top's layer range in it changed (commit feafca3), which the route
+table does not take, so its database and views were written again for the tile.
