@@ -902,8 +902,9 @@ the tile was built on them.
    * - CB-4
      - Registers moved to a leaf that turns late can move back in the next round.
      - weakness
-     - Open. The limit of six a leaf counts within a round. A trial on the port's tree database with a
-       5 ps threshold moved 8 to 10 registers in every later round.
+     - Open for leaf moves, whose limit of six a leaf counts within a round. A trial on the port's tree
+       database with a 5 ps threshold moved 8 to 10 registers in every later round. Moves up count over
+       all rounds.
      - tree stage log
    * - CB-5
      - A gate move sized for its latest register can pull its other port registers more than 50 ps
@@ -916,8 +917,10 @@ the tile was built on them.
      - A leaf driver moved up onto a repeater's input restores the long net that the repeater split, and
        several moves can load one parent net.
      - fault
-     - A move up now needs the parent net's driver within 50 um of the pin, and a parent net takes at
-       most two such pins in a round. The parent net's slew is not judged.
+     - A move up now needs a buffer as the parent net's driver, within 50 um of the pin, and a parent
+       net takes at most two such pins over all rounds. Each move up is timed again on the placement
+       estimate and undone unless its registers gain 5 ps and the parent's other loads lose at most
+       5 ps. The parent net's slew at TT is not judged.
      - sign-off ``clocks``
    * - CB-7
      - A move up that saves more than 55 ps is refused at 25 ps, so a late register with no near leaf

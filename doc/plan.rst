@@ -575,7 +575,10 @@ third of the router's markers, and its iterations took 26 to 52 minutes (run L-1
 The top's registers are sparse, and the builder's leaf buffers there drove registers up to 140 um apart,
 which after routing gave 121 ps of clock slew against 60 (run L-07). The top therefore splits each
 leaf net whose registers spread over more than 50 um: the registers of each 30 um grid cell other than
-the driver's get a ``BUFx4`` of their own. A leaf whose registers lie closer together but more than
+the driver's get a ``BUFx4`` of their own, fed from the leaf driver's input so that it stands beside the
+driver and keeps the leaf's depth. Fed from the leaf net, each such buffer added a stage at the far end
+of a long wire, and on the L-32 tree database the congestion, register-bus and row-bus registers on them
+clocked 45 to 54 ps after sign-off's mean. A leaf whose registers lie closer together but more than
 50 um from its driver, with the driver counted in the spread, gets its driver moved to their centroid
 instead, and so does every leaf behind the repeaters that ``repair_clock_nets`` puts on long clock nets,
 provided the driver has no other load than the builder's dummy loads, which move with it, since
@@ -595,9 +598,13 @@ clock pin moves instead, to a leaf that clocks earlier by the delay from the gat
 register. Where no such leaf is near, the pin moves one level up the tree, onto the input net of its
 leaf's driver, or that driver moves up when every register on its leaf is late, so that the parent net
 takes one load where it would take many. A move up needs the parent net's driver within 50 um of the
-pin, and a parent net takes at most two such pins in a round. No move may bring a port register below
-the pin more than 50 ps ahead of the mean after the tree, where delay buffers follow, or more than
-25 ps on the global routes and in the ECO, where none do. These moves run in up to four rounds. Split
+pin, and a parent net takes at most two such pins over all rounds. The parent net must be a
+buffer's, since an ``ICGx1`` output loaded so reached 318 ps of slew in a trial. Each move up is timed
+again and undone unless its registers clock at least 5 ps earlier and the parent net's other loads at
+most 5 ps later, and moves up are made only on the placement estimate after the tree. No move may
+bring a port register below the pin more than 50 ps ahead of the mean after the tree, where delay
+buffers follow, or more than 25 ps on the global routes and in the ECO, where none do. These moves run
+in up to four rounds. Split
 buffers on a repeater's leaf had put the row-bus 0 registers 93 ps after the mean (run L-17). A
 register more than 20 ps ahead of the mean then gets a delay buffer in front, shared by the early registers of its leaf net, in up to five rounds. The
 buffer stands at their centroid and is sized by their count as a collapsed gate's buffer is, since one

@@ -357,6 +357,14 @@ proc level_after_tree {} {
     if {$spread <= $limit || [dict size $groups] < 2} continue
 
     # Split the registers of every other grid cell off to a buffer at their centroid
+    # The buffer takes the leaf driver's input, beside the driver and not below it. Below it, each split
+    # buffer added a stage at the far end of a long wire, and the congestion, register-bus and row-bus
+    # registers on them clocked 45 to 54 ps after sign-off's mean on L-32's tree database.
+    set parent ""
+    set driver_input [$driver_inst findITerm A]
+    if {$driver_input ne "NULL"} {
+      set parent [$driver_input getNet]
+    }
     dict for {cell members} $groups {
       if {$cell eq $driver_cell} continue
       set pins {}
@@ -372,6 +380,12 @@ proc level_after_tree {} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
         -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
         -buffer_name clksplit_$splits -net_name clksplit_net_$splits
+      # The tool appends a number to the name given, so the buffer is found from its loads.
+      if {$parent ne "" && $parent ne "NULL"} {
+        set split_input [[[[[lindex $members 0 0] getNet] getFirstOutput] getInst] findITerm A]
+        $split_input disconnect
+        $split_input connect $parent
+      }
       incr splits
     }
   }
@@ -398,6 +412,7 @@ proc balance_port_registers {estimate prefix} {
     estimate_parasitics $estimate
   }
   set floor [expr {$estimate eq "-placement" ? 50.0 : 25.0}]
+  set taken [dict create]
   for {set round 0} {$round < 4} {incr round} {
     lassign [signoff_arrivals] mean arrival pins
     set port_pins [port_clock_pins $pins]
@@ -420,13 +435,14 @@ proc balance_port_registers {estimate prefix} {
       }
     }
     set late [lsort -real -decreasing -index 1 $late]
-    set taken [dict create]
     set done [dict create]
+    set raised [dict create]
     set moved 0
     set hoisted 0
     foreach entry $late {
       lassign $entry name time
-      set iterm [sta::sta_to_db_pin [dict get $port_pins $name]]
+      set register [sta::sta_to_db_pin [dict get $port_pins $name]]
+      set iterm $register
       set lead 0.0
       if {[behind_gate $iterm]} {
         set gate [gate_of $iterm]
@@ -436,35 +452,10 @@ proc balance_port_registers {estimate prefix} {
         set iterm [$gate findITerm CLK]
       }
       set key [[$iterm getInst] getName]
-      if {[dict exists $done $key]} continue
-      dict set done $key 1
-
-      # Move to the nearest leaf that lands it near the mean
-      # A gate's other port registers move by as much, and none may then clock more than the floor
-      # ahead of the mean.
-      set target [expr {$mean - $lead}]
-      set below {}
-      foreach sink_name [registers_below $iterm] {
-        if {[dict exists $port_pins $sink_name]} {
-          lappend below [dict get $arrival $sink_name]
-        }
-      }
-      set earliest [expr {[llength $below] > 0 ? [tcl::mathfunc::min {*}$below] : $time}]
-      lassign [$iterm getAvgXY] found x y
-      set x [ord::dbu_to_microns $x]
-      set y [ord::dbu_to_microns $y]
       set best ""
-      set best_distance 40.0
-      foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y net leaf_time
-        if {abs($leaf_time - $target) > 10.0 || $net eq [$iterm getNet]} continue
-        if {$earliest + $leaf_time - $target - ($time - $mean) < $mean - $floor} continue
-        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
+      if {![dict exists $done $key]} {
+        dict set done $key 1
+        set best [nearest_leaf $iterm $leaves $taken $port_pins $arrival $mean $lead $time $floor]
       }
       if {$best ne ""} {
         lappend ::balance_nets [[$iterm getNet] getName] [$best getName]
@@ -476,11 +467,22 @@ proc balance_port_registers {estimate prefix} {
       }
 
       # Move one level up the tree
-      # The leaf's driver moves when every register on the leaf is late, so that the parent net takes one
-      # load where it would take many. On the routed tile such a move takes up whole upper nets of the
-      # tree, and the ECO router of run L-27's trial stood at 1,047 markers after one iteration, so it is
-      # left to the stages ahead of routing.
-      if {$estimate eq ""} continue
+      # A gate's clock pin moves up first, once a round, since the tree builder balances the gate as a
+      # sink and the gate's own tree then comes on top. Its other registers move up inside the gate's
+      # tree. The leaf's driver moves when every register on the leaf is late, so that the parent net takes one
+      # load where it would take many. The parent net must be a buffer's and its driver within 50 um,
+      # since an ICGx1 output so loaded reached 318 ps of slew, and a pin joined to the far end of a
+      # 240 um net clocked 240 ps later (trials on L-32's tree database). Each move is timed again and
+      # undone unless its registers clock at least 5 ps earlier and the parent net's other loads at most
+      # 5 ps later. Moves up are made on the placement estimate after the tree only, since the global
+      # routes would need routing again for each, and on the routed tile such a move took up whole upper
+      # nets of the tree (the ECO router of run L-27's trial stood at 1,047 markers after one iteration).
+      if {$estimate ne "-placement"} continue
+      set iterm $register
+      if {$lead > 0.0 && ![dict exists $raised [$gate getName]]} {
+        dict set raised [$gate getName] 1
+        set iterm [$gate findITerm CLK]
+      }
       set net [$iterm getNet]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
@@ -507,22 +509,33 @@ proc balance_port_registers {estimate prefix} {
       set upper [[$driver_inst findITerm A] getNet]
       if {$upper eq "NULL" || ([dict exists $taken [$upper getName]] && [dict get $taken [$upper getName]] >= 2)} continue
       set upper_driver [$upper getFirstOutput]
-      if {$upper_driver eq "NULL"} continue
-      lassign [$upper_driver getAvgXY] found upper_x upper_y
+      if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$upper_driver getAvgXY] found upper_x upper_y
       if {[ord::dbu_to_microns [expr {abs($upper_x - $pin_x) + abs($upper_y - $pin_y)}]] > 50.0} continue
-      set driver_name [$driver_inst getName]
-      set step [expr {[get_property [get_pins $driver_name/Y] arrival_max_rise] - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
-      set earliest inf
-      foreach sink_name [registers_below $iterm] {
-        if {[dict exists $port_pins $sink_name]} {
-          set earliest [expr {min($earliest, [dict get $arrival $sink_name] - $step)}]
-        }
-      }
-      if {$earliest < $mean - $floor} continue
-      lappend ::balance_nets [$net getName] [$upper getName]
+
+      # Try the move and keep it only where it helps
+      set below [registers_below $iterm]
+      set others [parent_loads $upper]
+      set before [latest_arrival $below]
+      set others_before [latest_arrival $others]
       $iterm disconnect
       $iterm connect $upper
+      estimate_parasitics $estimate
+      set after [latest_arrival $below]
+      set earliest inf
+      foreach sink_name $below {
+        if {[dict exists $port_pins $sink_name]} {
+          set earliest [expr {min($earliest, [dict get $arrival $sink_name] + $after - $before)}]
+        }
+      }
+      if {$after > $before - 5.0 || [latest_arrival $others] > $others_before + 5.0 || $earliest < $mean - $floor} {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics $estimate
+        continue
+      }
+      lappend ::balance_nets [$net getName] [$upper getName]
       dict incr taken [$upper getName]
       incr hoisted
     }
@@ -579,6 +592,60 @@ proc balance_port_registers {estimate prefix} {
     estimate_parasitics $estimate
   }
   puts "Clock: $delays delay buffers put in front of early port registers"
+}
+
+# Nearest leaf within 40 um that lands a pin within 10 ps of the mean, less its lead, or ""
+# A gate's other port registers move by as much, and none may then clock more than the floor ahead of
+# the mean.
+proc nearest_leaf {iterm leaves taken port_pins arrival mean lead time floor} {
+  set target [expr {$mean - $lead}]
+  set below {}
+  foreach sink_name [registers_below $iterm] {
+    if {[dict exists $port_pins $sink_name]} {
+      lappend below [dict get $arrival $sink_name]
+    }
+  }
+  set earliest [expr {[llength $below] > 0 ? [tcl::mathfunc::min {*}$below] : $time}]
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set best ""
+  set best_distance 40.0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net leaf_time
+    if {abs($leaf_time - $target) > 10.0 || $net eq [$iterm getNet]} continue
+    if {$earliest + $leaf_time - $target - ($time - $mean) < $mean - $floor} continue
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 6} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Latest late clock arrival over register clock pins given by timer name, in ps
+proc latest_arrival {names} {
+  set latest -inf
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+# Timer names of the register clock pins below the loads of a clock net
+proc parent_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found {*}[registers_below $iterm]
+    }
+  }
+  return $found
 }
 
 # Sign-off's mean clock arrival on clk, and each register's arrival in ps at the slow corner and its pin
