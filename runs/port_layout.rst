@@ -510,3 +510,60 @@ valid input reaches with 30 ps less than before. The next worst endpoint has +10
 corner's report. No sign-off run was made on L-29, and the GDS and views were being written when the
 session ended, so the port on the revised budgets is not closed. The enable path is the one to
 repair, by ECO on the routed database or by a stronger driver at the pin.
+
+L-31 (flow of commit feafca3, on the revised budgets)
+-----------------------------------------------------
+
+The port was rebuilt from synthesis on a new machine with L-29's scripts and one ECO edit. The tree
+stage had placed the link register's clock gate at a leaf, where it clocks about 120 ps before the
+mean, and the RVT gate needs 60 ps of enable setup at SS. The ECO stage now swaps a gate whose enable
+has less than 10 ps of setup slack to the SLVT cell of its size, which needs 35 ps and keeps its
+footprint. Trials on the routed database, before repair, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link gate
+     - Enable setup (ps)
+     - Worst capture behind it (ps)
+     - Worst launch behind it (ps)
+     - Data hold behind it (ps)
+   * - ``ICGx1`` RVT
+     - -26.6
+     - -28.8
+     - -10.3
+     - +12.7
+   * - ``ICGx1`` SLVT
+     - +2.6
+     - -40.9
+     - +5.2
+     - +17.9
+   * - SLVT with a ``BUFx2`` SLVT ahead of it
+     - +18.5
+     - -25.6
+     - -13.0
+     - +7.4
+
+The SLVT gate's clock output is 13 ps faster, so the registers behind it, which take the link data
+straight from the pins, lost as much setup. The swap alone was kept. The ECO's repair then resized
+66 cells, 48 of them to another threshold voltage, added 58 hold buffers and 4 slew buffers, and the
+router cleared its 377 markers in six iterations. The final
+stage's extraction read -3.6 ps setup at ``hd_info[41]`` and +13.6 ps hold.
+
+The whole sign-off run ended with 28 checks passed and only ``record`` failed, on the three bench
+figures that L-29's commit added. The run with ``--record`` follows.
+
+::
+
+   PASS  slack        setup/func/SS 0.003344 ns, hd_info[50]$_DFF_P_/QN to u_flowlet.memory_address[2]$_DFF_P_/D
+                      output_setup/func/SS 0.003005 ns, fbk_record[3]$_DFF_P_/QN to fbk_record[3]
+                      hold/func/FF 0.009746 ns, lnk_rx_flit[26] to hd_info[26]$_DFF_P_/D
+   PASS  clocks       port_skew/func/SS/clk: 0.034686 ns (at most 0.05); slew/func/TT: 46.532 ps
+   FAIL  record       3 figures are not in runs/signoff.csv (--record writes them)
+   SIGNOFF FAIL ipt_port (not signed off): 28 passed; failed: record
+
+Setup passes by 3.0 ps and hold by 9.7 ps, against 4.3 and 12.2 ps on the first budgets (L-25). The
+one SLVT gate adds no measurable share.
+
+The run with ``--record`` ended ``SIGNOFF PASS ipt_port: 28 passed`` with the same figures, and wrote
+the port's rows of ``runs/signoff.csv``.
