@@ -633,7 +633,10 @@ alone; at 14 ps the route table's hold buffers crowded the rows near its left-ed
 The top keeps the most, because its trees are about 800 ps deep and its hold went from -0.6 ps at
 global route to -25.6 ps extracted (run L-07). Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars
 with the other fractional-drive cells. ``scan_en`` and ``test_mode`` are released for hold repair, so
-the shift paths from each flip-flop's output to the next scan input are repaired too.
+the shift paths from each flip-flop's output to the next scan input are repaired too. At the top the
+flow alone drops hold checks from those two ports, since sign-off holds them constant in each mode,
+and hold repair on the tree of L-32 spent 2,150 iterations on one row-bus register's scan-enable pin
+at -95 ps and then stalled on the global routes.
 
 Routing
 -------

@@ -9,6 +9,14 @@ set utilization_target 0.54
 # from -0.6 to -25.6 ps on the AXI registers and on scan hops near them (run L-07).
 set hold_margin 30
 
+# Leave the test controls' own hold to the tester
+# The repairs release scan_en and test_mode so that shift paths into the scan inputs are repaired,
+# which also times hold from the scan_en pin, with no minimum budget, to every scan-enable pin. Sign-off
+# holds both controls constant in each mode and never times that hold, and the hold repair spent 2,150
+# iterations after the tree and stalled on the global routes at -95 and -78 ps on one row-bus
+# register's SE pin (run L-32). The flow alone therefore drops hold checks from both ports.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
 # Setup margin of the tile's repairs at global route, in ps
 # From the global-route estimate to extraction, port 3's link credit outputs lost 51 ps (+20.3 to -31.2):
 # 34 ps on their 240 um of M7 repeaters and 17 ps in the clock, whose delay chain to the top's registers
