@@ -627,11 +627,13 @@ port-register delays, so they start from the means that those steps leave.
 
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
 at the registers. Setup is then repaired at SS and hold at SS and FF together, with a hold margin of
-14 ps in the port, 8 ps in the route table and 30 ps at the top. The port keeps more than the route
+14 ps in the port, 8 ps in the route table and 10 ps at the top. The port keeps more than the route
 table, because flat timing sees hold inside a partition a few picoseconds worse than the partition
 alone; at 14 ps the route table's hold buffers crowded the rows near its left-edge pins (run L-06).
-The top keeps the most, because its trees are about 800 ps deep and its hold went from -0.6 ps at
-global route to -25.6 ps extracted (run L-07). Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars
+The top's hold went from -0.6 ps at global route to -25.6 ps extracted (run L-07), before the ECO
+stage existed, and it kept 30 ps until L-32, whose repair on the global routes then added 330 buffers
+in 20 minutes and stood still at +9.2 ps on one scan input. Its ECO stage repairs hold on the
+extracted parasitics, so the earlier repairs keep 10 ps. Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars
 with the other fractional-drive cells. ``scan_en`` and ``test_mode`` are released for hold repair, so
 the shift paths from each flip-flop's output to the next scan input are repaired too. At the top the
 flow alone drops hold checks from those two ports, since sign-off holds them constant in each mode,

@@ -6,8 +6,11 @@ set utilization_target 0.54
 
 # Hold margin of the tile's repairs, in ps, in place of the common one
 # The tile's trees are about 800 ps deep, and from the global-route estimate to extraction its hold went
-# from -0.6 to -25.6 ps on the AXI registers and on scan hops near them (run L-07).
-set hold_margin 30
+# from -0.6 to -25.6 ps on the AXI registers and on scan hops near them (run L-07), before the ECO stage
+# existed. The ECO stage now repairs hold on the extracted parasitics, so the earlier repairs keep
+# 10 ps. At 30 ps the repair on the global routes of L-32 added 330 buffers in 20 minutes and stood at
+# +9.2 ps on one row-bus scan input for the last 100 iterations.
+set hold_margin 10
 
 # Leave the test controls' own hold to the tester
 # The repairs release scan_en and test_mode so that shift paths into the scan inputs are repaired,
