@@ -7,6 +7,16 @@ set eco_route_iterations 10
 set eco_setup_margin 10
 set eco_hold_margin 10
 
+# Give the global router the top's range before its incremental routes start
+# The stage sets M2 to M8, with M8 at no capacity, ahead of the end of the incremental routes, and
+# FastRoute aborted in layer assignment when the range changed between their start and end (L-32).
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+
 proc level_eco_edits {} {
   set block [ord::get_db_block]
   set nets [dict create]

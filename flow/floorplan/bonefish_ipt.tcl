@@ -469,9 +469,11 @@ proc balance_port_registers {estimate prefix} {
         set best [nearest_leaf $iterm $leaves $taken $port_pins $arrival $mean $lead $time $floor]
       }
       if {$best ne ""} {
-        lappend ::balance_nets [[$iterm getNet] getName] [$best getName]
+        set old_net [$iterm getNet]
+        lappend ::balance_nets [$old_net getName] [$best getName]
         $iterm disconnect
         $iterm connect $best
+        drop_unloaded_split $old_net
         dict incr taken [$best getName]
         incr moved
         continue
@@ -547,6 +549,7 @@ proc balance_port_registers {estimate prefix} {
         continue
       }
       lappend ::balance_nets [$net getName] [$upper getName]
+      drop_unloaded_split $net
       dict incr taken [$upper getName]
       incr hoisted
     }
@@ -634,6 +637,21 @@ proc nearest_leaf {iterm leaves taken port_pins arrival mean lead time floor} {
     }
   }
   return $best
+}
+
+# Remove a clock buffer whose last load moved away
+# The detailed router stops on a driver whose net has no global route (DRT-0222), as two split buffers
+# left so did on L-32's global routes.
+proc drop_unloaded_split {net} {
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} return
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} return
+  set split [$driver getInst]
+  foreach iterm [$split getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $split
+  odb::dbNet_destroy $net
 }
 
 # Latest late clock arrival over register clock pins given by timer name, in ps

@@ -27,6 +27,8 @@ below). The figures come from these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
+| L-31 | `ipt_port` | feafca3 | rebuilt from synthesis on the revised budgets, the link gate swapped to SLVT by the ECO stage, GDS and a whole sign-off run, 28 checks passed with only `record` failed on three new bench figures; the run with `--record` ended SIGNOFF PASS, setup +3.0 ps, hold +9.7 ps (`runs/port_layout.rst`) |
+| L-30 | `ipt_rtab` | c15c645 | rebuilt from synthesis on a new machine, GDS and a whole sign-off run, SIGNOFF PASS, 29 checks passed, every figure as L-28 (`runs/rtab_layout.rst`) |
 | L-29 | `ipt_port` | 0ab0a07 | on the revised budgets, routed clean, ECO stage; -26.6 ps setup at one clock-gate enable in the flow's extraction, no sign-off run (`runs/port_layout.rst`) |
 | L-28 | `ipt_rtab` | ae8764c | on the revised budgets, GDS and a whole sign-off run, 28 checks passed, `record` failed on three new bench figures; the run with `--record` ended SIGNOFF PASS (`runs/rtab_layout.rst`) |
 | L-27 | `bonefish_ipt` | c90322e | on the L-25 and L-26 views, GDS, whole sign-off run, SIGNOFF FAIL with 22 checks passed: port skew 63.9 ps, clock slew 76.4 ps at TT, 30 nets on M8; flat timing -18.0 ps setup, +8.9 ps hold; own checks pass (`runs/top_layout.rst`) |
@@ -65,9 +67,7 @@ Closed:
 
 Open:
 - Flat timing misses setup by 16.7 ps on port 3's link inputs (L-27 tile and L-25 port with the L-28
-  route table). The port and the tile have not been built on the revised values, and flat timing
-  must be run again on them. The stages do not list `flow/budgets.tcl` among their inputs, although
-  the partitions' constraints source it, so a change of budgets alone starts no rebuild.
+  route table).
 - The tile misses port skew (63.9 ps at SS against 50, the congestion registers at the top of the arm
   and the register-bus requests late after routing), clock slew at TT (76.4 ps against 60 at 6
   pins) and the top layer (30 nets with short M8 pieces). The ECO stage now reroutes the M8 nets and
@@ -100,8 +100,9 @@ power-up value (L-24).
 |---|---|---|---|
 | Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +35.8 ps on the first budgets, +23.0 ps on the revised ones | L-26, L-28 |
 | Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +7.8 ps, +7.9 ps | L-26, L-28 |
-| Setup at SS, port partition | 0 ps | +4.3 ps in sign-off, hold +12.2 ps at FF | L-25 |
-| Port register skew, port and route table | at most 50 ps | 31.4 ps, 20.8 ps | L-25, L-26 |
+| Setup at SS, port partition | 0 ps | +4.3 ps on the first budgets, +3.0 ps on the revised ones | L-25, L-31 |
+| Hold at SS and FF, port partition | 0 ps, with 10 ps uncertainty | +12.2 ps, +9.7 ps | L-25, L-31 |
+| Port register skew, port and route table | at most 50 ps | 34.7 ps, 21.8 ps | L-31, L-30 |
 | Setup and hold, tile | 0 ps | +24.5 ps setup, +16.3 ps hold | L-27 |
 | Port register skew, tile | at most 50 ps | 63.9 ps at SS (open) | L-27 |
 | Flat timing of the tile, setup and hold | 0 ps | -18.0 ps setup at SS (open), +8.9 ps hold at FF; -16.7 and +8.5 with the L-28 route table | L-27, L-28 |
