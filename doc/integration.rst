@@ -280,32 +280,32 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - SIGNOFF FAIL. Setup +24.5 ps and hold +16.3 ps pass, so do DRC, IR drop and the levels check.
-     - L-27
-   * - Nets above the tile's top layer
-     - 30 nets with short pieces on M8 (for example ``fbk_record[11]`` at 192.592, 53.476 um)
-     - L-27
+     - SIGNOFF OPEN. Setup +39.7 ps, hold +3.9 ps, clock slew, DRC, LVS, IR drop and the levels check
+       pass.
+     - L-32
+   * - Routing marker
+     - one M4 spacing marker between ``u_port0`` and ``net887`` at 192.49, 29.96 um
+     - L-32
    * - Port register skew
-     - 63.9 ps at SS and 50.5 ps at TT against 50, 21 of 832 port registers late at SS, worst in
-       ``u_cong_dist``
-     - L-27
-   * - Clock slew
-     - 76.4 ps at TT against 60, on 6 of 1,187 clock pins (``cfg_req[0]``)
-     - L-27
+     - 59.0 ps at SS, 54.5 ps at TT and 51.6 ps at FF against 50, 17 of 833 port registers late at
+       SS, worst the row-bus 0 destination registers
+     - L-32
    * - Rate goals
      - 127.77 Gb/s against 128, 2.004 cycles a decision against 2
-     - ``workload``, L-25 to L-27
+     - ``workload``, L-30 to L-32
    * - Flat timing
-     - not run on the L-25 to L-27 views. On the L-15 views (L-18) it read -107.9 ps inside a port and
-       -35.2 and -36.1 ps through port 3's link inputs and the route table's register bus. The budgets
-       have not been revised.
-     - L-18
+     - setup -17.6 ps at SS on port 3's link inputs, hold -3.7 ps and -0.6 ps at FF on the row-bus
+       outputs of ports 2 and 1
+     - L-32
+   * - Clock arrival at the partition boundaries
+     - 48.2 ps at FF against 30, the route table's registers late against ports 2 and 3 and the top
+     - L-32
    * - Port setup margin
-     - +4.3 ps at SS, hold +12.2 ps at FF
-     - L-25
+     - +3.0 ps at SS, hold +9.7 ps at FF
+     - L-31
    * - IR-drop sum
-     - not summed by the own check on L-27
-     - L-27
+     - 1.888% on VDD against 2.5%
+     - L-32
    * - Row bus after a one-cycle core reset
      - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
        before the ports

@@ -328,3 +328,105 @@ the rebudget only.
 
 The route table's inputs gained 90 to 159 ps of setup and kept at least 39 ps of hold. Port 3's link
 inputs are the one boundary left, and the port's revised budget is meant for them.
+
+L-32 (flow of commit c6b9c79, on the revised views)
+---------------------------------------------------
+
+The tile was built from synthesis on the L-31 port and L-30 route table views, both on the revised
+budgets. Trials on its tree database found the cause of L-27's port skew. The tree stage balanced the
+registers next to a port against their own mean, which lay about 40 ps after the mean of every register
+that sign-off takes, and each split clock buffer hung below its leaf driver at the far end of a long
+wire. On that database the split buffers' congestion, register-bus and row-bus registers clocked 45 to
+54 ps after sign-off's mean. The flow now balances against sign-off's mean and set of port registers,
+feeds each split buffer from its leaf driver's input, and moves a late gate or register one level up
+the tree where a trial on the placement estimate shows a gain. Three faults of these changes stopped
+earlier attempts and were fixed on the way: a buffer left without loads (DRT-0222), a layer range
+changed inside the ECO's incremental routes (a FastRoute abort) and a hold repair that stalled on a
+scan-enable pin, which sign-off never times. The top's hold margin before routing fell from 30 to
+10 ps, since the ECO stage now repairs hold on the extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-27
+     - L-32
+   * - Port skew at SS, TT, FF (ps)
+     - 63.9, 50.5, not recorded
+     - 59.0, 54.5, 51.6
+   * - Clock slew at TT (ps)
+     - 76.4
+     - 52.0
+   * - Nets with wire on M8
+     - 30
+     - 0 (20 before the ECO)
+   * - Setup, hold in sign-off (ps)
+     - +24.5, +16.3
+     - +39.7, +3.9
+   * - Hold buffers added after the tree
+     - not recorded
+     - 1,033
+
+The ECO's detailed router ended its 10 iterations with one M4 spacing marker between ``u_port0`` and
+``net887``. The whole sign-off run read:
+
+::
+
+   OPEN  clocks       port_skew/func/SS/clk: 0.059034 ns (at most 0.05), rb0_dest[1]$_SDFF_PN0_/CLK at 0.7036, mean 0.6446; 17 of 833 port registers over
+   OPEN  routing      rules/Metal_Spacing/M4: 1, inst:u_port0 and net887 at 192.486 29.964 um
+   PASS  slack        setup/func/SS 0.039722 ns; hold/func/SS 0.003884 ns; hold/func/FF 0.00489 ns
+   PASS  clocks       slew/func/TT 51.973 ps (at most 60), 0 of 1187 pins over
+   SIGNOFF OPEN bonefish_ipt (not signed off): 26 passed; open: routing, clocks, goals, record
+
+DRC, LVS, IR drop, electrical and levels pass. The row-bus 0 destination registers are the latest
+port registers. They sit on split buffers at the bottom-left corner, about 100 um from their leaf
+driver, and the global-route round found no on-time leaf near them.
+
+Flat timing (``make flat-timing`` on the three sign-off runs' netlists and parasitics) read:
+
+::
+
+   flat-timing: func  SS setup WNS     -17.6 ps
+   flat-timing: func  FF hold  WNS      -3.7 ps
+   flat-timing: u_port3  lnk_rx     setup    -17.6 hold     61.7
+   flat-timing: u_port2  rbo        setup    498.8 hold     -3.7
+   flat-timing: u_port1  rbo        setup    457.0 hold     -0.6
+
+The link path runs from the tile pin through 304 ps of repeaters to the buffer's write-data register
+inside port 3, which clocks behind the link gate 124 ps before the tile's mean. The tile side takes
+about 781 ps of the 714 that the revised budget leaves it, so the rebudget moved the miss to the other
+side of the boundary and did not remove it. The row-bus hold misses are new, and follow the top's
+lower hold margin. The project's own checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - SLVT share
+     - 1.52% top, 1.17% port, 0.49% route table, 1.15% tile
+     - 28%
+     - pass
+   * - Starting utilization
+     - port 53.37%, route table 52.65%
+     - 54% +- 2
+     - pass
+   * - Channels
+     - 10.82 um
+     - 12 um
+     - pass
+   * - IR sum
+     - 1.888% VDD, 1.484% VSS
+     - 2.5%
+     - pass
+   * - Clock arrival at the partition boundaries
+     - 48.2 ps at FF, 47.9 at SS
+     - 30 ps
+     - fail
+
+The boundary check failed where L-27 passed at 15.9 ps. The route table's registers clock about 45 ps
+after those of ports 2 and 3 and the top, because the partition clock pins were matched to the top's
+mean after the tree, and the moves on the global routes then changed it (review row CB-9). The scan
+shift simulation and the four-state check were not run on L-32.

@@ -8,7 +8,7 @@ bus toward the crossbar. The tile is built as a port partition (`ipt_port`, plac
 route-table partition (`ipt_rtab`, four replicas of a 256 x 128 table) and a top (`bonefish_ipt`)
 with the AXI4-Lite bridge, the congestion distribution and the row-bus stages.
 
-![Tile routed on the L-25 and L-26 partition views, run L-27](runs/img/bonefish_ipt_l27.png)
+![Tile routed on the L-31 and L-30 partition views, run L-32 (drawn by flow/scripts/image.py)](runs/img/bonefish_ipt_l32.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 design review in `doc/design_review.rst` and the notes for placing the tile in the switch in
@@ -16,17 +16,19 @@ design review in `doc/design_review.rst` and the notes for placing the tile in t
 
 ## Status
 
-The design is not signed off. Both partitions passed sign-off on the first budgets (port L-25,
-route table L-26), and the tile built on their views (L-27) passes setup, hold, slew, DRC, LVS, IR
-drop and the levels check but misses port skew, clock slew at TT and the top layer. Flat timing of
-L-27 missed setup by 18.0 ps, and the one rebudget in `flow/budgets.tcl` answers it. The route table
-rebuilt on it is signed off (L-28, SIGNOFF PASS with `--record`), and with it the scan hop and the route
-table's inputs pass flat timing; port 3's link inputs still miss by 16.7 ps until the port and the
-tile are built on the revised values. The port rebuilt on them (L-29) reads -26.6 ps setup at one clock-gate enable behind the link's valid input in the flow's extraction and has had no sign-off run, and the tile has not been built on the revised views. The workload misses its two rate goals by 0.2%. The RTL is frozen at commit 37e4f70 (see
-below). The figures come from these runs:
+The design is not signed off. Both partitions are signed off on the revised budgets of the one
+rebudget: the port (L-31, SIGNOFF PASS with `--record`, setup +3.0 ps, hold +9.7 ps) and the route
+table (L-30, SIGNOFF PASS, every figure as L-28). The tile built on their views (L-32) ends SIGNOFF
+OPEN with 26 checks passed. Its clock slew at TT (52.0 ps) and the M8 wires are fixed, setup (+39.7 ps),
+hold (+3.9 ps), DRC, LVS, IR drop and the levels check pass, and it misses port skew (59.0 ps at SS
+against 50) and keeps one M4 spacing marker from its ECO router. Flat timing of L-32 still misses
+setup by 17.6 ps on port 3's link inputs and hold by 3.7 ps on port 2's row-bus outputs, and the clock
+arrival at the partition boundaries fails at 48.2 ps. The workload misses its two rate goals by 0.2%.
+The RTL is frozen at commit 37e4f70 (see below). The figures come from commit c6b9c79 and these runs:
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
+| L-32 | `bonefish_ipt` | c6b9c79 | on the L-31 and L-30 views, GDS, whole sign-off run, SIGNOFF OPEN with 26 checks passed: port skew 59.0 ps, one M4 spacing marker; flat timing -17.6 ps setup, -3.7 ps hold; clock boundary check 48.2 ps (`runs/top_layout.rst`) |
 | L-31 | `ipt_port` | feafca3 | rebuilt from synthesis on the revised budgets, the link gate swapped to SLVT by the ECO stage, GDS and a whole sign-off run, 28 checks passed with only `record` failed on three new bench figures; the run with `--record` ended SIGNOFF PASS, setup +3.0 ps, hold +9.7 ps (`runs/port_layout.rst`) |
 | L-30 | `ipt_rtab` | c15c645 | rebuilt from synthesis on a new machine, GDS and a whole sign-off run, SIGNOFF PASS, 29 checks passed, every figure as L-28 (`runs/rtab_layout.rst`) |
 | L-29 | `ipt_port` | 0ab0a07 | on the revised budgets, routed clean, ECO stage; -26.6 ps setup at one clock-gate enable in the flow's extraction, no sign-off run (`runs/port_layout.rst`) |
@@ -55,31 +57,37 @@ Closed:
   each partition's clock pin delayed to the top's registers, hold repair at SS and FF, routing, fill,
   an ECO stage on the routed database, GDS and the partitions' final views. A scan shift simulation
   flushes every chain of a level's netlist (`make scan-shift-LEVEL`).
-- Both partitions signed off on the first budgets (L-25, L-26), and the tile's setup (+24.5 ps),
-  hold (+16.3 ps), scan-enable slew, DRC and IR drop (1.45%) pass on their views (L-27).
-- The project's own checks on L-27: SLVT share (3.85% worst), channels (10.82 um widest), the IR sum
-  (1.887% on VDD), the clock arrival at the partition boundaries (15.9 ps) and the starting
-  utilization (route table 52.65%, port 53.36%) pass.
+- Both partitions signed off on the revised budgets (port L-31, route table L-30), and the tile's
+  setup (+39.7 ps), hold (+3.9 ps), clock slew (52.0 ps at TT), DRC, LVS, IR drop (1.45%) and the top
+  layer (no wire on M8) pass on their views (L-32).
+- The project's own checks on L-32: SLVT share (1.52% worst), channels (10.82 um widest), the IR sum
+  (1.888% on VDD) and the starting utilization (route table 52.65%, port 53.37%) pass.
+- Every stage after synthesis hashes the budget values of `flow/budgets.tcl`, so a rebudget starts a
+  rebuild, and each level's ECO edits stand in `flow/eco/LEVEL.tcl`.
 - The one rebudget from flat timing (06545a5): the port's link inputs take 30 ps more at every site,
   and the route table's inputs credit 50 ps of hold to the far side.
 - Hand-off: `make handoff` copies and checks the views with a manifest, and `doc/integration.rst`
   gives the outline, pins, clocks, resets, scan, power and open items.
 
 Open:
-- Flat timing misses setup by 16.7 ps on port 3's link inputs (L-27 tile and L-25 port with the L-28
-  route table).
-- The tile misses port skew (63.9 ps at SS against 50, the congestion registers at the top of the arm
-  and the register-bus requests late after routing), clock slew at TT (76.4 ps against 60 at 6
-  pins) and the top layer (30 nets with short M8 pieces). The ECO stage now reroutes the M8 nets and
-  looks for on-time leaves near late port registers. On the L-27 database it found none, because the
-  whole top of the arm clocks late after routing, so that branch must be built earlier in the tree
-  stage. No sign-off has measured the ECO.
+- Flat timing of L-32 misses setup by 17.6 ps on port 3's link inputs, whose write-data registers
+  clock 124 ps before the tile's mean behind the link gate while the tile side takes about 781 ps of
+  the 714 budgeted, and hold by 3.7 and 0.6 ps on the row-bus outputs of ports 2 and 1. The one
+  rebudget has been spent.
+- The tile misses port skew (59.0 ps at SS against 50), because the row-bus 0 destination registers sit
+  on split buffers about 100 um from their leaf driver and clock late after routing. Its ECO router
+  left one M4 spacing marker next to port 0.
+- The clock arrival at the partition boundaries fails at 48.2 ps against 30 on L-32 (15.9 ps on L-27),
+  because the partition clock pins are matched before the moves on the global routes shift the top's
+  mean (review row CB-9).
+- The scan shift simulation and the four-state check were not run on L-32's netlists.
 - The workload misses two locked goals: 127.77 Gb/s against 128 and 2.004 cycles a decision against
   2, with 9 row-bus cycles lost in the window while a flit could be sent. A fourth attempt, a
   ready-first fill, reached 127.87 and was withdrawn after its review showed that a VC could starve
   (`runs/workload_rate.rst`, `signoff/pending`).
 - The reviews left RV-1 to RV-7, RV-10, RV-11, RV-13 to RV-15, RV-18, RV-19, RV-21, RV-24 to RV-26,
-  RV-29, RV-30, RV-32, FR-4, PR-2 and PR-3 open or partly fixed (`doc/design_review.rst`). The tile's
+  RV-29, RV-30, RV-32, FR-4, PR-2, PR-3, CB-3, CB-4, CB-9 and CB-12 to CB-14 open or partly fixed
+  (`doc/design_review.rst`). The tile's
   setup and slew margins are blanket values.
 - The port is about 1.6 times its estimate of 24,000 cells, so the tile is 406.51 x 312.66 um.
 - A one-cycle core reset can leave a cut packet on the row bus, because the row-bus stages take the
@@ -103,20 +111,22 @@ power-up value (L-24).
 | Setup at SS, port partition | 0 ps | +4.3 ps on the first budgets, +3.0 ps on the revised ones | L-25, L-31 |
 | Hold at SS and FF, port partition | 0 ps, with 10 ps uncertainty | +12.2 ps, +9.7 ps | L-25, L-31 |
 | Port register skew, port and route table | at most 50 ps | 34.7 ps, 21.8 ps | L-31, L-30 |
-| Setup and hold, tile | 0 ps | +24.5 ps setup, +16.3 ps hold | L-27 |
-| Port register skew, tile | at most 50 ps | 63.9 ps at SS (open) | L-27 |
-| Flat timing of the tile, setup and hold | 0 ps | -18.0 ps setup at SS (open), +8.9 ps hold at FF; -16.7 and +8.5 with the L-28 route table | L-27, L-28 |
+| Setup and hold, tile | 0 ps | +39.7 ps setup, +3.9 ps hold | L-32 |
+| Port register skew, tile | at most 50 ps | 59.0 ps at SS (open) | L-32 |
+| Clock slew at TT, tile | at most 60 ps | 52.0 ps | L-32 |
+| Flat timing of the tile, setup and hold | 0 ps | -17.6 ps setup at SS, -3.7 ps hold at FF (open) | L-32 |
+| Clock arrival at the partition boundaries | within 30 ps | 48.2 ps at FF (open) | own check on L-32 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 127.77 Gb/s (open) | `workload` |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.004 (open) | `workload` |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | `workload` |
 | Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run |
-| Starting utilization of each partition | 54% | 52.65% route table, 53.36% port | own check, L-27 and the port's rebuilt floorplan |
-| Channels between partitions | at most 12 um | 10.82 um widest | own check on L-27 |
-| Routing layers | M6 partitions, M7 top | M2 to M6 in the partitions; 30 tile nets with short M8 pieces (open) | L-25 to L-27 |
-| SLVT share | at most 28% | 3.85% top, 1.09% port, 0.37% route table, 1.19% over the tile | own check on L-27 |
-| Static IR drop | 2.0% top, 0.5% a partition, 2.5% a rail summed | top 1.448%, port 0.438%, route table 0.146%; VDD sum 1.887% | L-25 to L-27 |
-| Outline | tile 130,000 um2, port 13,500, route table 8,300 | 127,100, 13,056, 8,088 um2 | L-25 to L-27 |
-| Cells as placed | about 125,000 | 181,411 in the tile's final netlist | L-27 |
+| Starting utilization of each partition | 54% | 52.65% route table, 53.37% port | own check on L-32 |
+| Channels between partitions | at most 12 um | 10.82 um widest | own check on L-32 |
+| Routing layers | M6 partitions, M7 top | M2 to M6 in the partitions, M2 to M7 at the top; one M4 spacing marker at the top (open) | L-30 to L-32 |
+| SLVT share | at most 28% | 1.52% top, 1.17% port, 0.49% route table, 1.15% over the tile | own check on L-32 |
+| Static IR drop | 2.0% top, 0.5% a partition, 2.5% a rail summed | top 1.45%, port 0.438%; VDD sum 1.888% | L-30 to L-32 |
+| Outline | tile 130,000 um2, port 13,500, route table 8,300 | 127,100, 13,056, 8,088 um2 | L-30 to L-32 |
+| Cells as placed | about 125,000 | 179,853 in the tile's final netlists | L-32 |
 
 ## Building
 
