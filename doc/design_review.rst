@@ -940,7 +940,8 @@ the tile was built on them.
      - Moves on the global routes shift the top's mean after the partition and ``axi_clk`` chains were
        matched to it.
      - weakness
-     - Open. The clock check at the partition boundaries measures the result.
+     - Open, and it held. On L-32 the clock check at the partition boundaries read 48.2 ps at FF
+       against 30, with the route table late against ports 2 and 3 and the top.
      - ``check-clock-boundary``
    * - CB-10
      - The top's ECO routed with M2 to M7, where the global router takes M7 as blocked over every
@@ -953,14 +954,17 @@ the tile was built on them.
      - At a 25 ps gain the swap would leave the L-29 enable at about -1.6 ps, and hold repair after the
        swap is not judged against it again.
      - weakness
-     - On the tree stage's estimate the swap gained 43 ps, since the SLVT gate's setup falls faster with
-       slew. The final extraction and sign-off show the result.
+     - On the tree stage's estimate the swap gained 43 ps and on the routed database 29 ps. After the
+       ECO's repair the enable was not among the worst endpoints, and sign-off of L-31 passed setup by
+       3.0 ps.
      - final stage log, sign-off ``timing``
    * - CB-12
      - The SLVT gate's clock output is faster, so the link registers clock earlier and the link data
        inputs lose as much setup.
      - weakness
-     - Open. Sign-off's setup and port skew on the port show it.
+     - Held. The capture setup behind the gate went from -28.8 to -40.9 ps on the routed database, and
+       the ECO's repair recovered it. Sign-off of L-31 read 34.7 ps of port skew. A buffer ahead of the
+       gate would also have cost the launch paths 3 ps and the link hold 5 ps, so it was not added.
      - sign-off ``timing``, ``clocks``
    * - CB-13
      - The top's registers that drive partition pins are not port registers of the top, so a late one is
