@@ -38,12 +38,26 @@ ci: bench-check flow-ci early-check floorplan-check floorplan-check-case floorpl
 
 # Release build and sign-off
 # Every level is rebuilt to GDS, the top on the partitions' final abstracts, and the command runs whole
-# at each level, partitions first. A level that fails does not stop the others, and the target fails
-# at the end.
+# at each level. The partitions' sign-off runs beside the top's build, with fewer jobs each, so that
+# the three together stay within the machine's cores. A level that fails does not stop the others, and
+# the target fails at the end.
 SIGNOFF_LEVELS := ipt_port ipt_rtab bonefish_ipt
-signoff-build:
-	$(MAKE) ABSTRACT_STAGE=6_final gds-ipt_port gds-ipt_rtab abstract-ipt_port abstract-ipt_rtab
+SIGNOFF_PARTITION_JOBS ?= 3
+.PHONY: signoff-partitions signoff-tile signoff-overlap $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
+signoff-partitions:
+	$(MAKE) -j 2 --output-sync=target ABSTRACT_STAGE=6_final gds-ipt_port gds-ipt_rtab abstract-ipt_port abstract-ipt_rtab
+
+signoff-tile:
 	$(MAKE) ABSTRACT_STAGE=6_final gds-bonefish_ipt
+
+signoff-build: signoff-partitions
+	$(MAKE) signoff-tile
+
+signoff-run-ipt_port signoff-run-ipt_rtab:
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(SIGNOFF_PARTITION_JOBS)
+
+signoff-run-bonefish_ipt:
+	signoff run signoff/bonefish_ipt.toml -j $(SIGNOFF_JOBS)
 
 signoff-runs:
 	status=0; \
@@ -53,9 +67,13 @@ signoff-runs:
 	done; \
 	exit $$status
 
-signoff: signoff-build
+signoff-overlap:
+	$(MAKE) -k -j 3 --output-sync=target signoff-tile signoff-run-ipt_port signoff-run-ipt_rtab
+
+signoff: signoff-partitions
 	status=0; \
-	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) signoff-overlap || status=1; \
+	$(MAKE) signoff-run-bonefish_ipt || status=1; \
 	$(MAKE) ABSTRACT_STAGE=6_final own-checks || status=1; \
 	exit $$status
 

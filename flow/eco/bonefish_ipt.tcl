@@ -2,8 +2,9 @@
 
 # Route iterations and margins
 # The tile's ECO routes again every signal net that reached M8, and clocks late port registers earlier
-# by their extracted arrivals. Extraction is close to sign-off, so its margins are small.
-set eco_route_iterations 10
+# by their extracted arrivals. Extraction is close to sign-off, so its margins are small. After 10
+# iterations the router left one M4 spacing marker on L-32, so it gets 20.
+set eco_route_iterations 20
 set eco_setup_margin 10
 set eco_hold_margin 10
 
@@ -42,9 +43,115 @@ proc level_eco_edits {} {
 
   # Clock late port registers earlier, on the extracted arrivals
   set ::balance_nets {}
+  refeed_late_drivers
   balance_port_registers {} {}
   foreach name $::balance_nets {
     dict set nets $name 1
   }
   return [dict keys $nets]
+}
+
+# Feed late clock leaves from an earlier point of the ungated tree
+# Row-bus 0's destination registers stand at the bottom-left corner on split buffers fed over about
+# 100 um from their level-4 buffer, and after routing they clocked 53 to 59 ps after sign-off's mean
+# (run L-32), where the tree stage's estimate had them within 34 ps. No on-time leaf lies within 40 um
+# of them, and neither resizing the split buffers nor their parents moved them by more than 1 ps (trial
+# on L-32's routed tile). The ungated clock nets there are the tree builder's delay chains, 120 to
+# 260 ps earlier. So a buffer whose port registers all clock more than 40 ps after the mean takes its
+# input from the latest ungated clock net within 40 um that is at least 20 ps early enough, through
+# BUFx4 delay buffers beside it, added one at a time until its input arrives within 5 ps of the time
+# that puts its latest port register 10 ps after the mean. No port register below it may then clock
+# more than 25 ps ahead of the mean. Arrivals are read once from the extracted parasitics, and each
+# chain is timed from its tap, whose net is then unextracted and so reads up to a few ps early.
+proc refeed_late_drivers {} {
+  set block [ord::get_db_block]
+  lassign [signoff_arrivals] mean arrival pins
+  set port_pins [port_clock_pins $pins]
+
+  # Ungated clock buffers, by a walk down from the clock port through buffers only
+  # The partitions' clock-pin chains are left out, since their delay matches the partitions to the top.
+  set taps {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match *_clk_delay_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [get_property [get_pins [timer_name [$inst getName]]/Y] arrival_max_rise]]
+      lappend nets [$output getNet]
+    }
+  }
+
+  # Drivers of late ungated port registers, with their port registers' offsets from the mean
+  set drivers [dict create]
+  dict for {name pin} $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[behind_gate $iterm]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend drivers [[$driver getInst] getName] [expr {[dict get $arrival $name] - $mean}]
+  }
+  set fed 0
+  set delays 0
+  dict for {driver_name offsets} $drivers {
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    if {$earliest <= 40.0} continue
+    set inst [$block findInst $driver_name]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set shift [expr {$latest - 10.0}]
+    if {$earliest - $shift < -25.0} continue
+    set input_pin [get_pins [timer_name $driver_name]/A]
+    set need [expr {[get_property $input_pin arrival_max_rise] - $shift}]
+    lassign [$inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set best ""
+    set best_time -inf
+    foreach tap $taps {
+      lassign $tap tap_inst tap_x tap_y time
+      if {$tap_inst eq $inst || abs($tap_x - $x) + abs($tap_y - $y) > 40.0} continue
+      if {$time <= $need - 20.0 && $time > $best_time} {
+        set best $tap_inst
+        set best_time $time
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Clock: no tap for %s, %d port registers from %+.1f to %+.1f ps" $driver_name \
+        [llength $offsets] $earliest $latest]
+      continue
+    }
+    set input [$inst findITerm A]
+    set old_net [$input getNet]
+    set tap_net [[$best findITerm Y] getNet]
+    $input disconnect
+    $input connect $tap_net
+    lappend ::balance_nets [$old_net getName] [$tap_net getName]
+    drop_unloaded_split $old_net
+    set count 0
+    while {[get_property $input_pin arrival_max_rise] < $need - 5.0 && $count < 12} {
+      set net_name eco_refeed_net_${fed}_$count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $input_pin -location [list $x $y] \
+        -buffer_name eco_refeed_${fed}_$count -net_name $net_name
+      incr count
+    }
+    lappend ::balance_nets [[$input getNet] getName]
+    foreach net [$block getNets] {
+      if {[string match eco_refeed_net_${fed}_* [$net getName]]} {
+        lappend ::balance_nets [$net getName]
+      }
+    }
+    puts [format "Clock: %s fed from %s (%.1f ps) through %d buffers, input at %.1f ps against %.1f, %d port registers from %+.1f to %+.1f ps" \
+      $driver_name [$best getName] $best_time $count [get_property $input_pin arrival_max_rise] $need \
+      [llength $offsets] $earliest $latest]
+    incr fed
+    incr delays $count
+  }
+  puts "Clock: $fed late drivers fed from earlier taps through $delays delay buffers"
 }
