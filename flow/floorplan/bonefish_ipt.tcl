@@ -20,6 +20,15 @@ set hold_margin 10
 # register's SE pin (run L-32). The flow alone therefore drops hold checks from both ports.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
+# Aim of the route table's clock pin against the top's mean, in ps
+# The tree stage matches each partition's registers to the top's mean on the placement estimate. On
+# L-32 it put the route table 4.7 ps ahead of the top, and after routing the route table's boundary
+# registers clocked 47.9 ps (SS) and 48.2 ps (FF) after the top's registers across its boundary and 35
+# to 44 ps after those of ports 2 and 3, against 30 allowed, while the registers of ports 0 and 1 on
+# its crossings clocked 15 to 22 ps before it. 30 ps earlier puts every side within 18 ps at both corners
+# by those figures. The ports keep the top's mean.
+set partition_clock_offset [dict create u_rtab -30.0]
+
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only
 # at the top's own cell pins, and a partition's pin in its timing view has none, so on L-32 the top

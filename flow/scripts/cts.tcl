@@ -277,6 +277,8 @@ proc mean_register_arrival {clock_name} {
 # Delay each partition's clock pin to the top's registers
 # The tree is balanced to the partitions' greatest insertion delay, so their registers would clock ahead
 # of the top's by the difference to their mean, and the port budgets count from the mean at each level.
+# A level may set partition_clock_offset, a dict from instance to ps, to aim a partition earlier or
+# later than the top's mean.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni $partitions} continue
@@ -286,8 +288,12 @@ foreach inst [$block getInsts] {
   set clock_pin [get_pins [$inst getName]/clk]
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set location [list [expr {[ord::dbu_to_microns $pin_x] - 2.0}] [ord::dbu_to_microns $pin_y]]
+  set offset 0.0
+  if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset [$inst getName]]} {
+    set offset [dict get $partition_clock_offset [$inst getName]]
+  }
   for {set step 0} {$step < 50} {incr step} {
-    set top_arrival [mean_register_arrival clk]
+    set top_arrival [expr {[mean_register_arrival clk] + $offset}]
     set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
     if {$top_arrival - $inside_arrival < 10.0} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
