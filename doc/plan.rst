@@ -625,6 +625,14 @@ puts a chain of ``BUFx4`` at the ``axi_clk`` pin until the mean arrival at the `
 within 10 ps of the mean at the ``clk`` registers. Both matchings follow the leaf moves, splits and
 port-register delays, so they start from the means that those steps leave.
 
+The route table's clock pin is aimed 30 ps before the top's mean instead. On L-32 the tree stage put it
+4.7 ps ahead of the top on the placement estimate, and after routing its boundary registers clocked
+47.9 ps (SS) and 48.2 ps (FF) after the top's registers across its boundary, and up to 44 ps after
+those of ports 2 and 3, against the 30 ps that the boundary check allows, while the registers of ports
+0 and 1 on its crossings clocked 15 to 22 ps before it. By those figures 30 ps earlier puts every side
+within 18 ps at both corners. The offset is a measured correction of the tree stage's estimate, not a
+model of it, and a later tree may need another.
+
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
 at the registers. Setup is then repaired at SS and hold at SS and FF together, with a hold margin of
 14 ps in the port, 8 ps in the route table and 10 ps at the top. The port keeps more than the route
@@ -639,6 +647,12 @@ the shift paths from each flip-flop's output to the next scan input are repaired
 flow alone drops hold checks from those two ports, since sign-off holds them constant in each mode,
 and hold repair on the tree of L-32 spent 2,150 iterations on one row-bus register's scan-enable pin
 at -95 ps and then stalled on the global routes.
+
+At the top the registers that capture a partition output get 30 ps of hold uncertainty in the flow,
+20 ps over the SDC's. The port's timing view gave its row-bus outputs a clock-to-output 13.5 ps longer
+at FF than the flat netlist did (port 2's ``rbo_tail`` on L-32), so the tile passed hold at +3.9 ps
+while flat timing read -3.7 ps on port 2's row-bus outputs and -0.6 ps on port 1's. Those paths have
+over 400 ps of setup slack.
 
 Routing
 -------
@@ -658,6 +672,13 @@ hold round, late port registers move again to on-time leaves by the tree stage's
 global routes, because registers that the placement estimate put within 25 ps of the mean came out
 up to 89 ps late after routing (run L-21). Early registers get no delay buffers there, since an
 estimate after inserting them on the global routes stopped with EST-0104.
+
+The top's design repairs hold every pin to 150 ps of slew, partition pins included, in the flow only;
+sign-off keeps the kit's 320 ps. The partitions were closed with a ``BUFx4`` driving each input, and
+a partition pin has no slew limit of its own in its timing view, so on L-32 the top left 1,012 of the
+1,571 partition input pins above 100 ps at SS and 406 above 200 ps, up to 542 ps on port 3's link
+inputs and 493 ps on its lookup responses. Flat timing read -17.6 ps on port 3's link inputs, 125 ps of
+it in the first buffer inside the port behind that slew, where the timing view gave +50.8 ps.
 
 The route table keeps a 15 ps setup margin at global route, because its entry outputs lost about
 11 ps to extraction (run L-24).
@@ -687,12 +708,24 @@ of its size, which needs 35 ps and keeps the footprint and wiring. Moving the ga
 bounded by the link inputs' hold, which had 9 ps on the tree stage's estimate.
 
 At the top the ECO takes up every signal net that the router put on M8 and routes it again, and moves
-late port registers to leaves by the tree stage's rule, judged on the extracted parasitics. It moves no
+late port registers to leaves by the tree stage's rule, judged on the extracted parasitics. Ahead of
+those moves, a clock buffer whose port registers all clock more than 40 ps after the mean takes its
+input from the latest ungated clock net whose driver stands within 40 um and that is at least 20 ps
+early enough, through ``BUFx4`` delay buffers beside it, added one at a time until its input arrives
+within 5 ps of the time that puts its latest port register 10 ps after the mean, and only where no
+port register below it then clocks more than 25 ps ahead. On L-32 the row-bus 0 destination registers,
+at the bottom-left corner on split buffers fed over about 100 um from their level-4 buffer, clocked
+53 to 59 ps after the mean, where the tree stage's estimate had them within 34 ps. No on-time leaf was
+within 40 um, resizing the split buffers or their parents moved them by at most 1 ps, and the only
+ungated nets nearby were the tree builder's delay chains, 120 to 260 ps earlier. A trial of the step on
+L-32's routed tile fed five buffers through 28 delay buffers and left the latest port register at
++35 ps; the tap's net is then unextracted, so the trial reads a few picoseconds early. It moves no
 pin up the tree there, because on the routed tile such a move takes up whole upper nets of the tree,
 and a trial on L-27 stood at 1,047 router markers after one iteration. The repairs of slew, setup and
 hold that follow are the partitions', with ``scan_en`` and ``test_mode`` released for hold. Its global
 routes take in M8 with no capacity, as the route stage's do, and the detailed router is then held to
-M7.
+M7. Its detailed router gets 20 iterations, since after 10 it left one M4 spacing marker
+on L-32.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7
