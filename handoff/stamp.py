@@ -19,7 +19,7 @@ def sha256(path):
 
 def git(*args):
     result = subprocess.run(["git", *args], capture_output=True, text=True)
-    return result.stdout.strip() if result.returncode == 0 else None
+    return result.stdout.rstrip("\n") if result.returncode == 0 else None
 
 
 parser = argparse.ArgumentParser()
