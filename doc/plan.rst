@@ -619,7 +619,7 @@ tree to match. That puts the top's registers about 80 ps after the mean arrival 
 partitions, while the port budgets count from the mean at each level. Each partition's abstract
 therefore records its registers' mean clock arrival from its clock pin
 (``abstract/NAME_ss_clock.txt``), and the top puts ``BUFx4`` cells ahead of each partition's clock pin
-until that mean is within 10 ps of the mean at the top's registers. ``axi_clk`` enters on its own pin, and its tree would reach the bridge's registers
+while each buffer brings that mean nearer the mean at the top's registers. ``axi_clk`` enters on its own pin, and its tree would reach the bridge's registers
 several hundred picoseconds before the ``clk`` registers that they exchange data with, so the flow
 puts a chain of ``BUFx4`` at the ``axi_clk`` pin until the mean arrival at the ``axi_clk`` registers is
 within 10 ps of the mean at the ``clk`` registers. Both matchings follow the leaf moves, splits and
@@ -630,7 +630,8 @@ The route table's clock pin is aimed 30 ps before the top's mean instead. On L-3
 47.9 ps (SS) and 48.2 ps (FF) after the top's registers across its boundary, and up to 44 ps after
 those of ports 2 and 3, against the 30 ps that the boundary check allows, while the registers of ports
 0 and 1 on its crossings clocked 15 to 22 ps before it. By those figures 30 ps earlier puts every side
-within 18 ps at both corners. The offset is a measured correction of the tree stage's estimate, not a
+within 18 ps at both corners. The chain's ``BUFx4`` steps are about 25 ps on the estimate, so the aim
+is met within about 13 ps, and a step is worth less at FF than at SS, where the error was the same. The offset is a measured correction of the tree stage's estimate, not a
 model of it, and a later tree may need another.
 
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
@@ -648,11 +649,13 @@ flow alone drops hold checks from those two ports, since sign-off holds them con
 and hold repair on the tree of L-32 spent 2,150 iterations on one row-bus register's scan-enable pin
 at -95 ps and then stalled on the global routes.
 
-At the top the registers that capture a partition output get 30 ps of hold uncertainty in the flow,
-20 ps over the SDC's. The port's timing view gave its row-bus outputs a clock-to-output 13.5 ps longer
-at FF than the flat netlist did (port 2's ``rbo_tail`` on L-32), so the tile passed hold at +3.9 ps
-while flat timing read -3.7 ps on port 2's row-bus outputs and -0.6 ps on port 1's. Those paths have
-over 400 ps of setup slack.
+At the top the port's timing view gave its row-bus outputs a clock-to-output 13.5 ps longer at FF
+than the flat netlist did (port 2's ``rbo_tail`` on L-32), so the tile passed hold at +3.9 ps while
+flat timing read -3.7 ps on port 2's row-bus outputs and -0.6 ps on port 1's. The top's ECO therefore
+puts a ``BUFx2`` ahead of the data pin of every register behind a partition output that has less than
+20 ps of hold slack and more than 100 ps of setup slack, up to three, until it has 20 ps. On L-32's
+routed tile that took seven registers and eight buffers. A hold uncertainty on those registers would
+have reached their scan inputs too, about 600 shift hops, where a 30 ps hold target stalled on L-32.
 
 Routing
 -------
@@ -709,17 +712,18 @@ bounded by the link inputs' hold, which had 9 ps on the tree stage's estimate.
 
 At the top the ECO takes up every signal net that the router put on M8 and routes it again, and moves
 late port registers to leaves by the tree stage's rule, judged on the extracted parasitics. Ahead of
-those moves, a clock buffer whose port registers all clock more than 40 ps after the mean takes its
-input from the latest ungated clock net whose driver stands within 40 um and that is at least 20 ps
-early enough, through ``BUFx4`` delay buffers beside it, added one at a time until its input arrives
+those moves, a clock buffer whose latest port register clocks more than 40 ps after the mean takes
+its input from the latest ungated clock net on ``clk`` whose driver stands within 40 um, that feeds no
+partition's clock-pin chain and that is at least 20 ps early enough, through ``BUFx4`` delay buffers beside it, added one at a time until its input arrives
 within 5 ps of the time that puts its latest port register 10 ps after the mean, and only where no
 port register below it then clocks more than 25 ps ahead. On L-32 the row-bus 0 destination registers,
 at the bottom-left corner on split buffers fed over about 100 um from their level-4 buffer, clocked
 53 to 59 ps after the mean, where the tree stage's estimate had them within 34 ps. No on-time leaf was
 within 40 um, resizing the split buffers or their parents moved them by at most 1 ps, and the only
 ungated nets nearby were the tree builder's delay chains, 120 to 260 ps earlier. A trial of the step on
-L-32's routed tile fed five buffers through 28 delay buffers and left the latest port register at
-+35 ps; the tap's net is then unextracted, so the trial reads a few picoseconds early. It moves no
+L-32's routed tile fed five buffers through 28 delay buffers, and their registers then read at most
++29 ps, with the latest port register elsewhere at +35 ps (the row-bus 3 registers). The tap's net is
+unextracted after the move, so the trial reads a few picoseconds early. It moves no
 pin up the tree there, because on the routed tile such a move takes up whole upper nets of the tree,
 and a trial on L-27 stood at 1,047 router markers after one iteration. The repairs of slew, setup and
 hold that follow are the partitions', with ``scan_en`` and ``test_mode`` released for hold. Its global

@@ -45,6 +45,7 @@ proc level_eco_edits {} {
   set ::balance_nets {}
   refeed_late_drivers
   balance_port_registers {} {}
+  pad_partition_capture_hold
   foreach name $::balance_nets {
     dict set nets $name 1
   }
@@ -57,12 +58,13 @@ proc level_eco_edits {} {
 # (run L-32), where the tree stage's estimate had them within 34 ps. No on-time leaf lies within 40 um
 # of them, and neither resizing the split buffers nor their parents moved them by more than 1 ps (trial
 # on L-32's routed tile). The ungated clock nets there are the tree builder's delay chains, 120 to
-# 260 ps earlier. So a buffer whose port registers all clock more than 40 ps after the mean takes its
+# 260 ps earlier. So a buffer whose latest port register clocks more than 40 ps after the mean takes its
 # input from the latest ungated clock net within 40 um that is at least 20 ps early enough, through
 # BUFx4 delay buffers beside it, added one at a time until its input arrives within 5 ps of the time
 # that puts its latest port register 10 ps after the mean. No port register below it may then clock
-# more than 25 ps ahead of the mean. Arrivals are read once from the extracted parasitics, and each
-# chain is timed from its tap, whose net is then unextracted and so reads up to a few ps early.
+# more than 25 ps ahead of the mean. A net that feeds a partition's clock-pin chain is no tap. Arrivals
+# are read once from the extracted parasitics, and each chain is timed from its tap, whose net is then
+# unextracted and so reads up to a few ps early.
 proc refeed_late_drivers {} {
   set block [ord::get_db_block]
   lassign [signoff_arrivals] mean arrival pins
@@ -81,10 +83,17 @@ proc refeed_late_drivers {} {
       if {![string match BUF* [[$inst getMaster] getName]] || [string match *_clk_delay_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} continue
+      set feeds_chain 0
+      foreach load [[$output getNet] getITerms] {
+        if {[string match *_clk_delay_* [[$load getInst] getName]]} {
+          set feeds_chain 1
+        }
+      }
+      lappend nets [$output getNet]
+      if {$feeds_chain} continue
       lassign [$inst getLocation] x y
       lappend taps [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
         [get_property [get_pins [timer_name [$inst getName]]/Y] arrival_max_rise]]
-      lappend nets [$output getNet]
     }
   }
 
@@ -102,7 +111,7 @@ proc refeed_late_drivers {} {
   dict for {driver_name offsets} $drivers {
     set latest [tcl::mathfunc::max {*}$offsets]
     set earliest [tcl::mathfunc::min {*}$offsets]
-    if {$earliest <= 40.0} continue
+    if {$latest <= 40.0} continue
     set inst [$block findInst $driver_name]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set shift [expr {$latest - 10.0}]
@@ -154,4 +163,54 @@ proc refeed_late_drivers {} {
     incr delays $count
   }
   puts "Clock: $fed late drivers fed from earlier taps through $delays delay buffers"
+}
+
+
+# Pad hold on the top registers that capture partition outputs
+# The port's timing view gave its row-bus outputs a clock-to-output 13.5 ps longer at FF than the flat
+# netlist did (port 2's rbo_tail on L-32), so the tile passed hold at +3.9 ps and flat timing read
+# -3.7 ps on port 2's row-bus outputs and -0.6 ps on port 1's. A register's data pin behind a partition
+# output with less than 20 ps of hold slack and more than 100 ps of setup slack gets a BUFx2 ahead of
+# it, up to three, until it has 20 ps. Only the data pins are padded, so the scan hops into these
+# registers keep the common margin.
+proc pad_partition_capture_hold {} {
+  set block [ord::get_db_block]
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [get_pins [timer_name [$inst getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  set padded 0
+  set buffers 0
+  foreach cell [sta::get_fanout -from $outputs -endpoints_only -flat -only_cells] {
+    set data_pin [get_pins -quiet [sta::get_full_name $cell]/D]
+    if {$data_pin eq ""} continue
+    set hold [get_property $data_pin slack_min]
+    if {$hold >= 20.0 || [get_property $data_pin slack_max] < 100.0} continue
+    set before $hold
+    set db_pin [sta::sta_to_db_pin $data_pin]
+    lassign [$db_pin getAvgXY] found x y
+    lappend ::balance_nets [[$db_pin getNet] getName]
+    set count 0
+    while {$hold < 20.0 && $count < 3} {
+      set name eco_hold_pad_${padded}_$count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $data_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      set hold [get_property $data_pin slack_min]
+      incr count
+    }
+    foreach net [$block getNets] {
+      if {[string match eco_hold_pad_${padded}_* [$net getName]]} {
+        lappend ::balance_nets [$net getName]
+      }
+    }
+    puts [format "Hold: %s padded by %d buffers, %.1f to %.1f ps" [sta::get_full_name $data_pin] $count $before $hold]
+    incr padded
+    incr buffers $count
+  }
+  puts "Hold: $padded capture registers of partition outputs padded with $buffers buffers"
 }

@@ -39,31 +39,6 @@ set partition_clock_offset [dict create u_rtab -30.0]
 # pin, partition pins among them. Sign-off keeps the kit's limit.
 set_max_transition 150 [current_design]
 
-# Hold margin on the top registers that capture partition outputs, in ps
-# The timing view of a port gave the row-bus outputs a clock-to-output 13.5 ps longer at FF than the
-# flat netlist did (u_port2 rbo_tail, run L-32), so the tile passed hold at +3.9 ps and flat timing
-# read -3.7 ps on port 2 and -0.6 ps on port 1. These capture registers get 30 ps of hold uncertainty
-# in the flow, 20 ps over the SDC's.
-proc partition_capture_clock_pins {} {
-  set outputs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend outputs [get_pins [timer_name [$inst getName]/[[$iterm getMTerm] getName]]]
-      }
-    }
-  }
-  set clock_pins {}
-  foreach cell [sta::get_fanout -from $outputs -endpoints_only -flat -only_cells] {
-    set pin [get_pins -quiet [sta::get_full_name $cell]/CLK]
-    if {$pin ne ""} {
-      lappend clock_pins $pin
-    }
-  }
-  return $clock_pins
-}
-
 # Setup margin of the tile's repairs at global route, in ps
 # From the global-route estimate to extraction, port 3's link credit outputs lost 51 ps (+20.3 to -31.2):
 # 34 ps on their 240 um of M7 repeaters and 17 ps in the clock, whose delay chain to the top's registers
@@ -893,5 +868,3 @@ proc level_before_detail_route {} {
 
 }
 
-# Apply the capture registers' hold margin, once every procedure above is defined
-set_clock_uncertainty -hold 30 [partition_capture_clock_pins]

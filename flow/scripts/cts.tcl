@@ -278,7 +278,7 @@ proc mean_register_arrival {clock_name} {
 # The tree is balanced to the partitions' greatest insertion delay, so their registers would clock ahead
 # of the top's by the difference to their mean, and the port budgets count from the mean at each level.
 # A level may set partition_clock_offset, a dict from instance to ps, to aim a partition earlier or
-# later than the top's mean.
+# later than the top's mean. Buffers go in while each brings the mean nearer the aim.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni $partitions} continue
@@ -292,15 +292,22 @@ foreach inst [$block getInsts] {
   if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset [$inst getName]]} {
     set offset [dict get $partition_clock_offset [$inst getName]]
   }
+  set stage_delay 20.0
+  set previous ""
   for {set step 0} {$step < 50} {incr step} {
     set top_arrival [expr {[mean_register_arrival clk] + $offset}]
     set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
-    if {$top_arrival - $inside_arrival < 10.0} break
+    if {$previous ne ""} {
+      set stage_delay [expr {$inside_arrival - $previous}]
+    }
+    set previous $inside_arrival
+    # Stop where one more buffer would land further from the aim
+    if {$top_arrival - $inside_arrival < $stage_delay / 2.0} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
       -buffer_name [$inst getName]_clk_delay_$step -net_name [$inst getName]_clk_delay_$step
     estimate_parasitics -placement
   }
-  puts [format "Clock: %d buffers put the registers of %s at %.1f ps against %.1f ps at the top" \
+  puts [format "Clock: %d buffers put the registers of %s at %.1f ps against an aim of %.1f ps" \
     $step [$inst getName] $inside_arrival $top_arrival]
 }
 
