@@ -984,3 +984,110 @@ the tile was built on them.
      - text fault
      - The plan now states them: 40 um, 10 ps and six a leaf for every move, four rounds in each stage.
      - none
+
+Review of the top's slew limit, hold pad, late-leaf feed and route-table clock aim
+--------------------------------------------------------------------------------
+
+The Clock trees and Routing sections added a 150 ps slew limit for the top's design repairs, a hold
+margin on the top registers behind partition outputs, an ECO step that feeds late clock leaves from
+earlier taps, and an aim for the route table's clock pin 30 ps before the top's mean. A reviewer with
+only the requirements and the changed plan looked for cases that break them. The first version set the
+hold margin as a 30 ps hold uncertainty on those registers and kept the chain's 10 ps stopping window.
+Rows marked fixed were changed in the flow and the plan before the next build. The others are judged
+by that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-16
+     - The route table stood 4.7 ps ahead of the top on L-32, and with the chain's 10 ps window it could
+       land 20 ps ahead of a 30 ps aim, which leaves it 33 ps after the top's registers.
+     - fault
+     - Fixed. Buffers now go in while each brings the mean nearer the aim, so the chain lands within
+       half a step (about 13 ps on the estimate) on either side.
+     - ``check-clock-boundary``
+   * - CB-17
+     - The L-32 error was the same at SS and FF, and a ``BUFx4`` step is worth less at FF, so the FF side
+       may stay near 30 ps.
+     - weakness
+     - Open. The aim is chosen at SS on the placement estimate. The next build's check at both corners
+       judges it.
+     - ``check-clock-boundary``
+   * - CB-18
+     - An earlier route table costs setup on the request and feedback hops from port 3 and hold on the
+       responses into ports 0 and 1.
+     - weakness
+     - Flat timing of L-32 read at least +508 ps setup on those requests, +415 ps on feedback and
+       +247 ps hold on the responses at every port, so 30 ps leaves them far from a miss. The next
+       flat run judges it.
+     - ``flat-timing``
+   * - CB-19
+     - A hold uncertainty on the capture registers reaches their scan inputs, about 600 shift hops,
+       where a 30 ps hold target stalled on L-32.
+     - fault
+     - Fixed. The ECO now pads only the data pins behind partition outputs with ``BUFx2`` cells, up to
+       20 ps of hold where setup has 100 ps to spare. On L-32's routed tile that took seven registers.
+     - ECO log, ``flat-timing``
+   * - CB-20
+     - No margin covers paths that end at partition inputs, including the route table's responses,
+       which the new aim launches earlier.
+     - weakness
+     - Open. Flat timing of L-32 read at least +18.8 ps hold at FF on every partition input group, and
+       +247 ps on the responses.
+     - ``flat-timing``
+   * - CB-21
+     - The row-bus flit bits come from SRAM read data, whose FF figures rest on typical-only Liberty, so
+       their hold is an estimate that no margin bounds.
+     - weakness
+     - Open, and stated with the other SRAM estimates in the integration notes.
+     - none
+   * - CB-22
+     - The ports were closed with a ``BUFx4`` at each input, and 150 ps at a pin still costs their first
+       buffer 25 to 35 ps, which port 3's link and lookup inputs may not have in flat timing.
+     - weakness
+     - Open. The ports keep their budgets, and flat timing of the next build judges the far site.
+     - ``flat-timing``
+   * - CB-23
+     - The slew round after the last hold repair must fix most partition inputs on paths with no setup
+       slack left, in the crowded channels.
+     - fault
+     - Does not hold for the flow, whose design repairs after placement, after the tree and twice on the
+       global routes all keep the 150 ps limit, so the last round starts near it.
+     - route stage log
+   * - CB-24
+     - If the ECO keeps only the kit's limit, a partition input that extraction puts at 250 ps passes.
+     - fault
+     - Does not hold for the flow, whose ECO reads the same floorplan file and repairs against 150 ps on
+       the extracted parasitics. The worst partition input slew goes in the run record.
+     - ECO log
+   * - CB-25
+     - The trial left the latest port register at +35 ps against the +10 ps aim.
+     - text fault
+     - The +35 ps register was a row-bus 3 register that the step does not touch. The fed registers read
+       at most +29 ps. The plan now says so.
+     - sign-off ``clocks``
+   * - CB-26
+     - A buffer qualified only when every port register below it was over 40 ps late, and other
+       registers below it move earlier unchecked, as do their scan successors.
+     - fault
+     - Fixed for the first part: the latest port register now qualifies a buffer, with no port register
+       allowed more than 25 ps ahead after the move. The other registers' paths, scan hops included,
+       go to the ECO's setup and hold repairs that follow.
+     - ECO log, sign-off ``timing``
+   * - CB-27
+     - A tap could be a net that feeds a partition's clock-pin chain or an ``axi_clk`` net.
+     - fault
+     - Fixed for the chains: a net that feeds one is no tap. The walk starts at the ``clk`` pin, so
+       ``axi_clk`` nets are never taps.
+     - ECO log
+   * - CB-28
+     - A cap of 20 router iterations rests on one marker, and the ECO now places more cells.
+     - weakness
+     - The router stops early when no marker is left, and a marker left fails sign-off's ``routing``.
+     - sign-off ``routing``
