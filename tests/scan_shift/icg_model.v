@@ -18,3 +18,27 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// Other threshold voltages
+// The port's ECO swaps a clock gate with a late enable to its SLVT twin.
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx1_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
