@@ -729,7 +729,10 @@ and a trial on L-27 stood at 1,047 router markers after one iteration. The repai
 hold that follow are the partitions', with ``scan_en`` and ``test_mode`` released for hold. Its global
 routes take in M8 with no capacity, as the route stage's do, and the detailed router is then held to
 M7. Its detailed router gets 20 iterations, since after 10 it left one M4 spacing marker
-on L-32.
+on L-32. The top has no halo on the partitions' side edges, and on L-35 the ECO's slew repair put two
+repeaters 0.14 um from port 1's right edge, whose pin wires then broke M4 and M6 spacing to the port's
+obstruction after all 20 iterations, as L-32's marker had at port 0. While the ECO legalizes its new
+and resized cells, it therefore blocks a strip 1.08 um wide along each side edge of every partition.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7

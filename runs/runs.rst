@@ -602,3 +602,47 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO
      - -
      - ``runs/port_layout.rst``
+   * - L-30
+     - ``ipt_rtab``
+     - c15c645
+     - rebuilt from synthesis on a new machine, GDS and whole sign-off run, SIGNOFF PASS, 29 checks passed
+     - +23.0, sign-off
+     - 0
+     - +7.9
+     - 0
+     - 0 router markers after the ECO
+     - 6,718 cells
+     - ``runs/rtab_layout.rst``
+   * - L-31
+     - ``ipt_port``
+     - feafca3
+     - on the revised budgets, SLVT swap of the link gate in the ECO, GDS and whole sign-off run; the run with ``--record`` ended SIGNOFF PASS
+     - +3.0, sign-off
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers after the ECO
+     - 41,508 cells
+     - ``runs/port_layout.rst``
+   * - L-32
+     - ``bonefish_ipt``
+     - c6b9c79
+     - on the L-31 and L-30 views, GDS and whole sign-off run, SIGNOFF OPEN with 26 checks passed, flat timing and the own checks
+     - +39.7, sign-off; -17.6 flat
+     - 0; -0.018 flat
+     - +3.9; -3.7 flat at FF
+     - 0
+     - 1 M4 marker after the ECO
+     - port skew 59.0 ps
+     - ``runs/top_layout.rst``
+   * - L-33, L-34, L-35
+     - all three
+     - 96b12e0
+     - ``make signoff`` from a clean checkout: port and route table repeat L-31 and L-30, SIGNOFF PASS; tile SIGNOFF FAIL on a stale pending row, 25 checks passed; flat timing and the own checks
+     - +26.3, sign-off; +4.4 flat
+     - 0
+     - +9.1; +6.9 flat at FF
+     - 0
+     - 1 M4 and 1 M6 marker after the ECO
+     - port skew 41.7 ps
+     - ``runs/top_layout.rst``

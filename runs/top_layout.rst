@@ -430,3 +430,77 @@ The boundary check failed where L-27 passed at 15.9 ps. The route table's regist
 after those of ports 2 and 3 and the top, because the partition clock pins were matched to the top's
 mean after the tree, and the moves on the global routes then changed it (review row CB-9). The scan
 shift simulation and the four-state check were not run on L-32.
+
+L-35 (flow of commit 96b12e0, every level from synthesis)
+----------------------------------------------------------
+
+The first run of ``make signoff`` from a clean checkout rebuilt all three levels. The partitions
+repeat L-31 and L-30 exactly (port setup +3.0 ps, hold +9.7 ps, route table +23.0 ps and +7.9 ps),
+and both end SIGNOFF PASS. Four changes to the top came from L-32's reports, after a review of the
+changed plan (CB-16 to CB-28 in ``doc/design_review.rst``):
+
+- The top's design repairs keep every pin to 150 ps of slew. A partition pin has no limit of its own
+  in its timing view, and L-32 left 406 partition inputs above 200 ps, up to 542 ps on port 3's link
+  inputs, which cost 125 ps in the port's first buffer in flat timing.
+- The ECO pads hold on data pins behind partition outputs to 20 ps, since the port's timing view
+  gives its row-bus outputs a clock-to-output 13.5 ps longer at FF than the flat netlist.
+- The ECO feeds a clock buffer whose latest port register is more than 40 ps late from an earlier
+  ungated tap through delay buffers.
+- The route table's clock pin is aimed 30 ps before the top's mean at the tree stage.
+
+A first clean run at 2895770 was stopped before its tile, when the review changed the hold margin
+from a clock uncertainty on the capture registers to the ECO's pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-32
+     - L-35
+   * - Partition input pins above 100 ps of slew at SS (of 1,571)
+     - 1,012
+     - 67, the worst 128.7 ps
+   * - Port skew (ps)
+     - 59.0
+     - 41.7
+   * - Clock slew at TT (ps)
+     - 52.0
+     - 34.3
+   * - Setup, hold in sign-off (ps)
+     - +39.7, +3.9
+     - +26.3, +9.1
+   * - Flat timing, setup and hold (ps)
+     - -17.6, -3.7
+     - +4.4, +6.9
+   * - Port 3's link inputs in flat timing, setup (ps)
+     - -17.6
+     - +39.3
+   * - Clock arrival at the partition boundaries (ps)
+     - 48.2 at FF, 47.9 at SS
+     - 29.0 at FF, 38.1 at SS
+
+The slew repair added 447 buffers after placement. On the extracted tile no clock buffer had a port
+register more than 40 ps late, so the ECO's feed made no change, and no data pin behind a partition
+output needed a pad. Sign-off read:
+
+::
+
+   FAIL  clocks       16 of 17 items passed: nothing fails under the pending row bonefish_ipt:clocks: remove the row
+   OPEN  routing      rules/Metal_Spacing/M4: 1, inst:u_port1 and net9478 at 192.486 123.948 um
+                      rules/Metal_Spacing/M6: 1, inst:u_port1 and net9443 at 192.478 123.472 um
+   SIGNOFF FAIL bonefish_ipt (not signed off): 25 passed; failed: clocks; open: routing, goals, record
+
+Port skew passed, and the clocks check failed only on its stale pending row. The two markers sit at
+``wire9490`` and ``wire9455``, repeaters that the ECO's slew repair placed 0.14 um from port 1's right
+edge, where the top has no halo. L-32's marker stood at the same edge of port 0. The ECO stage now
+keeps its new cells 1.08 um off the partitions' side edges while it legalizes them, which moved both
+repeaters clear in a trial on this run's ECO database.
+
+The own checks read the SLVT share, utilization, channels and IR sum as L-32 did, and flat timing
+passed. The boundary check passed at FF and failed at SS. The first registers of port 2's eight scan
+chains, which port 1's chains feed, clock 38.1 ps after port 1's boundary registers, and the route
+table's registers across port 3's boundary clock 31.3 ps before port 3's. The scan shift simulation of the
+port and the tile stopped, because the bench had no model of the SLVT clock gate that the port's ECO
+swaps in since L-31. With that model added (22e8eba), both passed on this run's netlists, the port's
+8 chains and the tile's 12 with no mismatch. The route table's 8 chains and the four-state check
+passed.
