@@ -538,9 +538,10 @@ changed plan only. No case was run for the review. Where a later run answers a r
        delays early port registers but never late ones, so a late register stays over the 50 ps skew
        limit and pulls the mean up.
      - serious
-     - Partly fixed. Leaves whose registers lie within 50 um have their driver moved instead of split
-       (L-13). Late registers are still not corrected.
-     - sign-off port skew (L-12: 76 ps, L-13: 60 ps)
+     - Fixed for L-35. Leaves whose registers lie within 50 um have their driver moved instead of split
+       (L-13), late registers move to on-time leaves or up the tree, and the ECO feeds a late buffer
+       from an earlier tap. Sign-off read 41.7 ps of port skew on L-35.
+     - sign-off port skew (L-12: 76 ps, L-13: 60 ps, L-32: 59.0 ps, L-35: 41.7 ps)
    * - RV-4
      - A leaf with registers in the left strip and in a channel can have its centroid over a partition,
        and the legalizer then puts the moved driver on a free site that may be as far from the registers
@@ -684,9 +685,9 @@ changes were reviewed from the requirements and the changed plan only. No case w
      - Within 40 um of the left strip the on-time registers sit on a few leaves, and at six to a leaf
        some late row-bus registers find no place and stay late.
      - serious
-     - Open. The tree stage estimate after the change still had row-bus 0 registers 53 ps after the
-       mean. Feeding their split buffer from an earlier point is not done. The routing stage now
-       moves late port registers again on the global routes, ahead of its last hold round.
+     - Fixed for L-35. The ECO now feeds a buffer whose latest port register is over 40 ps late from
+       an earlier ungated tap. On L-35 no buffer needed it, and sign-off read 41.7 ps of port skew, the
+       latest registers being congestion registers behind their gate, not row-bus ones.
      - sign-off port skew at the tile
    * - RV-19
      - A moved register can lie 70 um from its new leaf driver, which gave 156 ps of clock slew at TT
@@ -785,7 +786,9 @@ answer says so.
      - Balancing moves the mean of the top's port registers, but the partition clock-pin and ``axi_clk``
        matchings are not repeated, so the levels' means can drift apart by more than 10 ps.
      - serious
-     - Open.
+     - Partly fixed. The route table, which drifted furthest (48 ps on L-32), is aimed 30 ps early at the
+       tree stage. On L-35 the boundary check read 29.0 ps at FF and 38.1 ps at SS, where port 2's
+       first scan registers clock late against port 1's, and flat timing passed.
      - own clock check at the partition boundaries, flat timing
    * - RV-31
      - The top might be built on route-table views from before its ECO stage.
@@ -941,7 +944,8 @@ the tile was built on them.
        matched to it.
      - weakness
      - Open, and it held. On L-32 the clock check at the partition boundaries read 48.2 ps at FF
-       against 30, with the route table late against ports 2 and 3 and the top.
+       against 30, with the route table late against ports 2 and 3 and the top. With the route table
+       aimed 30 ps early (CB-16), L-35 read 29.0 ps at FF and 38.1 ps at SS.
      - ``check-clock-boundary``
    * - CB-10
      - The top's ECO routed with M2 to M7, where the global router takes M7 as blocked over every
@@ -970,7 +974,8 @@ the tile was built on them.
      - The top's registers that drive partition pins are not port registers of the top, so a late one is
        first seen in flat timing.
      - weakness
-     - Open. Flat timing reports each partition's boundary slack.
+     - Open. Flat timing reports each partition's boundary slack, and on L-35 every boundary passed,
+       the least being +23.4 ps setup on port 3's link credits and +6.9 ps hold on its row-bus outputs.
      - ``flat-timing``
    * - CB-14
      - The first stage of a reset synchronizer is a port register, and a move can part it from the second
@@ -1009,23 +1014,23 @@ by that build.
      - The route table stood 4.7 ps ahead of the top on L-32, and with the chain's 10 ps window it could
        land 20 ps ahead of a 30 ps aim, which leaves it 33 ps after the top's registers.
      - fault
-     - Fixed. Buffers now go in while each brings the mean nearer the aim, so the chain lands within
-       half a step (about 13 ps on the estimate) on either side.
+     - Partly fixed. The chain now stops once the gap to the aim is under half the last step. The first
+       step, which drives the pin's load, reads about 40 ps on the estimate, so on L-35 the ports
+       stopped 11 to 21 ps before the top's mean, and the route table 4.6 ps before its aim.
      - ``check-clock-boundary``
    * - CB-17
      - The L-32 error was the same at SS and FF, and a ``BUFx4`` step is worth less at FF, so the FF side
        may stay near 30 ps.
      - weakness
-     - Open. The aim is chosen at SS on the placement estimate. The next build's check at both corners
-       judges it.
+     - Held in part. The aim is chosen at SS on the placement estimate. L-35 read 29.0 ps at FF and
+       38.1 ps at SS, the route table 31.3 ps before port 3's registers at SS.
      - ``check-clock-boundary``
    * - CB-18
      - An earlier route table costs setup on the request and feedback hops from port 3 and hold on the
        responses into ports 0 and 1.
      - weakness
-     - Flat timing of L-32 read at least +508 ps setup on those requests, +415 ps on feedback and
-       +247 ps hold on the responses at every port, so 30 ps leaves them far from a miss. The next
-       flat run judges it.
+     - Does not hold. Flat timing of L-35 read at least +347 ps setup on the requests, +335 ps on
+       feedback and +76.7 ps hold on the responses at every port.
      - ``flat-timing``
    * - CB-19
      - A hold uncertainty on the capture registers reaches their scan inputs, about 600 shift hops,
@@ -1038,8 +1043,8 @@ by that build.
      - No margin covers paths that end at partition inputs, including the route table's responses,
        which the new aim launches earlier.
      - weakness
-     - Open. Flat timing of L-32 read at least +18.8 ps hold at FF on every partition input group, and
-       +247 ps on the responses.
+     - Open. Flat timing of L-35 read at least +13.0 ps hold at FF on every partition input group (port
+       0's link inputs) and +76.7 ps on the responses.
      - ``flat-timing``
    * - CB-21
      - The row-bus flit bits come from SRAM read data, whose FF figures rest on typical-only Liberty, so
@@ -1051,7 +1056,8 @@ by that build.
      - The ports were closed with a ``BUFx4`` at each input, and 150 ps at a pin still costs their first
        buffer 25 to 35 ps, which port 3's link and lookup inputs may not have in flat timing.
      - weakness
-     - Open. The ports keep their budgets, and flat timing of the next build judges the far site.
+     - Does not hold for L-35. With the worst partition input at 128.7 ps, flat timing read +39.3 ps
+       setup on port 3's link inputs (-17.6 ps on L-32) and passed at every site.
      - ``flat-timing``
    * - CB-23
      - The slew round after the last hold repair must fix most partition inputs on paths with no setup
@@ -1064,7 +1070,7 @@ by that build.
      - If the ECO keeps only the kit's limit, a partition input that extraction puts at 250 ps passes.
      - fault
      - Does not hold for the flow, whose ECO reads the same floorplan file and repairs against 150 ps on
-       the extracted parasitics. The worst partition input slew goes in the run record.
+       the extracted parasitics. On L-35 the worst partition input read 128.7 ps at SS.
      - ECO log
    * - CB-25
      - The trial left the latest port register at +35 ps against the +10 ps aim.
@@ -1089,5 +1095,6 @@ by that build.
    * - CB-28
      - A cap of 20 router iterations rests on one marker, and the ECO now places more cells.
      - weakness
-     - The router stops early when no marker is left, and a marker left fails sign-off's ``routing``.
+     - Held on L-35, which ended with two markers at repeaters 0.14 um from port 1's right edge. The ECO
+       now keeps its new cells 1.08 um off the partitions' side edges while it legalizes them.
      - sign-off ``routing``
