@@ -504,3 +504,26 @@ port and the tile stopped, because the bench had no model of the SLVT clock gate
 swaps in since L-31. With that model added (22e8eba), both passed on this run's netlists, the port's
 8 chains and the tile's 12 with no mismatch. The route table's 8 chains and the four-state check
 passed.
+
+L-38 (flow of commit f5b5d3e, every level from synthesis)
+----------------------------------------------------------
+
+The second clean ``make signoff`` (L-36 port, L-37 route table, L-38 tile) ran from a checkout beside
+the locked limits, so the lock check passed at every level. The partitions repeat L-31 and L-30 and
+end SIGNOFF PASS with 29 checks each, and ``signoff run --release`` passed on both. The tile's tree
+stage log is identical to L-35's. Its ECO kept new cells 1.08 um off the partitions' side edges, and
+the router still ended with two spacing markers at the same edge of port 1:
+
+::
+
+   FAIL  routing      rules/Metal_Spacing: inst:u_port1 and net11373 (M4), inst:u_port1 and net9452 (M6)
+   OPEN  goals        2 of 4 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL bonefish_ipt (not signed off): 27 passed; failed: routing; open: goals, record
+
+Setup read +28.0 ps, hold +9.1 ps, port skew 41.7 ps and clock slew 34.3 ps at TT. The two nets feed
+``wire9457`` and ``place6089``, buffers placed 0.14 um from port 1's right edge before the ECO, which
+the ECO's strip does not move, since it legalizes only new and resized cells. A halo on the
+partitions' side edges in the placement would keep every cell off them, and was not built. The own
+checks of L-38 had not ended when these figures were written, so the README gives L-35's, on the same
+tree.
