@@ -20,14 +20,16 @@ set hold_margin 10
 # register's SE pin (run L-32). The flow alone therefore drops hold checks from both ports.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
-# Aim of the route table's clock pin against the top's mean, in ps
+# Aims of the partitions' clock pins against the top's mean, in ps
 # The tree stage matches each partition's registers to the top's mean on the placement estimate. On
 # L-32 it put the route table 4.7 ps ahead of the top, and after routing the route table's boundary
-# registers clocked 47.9 ps (SS) and 48.2 ps (FF) after the top's registers across its boundary and 35
-# to 44 ps after those of ports 2 and 3, against 30 allowed, while the registers of ports 0 and 1 on
-# its crossings clocked 15 to 22 ps before it. 30 ps earlier puts every side within 18 ps at both corners
-# by those figures. The ports keep the top's mean.
-set partition_clock_offset [dict create u_rtab -30.0]
+# registers clocked about 48 ps after the top's registers across its boundary, against 30 allowed, so
+# L-35 aimed the route table 30 ps early. On L-38 (the same tree) the worst mean offsets were port 2's
+# first scan registers 38.1 ps after port 1's boundary registers and the route table 31.3 ps before
+# port 3's, both at SS; the chain had left ports 0, 1 and 3 short of their aim by 21, 14 and 11 ps.
+# The aims below are L-38's landing points moved by the shifts that bring the worst of its offsets at
+# SS and FF to 22.9 ps (port 0 +5.9, port 1 +12.1, port 2 -4.7, port 3 -7.7, route table +0.6 ps).
+set partition_clock_offset [dict create u_port0 -15.0 u_port1 -2.0 u_port2 -5.0 u_port3 -19.0 u_rtab -34.0]
 
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only
@@ -56,8 +58,10 @@ set cap_margin 25
 # Rows stop 1.08 um short of each partition's top and bottom edges, so that every M5 pin on those
 # edges keeps room for a stub and a via to M6. The grid's M5 straps end about half a micron inside
 # their 0.54 um halo, and at 0.54 um the outer rail of each channel row got no via: run L-18 read a
-# VSS drop of 26.8% (188 mV) on such a row.
-set macro_halo {0 1.08}
+# VSS drop of 26.8% (188 mV) on such a row. Rows stop 1.08 um short of the side edges as well: on L-32,
+# L-35 and L-38 the router left spacing markers on M4 and M6 between port 1's obstruction and the input
+# wires of buffers that placement had put 0.14 um from its right edge.
+set macro_halo {1.08 1.08}
 set margin 1.08
 set site_width 0.054
 set row_height 0.27

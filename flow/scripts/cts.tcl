@@ -278,7 +278,7 @@ proc mean_register_arrival {clock_name} {
 # The tree is balanced to the partitions' greatest insertion delay, so their registers would clock ahead
 # of the top's by the difference to their mean, and the port budgets count from the mean at each level.
 # A level may set partition_clock_offset, a dict from instance to ps, to aim a partition earlier or
-# later than the top's mean. Buffers go in while each brings the mean nearer the aim.
+# later than the top's mean. A buffer stays only where it brings the mean nearer the aim.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni $partitions} continue
@@ -292,21 +292,30 @@ foreach inst [$block getInsts] {
   if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset [$inst getName]]} {
     set offset [dict get $partition_clock_offset [$inst getName]]
   }
-  set stage_delay 20.0
-  set previous ""
+  set clock_iterm [$inst findITerm clk]
   for {set step 0} {$step < 50} {incr step} {
     set top_arrival [expr {[mean_register_arrival clk] + $offset}]
     set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
-    if {$previous ne ""} {
-      set stage_delay [expr {$inside_arrival - $previous}]
-    }
-    set previous $inside_arrival
-    # Stop where one more buffer would land further from the aim
-    if {$top_arrival - $inside_arrival < $stage_delay / 2.0} break
+    if {$top_arrival - $inside_arrival <= 0.0} break
+    set upstream [$clock_iterm getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
       -buffer_name [$inst getName]_clk_delay_$step -net_name [$inst getName]_clk_delay_$step
     estimate_parasitics -placement
+
+    # Take the buffer out again where it lands the mean further from the aim
+    set later [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
+    if {$later - $top_arrival > $top_arrival - $inside_arrival} {
+      set added_net [$clock_iterm getNet]
+      set added [[$added_net getFirstOutput] getInst]
+      $clock_iterm disconnect
+      $clock_iterm connect $upstream
+      odb::dbInst_destroy $added
+      odb::dbNet_destroy $added_net
+      estimate_parasitics -placement
+      break
+    }
   }
+  set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
   puts [format "Clock: %d buffers put the registers of %s at %.1f ps against an aim of %.1f ps" \
     $step [$inst getName] $inside_arrival $top_arrival]
 }

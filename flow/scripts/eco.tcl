@@ -106,23 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep new cells off the partitions' side edges while they are legalized
-# The top has no halo on those edges, and a repeater that the ECO's slew repair put against a port's
-# right edge had its pin wires within spacing of the port's obstruction, where the router left one M4
-# marker (L-32) and one M4 and one M6 marker (L-35) after all its iterations.
-set edge_blockages {}
-set edge_width [ord::microns_to_dbu 1.08]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $partitions} continue
-  set box [$inst getBBox]
-  foreach {low high} [list [expr {[$box xMin] - $edge_width}] [$box xMin] [$box xMax] [expr {[$box xMax] + $edge_width}]] {
-    lappend edge_blockages [odb::dbBlockage_create $block $low [$box yMin] $high [$box yMax]]
-  }
-}
 detailed_placement
-foreach blockage $edge_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
