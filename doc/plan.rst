@@ -425,9 +425,11 @@ top-level wiring therefore needs channels, and the floorplan keeps it short.
 - In the route-table partition the four table macros stand on the bottom edge as two facing pairs,
   with halos of at most 5 um, so that each bank's pins face its own logic.
 - Partitions route on M1 to M6 with their power pins on M6. The top routes to M7, and its M8 and M9
-  mesh feeds the partitions' M6 pins through M7. The top's rows and its lower grid stop 0.54 um short
-  of each partition's top and bottom edges, so its M5 straps leave room for a stub to every M5 pin
-  there.
+  mesh feeds the partitions' M6 pins through M7. The top's lower grid stops 0.54 um short of each
+  partition's top and bottom edges, so its M5 straps leave room for a stub to every M5 pin there. The
+  top's rows stop 1.08 um short of each partition on all four sides, because a cell placed against a
+  side edge put its pin wires within M4 and M6 spacing of the partition's obstruction (runs L-32 to
+  L-38).
 
 Sizes
 -----
@@ -619,20 +621,50 @@ tree to match. That puts the top's registers about 80 ps after the mean arrival 
 partitions, while the port budgets count from the mean at each level. Each partition's abstract
 therefore records its registers' mean clock arrival from its clock pin
 (``abstract/NAME_ss_clock.txt``), and the top puts ``BUFx4`` cells ahead of each partition's clock pin
-while each buffer brings that mean nearer the mean at the top's registers. ``axi_clk`` enters on its own pin, and its tree would reach the bridge's registers
+and keeps each buffer only where it brings that mean nearer its aim, which is the mean at the top's
+registers plus an offset per partition. ``axi_clk`` enters on its own pin, and its tree would reach the bridge's registers
 several hundred picoseconds before the ``clk`` registers that they exchange data with, so the flow
 puts a chain of ``BUFx4`` at the ``axi_clk`` pin until the mean arrival at the ``axi_clk`` registers is
 within 10 ps of the mean at the ``clk`` registers. Both matchings follow the leaf moves, splits and
 port-register delays, so they start from the means that those steps leave.
 
-The route table's clock pin is aimed 30 ps before the top's mean instead. On L-32 the tree stage put it
-4.7 ps ahead of the top on the placement estimate, and after routing its boundary registers clocked
-47.9 ps (SS) and 48.2 ps (FF) after the top's registers across its boundary, and up to 44 ps after
-those of ports 2 and 3, against the 30 ps that the boundary check allows, while the registers of ports
-0 and 1 on its crossings clocked 15 to 22 ps before it. By those figures 30 ps earlier puts every side
-within 18 ps at both corners. The chain's ``BUFx4`` steps are about 25 ps on the estimate, so the aim
-is met within about 13 ps, and a step is worth less at FF than at SS, where the error was the same. The offset is a measured correction of the tree stage's estimate, not a
-model of it, and a later tree may need another.
+The offsets correct the placement estimate by what the routed tile measured. On L-32, with every
+partition aimed at the top's mean, the route table's boundary registers clocked about 48 ps after the
+top's registers across its boundary, against the 30 ps that the boundary check allows, so L-35 aimed it
+30 ps early. L-38 read port 2's first scan registers 38.1 ps after port 1's boundary registers and
+the route table 31.3 ps before port 3's, both at SS, with the chains' landings in the table below. The
+aims move those landings by the shifts that bring L-38's worst mean offset to 23.7 ps, with each shift
+counted at 0.6 of its size at FF, where the tree's delays are about that much shorter.
+
+.. list-table:: Clock pin landings and aims against the top's mean, tree-stage estimate at SS
+   :header-rows: 1
+
+   * - Instance
+     - L-38 landing (ps)
+     - Aim (ps)
+   * - ``u_port0``
+     - -20.9
+     - -11
+   * - ``u_port1``
+     - -14.1
+     - +2
+   * - ``u_port2``
+     - -0.3
+     - -2
+   * - ``u_port3``
+     - -11.3
+     - -11
+   * - ``u_rtab``
+     - -34.6
+     - -26
+
+The buffer that drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
+estimate. A larger driver at the pin loads the tree's net and lands later, so no chain reaches earlier
+than one ``BUFx4``, which is why port 3 keeps its landing. After the whole steps, the two buffers
+nearest the pin are sized (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8`` ahead of it)
+to the pair that lands nearest the aim. On L-38's tree database that put every partition within 4 ps
+of an aim it could reach. The offsets are a measured correction of the tree stage's estimate, not a
+model of it, and a later tree may need others.
 
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
 at the registers. Setup is then repaired at SS and hold at SS and FF together, with a hold margin of
@@ -729,10 +761,9 @@ and a trial on L-27 stood at 1,047 router markers after one iteration. The repai
 hold that follow are the partitions', with ``scan_en`` and ``test_mode`` released for hold. Its global
 routes take in M8 with no capacity, as the route stage's do, and the detailed router is then held to
 M7. Its detailed router gets 20 iterations, since after 10 it left one M4 spacing marker
-on L-32. The top has no halo on the partitions' side edges, and on L-35 the ECO's slew repair put two
-repeaters 0.14 um from port 1's right edge, whose pin wires then broke M4 and M6 spacing to the port's
-obstruction after all 20 iterations, as L-32's marker had at port 0. While the ECO legalizes its new
-and resized cells, it therefore blocks a strip 1.08 um wide along each side edge of every partition.
+on L-32. On L-32, L-35 and L-38 the router left one or two spacing markers between a partition's obstruction
+and the pin wires of a buffer 0.14 um from its side edge, so the top's rows now stop 1.08 um from
+every partition edge.
 
 The global router takes the top layer of its range as blocked over a macro whose obstruction covers
 the layer under it, because a net there could not change direction. At the top that would close M7

@@ -21,15 +21,14 @@ set hold_margin 10
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # Aims of the partitions' clock pins against the top's mean, in ps
-# The tree stage matches each partition's registers to the top's mean on the placement estimate. On
-# L-32 it put the route table 4.7 ps ahead of the top, and after routing the route table's boundary
-# registers clocked about 48 ps after the top's registers across its boundary, against 30 allowed, so
-# L-35 aimed the route table 30 ps early. On L-38 (the same tree) the worst mean offsets were port 2's
-# first scan registers 38.1 ps after port 1's boundary registers and the route table 31.3 ps before
-# port 3's, both at SS; the chain had left ports 0, 1 and 3 short of their aim by 21, 14 and 11 ps.
-# The aims below are L-38's landing points moved by the shifts that bring the worst of its offsets at
-# SS and FF to 22.9 ps (port 0 +5.9, port 1 +12.1, port 2 -4.7, port 3 -7.7, route table +0.6 ps).
-set partition_clock_offset [dict create u_port0 -15.0 u_port1 -2.0 u_port2 -5.0 u_port3 -19.0 u_rtab -34.0]
+# The tree stage matches each partition's registers to the top's mean on the placement estimate, and
+# the routed tile differs from that estimate by some picoseconds per partition. On L-38 the clock
+# check at the partition boundaries read port 2's first scan registers 38.1 ps after port 1's
+# boundary registers and the route table 31.3 ps before port 3's, both at SS. The chain had put ports
+# 0 to 3 at -20.9, -14.1, -0.3 and -11.3 ps and the route table at -34.6 ps. The aims below move those
+# landings by the shifts that bring the worst mean offset of L-38 to 23.7 ps, with each shift counted
+# at 0.6 of its size at FF. Port 3 stays where one BUFx4 puts it, the earliest that its chain reaches.
+set partition_clock_offset [dict create u_port0 -11.0 u_port1 2.0 u_port2 -2.0 u_port3 -11.0 u_rtab -26.0]
 
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only

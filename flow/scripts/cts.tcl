@@ -315,9 +315,56 @@ foreach inst [$block getInsts] {
       break
     }
   }
+
+  # Trim with the sizes of the two buffers nearest the pin
+  # A BUFx4 step is about 26 ps on the estimate, and the buffer that drives the pin takes about 60, so
+  # the whole steps leave the mean up to 13 ps off its aim. A larger cell at the pin lands earlier and
+  # a smaller or larger one ahead of it shifts the landing by 8 to 45 ps. The pin keeps a driver of at
+  # least BUFx4, since the partition's mean was measured behind one.
+  set chain_tail {}
+  set net [$clock_iterm getNet]
+  while {[llength $chain_tail] < 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match "[$inst getName]_clk_delay_*" [$buffer getName]]} break
+    lappend chain_tail $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {[llength $chain_tail] > 0} {
+    set pin_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set ahead_cells [list {}]
+    if {[llength $chain_tail] > 1} {
+      set ahead_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+    }
+    set best_gap inf
+    set best_cells {}
+    foreach pin_cell $pin_cells {
+      foreach ahead_cell $ahead_cells {
+        [lindex $chain_tail 0] swapMaster [[ord::get_db] findMaster $pin_cell]
+        if {$ahead_cell ne ""} {
+          [lindex $chain_tail 1] swapMaster [[ord::get_db] findMaster $ahead_cell]
+        }
+        estimate_parasitics -placement
+        set top_arrival [expr {[mean_register_arrival clk] + $offset}]
+        set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside_mean - $top_arrival)}]
+        if {$gap < $best_gap} {
+          set best_gap $gap
+          set best_cells [list $pin_cell $ahead_cell]
+        }
+      }
+    }
+    lassign $best_cells pin_cell ahead_cell
+    [lindex $chain_tail 0] swapMaster [[ord::get_db] findMaster $pin_cell]
+    if {$ahead_cell ne ""} {
+      [lindex $chain_tail 1] swapMaster [[ord::get_db] findMaster $ahead_cell]
+    }
+    estimate_parasitics -placement
+  }
+  set top_arrival [expr {[mean_register_arrival clk] + $offset}]
   set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
-  puts [format "Clock: %d buffers put the registers of %s at %.1f ps against an aim of %.1f ps" \
-    $step [$inst getName] $inside_arrival $top_arrival]
+  puts [format "Clock: %d buffers put the registers of %s at %.1f ps against an aim of %.1f ps, the last two %s" \
+    $step [$inst getName] $inside_arrival $top_arrival [lmap buffer $chain_tail {[$buffer getMaster] getName}]]
 }
 
 # Delay the AXI clock tree to the core clock tree
