@@ -492,8 +492,8 @@ Tile
    strip for the link pin buffers, four ports, three 5.4 um channels and a 10.8 um region at the top
    for the bridge and the congestion distribution high. The die is twice the arm wide, so that its
    notch is exactly the upper-right quarter that the switch keeps for the neighbouring tile's
-   repeaters: 401.33 x 312.66 um with a notch of 200.66 x 156.33 um, 94,109 um2 in all. The
-   route-table partition stands in the lower-right quarter at (200.66, 31.32), 10.8 um right of
+   repeaters: 406.51 x 312.66 um with a notch of 203.26 x 156.33 um, 95,325 um2 in all (run L-38). The
+   route-table partition stands in the lower-right quarter at (203.28, 31.34), 10.8 um right of
    ports 0 and 1 and level with the channel between them, and ports 2 and 3 reach it down the channel
    along the arm's right side. The lookup and feedback buses of three ports run down that channel, and
    at 5.4 um they overflowed it in global routing, so it is 10.8 um, within the limit of 12 um. Most
@@ -536,8 +536,8 @@ Power grid
    the M8 and M9 mesh, with an effective sheet resistance of 2.7 ohm a square for the straps of one
    net, drops about 6.0 mV with feed points every 40 um on each net, 9.7 mV at 50 um and 14.5 mV at
    60 um, so the feed points are 40 um apart, VSS offset by 20 um. These top figures are estimates from
-   a model of the mesh, made before the outline grew to 92,083 um2. No drop analysis of the top has
-   run yet.
+   a model of the mesh, made before the outline grew to 95,325 um2. The sign-off run of L-38 read a
+   static drop of 1.45% at the tile.
 
 Power
 -----

@@ -274,6 +274,47 @@ proc mean_register_arrival {clock_name} {
   return [expr {$total / $count}]
 }
 
+# The two chain buffers nearest a partition's clock pin, the pin's driver first
+proc chain_tail {inst clock_iterm} {
+  set tail {}
+  set net [$clock_iterm getNet]
+  while {[llength $tail] < 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match "[$inst getName]_clk_delay_*" [$buffer getName]]} break
+    lappend tail $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $tail
+}
+
+# Sizes of the chain's last two buffers that land nearest the aim, as {gap pin_cell ahead_cell}
+proc trim_chain {inst clock_iterm clock_pin inside_mean offset} {
+  set tail [chain_tail $inst $clock_iterm]
+  set pin_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set ahead_cells [list {}]
+  if {[llength $tail] > 1} {
+    set ahead_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  }
+  set best [list inf BUFx4_ASAP7_75t_L {}]
+  foreach pin_cell $pin_cells {
+    foreach ahead_cell $ahead_cells {
+      [lindex $tail 0] swapMaster [[ord::get_db] findMaster $pin_cell]
+      if {$ahead_cell ne ""} {
+        [lindex $tail 1] swapMaster [[ord::get_db] findMaster $ahead_cell]
+      }
+      estimate_parasitics -placement
+      set aim [expr {[mean_register_arrival clk] + $offset}]
+      set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside_mean - $aim)}]
+      if {$gap < [lindex $best 0]} {
+        set best [list $gap $pin_cell $ahead_cell]
+      }
+    }
+  }
+  return $best
+}
+
 # Delay each partition's clock pin to the top's registers
 # The tree is balanced to the partitions' greatest insertion delay, so their registers would clock ahead
 # of the top's by the difference to their mean, and the port budgets count from the mean at each level.
@@ -316,45 +357,35 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Trim with the sizes of the two buffers nearest the pin
+  # Trim with one more buffer and the sizes of the two nearest the pin
   # A BUFx4 step is about 26 ps on the estimate, and the buffer that drives the pin takes about 60, so
-  # the whole steps leave the mean up to 13 ps off its aim. A larger cell at the pin lands earlier and
-  # a smaller or larger one ahead of it shifts the landing by 8 to 45 ps. The pin keeps a driver of at
-  # least BUFx4, since the partition's mean was measured behind one.
-  set chain_tail {}
-  set net [$clock_iterm getNet]
-  while {[llength $chain_tail] < 2} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set buffer [$driver getInst]
-    if {![string match "[$inst getName]_clk_delay_*" [$buffer getName]]} break
-    lappend chain_tail $buffer
-    set net [[$buffer findITerm A] getNet]
-  }
-  if {[llength $chain_tail] > 0} {
-    set pin_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-    set ahead_cells [list {}]
-    if {[llength $chain_tail] > 1} {
-      set ahead_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  # whole steps leave the mean up to 13 ps off its aim. Sized pairs at the pin move the landing by 8 to
+  # 45 ps in finer steps. The pin keeps a driver of at least BUFx4, since the partition's mean was
+  # measured behind one.
+  if {$step > 0} {
+    set best [trim_chain $inst $clock_iterm $clock_pin $inside_mean $offset]
+    foreach buffer [chain_tail $inst $clock_iterm] {
+      $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     }
-    set best_gap inf
-    set best_cells {}
-    foreach pin_cell $pin_cells {
-      foreach ahead_cell $ahead_cells {
-        [lindex $chain_tail 0] swapMaster [[ord::get_db] findMaster $pin_cell]
-        if {$ahead_cell ne ""} {
-          [lindex $chain_tail 1] swapMaster [[ord::get_db] findMaster $ahead_cell]
-        }
-        estimate_parasitics -placement
-        set top_arrival [expr {[mean_register_arrival clk] + $offset}]
-        set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside_mean - $top_arrival)}]
-        if {$gap < $best_gap} {
-          set best_gap $gap
-          set best_cells [list $pin_cell $ahead_cell]
-        }
-      }
+    estimate_parasitics -placement
+    set upstream [$clock_iterm getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
+      -buffer_name [$inst getName]_clk_delay_$step -net_name [$inst getName]_clk_delay_$step
+    set longer [trim_chain $inst $clock_iterm $clock_pin $inside_mean $offset]
+    if {[lindex $longer 0] < [lindex $best 0]} {
+      set best $longer
+      incr step
+    } else {
+      set added_net [$clock_iterm getNet]
+      set added [[$added_net getFirstOutput] getInst]
+      $clock_iterm disconnect
+      $clock_iterm connect $upstream
+      odb::dbInst_destroy $added
+      odb::dbNet_destroy $added_net
+      estimate_parasitics -placement
     }
-    lassign $best_cells pin_cell ahead_cell
+    lassign $best gap pin_cell ahead_cell
+    set chain_tail [chain_tail $inst $clock_iterm]
     [lindex $chain_tail 0] swapMaster [[ord::get_db] findMaster $pin_cell]
     if {$ahead_cell ne ""} {
       [lindex $chain_tail 1] swapMaster [[ord::get_db] findMaster $ahead_cell]
@@ -364,7 +395,7 @@ foreach inst [$block getInsts] {
   set top_arrival [expr {[mean_register_arrival clk] + $offset}]
   set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
   puts [format "Clock: %d buffers put the registers of %s at %.1f ps against an aim of %.1f ps, the last two %s" \
-    $step [$inst getName] $inside_arrival $top_arrival [lmap buffer $chain_tail {[$buffer getMaster] getName}]]
+    $step [$inst getName] $inside_arrival $top_arrival [lmap buffer [chain_tail $inst $clock_iterm] {[$buffer getMaster] getName}]]
 }
 
 # Delay the AXI clock tree to the core clock tree
