@@ -96,6 +96,7 @@ module ipt_port
   logic         write_pool;
   logic [127:0] write_flit;
   logic [6:0]   write_slot;
+  logic [7:0]   back_full;
   logic         close_valid;
   logic [7:0]   fetch_room_next;
   logic [7:0]   fetch_grant;
@@ -205,6 +206,7 @@ module ipt_port
     .write_slot      (write_slot),
     .close_valid     (close_valid),
     .close_vc        (flit_vc),
+    .back_full       (back_full),
     .fetch_room_next (fetch_room_next),
     .fetch_grant     (fetch_grant),
     .fetch_slot      (fetch_slot),
@@ -234,6 +236,11 @@ module ipt_port
     .dec_nonmin      (dec_nonmin),
     .write_valid     (write_valid),
     .write_slot      (write_slot),
+    .write_vc        (flit_vc),
+    .write_head      (write_head),
+    .write_tail      (write_tail),
+    .write_pool      (write_pool),
+    .back_full       (back_full),
     .close_valid     (close_valid),
     .close_vc        (flit_vc),
     .fetch_pending   (fetch_pending),

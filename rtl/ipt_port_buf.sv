@@ -18,6 +18,7 @@ module ipt_port_buf
   input  logic         close_valid,
   input  logic [2:0]   close_vc,
 
+  input  logic [7:0]   back_full,
   input  logic [7:0]   fetch_room_next,
   output logic [7:0]   fetch_grant,
   output logic [6:0]   fetch_slot,
@@ -293,9 +294,11 @@ module ipt_port_buf
   end
 
   // Advance the per-VC lists
+  // A flit for a VC with nothing listed and a free back register goes straight to the
+  // scheduler and is not listed.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      append[v] = write_valid & (write_vc == 3'(v));
+      append[v] = write_valid & (write_vc == 3'(v)) & (fetch_pending[v] | back_full[v]);
     end
   end
 

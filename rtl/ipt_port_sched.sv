@@ -14,6 +14,11 @@ module ipt_port_sched
 
   input  logic         write_valid,
   input  logic [6:0]   write_slot,
+  input  logic [2:0]   write_vc,
+  input  logic         write_head,
+  input  logic         write_tail,
+  input  logic         write_pool,
+  output logic [7:0]   back_full,
   input  logic         close_valid,
   input  logic [2:0]   close_vc,
   input  logic [7:0]   fetch_pending,
@@ -222,6 +227,19 @@ module ipt_port_sched
   // is marked present, so it can follow every fetch.
   entry_t     staged;
   logic [7:0] staged_back;
+  entry_t     direct_entry;
+  logic [7:0] direct;
+
+  // Take an arriving flit straight into the registers
+  // A flit whose VC has nothing listed and a free back register skips the list, so the fetch,
+  // which has no spare cycle at line rate, only serves VCs with a backlog.
+  always_comb begin
+    direct_entry = '0;
+    direct_entry.slot = write_slot;
+    direct_entry.head = write_head;
+    direct_entry.tail = write_tail;
+    direct_entry.pool = write_pool;
+  end
 
   always_ff @(posedge clk) begin
     staged <= fetched;
@@ -256,6 +274,8 @@ module ipt_port_sched
     logic [4:0] xb_credits;
 
     assign fetch_here = fetch_grant[v];
+    assign direct[v] = write_valid & (write_vc == 3'(v)) & ~fetch_pending[v] & ~back_present;
+    assign back_full[v] = back_present;
     assign close_here = close_valid & (close_vc == 3'(v)) & ~fetch_pending[v];
     assign back = staged_back[v] ? staged : back_stored;
 
@@ -283,6 +303,9 @@ module ipt_port_sched
       end
       if (close_here & ~back_present) begin
         front_next.tail = 1'b1;
+      end
+      if (direct[v]) begin
+        back_next = direct_entry;
       end
     end
 
@@ -341,9 +364,9 @@ module ipt_port_sched
       front_present_next = front_present;
       back_present_next = back_present;
       if (grant[v]) begin
-        front_present_next = back_present | fetch_here;
+        front_present_next = back_present | fetch_here | direct[v];
         back_present_next = 1'b0;
-      end else if (fetch_here) begin
+      end else if (fetch_here | direct[v]) begin
         front_present_next = 1'b1;
         back_present_next = front_present;
       end
@@ -361,8 +384,10 @@ module ipt_port_sched
       end
     end
 
+    // An arriving flit reaches the front through the back's path, which is free whenever it
+    // may come straight in, so the fetched record still passes a single multiplexer.
     always_ff @(posedge clk) begin
-      if (grant[v] & back_present) begin
+      if ((grant[v] & back_present) | ((grant[v] | ~front_present) & direct[v])) begin
         front <= back_next;
       end else if ((grant[v] | ~front_present) & fetch_here) begin
         front <= fetched;
