@@ -659,11 +659,10 @@ counted at 0.6 of its size at FF, where the tree's delays are about that much sh
      - -26
 
 The buffer that drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
-estimate. A larger driver at the pin loads the tree's net and lands later, so no chain reaches earlier
-than one ``BUFx4``, which is why port 3 keeps its landing. After the whole steps, the two buffers
-nearest the pin are sized (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8`` ahead of it)
-to the pair that lands nearest the aim. On L-38's tree database that put every partition within 4 ps
-of an aim it could reach. The offsets are a measured correction of the tree stage's estimate, not a
+estimate. After the whole steps, the stage tries the chain as it stands and with one more buffer, and
+sizes the two buffers nearest the pin (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8``
+ahead of it) to the pair that lands nearest the aim. On L-41 every partition landed within 1.1 ps of
+its aim on the estimate. The offsets are a measured correction of the tree stage's estimate, not a
 model of it, and a later tree may need others.
 
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
