@@ -849,7 +849,7 @@ over the VCs that have flits and room. The rate record is ``runs/workload_rate.r
        it.
      - minor
      - The scheduler takes the close (``close_valid``, ``close_vc``) and marks its own copy in the
-       frozen design, which the plan's Framing section does not state. Open as a text fault.
+       frozen design. The plan's Framing section now states it.
      - ``framing``
    * - FR-5
      - Ready-first is not work-conserving. A VC with a tail and an undecided head behind it can take the

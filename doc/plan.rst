@@ -223,7 +223,8 @@ Buffer and link credits
 
 Each port keeps ``BUF_DEPTH`` flits in two ``ipt_sram_128x64_2p`` macros, 64 bits of each flit in
 each, with one write and one read every cycle. The free list, the per-VC linked lists, the head and
-tail marks and the pool marks are in flip-flops. The macros stay 128 x 64 whatever the depth.
+tail marks and the pool marks are in flip-flops. The macros stay 128 x 64 whatever the depth. A flit
+holds its slot until it leaves, whether or not it is listed, and a head slot until its tail leaves.
 
 Credits use two pools, so that an idle VC strands no more than its reserve. Each VC has a private
 reserve of three slots, and the rest of the buffer (``BUF_DEPTH`` - 24 slots) is one shared pool.
@@ -265,7 +266,9 @@ onto another and no VC stalls for good.
 
 The scheduler never sends a flit that is not a tail until the next flit of its packet is in the
 buffer. The last buffered flit of an open packet has therefore not left, and its tail mark can still be
-set. This costs no bandwidth, because the next flit arrives in the following cycle at line rate.
+set. This costs no bandwidth, because the next flit arrives in the following cycle at line rate. When
+that flit is no longer listed (see `Scheduler`_), the close sets the tail mark on its copy in the
+scheduler's flit registers, or on the record that the fetch is moving there.
 
 Flowlet table
 -------------
@@ -350,11 +353,51 @@ on the row bus.
 Scheduler
 ---------
 
-Per VC, packets leave in arrival order. A VC may send when its oldest packet has its decision, its next
-flit may leave under the framing rule, and it holds a crossbar credit. A packet being discarded needs
-no crossbar credit. Among such VCs the scheduler picks round-robin and sends one flit a cycle, so flits
-of different VCs may interleave on the row bus. Each VC has a crossbar credit counter that starts at
-``XB_CREDITS`` after core reset and is refilled by ``xbP_cr_valid``.
+Per VC, packets leave in arrival order. A VC may send when its oldest packet has its decision, its
+next flit may leave under the framing rule, and it holds a crossbar credit. A packet being discarded
+needs no crossbar credit. Among such VCs the scheduler grants one round-robin in every cycle, and the
+granted slot addresses the buffer SRAMs in the same cycle, so flits of different VCs may interleave on
+the row bus. Each VC has a crossbar credit counter that starts at ``XB_CREDITS`` after core reset and
+is refilled by ``xbP_cr_valid``.
+
+The grant looks only at flit registers, two for each VC, so that one VC can send in every cycle
+without walking its list on the grant path. A VC's flits wait in these places, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Holds
+     - Loaded from
+   * - front register
+     - the next flit to leave, with its slot, marks and, for a head, its decision
+     - the back register, the fetch or the link input register
+   * - back register
+     - the flit after it
+     - the fetch or the link input register
+   * - list in the buffer
+     - the later flits, in arrival order
+     - the link input register
+
+A flit whose VC has nothing listed and a free back register goes from the link input register straight
+into the registers, in the cycle in which it is written to the SRAMs, and is not listed. Any other
+flit is appended to its VC's list. The fetch moves one listed flit a cycle into the registers,
+round-robin over the VCs that have flits listed and a free back register, and its request is
+registered a cycle ahead. A decision for a head that is already in the registers is applied there in
+the cycle in which it is made, so an isolated head leaves in its decision cycle.
+
+Flits reach the registers without the fetch whenever their VC has no backlog, so the fetch, at one
+flit a cycle, serves only VCs with a backlog. The row bus idles only when no front register holds a
+flit that may leave, or when the granted flit belongs to a discarded packet. A VC whose registers have
+run empty while it still has flits listed waits for the fetch. Both round robins bound that wait:
+
+- A VC that has flits listed and a free back register at the start of a cycle is fetched in that
+  cycle or one of the next 7, and the flit is in its registers one cycle later.
+- A VC whose front flit may leave is granted in that cycle or one of the next 7, as long as the flit
+  may still leave.
+
+A flit that may leave and is first in its VC is therefore granted within 16 cycles, even while the
+other seven VCs send at line rate. One VC alone is fetched and granted in every cycle.
 
 Feedback and route-table updates
 --------------------------------

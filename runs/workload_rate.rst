@@ -1,11 +1,12 @@
 Workload rate
 =============
 
-The workload run of the top bench measures 127.77 Gb/s on the slowest port against the goal of at
+The workload run of the top bench measured 127.77 Gb/s on the slowest port against the goal of at
 least 128, and 2.004 cycles a decision against at most 2. Three changes were tried in copies of the
 RTL, with a bench probe that counted credit returns, partner stalls and row-bus idle cycles in the
-measurement window (cycles 2820 to 7800). None of them is in the repository, and the two misses stay
-in ``signoff/pending``.
+measurement window (cycles 2820 to 7800), and a fourth was withdrawn after its review. The fifth,
+which takes arriving flits straight into the scheduler's flit registers, meets both goals and is in
+the repository.
 
 Cause
 -----
@@ -148,3 +149,135 @@ decision, 9 idle cycles with a sendable flit). A ready-first fill needs a bound 
 room and flits can be passed over, for example a second round-robin turn that advances only in fixed
 cycles, and a bench run with that traffic, before it can be tried again.
 
+Fifth attempt: flits straight into the flit registers
+-----------------------------------------------------
+
+The trace of the fourth attempt showed that the fetch, at one flit a cycle, had no spare cycle at line
+rate, and that most idle cycles had a decided flit in the buffer and empty registers on its VC. The
+change gives the registers a second way in. A flit whose VC has nothing listed and a free back
+register goes from the link input register straight into the registers, in the cycle in which it is
+written to the SRAMs, and is not listed. The fetch then serves only VCs with a backlog. The fetch and
+the grant keep the round robins of the frozen design, so no VC is ranked by readiness, and the bound
+in the plan's Scheduler section (granted within 16 cycles) follows from the two round robins. The
+case of FR-2, a head arriving into an empty VC while seven others are busy, now goes straight to
+that VC's registers.
+
+The change is in ``ipt_port_sched``, ``ipt_port_buf`` and their wiring in ``ipt_port`` (commit
+90f4abd). The arriving record (slot, head, tail and pool marks) comes from registers, and the choice
+of the new path uses only registered state and ``write_valid``. The record reaches the front register
+through the back register's input, which is free whenever a flit may come straight in, so the fetched
+record still passes one multiplexer before the front register. The buffer lists a flit only when its
+VC has flits listed or a full back register (``back_full``), which adds one gate to the append and no
+path from the grant. The credit-return rules and the flowlet unit are unchanged, so neither Rumur
+model changes. The double free at a tail's departure and the write-back queue's hold, causes found
+earlier, remain, but with the row bus at line rate no link partner stalled and no tail was held while
+a flit could be sent.
+
+.. list-table:: Workload run, seed 1
+   :header-rows: 1
+
+   * - RTL and configuration
+     - Window
+     - Slowest port (Gb/s)
+     - Cycles a decision
+     - Idle cycles with a sendable flit
+     - Buffer flits at start and end
+     - Partner stalls over the run
+   * - frozen design, ``bonefish_ipt``
+     - all channels
+     - 127.770
+     - 2.004
+     - 9
+     - 16 and 22
+     - 9, 7, 9, 11
+   * - frozen design, ``bonefish_ipt``
+     - one channel
+     - 128.000
+     - 2.000
+     - 0
+     - 13 and 13
+     -
+   * - commit 90f4abd, ``bonefish_ipt``
+     - all channels
+     - 128.000
+     - 2.000
+     - 0
+     - 11 and 11
+     - 0, 0, 0, 0
+   * - commit 90f4abd, ``bonefish_ipt``
+     - one channel
+     - 128.000
+     - 2.000
+     - 0
+     - 11 and 11
+     -
+   * - commit 90f4abd, ``ipt_port``
+     - both
+     - 128.000
+     - 2.000
+     - 0
+     - 11 and 11
+     - 0, 0, 0, 0
+
+The buffer figures are the bench's, for the port with the largest rise in the window. Every port of
+the changed RTL sent 5,000 flits in 5,000 cycles in the first window and 2,500 in 2,500 in the
+second. Isolated heads still take 11 cycles on both clock parities. All eight bench runs pass at both
+levels (``signoff run ... --only design,bench``), and the workload run's length fell from 11,819 to
+11,783 cycles.
+
+The same workload run with ``+verilator+seed+`` 2 to 9 gave 128.000 Gb/s, 2.000 cycles a decision,
+no idle cycle with a sendable flit and no partner stall for every seed. The frozen design gave
+127.741 to 127.872 Gb/s, 2.002 to 2.004 cycles a decision and 5 to 10 idle cycles on those seeds.
+
+A copy of the bench with other traffic in the first window (not in the repository) compared the two
+designs further, with seeds 1 to 3 for the first two kinds of traffic and seed 1 for the third.
+
+.. list-table:: Copy of the bench, first window
+   :header-rows: 1
+
+   * - Traffic
+     - Frozen design (Gb/s, idle cycles)
+     - Commit 90f4abd (Gb/s, idle cycles)
+   * - packets of 2 to 8 flits on all eight VCs
+     - 126.26 to 126.78, 47 to 69
+     - 128.000, 0
+   * - 8-flit packets on VCs 0 to 6, one packet in ten a 2-flit packet on VC 7
+     - 126.30 to 126.36, 64 to 65
+     - 128.000, 0
+   * - one packet in four a single flit, the others 2 or 3 flits
+     - 126.38, 65
+     - 126.50, 59
+
+With long packets the changed design sent a flit in every cycle and no link partner stalled. The
+third kind of traffic is below the two flits a packet that line rate needs. In 40 of port 0's 46 idle
+cycles with a sendable flit the write-back queue was full and held the tails, because write-backs
+and head issues together then want nearly every cycle of the flowlet SRAM. The bench counts such a
+hold as an idle cycle, since it does not model the queue.
+
+The top's mutants and coverage (``--only lock,design,bench,mutants,coverage``) pass. 27 of 30
+mutants are caught (bar 85%) and 19 of 20 in control logic (bar 70%), and coverage reaches 99.7% of
+lines and 99.6% of branches. The four survivors lie outside the changed lines (a clock-gate pin, the
+hash seed, the feedback term of ``close_valid`` and the flowlet's ``flow_pop`` condition).
+
+.. list-table:: ``make THREADS=4 synth-ipt_port``
+   :header-rows: 1
+
+   * - RTL
+     - Area with the SRAM macros (um2)
+     - Flip-flops
+   * - frozen design (commit 032c1e3)
+     - 6,287.3
+     - 7,797
+   * - commit 90f4abd
+     - 6,321.5
+     - 7,797
+
+The change adds no flip-flop and 34.2 um2 of cells (0.5%). OpenSTA on the two synthesized netlists
+(SS libraries, ideal clocks, no wires) gives the fetch path to the front registers 163.8 ps of slack
+before and 134.7 ps after. The fetch path to the list pointers, whose data the change does not
+touch, lost as much (158.8 to 130.9 ps), so the difference comes from the mapping of the shared part
+of the path and not from the front register's input. The grant's path to the SRAM read address went from 126.0 to 144.4 ps.
+Placement and timing after placement were not run.
+
+The change has not had the plan review that the earlier architecture changes had. The bench still
+has no run with seven busy VCs and a head arriving into an empty eighth (FR-2).
