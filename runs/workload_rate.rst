@@ -169,7 +169,7 @@ through the back register's input, which is free whenever a flit may come straig
 record still passes one multiplexer before the front register. The buffer lists a flit only when its
 VC has flits listed or a full back register (``back_full``), which adds one gate to the append and no
 path from the grant. The credit-return rules and the flowlet unit are unchanged, so neither Rumur
-model changes. The double free at a tail's departure and the write-back queue's hold, causes found
+model changes, and ``make model`` was not run (Rumur is not installed on the machine used). The double free at a tail's departure and the write-back queue's hold, causes found
 earlier, remain, but with the row bus at line rate no link partner stalled and no tail was held while
 a flit could be sent.
 
@@ -221,9 +221,9 @@ a flit could be sent.
 
 The buffer figures are the bench's, for the port with the largest rise in the window. Every port of
 the changed RTL sent 5,000 flits in 5,000 cycles in the first window and 2,500 in 2,500 in the
-second. Isolated heads still take 11 cycles on both clock parities. All eight bench runs pass at both
-levels (``signoff run ... --only design,bench``), and the workload run's length fell from 11,819 to
-11,783 cycles.
+second. Isolated heads still take 11 cycles on both clock parities. All eight bench runs pass with
+the configurations of the top, the port and the route table (``signoff run ... --only
+design,bench``), and the workload run's length fell from 11,819 to 11,783 cycles.
 
 The same workload run with ``+verilator+seed+`` 2 to 9 gave 128.000 Gb/s, 2.000 cycles a decision,
 no idle cycle with a sendable flit and no partner stall for every seed. The frozen design gave
