@@ -223,8 +223,9 @@ Buffer and link credits
 
 Each port keeps ``BUF_DEPTH`` flits in two ``ipt_sram_128x64_2p`` macros, 64 bits of each flit in
 each, with one write and one read every cycle. The free list, the per-VC linked lists, the head and
-tail marks and the pool marks are in flip-flops. The macros stay 128 x 64 whatever the depth. A flit
-holds its slot until it leaves, whether or not it is listed, and a head slot until its tail leaves.
+tail marks and the pool marks are in flip-flops. The macros stay 128 x 64 whatever the depth. A flit's
+slot is freed when it leaves, whether or not it was listed, except a head's slot, which is freed once,
+when its packet's tail leaves.
 
 Credits use two pools, so that an idle VC strands no more than its reserve. Each VC has a private
 reserve of three slots, and the rest of the buffer (``BUF_DEPTH`` - 24 slots) is one shared pool.
@@ -382,17 +383,23 @@ without walking its list on the grant path. A VC's flits wait in these places, i
 A flit whose VC has nothing listed and a free back register goes from the link input register straight
 into the registers, in the cycle in which it is written to the SRAMs, and is not listed. Any other
 flit is appended to its VC's list. The fetch moves one listed flit a cycle into the registers,
-round-robin over the VCs that have flits listed and a free back register, and its request is
-registered a cycle ahead. A decision for a head that is already in the registers is applied there in
-the cycle in which it is made, so an isolated head leaves in its decision cycle.
+round-robin over the VCs that have flits listed and a free back register. The set of such VCs is
+registered from the next state of the lists and registers, so it is exact in the cycle in which it is
+used, and the chosen flit's record enters the registers in that same cycle. A VC's last listed flit
+counts as listed until the end of the cycle in which it is fetched, so a link flit for that VC in that
+cycle is appended and can never pass it. Decisions and tail marks are kept by slot. A decision or a
+close reaches a flit wherever it is in that cycle: in the list, in the record being fetched, or in the
+registers, so an isolated head leaves in its decision cycle.
 
 Flits reach the registers without the fetch whenever their VC has no backlog, so the fetch, at one
 flit a cycle, serves only VCs with a backlog. The row bus idles only when no front register holds a
 flit that may leave, or when the granted flit belongs to a discarded packet. A VC whose registers have
-run empty while it still has flits listed waits for the fetch. Both round robins bound that wait:
+run empty while it still has flits listed waits for the fetch, and the row bus can idle meanwhile
+while that VC's next flit could leave, because the fetch serves the VCs in turn whether or not their
+front flit can leave. Both round robins bound that wait:
 
 - A VC that has flits listed and a free back register at the start of a cycle is fetched in that
-  cycle or one of the next 7, and the flit is in its registers one cycle later.
+  cycle or one of the next 7, and the flit can be granted from the next cycle on.
 - A VC whose front flit may leave is granted in that cycle or one of the next 7, as long as the flit
   may still leave.
 
