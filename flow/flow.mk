@@ -26,7 +26,7 @@ flow_sdc = $(or $(SDC_$(1)),flow/sdc/$(1).sdc)
 flow_env = LEVEL=$(1) OUT=$(FLOW_OUT)/$(1) FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(THREADS) SDC_FILE=$(call flow_sdc,$(1))
 define openroad_stage
 	@echo "flow: $(1) $(2)"
-	$(flow_env) $(3) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl > $(FLOW_OUT)/$(1)/$(2).log 2>&1 \
+	$(flow_env) STAGE_LOG=$(FLOW_OUT)/$(1)/$(2).log $(3) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl > $(FLOW_OUT)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_OUT)/$(1)/$(2).log; echo "flow: $(1) $(2) failed, see $(FLOW_OUT)/$(1)/$(2).log"; exit 1; }
 	@grep -E '^(Scan|Outline|Macro|Macros|Pins|Supplies|Placement|Constraints|worst slack|tns)' $(FLOW_OUT)/$(1)/$(2).log || true
 endef

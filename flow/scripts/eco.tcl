@@ -189,8 +189,43 @@ global_connect
 check_placement
 
 # Route the taken-up nets in detail around the kept wiring
-detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $eco_route_iterations -verbose 1
+# The router can stop with DRT-1231 on a pin that has no access point past the kept wires of an
+# untouched net (the port on the direct-fill RTL, at an SE pin). The wires of each net so named are
+# taken up as well, and the route is run again.
+for {set attempt 0} {1} {incr attempt} {
+  set log_start [file size $::env(STAGE_LOG)]
+  if {![catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set channel [open $::env(STAGE_LOG)]
+  seek $channel $log_start
+  set text [read $channel]
+  close $channel
+  set freed 0
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst_name [file dirname $pin_name]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $inst_name for pin $pin_name"
+    }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    puts "ECO: [$net getName] taken up for $pin_name, which had no access point"
+  }
+  if {$freed == 0} {
+    error "ECO: the router stopped on DRT-1231 and no named net had wires to take up"
+  }
+}
 if {[check_antennas -report_file $out/5_3_eco_antenna.rpt] > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
