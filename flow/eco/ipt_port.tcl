@@ -24,5 +24,30 @@ proc level_eco_edits {} {
       $before [get_property $enable slack_max]]
   }
   puts "ECO: $swapped clock gates swapped to SLVT"
+
+  # Size up input buffers with a slow far end
+  # A link input buffer drives its register across the port, and on the direct-fill RTL one BUFx4f
+  # left 228 ps of slew at its register and -7.4 ps of setup in sign-off (run L-42), which the repair
+  # on the flow's estimate did not reach.
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match input* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+    set output [get_pins $name/Y]
+    if {[get_property $output slack_max] >= $eco_gate_margin} continue
+    set worst_slew 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst_slew [expr {max($worst_slew, [get_property $load slew_max])}]
+    }
+    if {$worst_slew < 150.0} continue
+    set before [get_property $output slack_max]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$vt] 0]
+    incr sized
+    puts [format "ECO: %s from %s to BUFx12f, %.1f ps of slew at its loads, slack from %.1f to %.1f ps" \
+      $name $master $worst_slew $before [get_property $output slack_max]]
+  }
+  puts "ECO: $sized input buffers sized up"
   return {}
 }
