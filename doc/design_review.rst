@@ -1098,3 +1098,136 @@ by that build.
      - Held on L-35, which ended with two markers at repeaters 0.14 um from port 1's right edge. The ECO
        now keeps its new cells 1.08 um off the partitions' side edges while it legalizes them.
      - sign-off ``routing``
+
+Review of the partition clock aims and the side-edge halo
+---------------------------------------------------------
+
+The Clock trees and Floorplan sections then aimed each partition's clock pin at the top's mean plus
+an offset per instance, taken from L-38's boundary offsets, kept a chain buffer only where it brings
+the mean nearer the aim, and stopped the top's rows 1.08 um from the partitions' side edges. A
+reviewer with only the requirements and the changed plan looked for cases that break them. The
+first version had no trim after the whole ``BUFx4`` steps and aimed port 3 at -19 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - Port 3 landed 11 ps short of the top's mean behind one ``BUFx4``, and a chain only adds delay,
+       so an aim of -19 ps cannot be reached and the route table stays 31 ps or more before port 3.
+     - fault
+     - Fixed. The stage now tries one more buffer and sizes the two buffers nearest the pin
+       (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8`` ahead), and port 3 is aimed at
+       -11 ps, its L-38 landing. On L-41 every partition landed within 1.1 ps of its aim.
+     - tree stage log
+   * - AR-2
+     - Two chains each 5 ps off in opposite directions take a 22.9 ps crossing past 30 ps.
+     - fault
+     - Fixed in part. The trim lands within 1.1 ps on the estimate. On L-41 the boundary check read
+       34.9 ps at SS and 27.6 ps at FF. The misses are the ports' scan-hop registers, 13 to 20 ps late
+       inside their ports, and the route table is within 15.1 ps of every neighbour.
+     - ``check-clock-boundary``
+   * - AR-3
+     - The step values were given without a run, and each shift was counted in full at FF although
+       the chains are sized at SS.
+     - weakness
+     - Fixed. The steps were measured on L-38's tree database (about 60 ps for the pin's driver, 26 ps
+       for a further ``BUFx4``, 8 to 45 ps for the sized pairs), and the aims count each shift at 0.6
+       of its size at FF.
+     - tree stage log
+   * - AR-4
+     - The aims are not in the port budgets, so port 3's link inputs, which the aim clocks 19 ps early,
+       lose that much of a budget that was already spent in full.
+     - fault
+     - Held in part. Port 3 is aimed at -11 ps, where it landed on L-35 and L-38. Flat timing of L-41
+       read +14.1 ps setup on port 3's link inputs (+39.3 ps on L-38) and at least +11.4 ps hold on
+       every interface, so the aims cost margin but no miss.
+     - ``flat-timing``
+   * - AR-5
+     - A port register 35 ps ahead of its partition's mean passes the port's skew check, yet is 54 ps
+       ahead of the tile's mean behind a -19 ps aim.
+     - weakness
+     - Open. The partitions' registers are judged at their own level and by flat timing, not by the
+       tile's port skew check, which sees only the top's registers.
+     - ``flat-timing``
+   * - AR-6
+     - The change doubled the rows' distance from the top and bottom edges from 0.54 to 1.08 um.
+     - text fault
+     - Does not hold. The rows already stopped 1.08 um from those edges, and the plan's 0.54 um
+       belongs to the lower grid. The text now says so.
+     - none
+   * - AR-7
+     - The landings were not given, and the outline's area was stated twice with different figures.
+     - text fault
+     - Fixed. The landings are in a table, and the outline is 95,325 um2 as the floorplan log of L-38
+       gives it.
+     - none
+
+Review of the scheduler's direct path
+-------------------------------------
+
+The Scheduler section then let a flit whose VC has nothing listed and a free back register go from
+the link input register straight into the scheduler's flit registers, so that the fetch serves only
+VCs with a backlog. A reviewer with only the requirements and the changed plan worked cycle models of
+the text. Its traces rest on readings that the text left open, and the RTL was read against each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With the fetch's request registered a cycle ahead of the move, two registers overflow behind a
+       front that cannot leave, or, with a fetch in flight counted as a full place, one VC alone runs
+       at two flits in three cycles.
+     - text fault
+     - Does not hold for the RTL, whose request set is registered from the next state of the lists and
+       registers and whose chosen record enters the registers in the cycle it is chosen. The text now
+       says so.
+     - ``workload`` (one VC at 128.000 Gb/s), ``burst``
+   * - SR-2
+     - A link flit can go the direct path while the VC's last listed flit is still on its way, and take
+       the front ahead of it.
+     - text fault
+     - Does not hold for the RTL, where the last listed flit counts as listed until the end of the
+       cycle it is fetched in, so the link flit is appended. The text now says so.
+     - bench scoreboard, every run
+   * - SR-3
+     - A decision or close for a head that is being fetched would miss it.
+     - text fault
+     - Does not hold for the RTL, whose decided and tail marks are kept by slot and reach the record
+       being fetched as well as the registers. The text now says so.
+     - ``framing``, ``workload``
+   * - SR-4
+     - With VCs whose fronts cannot leave taking the fetch in turn, a VC left empty waits while its next
+       flit could leave, and the row bus idles.
+     - minor
+     - Holds, and the text now states it. No bench run showed it (``rowbus_idle_ready_cycles`` is 0 in
+       every window), and a fetch that ranks VCs by readiness was withdrawn once (FR-2).
+     - ``workload``
+   * - SR-5
+     - The fetch bound is one cycle short if the move comes a cycle after the choice.
+     - text fault
+     - Does not hold for the RTL, as SR-1. The bullet now says when the flit can be granted.
+     - none
+   * - SR-6
+     - "A flit holds its slot until it leaves" and "a head slot until its tail leaves" read as two
+       releases of a one-flit packet's slot.
+     - text fault
+     - Fixed in the text. The RTL frees a head's slot once, when the tail leaves.
+     - ``core_reset``
+   * - SR-7
+     - The sizes predate the change.
+     - minor
+     - Synthesis of the port gave 6,321.5 um2 and 7,797 flip-flops against 6,287.3 um2 and 7,797 before,
+       so the outline stands.
+     - synthesis

@@ -268,7 +268,7 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
      - at most one core cycle to the synchronizer, no hold check
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
-boundary slack from the last flat timing run (L-18).
+boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget.
 
 Known misses and open items
 ---------------------------
@@ -280,32 +280,24 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - SIGNOFF OPEN. Setup +39.7 ps, hold +3.9 ps, clock slew, DRC, LVS, IR drop and the levels check
-       pass.
-     - L-32
-   * - Routing marker
-     - one M4 spacing marker between ``u_port0`` and ``net887`` at 192.49, 29.96 um
-     - L-32
-   * - Port register skew
-     - 59.0 ps at SS, 54.5 ps at TT and 51.6 ps at FF against 50, 17 of 833 port registers late at
-       SS, worst the row-bus 0 destination registers
-     - L-32
-   * - Rate goals
-     - 127.77 Gb/s against 128, 2.004 cycles a decision against 2
-     - ``workload``, L-30 to L-32
+     - 27 checks pass, with no router marker. Setup +39.3 ps, hold +10.3 ps, port skew 37.8 ps. Goals
+       (the RTL before the direct path) and record open. The tile is not yet built on the new port.
+     - L-41
+   * - Port on the direct-fill RTL
+     - signed off (L-43, L-44) with setup +0.6 ps, hold +5.1 ps, port skew 47.8 ps and IR drop
+       0.499%, each within a few tenths of its limit
+     - L-42, L-43
    * - Flat timing
-     - setup -17.6 ps at SS on port 3's link inputs, hold -3.7 ps and -0.6 ps at FF on the row-bus
-       outputs of ports 2 and 1
-     - L-32
+     - passes, +4.4 ps setup at SS and +8.5 ps hold at FF, boundary slack at least +14.1 ps setup and
+       +11.4 ps hold
+     - L-41
    * - Clock arrival at the partition boundaries
-     - 48.2 ps at FF against 30, the route table's registers late against ports 2 and 3 and the top
-     - L-32
-   * - Port setup margin
-     - +3.0 ps at SS, hold +9.7 ps at FF
-     - L-31
+     - 34.9 ps at SS against 30, a port's scan-hop registers late against its neighbour's boundary
+       registers; 27.6 ps at FF
+     - L-41
    * - IR-drop sum
      - 1.888% on VDD against 2.5%
-     - L-32
+     - L-41
    * - Row bus after a one-cycle core reset
      - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
        before the ports

@@ -171,15 +171,68 @@ set slack_first(rst,u_rtab) {256.8 193.0}
 set slack_first(scan,u_rtab) {-18.0 217.2}
 set slack_first(test,u_rtab) {{} {}}
 
-# Boundary slack of the route table after the rebudget
-# From flat timing of the L-28 route table, built on the revised values, in the L-27 tile with the L-25
-# port, which was built on the first values. The ports' figures after the rebudget need a port and a
-# tile built on the revised values.
-set slack_revised(cfg,u_rtab) {44.4 163.2}
-set slack_revised(fbk,u_rtab) {133.1 39.1}
-set slack_revised(fbk_credit,u_rtab) {334.7 111.9}
-set slack_revised(lkq,u_rtab) {120.7 68.7}
-set slack_revised(lkr,u_rtab) {115.1 87.9}
-set slack_revised(rst,u_rtab) {281.9 181.7}
-set slack_revised(scan,u_rtab) {140.6 222.9}
+# Boundary slack of each instance after the rebudget
+# Worst setup and hold slack in ps, as above, written by checks/flat_summary.py from run L-41: the tile
+# of commit a2b5467 on the L-39 port and L-40 route table, both built on the revised values. Every
+# instance is non-negative at SS and FF in both modes. The port's RTL changed after that commit (the
+# direct fill), so the ports' figures are to be read again on a tile built on the new port.
+set slack_revised(cfg,u_port0) {167.4 81.2}
+set slack_revised(cgb,u_port0) {303.7 135.9}
+set slack_revised(fbk,u_port0) {392.9 46.4}
+set slack_revised(fbk_credit,u_port0) {494.9 118.0}
+set slack_revised(lkq,u_port0) {474.7 84.7}
+set slack_revised(lkr,u_port0) {245.9 100.6}
+set slack_revised(lnk_cr,u_port0) {283.8 100.2}
+set slack_revised(lnk_rx,u_port0) {140.6 11.4}
+set slack_revised(rbo,u_port0) {490.9 15.2}
+set slack_revised(rst,u_port0) {581.3 60.7}
+set slack_revised(scan,u_port0) {293.6 11.6}
+set slack_revised(test,u_port0) {{} {}}
+set slack_revised(xbc,u_port0) {509.4 72.1}
+set slack_revised(cfg,u_port1) {213.9 54.3}
+set slack_revised(cgb,u_port1) {349.9 112.0}
+set slack_revised(fbk,u_port1) {391.9 48.7}
+set slack_revised(fbk_credit,u_port1) {521.2 105.0}
+set slack_revised(lkq,u_port1) {525.6 65.4}
+set slack_revised(lkr,u_port1) {397.6 87.1}
+set slack_revised(lnk_cr,u_port1) {197.4 141.2}
+set slack_revised(lnk_rx,u_port1) {131.7 19.7}
+set slack_revised(rbo,u_port1) {475.7 22.4}
+set slack_revised(rst,u_port1) {635.2 29.9}
+set slack_revised(scan,u_port1) {293.6 104.5}
+set slack_revised(test,u_port1) {{} {}}
+set slack_revised(xbc,u_port1) {542.1 58.3}
+set slack_revised(cfg,u_port2) {195.8 30.9}
+set slack_revised(cgb,u_port2) {407.4 92.6}
+set slack_revised(fbk,u_port2) {344.4 75.6}
+set slack_revised(fbk_credit,u_port2) {466.9 143.8}
+set slack_revised(lkq,u_port2) {363.2 118.3}
+set slack_revised(lkr,u_port2) {291.8 128.4}
+set slack_revised(lnk_cr,u_port2) {75.8 185.2}
+set slack_revised(lnk_rx,u_port2) {74.8 28.1}
+set slack_revised(rbo,u_port2) {464.2 20.1}
+set slack_revised(rst,u_port2) {631.5 27.8}
+set slack_revised(scan,u_port2) {283.2 88.0}
+set slack_revised(test,u_port2) {{} {}}
+set slack_revised(xbc,u_port2) {482.7 59.4}
+set slack_revised(cfg,u_port3) {138.9 56.2}
+set slack_revised(cgb,u_port3) {378.2 70.1}
+set slack_revised(fbk,u_port3) {174.1 136.8}
+set slack_revised(fbk_credit,u_port3) {383.8 167.5}
+set slack_revised(lkq,u_port3) {289.8 176.6}
+set slack_revised(lkr,u_port3) {142.9 164.8}
+set slack_revised(lnk_cr,u_port3) {59.0 180.8}
+set slack_revised(lnk_rx,u_port3) {14.1 53.2}
+set slack_revised(rbo,u_port3) {451.8 13.8}
+set slack_revised(rst,u_port3) {636.5 58.3}
+set slack_revised(scan,u_port3) {112.5 88.0}
+set slack_revised(test,u_port3) {{} {}}
+set slack_revised(xbc,u_port3) {514.9 73.7}
+set slack_revised(cfg,u_rtab) {40.4 128.2}
+set slack_revised(fbk,u_rtab) {174.1 46.4}
+set slack_revised(fbk_credit,u_rtab) {383.8 105.0}
+set slack_revised(lkq,u_rtab) {289.8 65.4}
+set slack_revised(lkr,u_rtab) {142.9 87.1}
+set slack_revised(rst,u_rtab) {425.6 135.7}
+set slack_revised(scan,u_rtab) {112.5 200.4}
 set slack_revised(test,u_rtab) {{} {}}

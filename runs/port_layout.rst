@@ -567,3 +567,60 @@ one SLVT gate adds no measurable share.
 
 The run with ``--record`` ended ``SIGNOFF PASS ipt_port: 28 passed`` with the same figures, and wrote
 the port's rows of ``runs/signoff.csv``.
+
+L-42 (flow of commit d7ef167, the direct-fill RTL)
+--------------------------------------------------
+
+The scheduler's direct path (commit 6fccde7) changed the port's RTL, so the port was built again
+from synthesis. Placement read -82.7 ps after legalization against -33.7 ps on L-36, on a selector path
+into ``dec_nonmin`` that the change does not touch. After routing the flow read -56.9 ps. The ECO
+swapped the link gate to SLVT as before, but its enable stayed at -18.5 ps on the flow's estimate
+(+2.6 ps on L-36), because the gate's clock pin came out earlier in this tree.
+
+The ECO's router stopped 2 minutes in:
+
+::
+
+   [ERROR DRT-1231] Pin u_buf.g_slot\[32\].head_bit$_DFF_P_/SE does not have access point
+
+The pin's scan-enable net was not among those the ECO took up. The stage now takes up the wires of
+every net that such an error names and routes again, up to three times (commit d7ef167), and the
+second pass ended with no marker. The whole sign-off run then failed on setup at one endpoint:
+
+::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.00736 ns (at least 0), lnk_rx_flit[103] to u_buf.u_sram_high.write_data[39]$_DFF_P_/D
+   FAIL  record       21 of 24 items passed
+   SIGNOFF FAIL ipt_port (not signed off): 27 passed; failed: slack, record
+
+The input buffer ``input6287`` (``BUFx4f``) drove its register across the port with 228 ps of slew
+at the D pin. Hold read +4.3 ps, port skew 47.6 ps and IR drop 0.499%, against +9.7 ps, 34.7 ps and
+0.438% on L-36. The record fails because its rows hold the old RTL's figures. The ECO's repair works
+on the flow's estimate, where this path did not stand out, so the ECO now sizes up every input
+buffer that leaves more than 150 ps of slew at its loads with less than 10 ps of setup
+(commit 32ccd59).
+
+L-43 (flow of commit 32ccd59)
+-----------------------------
+
+The ECO sized up 20 link input buffers, from ``BUFx2`` and ``BUFx4f`` to ``BUFx12f`` of the same
+threshold voltage, for 7 to 70 ps of setup each on its estimate, and its router stopped once more on
+the same SE pin and finished on the second pass. The whole sign-off run ended with 28 checks passed:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  record       21 of 24 items passed
+           fail bench_buffer_flits_window_end: 11, recorded as 22 (within 0.44)
+           fail bench_buffer_flits_window_start: 11, recorded as 16 (within 0.32)
+           fail bench_rowbus_idle_ready_cycles: 0, recorded as 9 (within 0.18)
+   SIGNOFF FAIL ipt_port (not signed off): 28 passed; failed: record
+
+Setup passes by 0.6 ps and hold by 5.1 ps. Port skew is 47.8 ps against 50 and IR drop 0.499%
+against 0.5%, so the port on the new RTL has almost no margin on four targets where L-36 had 3 to 15
+ps or 0.06%. The record failed only on the three bench figures that the direct path improved. The run
+with ``--record`` follows (L-44).
+
+The run with ``--record`` (L-44) ended ``SIGNOFF PASS ipt_port: 28 passed`` with the same figures
+and wrote the port's rows of ``runs/signoff.csv``. ``--release`` was not run on it.

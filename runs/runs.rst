@@ -646,3 +646,80 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 1 M4 and 1 M6 marker after the ECO
      - port skew 41.7 ps
      - ``runs/top_layout.rst``
+   * - L-36, L-37
+     - ``ipt_port``, ``ipt_rtab``
+     - f5b5d3e
+     - ``make signoff`` from a clean checkout beside the locked limits: every figure as L-31 and L-30, SIGNOFF PASS with 29 checks each, and ``--release`` passed
+     - +3.0, +23.0, sign-off
+     - 0
+     - +9.7, +7.9
+     - 0
+     - 0 router markers after the ECO
+     - 41,508 and 6,718 cells
+     - ``runs/port_layout.rst``, ``runs/rtab_layout.rst``
+   * - L-38
+     - ``bonefish_ipt``
+     - f5b5d3e
+     - on the L-36 and L-37 views, GDS and whole sign-off run, SIGNOFF FAIL with 27 checks passed; flat timing and the own checks
+     - +28.0, sign-off; +4.4 flat
+     - 0
+     - +9.1; +6.8 flat at FF
+     - 0
+     - 1 M4 and 1 M6 marker after the ECO
+     - port skew 41.7 ps
+     - ``runs/top_layout.rst``
+   * - L-39, L-40
+     - ``ipt_port``, ``ipt_rtab``
+     - a2b5467
+     - tree and ECO stages run again on the changed scripts, with databases identical to L-36 and L-37; whole sign-off run, SIGNOFF PASS with 29 checks each
+     - +3.0, +23.0, sign-off
+     - 0
+     - +9.7, +7.9
+     - 0
+     - 0 router markers after the ECO
+     - 41,508 and 6,718 cells
+     - ``runs/port_layout.rst``
+   * - L-41
+     - ``bonefish_ipt``
+     - a2b5467
+     - rows cut 1.08 um from the partitions' side edges, clock-pin aims by L-38's offsets with the trim; GDS and whole sign-off run, 27 checks passed, routing failed only on its stale pending row; flat timing and the own checks
+     - +39.3, sign-off; +4.4 flat
+     - 0
+     - +10.3; +8.5 flat at FF
+     - 0
+     - 0 router markers after the ECO
+     - port skew 37.8 ps, 148,848 cells in all levels
+     - ``runs/top_layout.rst``
+   * - L-42
+     - ``ipt_port``
+     - d7ef167
+     - the direct-fill RTL from synthesis to GDS, ECO with the router's access-point retry; whole sign-off run
+     - -7.4, sign-off, one link input
+     - -0.007
+     - +4.3
+     - 0
+     - 0 router markers after the ECO, one DRT-1231 stop retried
+     - 42,684 cells, port skew 47.6 ps, IR 0.499%
+     - ``runs/port_layout.rst``
+   * - L-43
+     - ``ipt_port``
+     - 32ccd59
+     - the direct-fill RTL, ECO with 20 input buffers sized up; whole sign-off run, 28 checks passed, record failed on the three improved bench figures
+     - +0.6, sign-off
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers after the ECO, one DRT-1231 stop retried
+     - 42,684 cells, port skew 47.8 ps, IR 0.499%
+     - ``runs/port_layout.rst``
+   * - L-44
+     - ``ipt_port``
+     - 32ccd59
+     - the L-43 database, whole sign-off run with ``--record``, SIGNOFF PASS with 28 checks
+     - +0.6, sign-off
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 42,684 cells
+     - ``runs/port_layout.rst``

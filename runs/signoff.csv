@@ -1,26 +1,26 @@
 name,figure,value
-ipt_port,bench_buffer_flits_window_end,22
-ipt_port,bench_buffer_flits_window_start,16
+ipt_port,bench_buffer_flits_window_end,11
+ipt_port,bench_buffer_flits_window_start,11
 ipt_port,bench_congestion_lag_bound_cycles,9
-ipt_port,bench_cycles,11819
-ipt_port,bench_cycles_per_decision,2.004
-ipt_port,bench_port_gbps,127.77
-ipt_port,bench_port_gbps_all_channels,127.77
+ipt_port,bench_cycles,11783
+ipt_port,bench_cycles_per_decision,2
+ipt_port,bench_port_gbps,128
+ipt_port,bench_port_gbps_all_channels,128
 ipt_port,bench_port_gbps_one_channel,128
-ipt_port,bench_rowbus_idle_ready_cycles,9
+ipt_port,bench_rowbus_idle_ready_cycles,0
 ipt_port,bench_rowbus_latency_cycles,11
-ipt_port,cell_area_um2,6497.93
-ipt_port,core_area_um2,12506.8
-ipt_port,die_area_um2,13055.5
+ipt_port,cell_area_um2,6610.66
+ipt_port,core_area_um2,12580.3
+ipt_port,die_area_um2,13131.3
 ipt_port,excepted_endpoints,0
 ipt_port,exceptions,4
-ipt_port,hold_slack_ns,0.009746
+ipt_port,hold_slack_ns,0.005135
 ipt_port,period_ns,1
-ipt_port,power_mw,28.6678
-ipt_port,setup_slack_ns,0.003005
-ipt_port,synth_cells,38305
+ipt_port,power_mw,28.539
+ipt_port,setup_slack_ns,0.00062
+ipt_port,synth_cells,38722
 ipt_port,timed_endpoints,32682
-ipt_port,wire_length_um,291221
+ipt_port,wire_length_um,295114
 ipt_rtab,bench_buffer_flits_window_end,22
 ipt_rtab,bench_buffer_flits_window_start,16
 ipt_rtab,bench_congestion_lag_bound_cycles,9

@@ -524,6 +524,63 @@ the router still ended with two spacing markers at the same edge of port 1:
 Setup read +28.0 ps, hold +9.1 ps, port skew 41.7 ps and clock slew 34.3 ps at TT. The two nets feed
 ``wire9457`` and ``place6089``, buffers placed 0.14 um from port 1's right edge before the ECO, which
 the ECO's strip does not move, since it legalizes only new and resized cells. A halo on the
-partitions' side edges in the placement would keep every cell off them, and was not built. The own
-checks of L-38 had not ended when these figures were written, so the README gives L-35's, on the same
-tree.
+partitions' side edges in the placement would keep every cell off them, and was not built. L-38's own
+checks repeat L-35's: flat timing passed at +4.4 ps setup and +6.8 ps hold, and the boundary check read
+38.1 ps at SS and 29.0 ps at FF.
+
+L-41 (flow of commit a2b5467, the tile from its floorplan)
+-----------------------------------------------------------
+
+Two changes went in together. The tile's rows now stop 1.08 um from every partition edge, sides
+included, and the ECO's edge strip was taken out. The tree stage aims each partition's clock pin at
+the top's mean plus an offset from L-38's boundary offsets, keeps a chain buffer only where it brings
+the mean nearer the aim, and then sizes the last two buffers, with one more buffer tried. A probe on
+L-38's tree database first measured the steps at SS on the estimate: about 60 ps for the buffer that
+drives the pin, 26 ps for a further ``BUFx4``, and 8 to 45 ps for a sized buffer ahead of it. A first
+build without the trim (stopped after the tree stage) left port 1 10.2 ps short of its aim.
+
+::
+
+   Clock: 2 buffers put the registers of u_port0 at 629.4 ps against an aim of 628.8 ps, the last two BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L
+   Clock: 2 buffers put the registers of u_port1 at 639.2 ps against an aim of 639.0 ps, the last two BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+   Clock: 4 buffers put the registers of u_port2 at 633.3 ps against an aim of 633.3 ps, the last two BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+   Clock: 2 buffers put the registers of u_port3 at 623.1 ps against an aim of 622.0 ps, the last two BUFx12f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+   Clock: 2 buffers put the registers of u_rtab at 606.7 ps against an aim of 607.0 ps, the last two BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+
+The partitions' tree and ECO scripts changed as files, so L-39 and L-40 ran those stages again. Their
+ECO databases came out identical, so the final stage did not run again, and their sign-off repeats
+L-36 and L-37. No cell of the tile's placement lies within 1.08 um of a partition's side edge (434 on
+L-38), and the router ended with no marker:
+
+::
+
+   FAIL  routing      6 of 7 items passed, 375 s
+           fail pending/*: nothing fails under the pending row bonefish_ipt:routing: remove the row
+   OPEN  goals        2 of 4 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bonefish_ipt (not signed off): 27 passed; failed: routing; open: goals, record
+
+The routing row was removed from ``signoff/pending`` after this run. Setup read +39.3 ps, hold +10.3
+ps, port skew 37.8 ps and IR drop 1.45%. The goals are the rate goals of the frozen RTL (127.77 Gb/s
+and 2.004 cycles a decision), which the direct-fill RTL meets in the bench (``runs/workload_rate.rst``).
+
+.. list-table:: Own checks on L-41
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, both modes, SS and FF
+     - passes, +4.4 ps setup at SS and +8.5 ps hold at FF, boundary slack at least +14.1 ps setup (port 3's link inputs) and +11.4 ps hold (port 0's)
+   * - Clock arrival at the partition boundaries
+     - 34.9 ps at SS (fails), 27.6 ps at FF (passes); it was 38.1 and 29.0
+   * - Scan shift
+     - every chain of the three levels, no mismatch
+   * - Four-state check, SLVT share, utilization, channels, IR sum
+     - pass (SLVT 2.07%, starting utilization 53.37% and 52.65%, widest channel 10.82 um, IR sum 1.888%)
+
+The route table now sits within 15.1 ps of every neighbour at SS. What fails are the scan hops
+between ports. A port's eight registers on a hop clock 13 to 20 ps after that port's own boundary mean
+(port 1's at 518.4 ps against 498.6, port 2's at 518.6 and 525.6 against 506.0), so port 1's read 30.8
+ps after port 0's boundary registers and port 2's 34.9 ps after port 3's. Moving a whole partition
+cannot bring a port's hop registers within 30 ps of both its neighbours while its other crossings
+hold, since the lateness lies inside the port.

@@ -163,7 +163,7 @@ case of FR-2, a head arriving into an empty VC while seven others are busy, now 
 that VC's registers.
 
 The change is in ``ipt_port_sched``, ``ipt_port_buf`` and their wiring in ``ipt_port`` (commit
-90f4abd). The arriving record (slot, head, tail and pool marks) comes from registers, and the choice
+6fccde7). The arriving record (slot, head, tail and pool marks) comes from registers, and the choice
 of the new path uses only registered state and ``write_valid``. The record reaches the front register
 through the back register's input, which is free whenever a flit may come straight in, so the fetched
 record still passes one multiplexer before the front register. The buffer lists a flit only when its
@@ -197,21 +197,21 @@ a flit could be sent.
      - 0
      - 13 and 13
      -
-   * - commit 90f4abd, ``bonefish_ipt``
+   * - commit 6fccde7, ``bonefish_ipt``
      - all channels
      - 128.000
      - 2.000
      - 0
      - 11 and 11
      - 0, 0, 0, 0
-   * - commit 90f4abd, ``bonefish_ipt``
+   * - commit 6fccde7, ``bonefish_ipt``
      - one channel
      - 128.000
      - 2.000
      - 0
      - 11 and 11
      -
-   * - commit 90f4abd, ``ipt_port``
+   * - commit 6fccde7, ``ipt_port``
      - both
      - 128.000
      - 2.000
@@ -237,7 +237,7 @@ designs further, with seeds 1 to 3 for the first two kinds of traffic and seed 1
 
    * - Traffic
      - Frozen design (Gb/s, idle cycles)
-     - Commit 90f4abd (Gb/s, idle cycles)
+     - Commit 6fccde7 (Gb/s, idle cycles)
    * - packets of 2 to 8 flits on all eight VCs
      - 126.26 to 126.78, 47 to 69
      - 128.000, 0
@@ -268,7 +268,7 @@ hash seed, the feedback term of ``close_valid`` and the flowlet's ``flow_pop`` c
    * - frozen design (commit 032c1e3)
      - 6,287.3
      - 7,797
-   * - commit 90f4abd
+   * - commit 6fccde7
      - 6,321.5
      - 7,797
 
@@ -276,8 +276,13 @@ The change adds no flip-flop and 34.2 um2 of cells (0.5%). OpenSTA on the two sy
 (SS libraries, ideal clocks, no wires) gives the fetch path to the front registers 163.8 ps of slack
 before and 134.7 ps after. The fetch path to the list pointers, whose data the change does not
 touch, lost as much (158.8 to 130.9 ps), so the difference comes from the mapping of the shared part
-of the path and not from the front register's input. The grant's path to the SRAM read address went from 126.0 to 144.4 ps.
-Placement and timing after placement were not run.
+of the path and not from the front register's input. The grant's path to the SRAM read address went
+from 126.0 to 144.4 ps. The port's layout on the changed RTL is L-42 and L-43 (``runs/port_layout.rst``).
 
-The change has not had the plan review that the earlier architecture changes had. The bench still
-has no run with seven busy VCs and a head arriving into an empty eighth (FR-2).
+A reviewer with only the requirements and the changed plan worked cycle models of the text (SR-1 to
+SR-7 in the review table). Its serious cases rested on readings that the text left open, such as a
+fetch that moves its flit a cycle after choosing it, and the RTL does not do so. The text now says
+when the fetch's set is taken and how decisions and closes reach a flit in flight. One case holds (SR-4):
+a VC left empty with flits listed waits for the fetch while other VCs take it, and the row bus can
+idle, although no bench run showed it. The bench still has no run with seven busy VCs and a head
+arriving into an empty eighth (FR-2).
