@@ -71,7 +71,8 @@
       "+test=select",
       "+test=framing",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=fairness"
     ],
     "timescale": "1ns/1ps"
   },

@@ -832,10 +832,11 @@ over the VCs that have flits and room. The rate record is ``runs/workload_rate.r
        decided. With two or more other VCs backlogged, one flit filled and one sent each cycle keep a
        ready VC with room in every cycle, and the VC sent no flit in 2,000 model cycles.
      - serious
-     - Holds for the RTL that was tried, and no bench run has that traffic. Change withdrawn. A later
-       attempt needs a bound on how long a VC with flits and room is passed over, and a bench run with
-       seven busy VCs and a head arriving into an empty eighth.
-     - none yet
+     - Holds for the RTL that was tried, and no bench run had that traffic. Change withdrawn. The
+       direct path keeps both round robins, and the plan bounds the wait. The ``fairness`` run has
+       seven busy VCs and a head arriving into an empty eighth, and every late head met its bound
+       on commit 6fccde7.
+     - ``fairness``
    * - FR-3
      - A discarded packet never begins on the row bus, so by the text its VC is not ready again and its
        remaining flits are neither fetched nor freed under a backlog.
@@ -1211,9 +1212,10 @@ the text. Its traces rest on readings that the text left open, and the RTL was r
      - With VCs whose fronts cannot leave taking the fetch in turn, a VC left empty waits while its next
        flit could leave, and the row bus idles.
      - minor
-     - Holds, and the text now states it. No bench run showed it (``rowbus_idle_ready_cycles`` is 0 in
-       every window), and a fetch that ranks VCs by readiness was withdrawn once (FR-2).
-     - ``workload``
+     - Holds, and the text now states it. ``workload`` counts no such cycle, but the ``fairness`` run,
+       with seven backlogged VCs, counts 485 over the four ports (481 on the frozen design). A fetch
+       that ranks VCs by readiness was withdrawn once (FR-2). Open.
+     - ``fairness`` (``fairness_idle_ready_cycles``)
    * - SR-5
      - The fetch bound is one cycle short if the move comes a cycle after the choice.
      - text fault

@@ -865,7 +865,7 @@ slot can be taken by a new packet before the old packet's write-back is done, wh
 write-back queue keeps its own copy. The models leave out the enable gating, body flits on a closed
 VC, route-table rewrites, the table clear and more than one flowlet index.
 
-The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+test`` argument.
+The top-level testbench (``tb/ipt_tb.sv``) has nine runs, each named by its ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -905,6 +905,13 @@ The top-level testbench (``tb/ipt_tb.sv``) has eight runs, each named by its ``+
        step of its handshake, and one-cycle core resets around the departure of a packet's tail
    * - ``axi_reset``
      - an AXI reset alone in mid-access with core traffic running, and an access right after it
+   * - ``fairness``
+     - on every port seven VCs kept backlogged with two-flit and then eight-flit packets while the eighth,
+       empty with all its crossbar credits back, takes a two-flit and then an eight-flit packet, each
+       VC late in turn; the late head must reach the row bus within 13 + Q + 7 cycles of its link
+       sample, where Q is its wait in the head queue at one issue every two cycles and 7 the
+       round-robin wait; prints ``fairness_late_wait_cycles`` and, as a reported miss, the cycles in
+       which the row bus idles while a flit may be sent (``fairness_idle_ready_cycles``)
 
 The age test in ``flowlet`` uses route-table entry 26, whose fresh choice is port 5, and entry 27,
 whose fresh choice is port 9 and whose young choice for a stored port 5 is port 5. A writer on entry

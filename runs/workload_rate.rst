@@ -221,7 +221,7 @@ a flit could be sent.
 
 The buffer figures are the bench's, for the port with the largest rise in the window. Every port of
 the changed RTL sent 5,000 flits in 5,000 cycles in the first window and 2,500 in 2,500 in the
-second. Isolated heads still take 11 cycles on both clock parities. All eight bench runs pass with
+second. Isolated heads still take 11 cycles on both clock parities. All eight bench runs of that commit pass with
 the configurations of the top, the port and the route table (``signoff run ... --only
 design,bench``), and the workload run's length fell from 11,819 to 11,783 cycles.
 
@@ -284,5 +284,12 @@ SR-7 in the review table). Its serious cases rested on readings that the text le
 fetch that moves its flit a cycle after choosing it, and the RTL does not do so. The text now says
 when the fetch's set is taken and how decisions and closes reach a flit in flight. One case holds (SR-4):
 a VC left empty with flits listed waits for the fetch while other VCs take it, and the row bus can
-idle, although no bench run showed it. The bench still has no run with seven busy VCs and a head
-arriving into an empty eighth (FR-2).
+idle. The bench's ``fairness`` run (seven backlogged VCs and a late head into an empty eighth, FR-2)
+shows it. On commit 6fccde7 with that run added, every late head reached the row bus within its bound
+(worst 39 cycles against 46 to 47), but the row bus idled in 119 to 124 cycles a port, 485 in all,
+while a flit could be sent. The frozen design read 481 in the same run. That run prints the count as a
+miss and does not fail on it, since it cannot tell such a cycle from a write-back hold, which it does
+not model. A copy of the RTL whose grant took the lowest-numbered VC that may send failed the run
+with 22 MISMATCH lines (VC 7 starved, and two late heads past their bound). The goals, measured by
+``workload``, are met; work conservation under a backlog of
+several VCs is not, and ``signoff/pending`` lists it.

@@ -483,6 +483,7 @@ module ipt_tb;
       sample_link();
       sample_rowbus();
       sample_credits();
+      count_late_sendable();
     end
     drive_link();
     drive_crossbar();
@@ -3727,6 +3728,256 @@ module ipt_tb;
     finish_checks(4'hF);
   endtask
 
+  // Late VC among seven backlogged ones
+  localparam int FAIR_INDEX = 60;
+  localparam int LONG_PACKET = 8;
+  localparam int LATE_LIMIT = PIPELINE_LATENCY + 2;
+  localparam int OTHER_VCS = ipt_tb_agents::NUM_VC - 1;
+
+  bit feed_on [4];
+  int late_vc [4];
+  int busy_length [4];
+  bit late_watch [4];
+  longint late_window [4];
+  longint late_sendable [4];
+  longint late_worst [4];
+  longint late_worst_bound [4];
+  longint late_worst_unqueued [4];
+  int late_packets [4];
+  bit fairness_on = 0;
+  longint idle_body [4];
+
+  // Backlog and idle counts
+  function automatic void count_late_sendable();
+    if (!fairness_on)
+      return;
+    for (int p = 0; p < 4; p++) begin
+      bit body_waiting = 0;
+      for (int v = 0; v < 8; v++) begin
+        packet pkt;
+        if (!may_send(p, v, pkt))
+          continue;
+        if (late_watch[p] && v != late_vc[p])
+          late_sendable[p]++;
+        if (!(pkt.closed && pkt.sent == pkt.flits.size() - 1))
+          body_waiting = 1;
+      end
+      if (late_watch[p])
+        late_window[p]++;
+      if (body_waiting && rb_valid[p] === 1'b0)
+        idle_body[p]++;
+    end
+  endfunction
+
+  function automatic int busy_sendable(int p);
+    int count = 0;
+    for (int v = 0; v < 8; v++) begin
+      packet pkt;
+      if (v != late_vc[p] && may_send(p, v, pkt))
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit link_holds(int p, int vc);
+    foreach (partner[p].queue[i])
+      if (partner[p].queue[i].vc == vc)
+        return 1;
+    foreach (partner[p].urgent[i])
+      if (partner[p].urgent[i].vc == vc)
+        return 1;
+    return 0;
+  endfunction
+
+  // Busy VC traffic
+  task automatic busy_feed(input int p);
+    int vc = p;
+    while (feed_on[p]) begin
+      while (partner[p].queue.size() < 8) begin
+        vc = (vc + 1) % 8;
+        if (vc != late_vc[p])
+          void'(send_packet(p, vc, busy_length[p], FAIR_INDEX, random_flow()));
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Single-flit heads come in faster than the head queue issues them, so the row bus idles while
+  // the link stays full and the busy VCs pile up packets that are decided later.
+  function automatic void prime_backlog(int p, int count);
+    for (int i = 0; i < count; i++)
+      void'(send_packet(p, (late_vc[p] + 1 + i % OTHER_VCS) % 8, 1, FAIR_INDEX, random_flow()));
+  endfunction
+
+  // Late packet and its wait
+  task automatic late_packet(input int p, input int length);
+    int vc = late_vc[p];
+    int waited = 0;
+    int tag;
+    longint arrival;
+    longint issue = -1;
+    longint bound;
+    longint latency;
+    bit late_fail = 0;
+
+    // empty VC, all crossbar credits back
+    while ((model.vc_queue[p][vc].size() > 0 || link_holds(p, vc) || xb_ready[p][vc] < ipt_tb_agents::XB_CREDITS) && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 1000) begin
+      fail($sformatf("port %0d: late vc %0d still holds %0d packets after 1000 cycles", p, vc, model.vc_queue[p][vc].size()));
+      return;
+    end
+
+    // backlog on the busy VCs
+    waited = 0;
+    while (busy_sendable(p) < 3 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    tag = next_tag++;
+    partner[p].push_urgent(vc, 1'b1, length == 1, head_flit(FAIR_INDEX, random_flow(), 1'b0, 1'b0, tag), 0);
+    for (int i = 1; i < length; i++)
+      partner[p].push_urgent(vc, 1'b0, i == length - 1, body_flit(tag, i), 0);
+    waited = 0;
+    while (!link_head_at.exists(tag) && waited < 500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!link_head_at.exists(tag)) begin
+      fail($sformatf("port %0d: late packet %0d on vc %0d never sampled on the link", p, tag, vc));
+      return;
+    end
+    arrival = link_head_at[tag];
+    foreach (model.vc_queue[p][vc][i])
+      if (int'(model.vc_queue[p][vc][i].flits[0][127:96]) == tag)
+        issue = model.vc_queue[p][vc][i].ready_at - PIPELINE_LATENCY + 1;
+    if (issue < 0) begin
+      fail($sformatf("port %0d: late packet %0d on vc %0d not found in the model", p, tag, vc));
+      return;
+    end
+
+    // Bound from link sample to row bus
+    // An uncontended head may take 13 cycles. Each head ahead of it in the head queue delays its
+    // issue by up to two cycles (at most 2 x 55 in all), which is the gap between the issue time
+    // that the bench derives from the pins and the sample plus one. Once the head may send,
+    // round-robin passes each of the other seven VCs at most once.
+    bound = LATE_LIMIT + (issue - arrival - 1) + OTHER_VCS;
+    late_watch[p] = 1;
+    while (!rb_head_at.exists(tag) && cycle < arrival + bound + 2)
+      wait_cycles(1);
+    late_watch[p] = 0;
+    if (!rb_head_at.exists(tag)) begin
+      late_fail = 1;
+      fail($sformatf("port %0d: late packet %0d on vc %0d (%0d flits, busy packets of %0d) not on the row bus %0d cycles after its link sample, bound %0d",
+                     p, tag, vc, length, busy_length[p], cycle - arrival, bound));
+      waited = 0;
+      while (!rb_head_at.exists(tag) && waited < 500) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!rb_head_at.exists(tag))
+        return;
+    end
+    latency = rb_head_at[tag] - arrival;
+    late_packets[p]++;
+    if (latency > bound && !late_fail)
+      fail($sformatf("port %0d: late packet %0d on vc %0d (%0d flits, busy packets of %0d) took %0d cycles from link to row bus, bound %0d",
+                     p, tag, vc, length, busy_length[p], latency, bound));
+    if (latency > late_worst[p]) begin
+      late_worst[p] = latency;
+      late_worst_bound[p] = bound;
+    end
+    if (latency - (issue - arrival - 1) > late_worst_unqueued[p])
+      late_worst_unqueued[p] = latency - (issue - arrival - 1);
+  endtask
+
+  task automatic fairness_port(input int p);
+    int lengths [2] = '{2, LONG_PACKET};
+    late_vc[p] = 7 - p;
+    busy_length[p] = lengths[0];
+    feed_on[p] = 1;
+    fork
+      busy_feed(p);
+    join_none
+    foreach (lengths[l]) begin
+      busy_length[p] = lengths[l];
+      for (int r = 0; r < 8; r++) begin
+        late_vc[p] = (7 - p + 3 * r) % 8;
+        prime_backlog(p, 16);
+        late_packet(p, 2);
+        late_packet(p, LONG_PACKET);
+      end
+    end
+    feed_on[p] = 0;
+    drain_port(p);
+  endtask
+
+  task automatic test_fairness();
+    int indexes [$];
+    bit [127:0] entries [$];
+    longint idle_start [4];
+    longint idle_head_start [4];
+    longint idle_total = 0;
+    longint body_total = 0;
+    longint worst = 0;
+    indexes.push_back(FAIR_INDEX);
+    entries.push_back(four_minimal(44, 7));
+    bring_up(indexes, entries);
+    for (int p = 0; p < 4; p++)
+      configure_port(p, 64, 0, 4, 0);
+    start_ports(4'hF);
+    for (int p = 0; p < 4; p++) begin
+      idle_start[p] = idle_ready[p];
+      idle_head_start[p] = idle_heads[p];
+      idle_body[p] = 0;
+      late_window[p] = 0;
+      late_sendable[p] = 0;
+      late_worst[p] = 0;
+      late_worst_unqueued[p] = 0;
+      late_packets[p] = 0;
+    end
+
+    note("seven busy VCs and one late VC on every port");
+    fairness_on = 1;
+    fork
+      fairness_port(0);
+      fairness_port(1);
+      fairness_port(2);
+      fairness_port(3);
+    join
+    finish_checks(4'hF);
+    fairness_on = 0;
+
+    // per-port results
+    for (int p = 0; p < 4; p++) begin
+      longint idle = idle_ready[p] - idle_start[p];
+      real busy = (late_window[p] > 0) ? real'(late_sendable[p]) / real'(late_window[p]) : 0.0;
+      note($sformatf("port %0d: %0d late packets, worst wait %0d cycles against a bound of %0d, %0d without the head-queue wait against %0d, %.2f busy VCs sendable on average while a late head waited",
+                     p, late_packets[p], late_worst[p], late_worst_bound[p], late_worst_unqueued[p], LATE_LIMIT + OTHER_VCS, busy));
+      note($sformatf("port %0d: row bus idle with a sendable flit in %0d cycles, %0d of them with a head waiting, %0d with a flit other than a tail",
+                     p, idle, idle_heads[p] - idle_head_start[p], idle_body[p]));
+      if (late_packets[p] != 32)
+        fail($sformatf("port %0d: %0d late packets timed, expected 32", p, late_packets[p]));
+      if (busy < 2.0)
+        fail($sformatf("port %0d: only %.2f busy VCs sendable on average while a late head waited, so the backlog did not arise", p, busy));
+
+      // The write-back queue may hold a tail, which the bench does not model, so idle cycles are
+      // reported as a miss, like those of the workload run.
+      if (idle > 0)
+        note($sformatf("MISS port %0d: row bus idle in %0d cycles while a flit could be sent", p, idle));
+      if (late_worst[p] > worst)
+        worst = late_worst[p];
+      idle_total += idle;
+      body_total += idle_body[p];
+    end
+    $display("FIGURE fairness_late_wait_cycles %0d", worst);
+    $display("FIGURE fairness_idle_ready_cycles %0d", idle_total);
+    $display("FIGURE fairness_idle_body_cycles %0d", body_total);
+  endtask
+
   // Run selection, watchdog and verdict
   longint watchdog_cycles = 60000;
 
@@ -3754,6 +4005,7 @@ module ipt_tb;
       "framing": test_framing();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
+      "fairness": test_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     total = errors + model.errors;

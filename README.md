@@ -47,7 +47,7 @@ Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
 - The workload's rate goals, in the bench: 128.000 Gb/s and 2.000 cycles a decision on every port, no
   row-bus cycle lost with a sendable flit, and the buffer no fuller at the end of the window than at
-  its start (the fifth attempt, `runs/workload_rate.rst`). Every bench run passes at each level,
+  its start (the fifth attempt, `runs/workload_rate.rst`). Every bench run passes at each level, nine at the top with `fairness`,
   mutants catch 27 of 30 over all modules and 19 of 20 in control logic, and coverage is 99.7% of
   lines and 99.6% of branches.
 - The specification, the interface document, the integration notes and the design review, including
@@ -79,10 +79,12 @@ Open:
   FF passes). A port's eight registers on a scan hop clock 13 to 20 ps after that port's own boundary
   mean, so port 2's read 34.9 ps after port 3's and port 1's 30.8 ps after port 0's. The route table is
   within 15.1 ps of every neighbour, where L-38 read it 31.3 ps before port 3.
-- The scheduler's direct path is not strictly work-conserving: a VC whose flit registers run empty
-  with flits still listed waits for the fetch, and the row bus can idle meanwhile (SR-4). No bench
-  run showed it. The bench has no run yet with seven busy VCs and a head arriving into an empty eighth
-  (FR-2).
+- The scheduler's direct path is not work-conserving under a backlog of several VCs: a VC whose flit
+  registers run empty with flits still listed waits for the fetch, and the row bus can idle meanwhile
+  (SR-4). The bench's new `fairness` run (seven backlogged VCs and a late head into an empty eighth,
+  FR-2) passes its starvation bound (worst 39 cycles against 46) but counts 485 cycles over the four
+  ports in which the row bus idled while a flit could be sent. It reports them as a miss, listed in
+  `signoff/pending`. The `workload` run counts none.
 - The reviews left RV-1, RV-2, RV-4 to RV-7, RV-10, RV-11, RV-13 to RV-15, RV-19, RV-21, RV-24 to
   RV-26, RV-29, RV-30, RV-32, PR-2, PR-3, CB-3, CB-4, CB-9, CB-12, CB-14, CB-16, CB-17, CB-20, CB-21,
   AR-2, AR-4, AR-5 and SR-4 open or partly fixed (`doc/design_review.rst`). The tile's setup and slew
