@@ -45,8 +45,8 @@ Earlier runs are in `runs/runs.rst`.
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
-- The workload's rate goals, in the bench: 128.000 Gb/s and 2.000 cycles a decision on every port, no
-  row-bus cycle lost with a sendable flit, and the buffer no fuller at the end of the window than at
+- The workload's rate goals, in the bench: 128.000 Gb/s and 2.000 cycles a decision on every port, and
+  in the `workload` run no row-bus cycle lost with a sendable flit and the buffer no fuller at the end of the window than at
   its start (the fifth attempt, `runs/workload_rate.rst`). Every bench run passes at each level, nine at the top with `fairness`,
   mutants catch 27 of 30 over all modules and 19 of 20 in control logic, and coverage is 99.7% of
   lines and 99.6% of branches.
