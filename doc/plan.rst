@@ -682,31 +682,50 @@ The offsets correct the placement estimate by what the routed tile measured. On 
 partition aimed at the top's mean, the route table's boundary registers clocked about 48 ps after the
 top's registers across its boundary, against the 30 ps that the boundary check allows, so L-35 aimed it
 30 ps early. L-38 read port 2's first scan registers 38.1 ps after port 1's boundary registers and
-the route table 31.3 ps before port 3's, both at SS, with the chains' landings in the table below. The
-aims move those landings by the shifts that bring L-38's worst mean offset to 23.7 ps, with each shift
-counted at 0.6 of its size at FF, where the tree's delays are about that much shorter.
+the route table 31.3 ps before port 3's, both at SS, and L-41 was aimed to move L-38's landings by
+the shifts that brought its worst mean offset to 23.7 ps on that measurement. L-41 landed within
+1.1 ps of those aims on the estimate and read 34.8 ps at SS once routed: port 2's scan-hop registers
+after port 3's boundary mean, and 30.8 ps for port 1's after port 0's. Each port's eight scan-hop
+registers clock 13 to 20 ps after its own boundary mean, so the two directions of one hop sum to about
+33 ps whatever the aims are; the aims can only share that out, to about 16.5 ps a side at best. The
+current aims move L-41's landings by the shifts that bring its worst mean offset to 21.0 ps, with each
+shift counted at 0.6 of its size at FF, where the tree's delays are about that much shorter. The
+model takes each partition's offsets to move by the shift of its landing alone, and a port rebuilt on
+new RTL may place its hop registers a few picoseconds differently in its tree.
 
 .. list-table:: Clock pin landings and aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
 
    * - Instance
      - L-38 landing (ps)
+     - L-41 aim (ps)
+     - L-41 landing (ps)
      - Aim (ps)
    * - ``u_port0``
      - -20.9
      - -11
+     - -10.4
+     - +2
    * - ``u_port1``
      - -14.1
      - +2
+     - +2.2
+     - +1
    * - ``u_port2``
      - -0.3
      - -2
+     - -2.0
+     - -14
    * - ``u_port3``
      - -11.3
      - -11
+     - -9.9
+     - -4
    * - ``u_rtab``
      - -34.6
      - -26
+     - -26.3
+     - -37
 
 The buffer that drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
 estimate. After the whole steps, the stage tries the chain as it stands and with one more buffer, and
