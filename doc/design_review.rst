@@ -1233,3 +1233,51 @@ the text. Its traces rest on readings that the text left open, and the RTL was r
      - Synthesis of the port gave 6,321.5 um2 and 7,797 flip-flops against 6,287.3 um2 and 7,797 before,
        so the outline stands.
      - synthesis
+
+Review of the clock aims from L-41
+----------------------------------
+
+The Clock trees section then moved the partition clock aims by the shifts that bring L-41's measured
+boundary offsets to 21.0 ps. A reviewer with only the requirements, the changed plan, L-41's clock
+check tables and the script that chose the shifts recomputed the offsets and looked for cases that
+break them. The tile was already building on these aims, so the rows are judged by that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CA-1
+     - The method predicted 23.7 ps for L-41, which measured 34.8 ps. The same 11.1 ps miss on the new
+       prediction gives 32.1 ps, and the script's own 90th percentile at 8 ps of landing error is
+       29.9 ps. The route table against port 3 moved 28 ps against its prediction from L-38 to L-41.
+     - fault
+     - Open. The aims are a trial, judged by the clean build that follows them.
+     - ``check-clock-boundary``
+   * - CA-2
+     - The four ports share one netlist, so a rebuilt port moves all its scan-in registers at once. A
+       common move of 13.2 ps at SS, or 12.1 ps at FF, takes a hop offset past 30 ps, and 6.3 ps does
+       with L-41's 6.9 ps pair miss added. The independent error in the script cannot show this.
+     - fault
+     - Open. The sum of about 33 ps over a hop's two directions comes from the port's tree, where the
+       scan-in registers clock 19.7 ps and the scan-out registers about 13 ps after the boundary mean.
+       Balancing those 16 registers to the mean inside the port, or ending the chains on registers
+       that clock early, would remove most of it.
+     - ``check-clock-boundary``
+   * - CA-3
+     - The 21.0 ps is the FF figure of the route table against the top's registers, which does not
+       scale with the tree (-27.6 ps at FF against -21.8 ps at SS), and the plan gave only SS.
+     - text fault
+     - Fixed in the text, which gives both corners and names the binding pair.
+     - ``check-clock-boundary``
+   * - CA-4
+     - The shifts were added to L-41's aims, not to its landings as the text said, and port 3 was kept
+       from moving earlier without a reason. Recomputed on the landings the worst is 21.2 ps at FF.
+     - text fault
+     - Fixed in the text, which now says that the aims move and why port 3 was bounded. Without the
+       bound the worst would be 19.8 ps.
+     - none

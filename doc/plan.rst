@@ -687,11 +687,16 @@ the shifts that brought its worst mean offset to 23.7 ps on that measurement. L-
 1.1 ps of those aims on the estimate and read 34.8 ps at SS once routed: port 2's scan-hop registers
 after port 3's boundary mean, and 30.8 ps for port 1's after port 0's. Each port's eight scan-hop
 registers clock 13 to 20 ps after its own boundary mean, so the two directions of one hop sum to about
-33 ps whatever the aims are; the aims can only share that out, to about 16.5 ps a side at best. The
-current aims move L-41's landings by the shifts that bring its worst mean offset to 21.0 ps, with each
-shift counted at 0.6 of its size at FF, where the tree's delays are about that much shorter. The
-model takes each partition's offsets to move by the shift of its landing alone, and a port rebuilt on
-new RTL may place its hop registers a few picoseconds differently in its tree.
+33 ps at SS whatever the aims are; the aims can only share that out, to about 16.5 ps a side at best.
+The current aims are L-41's aims moved by the shifts that bring its worst mean offset from 34.8 to
+18.0 ps at SS and from 27.6 to 21.0 ps at FF, with each shift counted at 0.6 of its size at FF, where
+the tree's delays are about that much shorter. The route table against the top's registers at FF
+binds, and the six scan-hop offsets between ports lie at 15.8 to 16.8 ps at SS. The shifts keep port
+3 no earlier than its L-41 aim, a bound carried from L-38's single buffer that L-41's two buffers no
+longer need; without it the worst would be 19.8 ps. The model moves every register of a partition by
+its shift and nothing else, and a port rebuilt on new RTL may place its hop registers a few
+picoseconds differently in its tree. A common move of the four ports' scan-in registers by 13 ps at SS
+would take the hop offsets past 30 ps.
 
 .. list-table:: Clock pin landings and aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
