@@ -624,3 +624,20 @@ with ``--record`` follows (L-44).
 
 The run with ``--record`` (L-44) ended ``SIGNOFF PASS ipt_port: 28 passed`` with the same figures
 and wrote the port's rows of ``runs/signoff.csv``. ``--release`` was not run on it.
+
+L-45 (clean build at commit 7e2108c)
+------------------------------------
+
+The port was built from synthesis in an empty build folder by ``make signoff``, in the same run as
+the route table (L-46) and the tile (L-47). Its detailed router reported the same violation counts
+iteration by iteration as L-43, the ECO's router stopped on the same SE pin and finished on the retry,
+and the whole sign-off run gave L-43's figures: setup +0.6 ps, hold +5.1 ps, port skew 47.8 ps, IR
+drop 0.499%, 42,684 cells. The record now holds the direct-fill RTL's bench figures, so the run passed
+whole:
+
+::
+
+   SIGNOFF PASS ipt_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` on the same build ended the same way. The four thin margins stand as on
+L-43.

@@ -283,3 +283,21 @@ matched every figure of L-28:
 
 The ECO stage ran again after the top's layer range in it changed (commit feafca3), which the route
 table does not take, so its database and views were written again for the tile.
+
+L-46 (clean build at commit 7e2108c)
+------------------------------------
+
+The route table was rebuilt from synthesis by the same ``make signoff`` as L-45. Its whole sign-off
+run passed 28 checks and failed the record on three bench figures, since its rows held the old RTL's
+workload figures:
+
+::
+
+   FAIL  record
+           fail bench_buffer_flits_window_end: 11, recorded as 22 (within 0.44)
+           fail bench_buffer_flits_window_start: 11, recorded as 16 (within 0.32)
+           fail bench_rowbus_idle_ready_cycles: 0, recorded as 9 (within 0.18)
+
+A run with ``--record`` on the same build ended ``SIGNOFF PASS ipt_rtab: 28 passed`` and rewrote its
+rows, and ``signoff run --release`` then ended ``SIGNOFF PASS ipt_rtab: 29 passed``. Setup is
++23.0 ps, hold +7.9 ps, port skew 21.8 ps and IR drop 0.149%, as on L-40.

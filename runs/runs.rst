@@ -723,3 +723,25 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0
      - 42,684 cells
      - ``runs/port_layout.rst``
+   * - L-45
+     - ``ipt_port``
+     - 7e2108c
+     - clean ``make signoff`` from synthesis on the direct-fill RTL; whole sign-off run, SIGNOFF PASS with 29 checks and the figures of L-43 and L-44, then ``--release``
+     - +0.6, sign-off
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers after the ECO, one DRT-1231 stop retried
+     - 42,684 cells, port skew 47.8 ps, IR 0.499%
+     - ``runs/port_layout.rst``
+   * - L-46
+     - ``ipt_rtab``
+     - 7e2108c
+     - clean ``make signoff`` from synthesis; whole sign-off run, 28 checks passed, record failed on three bench figures that the direct-fill RTL improved; a run with ``--record``, then ``--release``
+     - +23.0, sign-off
+     - 0
+     - +7.9
+     - 0
+     - 0 router markers after the ECO
+     - 6,718 cells, port skew 21.8 ps, IR 0.149%
+     - ``runs/rtab_layout.rst``

@@ -21,15 +21,15 @@ ipt_port,setup_slack_ns,0.00062
 ipt_port,synth_cells,38722
 ipt_port,timed_endpoints,32682
 ipt_port,wire_length_um,295114
-ipt_rtab,bench_buffer_flits_window_end,22
-ipt_rtab,bench_buffer_flits_window_start,16
+ipt_rtab,bench_buffer_flits_window_end,11
+ipt_rtab,bench_buffer_flits_window_start,11
 ipt_rtab,bench_congestion_lag_bound_cycles,9
-ipt_rtab,bench_cycles,11819
-ipt_rtab,bench_cycles_per_decision,2.004
-ipt_rtab,bench_port_gbps,127.77
-ipt_rtab,bench_port_gbps_all_channels,127.77
+ipt_rtab,bench_cycles,11783
+ipt_rtab,bench_cycles_per_decision,2
+ipt_rtab,bench_port_gbps,128
+ipt_rtab,bench_port_gbps_all_channels,128
 ipt_rtab,bench_port_gbps_one_channel,128
-ipt_rtab,bench_rowbus_idle_ready_cycles,9
+ipt_rtab,bench_rowbus_idle_ready_cycles,0
 ipt_rtab,bench_rowbus_latency_cycles,11
 ipt_rtab,cell_area_um2,1045.31
 ipt_rtab,core_area_um2,7704.19
