@@ -1256,7 +1256,10 @@ break them. The tile was already building on these aims, so the rows are judged 
        prediction gives 32.1 ps, and the script's own 90th percentile at 8 ps of landing error is
        29.9 ps. The route table against port 3 moved 28 ps against its prediction from L-38 to L-41.
      - fault
-     - Open. The aims are a trial, judged by the clean build that follows them.
+     - Holds. L-47 read 31.7 ps at SS, the route table before port 3. Ports 0 to 2 and the route table
+       moved within 1.5 ps of their shifts, but port 3's boundary mean came out 24.0 ps later than on
+       L-41 for a 7 ps shift, so the estimate-to-routed correction of port 3's chain changed by 17 ps.
+       Open.
      - ``check-clock-boundary``
    * - CA-2
      - The four ports share one netlist, so a rebuilt port moves all its scan-in registers at once. A
@@ -1266,7 +1269,12 @@ break them. The tile was already building on these aims, so the rows are judged 
      - Open. The sum of about 33 ps over a hop's two directions comes from the port's tree, where the
        scan-in registers clock 19.7 ps and the scan-out registers about 13 ps after the boundary mean.
        Balancing those 16 registers to the mean inside the port, or ending the chains on registers
-       that clock early, would remove most of it.
+       that clock early, would remove most of it. On L-47 the rebuilt port moved the other way: the
+       three hop sums fell from about 33 to 22.7 to 23.2 ps, and the worst hop offset was 25.1 ps.
+       A probe on L-39's port found that the boundary mean is pulled early by 120 lookup response
+       registers behind one clock gate, and that chain ends picked after the tree among registers
+       within 3 ps of the mean would bring the sums near zero, at the cost of hold repair on the new
+       scan-in hops. Not built.
      - ``check-clock-boundary``
    * - CA-3
      - The 21.0 ps is the FF figure of the route table against the top's registers, which does not

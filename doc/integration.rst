@@ -268,7 +268,9 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
      - at most one core cycle to the synchronizer, no hold check
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
-boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget.
+boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing of
+L-47, in the hand-off's flat reports, read -21.3 ps on port 3's link credit outputs and non-negative
+slack on every other interface.
 
 Known misses and open items
 ---------------------------
@@ -280,24 +282,24 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - 27 checks pass, with no router marker. Setup +39.3 ps, hold +10.3 ps, port skew 37.8 ps. Goals
-       (the RTL before the direct path) and record open. The tile is not yet built on the new port.
-     - L-41
-   * - Port on the direct-fill RTL
-     - signed off (L-43, L-44) with setup +0.6 ps, hold +5.1 ps, port skew 47.8 ps and IR drop
-       0.499%, each within a few tenths of its limit
-     - L-42, L-43
+     - 25 checks pass, goals included. Routing and LVS fail on 5 shorts that the ECO router's retry
+       left at the ports' right edges, and setup fails at -28.5 ps on ``lnk3_cr_shared``. Hold
+       +10.9 ps, port skew 45.3 ps, IR drop 1.258%.
+     - L-47
+   * - Port partition
+     - signed off, also with ``--release``, with setup +0.6 ps, hold +5.1 ps, port skew 47.8 ps and IR
+       drop 0.499%, each within a few tenths of its limit
+     - L-45
    * - Flat timing
-     - passes, +4.4 ps setup at SS and +8.5 ps hold at FF, boundary slack at least +14.1 ps setup and
-       +11.4 ps hold
-     - L-41
+     - fails at -21.3 ps setup at SS on port 3's link credit outputs; hold +7.9 ps at FF, and every
+       other interface of every instance non-negative
+     - L-47
    * - Clock arrival at the partition boundaries
-     - 34.9 ps at SS against 30, a port's scan-hop registers late against its neighbour's boundary
-       registers; 27.6 ps at FF
-     - L-41
+     - 31.7 ps at SS against 30, the route table before port 3; 27.5 ps at FF
+     - L-47
    * - IR-drop sum
-     - 1.888% on VDD against 2.5%
-     - L-41
+     - 1.757% on the worst rail against 2.5%
+     - L-47
    * - Row bus after a one-cycle core reset
      - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
        before the ports
@@ -314,4 +316,4 @@ Known misses and open items
      - every run
    * - Sign-off record
      - ``runs/signoff.csv`` has no row for the tile
-     - L-27
+     - L-47

@@ -698,6 +698,11 @@ its shift and nothing else, and a port rebuilt on new RTL may place its hop regi
 picoseconds differently in its tree. A common move of the four ports' scan-in registers by 13 ps at SS
 would take the hop offsets past 30 ps.
 
+L-47, the first tile on these aims, read 31.7 ps at SS and 27.5 ps at FF. Ports 0 to 2 and the route
+table moved within 1.5 ps of their shifts, and the rebuilt port's scan-hop sums fell to about 23 ps,
+but port 3's boundary mean came out 24.0 ps later than on L-41 for a 7 ps shift, so the route table
+clocked 31.7 ps before it. A next build would aim port 3 about 17 ps earlier.
+
 .. list-table:: Clock pin landings and aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
 

@@ -745,3 +745,14 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO
      - 6,718 cells, port skew 21.8 ps, IR 0.149%
      - ``runs/rtab_layout.rst``
+   * - L-47
+     - ``bonefish_ipt``
+     - 7e2108c
+     - clean ``make signoff`` on the L-45 and L-46 views, clock aims from L-41's offsets; GDS and whole sign-off run, SIGNOFF FAIL with 25 checks passed (routing, LVS, slack, levels); flat timing and the own checks
+     - -28.5, sign-off, port 3's shared link credit output; -21.3 flat
+     - 0
+     - +10.9; +7.9 flat at FF
+     - 0
+     - 226 router markers after the ECO's DRT-1231 retry, 46 in sign-off
+     - port skew 45.3 ps, 150,052 cells in all levels
+     - ``runs/top_layout.rst``

@@ -584,3 +584,82 @@ between ports. A port's eight registers on a hop clock 13 to 20 ps after that po
 ps after port 0's boundary registers and port 2's 34.9 ps after port 3's. Moving a whole partition
 cannot bring a port's hop registers within 30 ps of both its neighbours while its other crossings
 hold, since the lateness lies inside the port.
+
+L-47 (clean build at commit 7e2108c)
+------------------------------------
+
+``make signoff`` built every level from synthesis in an empty build folder: the port (L-45) and the
+route table (L-46) on the direct-fill RTL, then the tile on their final views with the partition clock
+aims moved by L-41's measured boundary offsets (ports 0 to 3 at +2, +1, -14 and -4 ps, the route table
+at -37 ps). Every chain landed within 0.6 ps of its aim on the estimate, the route table with two
+buffers:
+
+::
+
+   Clock: 2 buffers put the registers of u_port0 at 633.0 ps against an aim of 633.2 ps, the last two BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+   Clock: 2 buffers put the registers of u_port1 at 629.5 ps against an aim of 629.4 ps, the last two BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+   Clock: 3 buffers put the registers of u_port2 at 612.2 ps against an aim of 612.8 ps, the last two BUFx8_ASAP7_75t_L BUFx3_ASAP7_75t_L
+   Clock: 2 buffers put the registers of u_port3 at 620.4 ps against an aim of 620.6 ps, the last two BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+   Clock: 2 buffers put the registers of u_rtab at 587.8 ps against an aim of 587.6 ps, the last two BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+
+The route stage ended with no marker and +53.6 ps setup and +10.0 ps hold on the global routes. On the
+extracted database the ECO read -4.1 ps setup and -10.5 ps hold, and it added 143 slew buffers and
+168 hold buffers. Its detailed router then stopped in its third iteration with DRT-1231 on the SE pin
+of ``g_register[0].register_q[14]``, a net that the ECO had not touched. The retry took that net up
+and routed again in the same session, where it started from 1,932 markers against 1,727 and stayed at
+232 from the eighth iteration to the twentieth, 226 at the end. L-41's ECO, with no stop, went from
+1,521 to 0 in seven iterations. The markers are shorts and spacing between ECO nets and the ports'
+obstructions along x = 193.3 um, and at the ``axi_clk`` delay chain in the top left corner.
+
+::
+
+   FAIL  slack        29 of 30 items passed
+           fail output_setup/func/SS: -0.028531 ns (at least 0), u_port3/lnk_cr_shared to lnk3_cr_shared
+   FAIL  routing      4 of 12 items passed
+           fail shorts: 5 shorts: net7649 to port_lkq_index[6] on M4 at 193.356 62.220 um, ...
+   FAIL  lvs          6 of 7 items passed
+   FAIL  levels       1 of 2 items passed
+           fail ipt_rtab: build/signoff/ipt_rtab/report.json says FAIL
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL bonefish_ipt (not signed off): 25 passed; failed: routing, lvs, slack, levels; open: record
+
+The goals pass now, with the direct-fill RTL: 128 Gb/s, 2 cycles a decision, 11 cycles from arrival
+to the row bus, and a die of 127,775 um2 against 130,000. Hold reads +10.9 ps, port skew 45.3 ps,
+clock slew 36.2 ps and IR drop 1.258%, and the DRC deck finds nothing. The sign-off router count is
+46 markers. ``levels`` failed because the route table's report in ``build/signoff`` was the first run's,
+which failed its record; the later runs with ``--record`` and ``--release`` were written to folders of
+their own.
+
+Port 3's shared link credit output missed setup by 28.5 ps, where L-41 read +174.7 ps on the same
+output. The port's clock-to-output on that pin is 9 ps longer on the direct-fill RTL (495.6 against
+486.9 ps in the smallest-load entry of the SS view), and port 3 is aimed 7 ps later. Those explain 16
+of the 203 ps. The path now crosses the tile through three placement buffers, one ECO buffer and a
+``BUFx16f`` (320 ps from the port pin to the tile pin), and the ECO's markers lie along the same port
+edge. Whether the retry's route accounts for the rest was not traced in this run.
+
+.. list-table:: Own checks on L-47
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, both modes, SS and FF
+     - fails, -21.3 ps setup at SS on port 3's link credit outputs, +7.9 ps hold at FF; every other interface of every instance has non-negative boundary slack
+   * - Clock arrival at the partition boundaries
+     - 31.7 ps at SS (fails), the route table before port 3; 27.5 ps at FF (passes)
+   * - Scan shift
+     - every chain of the three levels (8, 8 and 12), no mismatch
+   * - Four-state check, SLVT share, utilization, channels, IR sum
+     - pass (SLVT 1.95%, starting utilization 53.32% and 52.65%, widest channel 10.80 um, IR sum 1.757%)
+
+The aims moved ports 0 to 2 and the route table within 1.5 ps of their shifts, and the three scan-hop
+sums between ports fell from about 33 ps to 22.7 to 23.2 ps on the rebuilt port. Port 3's boundary
+mean, though, came out 24.0 ps later than on L-41 for a 7 ps shift, so the route table read 31.7 ps
+before it. The L-41 record above says that moving whole partitions could not bring the hop
+registers within 30 ps of both neighbours. That was wrong: a hop's two directions share about 33 ps,
+so 16.5 ps a side is the floor, and the aims' model reached 21.0 ps. Port 3's later landing also takes
+17 ps more from its link credit outputs than the aim alone. ``make handoff`` on this build passed with
+37 files, all of commit 7e2108c.
+
+The ECO now routes in a session of its own and, after DRT-1231, starts again from the edited
+database with the named net taken up (``flow/scripts/eco_route.tcl``). Only the tile's ECO stage was
+run on this change, on a copy of L-47's routed database, and its result is in the next section.
