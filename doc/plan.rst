@@ -810,8 +810,11 @@ pins had 409 ps of slew and setup fell from -2.8 to -107.9 ps (run L-15). Only n
 are legalized. The wires of every net on a changed cell and of every net that the router's last
 markers name are taken up, except where a cell only changed its threshold voltage and kept its
 pins. The changed nets get global routes incrementally, the fill goes back, and the detailed router
-routes the nets around the kept wiring, with antennas checked and repaired after it. The final stage
-extracts the result again.
+routes the nets around the kept wiring, with antennas checked and repaired after it. The detailed
+route runs in a session of its own on the edited database. When the router stops with DRT-1231 on a
+pin without an access point, the net of that pin is taken up too and a new session starts from the
+edited database, because a second route in the stopped session stayed at 232 markers on the tile
+(run L-47). The final stage extracts the result again.
 
 In the port the link's valid input reaches the enable of the link register's clock gate. The gate sits
 at a leaf and clocks about 120 ps before the mean, and the RVT gate needs 60 ps of enable setup at SS,

@@ -662,4 +662,20 @@ so 16.5 ps a side is the floor, and the aims' model reached 21.0 ps. Port 3's la
 
 The ECO now routes in a session of its own and, after DRT-1231, starts again from the edited
 database with the named net taken up (``flow/scripts/eco_route.tcl``). Only the tile's ECO stage was
-run on this change, on a copy of L-47's routed database, and its result is in the next section.
+run on this change, on a copy of L-47's routed database and with 4 threads where the build uses 8.
+It made the same 316 cell changes, stopped on the same SE pin, and the new session went from 1,750
+markers to 8 in twenty iterations, where the retry in the stopped session had stayed at 226:
+
+::
+
+   ECO: net10214 will be taken up for g_register\[0\].register_q\[14\]$_DFF_P_/SE, which had no access point
+   [INFO DRT-0199]   Number of violations = 1750.
+   [INFO DRT-0199]   Number of violations = 164.
+   [INFO DRT-0199]   Number of violations = 56.
+   ...
+   [INFO DRT-0199]   Number of violations = 8.
+
+All eight are on one ECO net, ``net11639``: five shorts and three end-of-line markers against port 1's
+and port 2's obstructions and ``port_lkr_valid[1]`` at x = 193.3 um, where L-47 had a short on the
+same net. That net's cause was not found. The final stage, sign-off and the partitions' ECO stages
+were not run on this change.

@@ -188,25 +188,29 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-# Route the taken-up nets in detail around the kept wiring
+# Route the taken-up nets in detail, in a session of its own
 # The router can stop with DRT-1231 on a pin that has no access point past the kept wires of an
-# untouched net (the port on the direct-fill RTL, at an SE pin). The wires of each net so named are
-# taken up as well, and the route is run again.
+# untouched net (the port on the direct-fill RTL, at an SE pin). The net so named is then taken up as
+# well and the route starts again from the edited database in a new session, because a second
+# detailed_route in the session that stopped left 232 markers that no iteration cleared (run L-47).
+write_db $out/5_3_eco_edit.odb
+set take_up {}
 for {set attempt 0} {1} {incr attempt} {
   set log_start [file size $::env(STAGE_LOG)]
-  if {![catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
-      -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+  set ::env(ECO_TAKE_UP) $take_up
+  if {![catch {exec openroad -no_init -no_splash -exit [file dirname [info script]]/eco_route.tcl \
+      >@ stdout 2>@ stderr} message]} {
     break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
   }
   set channel [open $::env(STAGE_LOG)]
   seek $channel $log_start
   set text [read $channel]
   close $channel
-  set freed 0
-  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "ECO: the detailed route failed: $message"
+  }
+  foreach {match pin_name} $pins {
     set inst_name [file dirname $pin_name]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -215,21 +219,13 @@ for {set attempt 0} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       error "ECO: no instance $inst_name for pin $pin_name"
     }
-    set net [[$inst findITerm [file tail $pin_name]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+    set name [[$inst findITerm [file tail $pin_name]] getNet]
+    set name [$name getName]
+    if {$name in $take_up} {
+      error "ECO: the router stopped on DRT-1231 at $pin_name again, with its net taken up"
     }
-    puts "ECO: [$net getName] taken up for $pin_name, which had no access point"
+    lappend take_up $name
+    puts "ECO: $name will be taken up for $pin_name, which had no access point"
   }
-  if {$freed == 0} {
-    error "ECO: the router stopped on DRT-1231 and no named net had wires to take up"
-  }
-}
-if {[check_antennas -report_file $out/5_3_eco_antenna.rpt] > 0} {
-  repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-  check_antennas -report_file $out/5_3_eco_antenna.rpt
 }
 
-write_db $out/5_3_eco.odb

@@ -1,0 +1,33 @@
+# ECO detailed route
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_stage 5_3_eco_edit
+source $flow_root/flow/floorplan/$level.tcl
+if {[file exists $flow_root/flow/eco/$level.tcl]} {
+  source $flow_root/flow/eco/$level.tcl
+}
+set block [ord::get_db_block]
+
+# Take up the nets of pins that had no access point
+foreach name $::env(ECO_TAKE_UP) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name to take up"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: $name taken up, since a pin on it had no access point"
+}
+
+# Route the taken-up nets around the kept wiring
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $eco_route_iterations -verbose 1
+if {[check_antennas -report_file $out/5_3_eco_antenna.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  check_antennas -report_file $out/5_3_eco_antenna.rpt
+}
+
+write_db $out/5_3_eco.odb

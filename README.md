@@ -18,8 +18,8 @@ design review in `doc/design_review.rst` and the notes for placing the tile in t
 
 The design is not signed off. The figures below come from one clean `make signoff` at commit 7e2108c
 (runs L-45 to L-47), with every level built from synthesis in an empty build folder, unless a row
-names another run. Later commits change the documents, CI and the ECO's routing session, and no
-layout was rebuilt at them.
+names another run. Later commits change the documents, CI and the ECO's routing session (tried on the
+tile's ECO stage alone), and no level was rebuilt at them.
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
@@ -55,8 +55,9 @@ Closed:
 Open:
 - The tile's ECO: its detailed router stopped on DRT-1231 at an SE pin of an untouched net, and the
   retry in the same session stayed at 232 markers, so sign-off found 46 markers and 5 shorts (routing,
-  LVS). The ECO now routes in a session of its own and starts a new one after DRT-1231, which was run
-  only on a copy of L-47's routed database (`runs/top_layout.rst`).
+  LVS). The ECO now routes in a session of its own and starts a new one after DRT-1231. Run only as
+  the tile's ECO stage on a copy of L-47's routed database, that left 8 markers, all on one ECO net at
+  port 1's edge whose cause was not found (`runs/top_layout.rst`).
 - Port 3's shared link credit output misses setup by 28.5 ps in sign-off and 21.3 ps in flat timing
   (+174.7 ps on L-41). Port 3 launches 24 ps later than on L-41, and the port's clock-to-output is 9 ps
   longer on the direct-fill RTL. The rest of the loss lies in the tile's route and was not traced.
