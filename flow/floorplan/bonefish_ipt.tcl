@@ -22,18 +22,19 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # Aims of the partitions' clock pins against the top's mean, in ps
 # The tree stage matches each partition's registers to the top's mean on the placement estimate, and
-# the routed tile differs from that estimate by some picoseconds per partition. On L-41, with ports 0
-# to 3 aimed at -11, +2, -2 and -11 ps and the route table at -26 ps, all landing within 1.1 ps on the
-# estimate, the clock check at the partition boundaries read port 2's scan-hop registers 34.8 ps after
-# port 3's boundary mean and port 1's 30.8 ps after port 0's, at SS. Each port's eight scan-hop
-# registers clock 13 to 20 ps after its own boundary mean, so each hop pair sums to about 33 ps over
-# both directions whatever the aims are, and the aims can only share it out. The aims below move the
-# L-41 landings by the shifts that bring its worst mean offset to 21.0 ps, with each shift counted at
-# 0.6 of its size at FF, where the tree's delays are about that much shorter. The route table's aim
-# asks for 11 ps less than the two buffers that L-41 put ahead of its pin, so its chain may end with
-# one. The hop registers' place in each port's tree is the port's own, and a port rebuilt on new RTL
-# may differ from L-41's there by some picoseconds.
-set partition_clock_offset [dict create u_port0 2.0 u_port1 1.0 u_port2 -14.0 u_port3 -4.0 u_rtab -37.0]
+# the routed tile differs from that estimate by some picoseconds per partition. Each port's eight
+# scan-hop registers clock 13 to 20 ps after its own boundary mean, so each hop pair between two ports
+# sums to 23 to 33 ps over both directions whatever the aims are, and the aims can only share it out.
+# On L-47, with ports 0 to 3 aimed at +2, +1, -14 and -4 ps and the route table at -37 ps, every chain
+# landed within 0.6 ps of its aim on the estimate, and the clock check at the partition boundaries read
+# the route table 31.7 ps before port 3's boundary registers at SS: port 3 landed 17 ps later than the
+# model that set those aims from L-41. The aims below move the L-47 aims by the shifts (-5, -2, 0, -18
+# and -6 ps) that flow/scripts/clock_aims.py finds on L-47's clock check, which bring its worst mean
+# offset to 22.1 ps in that model, with each shift counted at 0.6 of its size at FF, where the tree's
+# delays are about that much shorter. Port 3 clocking 18 ps
+# earlier also gives its link credit outputs 18 ps and takes as much from its link inputs, which had
+# 57.9 ps of setup slack in L-47's flat timing.
+set partition_clock_offset [dict create u_port0 -3.0 u_port1 -1.0 u_port2 -14.0 u_port3 -22.0 u_rtab -43.0]
 
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only

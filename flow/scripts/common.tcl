@@ -68,6 +68,21 @@ proc read_stage {name} {
   apply_dont_use
 }
 
+# Read the constraints again for the built tree, once the parasitics are in place
+# Each port budget counts from the register whose clock arrival is nearest the mean, and the SDC picks
+# that register when it is read. A stage that times the built tree therefore loads its checkpoint with
+# the ideal-clock constraints, which name no register, and calls this after estimating or reading the
+# parasitics. Read ahead of them, the tile's pick on L-47 was a register 42 ps after the extracted mean,
+# so the flow timed every tile output 42 ps looser than sign-off did (lnk3_cr_shared +13.7 ps in the
+# final stage, -28.5 ps in sign-off). The parasitics script runs again afterwards, because a load that
+# the SDC sets is timed wrongly until they are.
+proc read_constraints_on_tree {parasitics} {
+  set ::clock_tree_built 1
+  run_strict STA {read_sdc $::env(SDC_FILE)}
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+}
+
 # Fail on a message of the given kinds from a command
 proc run_strict {pattern script} {
   tee -variable log -quiet [list uplevel 2 $script]

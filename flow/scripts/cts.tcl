@@ -256,10 +256,9 @@ detailed_placement
 
 # Time with the built tree
 # The SDC is read again so that port budgets count from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-run_strict STA {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_on_tree {estimate_parasitics -placement}
 
 # Mean clock arrival at the registers of a clock
 proc mean_register_arrival {clock_name} {

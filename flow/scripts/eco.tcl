@@ -1,6 +1,6 @@
 # Routed-database ECO
 source [file dirname [info script]]/common.tcl
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_stage 5_route
 source $flow_root/flow/floorplan/$level.tcl
 if {[file exists $flow_root/flow/eco/$level.tcl]} {
@@ -22,9 +22,13 @@ if {![info exists eco_route_iterations]} {
 # Extract the routed database in a session of its own and read its parasitics
 set ::env(EXTRACT_STAGE) 5_route
 exec openroad -no_init -no_splash -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-foreach corner_name [string tolower $corners] {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $out/5_route.spef
+set read_parasitics {
+  foreach corner_name [string tolower $corners] {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $out/5_route.spef
+  }
 }
+eval $read_parasitics
+read_constraints_on_tree $read_parasitics
 
 # Report the extracted timing and slew
 report_worst_slack -max -digits 1
@@ -34,17 +38,25 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Nets named by the detailed router's last markers
 # Power nets are never rerouted, and a marker between a power net and a signal net names the signal.
-set marker_nets [dict create]
-set channel [open $out/5_route_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set name [string map {\\ ""} $name]
-    if {$name in {VDD VSS}} continue
-    dict set marker_nets $name 1
+# The report writes a name as the database keeps it, with a bus index's brackets escaped.
+proc marker_nets {report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
   }
+  close $channel
+  return $names
 }
-close $channel
+set marker_nets [dict create]
+foreach name [marker_nets $out/5_route_drc.rpt] {
+  dict set marker_nets $name 1
+}
 puts "ECO: [dict size $marker_nets] nets named in the router's last markers"
 
 # Note every cell's master and place, and the nets on its pins
@@ -145,6 +157,9 @@ foreach name [dict keys $before] {
 set destroyed 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
   if {$net eq "NULL"} continue
   set net_wire [$net getWire]
   if {$net_wire ne "NULL"} {
@@ -228,4 +243,26 @@ for {set attempt 0} {1} {incr attempt} {
     puts "ECO: $name will be taken up for $pin_name, which had no access point"
   }
 }
+
+# Take up the nets of the last markers and route them again, in two more sessions at most
+# A marker between a kept wire and a rerouted one leaves the kept wire fixed for the router, as in the
+# ECO test on a copy of L-47's database: its last 8 markers were one rerouted net shorted against a
+# port's edge and the kept wire of a port pin's net. Power nets are never taken up.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set names [marker_nets $out/5_3_eco_drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "ECO: marker pass $pass takes up [llength $names] nets: [join [lrange $names 0 19]]"
+  set ::env(ECO_START) 5_3_eco
+  set ::env(ECO_TAKE_UP) $names
+  # A pass that stops leaves the database and report of the one before, and sign-off's routing check
+  # judges those.
+  if {[catch {exec openroad -no_init -no_splash -exit [file dirname [info script]]/eco_route.tcl \
+      >@ stdout 2>@ stderr} message]} {
+    puts "ECO: marker pass $pass stopped, its routes are dropped: $message"
+    break
+  }
+}
+puts "ECO: [llength [marker_nets $out/5_3_eco_drc.rpt]] nets on the last markers"
 

@@ -1,23 +1,26 @@
 # ECO detailed route
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-read_stage 5_3_eco_edit
+read_stage [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "5_3_eco_edit"}]
 source $flow_root/flow/floorplan/$level.tcl
 if {[file exists $flow_root/flow/eco/$level.tcl]} {
   source $flow_root/flow/eco/$level.tcl
 }
 set block [ord::get_db_block]
 
-# Take up the nets of pins that had no access point
+# Take up the named nets: those of pins that had no access point, or those of the last markers
 foreach name $::env(ECO_TAKE_UP) {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
   if {$net eq "NULL"} {
     error "ECO: no net $name to take up"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "ECO: $name taken up, since a pin on it had no access point"
+  puts "ECO: $name taken up"
 }
 
 # Route the taken-up nets around the kept wiring

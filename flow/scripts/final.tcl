@@ -1,6 +1,6 @@
 # Final views
 source [file dirname [info script]]/common.tcl
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_stage 5_3_eco
 source $flow_root/flow/floorplan/$level.tcl
 set_propagated_clock [all_clocks]
@@ -20,9 +20,13 @@ write_verilog -include_pwr_gnd $out/6_final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
-foreach corner_name [string tolower $corners] {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $out/6_final.spef
+set read_parasitics {
+  foreach corner_name [string tolower $corners] {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $out/6_final.spef
+  }
 }
+eval $read_parasitics
+read_constraints_on_tree $read_parasitics
 
 # Report timing on extracted parasitics
 report_worst_slack -max -digits 1

@@ -1,6 +1,6 @@
 # Global and detailed routing
 source [file dirname [info script]]/common.tcl
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_stage 4_cts
 source $flow_root/flow/floorplan/$level.tcl
 set_parasitic_model
@@ -59,6 +59,7 @@ foreach name {slew_margin cap_margin} {
   }
 }
 estimate_parasitics -global_routing
+read_constraints_on_tree {estimate_parasitics -global_routing}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
