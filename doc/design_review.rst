@@ -1289,3 +1289,93 @@ break them. The tile was already building on these aims, so the rows are judged 
      - Fixed in the text, which now says that the aims move and why port 3 was bounded. Without the
        bound the worst would be 19.8 ps.
      - none
+
+Review of the L-47 aims, the constraint reading and the ECO marker passes
+-------------------------------------------------------------------------
+
+After L-47 the Clock trees section moved the aims again, the Timing method section had every stage that
+times the built tree read the SDC again once the parasitics are in, and the Routing section added
+marker passes to the ECO. A reviewer with only the requirements, the changed plan and the diffs of
+the plan and flow looked for cases that break the three changes. The build at commit f7802ee (runs
+L-48 to L-50) has the first form of the marker passes, which kept every pass. Rows CA-11 to CA-14 were
+fixed after it started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CA-5
+     - Port 3 takes the largest shift (-18 ps) from the model that missed it by 17 ps on L-47. The
+       same miss again puts the route table 36.7 ps before port 3.
+     - fault
+     - Open. Port 3's chain moved 14 ps from the estimate to extraction on L-47 and 35 ps on L-41,
+       where the other chains moved alike on both builds. The chain hangs on the same leaf buffer
+       about 140 um from its split buffer in both, and that wire and buffer took 102 ps at SS on
+       L-47. Holding the top's clock routes to the layers of the estimate, or aiming from an extracted
+       correction, would address the cause. Neither is built. L-50 judges the new aims.
+     - ``check-clock-boundary``
+   * - CA-6
+     - The shift moves every port 3 interface, and the plan quoted only two. The link credit output
+       still needs about 10.5 ps after the shift, and the lookup responses lose 12 ps.
+     - text fault
+     - Fixed in the text, which gives both. On L-47's flat timing the smallest port 3 setup slacks
+       were 57.9 ps on the link inputs and 157.8 ps on the lookup responses.
+     - ``check-flat-timing``
+   * - CA-7
+     - The tree stage picks the reference register before its balancing moves and chain buffers, and
+       the ECO before its register moves, so the mean can move after the pick.
+     - fault
+     - Open. A second read would replace delays that carry a reference pin, which the sign-off helper
+       warns can crash OpenSTA. The ECO moved no register on L-47, and the final stage and sign-off
+       pick again on the final database.
+     - none
+   * - CA-8
+     - Reading the SDC again after the floorplan file would undo any setting that both make.
+     - none
+     - Holds for these files. The SDCs set no slew limit, reading again clears no exception, and the
+       floorplan files do not read ``::clock_tree_built``.
+     - none
+   * - CA-9
+     - An SDC delay given with ``-add_delay`` would stay beside the one with the reference pin.
+     - none
+     - Holds. No SDC uses ``-add_delay``, and L-47's final database read in the new order gave
+       sign-off's -28.5 ps on ``lnk3_cr_shared``, where a leftover ideal-clock delay would have read
+       about 580 ps worse.
+     - none
+   * - CA-10
+     - The pick relies on the clocks being propagated when the SDC is read.
+     - none
+     - Holds. The SDCs propagate the clocks once the tree is built, and the helper does so itself
+       ahead of measuring. The chosen register is not printed.
+     - none
+   * - CA-11
+     - A pass that leaves more markers overwrote the better result.
+     - fault
+     - Fixed. A pass writes under names of its own and replaces the result only with fewer markers.
+     - none
+   * - CA-12
+     - A pass that stops after the marker report is written leaves a new report beside the old
+       database, and a pass that meets DRT-1231 is not retried.
+     - fault
+     - Fixed for the files. A stopped pass is dropped whole. DRT-1231 in a pass still ends the passes.
+     - none
+   * - CA-13
+     - Markers between an obstruction and a power net name no signal net, and the log then read
+       zero nets while markers remained.
+     - fault
+     - Partly fixed. The passes count markers and say when none names a signal net. Taking up the
+       signal nets inside such a marker's box is not built.
+     - none
+   * - CA-14
+     - A bus name might match no net without a word, and a long list in one environment variable can
+       exceed the system's limit.
+     - fault
+     - Fixed. The router session tries the name with and without escapes and stops when neither
+       matches, and the passes hand the names over in a file.
+     - none
+

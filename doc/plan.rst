@@ -688,54 +688,64 @@ the shifts that brought its worst mean offset to 23.7 ps on that measurement. L-
 after port 3's boundary mean, and 30.8 ps for port 1's after port 0's. Each port's eight scan-hop
 registers clock 13 to 20 ps after its own boundary mean, so the two directions of one hop sum to about
 33 ps at SS whatever the aims are; the aims can only share that out, to about 16.5 ps a side at best.
-The current aims are L-41's aims moved by the shifts that bring its worst mean offset from 34.8 to
-18.0 ps at SS and from 27.6 to 21.0 ps at FF, with each shift counted at 0.6 of its size at FF, where
-the tree's delays are about that much shorter. The route table against the top's registers at FF
-binds, and the six scan-hop offsets between ports lie at 15.8 to 16.8 ps at SS. The shifts keep port
-3 no earlier than its L-41 aim, a bound carried from L-38's single buffer that L-41's two buffers no
-longer need; without it the worst would be 19.8 ps. The model moves every register of a partition by
-its shift and nothing else, and a port rebuilt on new RTL may place its hop registers a few
-picoseconds differently in its tree. A common move of the four ports' scan-in registers by 13 ps at SS
-would take the hop offsets past 30 ps.
+L-47's aims were L-41's aims moved by the shifts that brought L-41's worst mean offset from 34.8 to
+18.0 ps at SS and from 27.6 to 21.0 ps at FF in that model, with each shift counted at 0.6 of its
+size at FF, where the tree's delays are about that much shorter. The model moves every register of a
+partition by its shift and nothing else, and a port rebuilt on new RTL may place its hop registers a
+few picoseconds differently in its tree.
 
-L-47, the first tile on these aims, read 31.7 ps at SS and 27.5 ps at FF. Ports 0 to 2 and the route
-table moved within 1.5 ps of their shifts, and the rebuilt port's scan-hop sums fell to about 23 ps,
-but port 3's boundary mean came out 24.0 ps later than on L-41 for a 7 ps shift, so the route table
-clocked 31.7 ps before it. A next build would aim port 3 about 17 ps earlier.
+L-47, the first tile on those aims, landed every chain within 0.6 ps of its aim on the estimate and
+read 31.7 ps at SS and 27.5 ps at FF once routed. Ports 0 to 2 and the route table moved within
+1.5 ps of their shifts, and the rebuilt port's scan-hop sums fell to about 23 ps, but port 3's
+boundary mean came out 24.0 ps later than on L-41 for a 7 ps shift, so the route table clocked 31.7 ps
+before it. The current aims move L-47's aims by the shifts that ``flow/scripts/clock_aims.py`` finds
+on L-47's clock check with the same model: -5, -2, 0, -18 and -6 ps for ports 0 to 3 and the route
+table. They bring L-47's worst mean offset to 22.1 ps, where the route table against the top's
+registers at FF binds. Clocking port 3 18 ps earlier also gives its link credit outputs 18 ps of setup,
+which leaves about 10.5 ps of L-47's -28.5 ps for the repairs to close, and takes as much from its link
+inputs, which had 57.9 ps in L-47's flat timing. The lookup responses into port 3 lose 12 ps of their
+157.8 ps there.
 
-.. list-table:: Clock pin landings and aims against the top's mean, tree-stage estimate at SS
+The estimate-to-extraction difference of the chains is not the same from build to build. From the
+tree stage's estimate to the extracted final database, the registers of ports 0 and 1 and of the route
+table moved 31 to 39 ps earlier on both L-41 and L-47, and port 2's 24 ps earlier on both, but port 3's
+35 ps earlier on L-41 and 14 ps earlier on L-47. Port 3's chain hangs on the same leaf buffer in both
+builds, about 140 um from the split buffer that feeds it, and on L-47 that wire and buffer took 102 ps
+at SS. The aims correct for L-47's difference, so port 3 can again land some 20 ps from its aim.
+
+.. list-table:: Clock pin aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
 
    * - Instance
-     - L-38 landing (ps)
      - L-41 aim (ps)
      - L-41 landing (ps)
+     - L-47 aim (ps)
      - Aim (ps)
    * - ``u_port0``
-     - -20.9
      - -11
      - -10.4
      - +2
+     - -3
    * - ``u_port1``
-     - -14.1
      - +2
      - +2.2
      - +1
+     - -1
    * - ``u_port2``
-     - -0.3
      - -2
      - -2.0
      - -14
+     - -14
    * - ``u_port3``
-     - -11.3
      - -11
      - -9.9
      - -4
+     - -22
    * - ``u_rtab``
-     - -34.6
      - -26
      - -26.3
      - -37
+     - -43
 
 The buffer that drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
 estimate. After the whole steps, the stage tries the chain as it stands and with one more buffer, and
@@ -814,7 +824,13 @@ routes the nets around the kept wiring, with antennas checked and repaired after
 route runs in a session of its own on the edited database. When the router stops with DRT-1231 on a
 pin without an access point, the net of that pin is taken up too and a new session starts from the
 edited database, because a second route in the stopped session stayed at 232 markers on the tile
-(run L-47). The final stage extracts the result again.
+(run L-47). When markers remain after that, every net that they name is taken up and routed again in a
+new session from the routed database, twice at most, because the router keeps a kept wire fixed. On a
+copy of L-47's routed tile the ECO route ended with eight markers, all on one rerouted net shorted
+against port 1's edge and the kept wire of a port pin's net. Each pass writes a database and marker
+report of its own, and it replaces the earlier result only when it leaves fewer markers. A pass that
+stops, or that leaves as many markers or more, is dropped and ends the passes, and markers that name
+no signal net start none. The final stage extracts the result again.
 
 In the port the link's valid input reaches the enable of the link register's clock gate. The gate sits
 at a leaf and clocks about 120 ps before the mean, and the RVT gate needs 60 ps of enable setup at SS,
@@ -864,6 +880,16 @@ lengths. The assembled tile is then timed flat in OpenSTA with every level's fin
 extracted parasitics, at SS and FF, and the budgets are revised once from that run. The budget file
 keeps the first values, the revised values and each instance's boundary slack. After the revision
 the same port-partition constraints must hold at all four sites.
+
+Port budgets count from the register whose clock arrival is nearest the mean at the registers, and
+the SDC picks that register when it is read. Every stage that times the built tree (the tree stage
+after the tree, routing, the ECO and the final stage) therefore loads its database with the
+ideal-clock constraints, which name no register, and reads the SDC again once the parasitics are
+estimated or extracted, and then gives the parasitics again, since a load set after them is timed
+wrongly until they are. Read ahead of the parasitics, the pick in L-47's tile was a register 42 ps
+after the extracted mean, so the flow timed every tile output 42 ps looser than sign-off: port 3's
+link credit output read +13.7 ps in the final stage and -28.5 ps in sign-off, and -28.5 ps again when
+the final database was read in the new order.
 
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derates, 30 ps setup
 and 10 ps hold uncertainty. At most 28% of the cells may be SLVT.

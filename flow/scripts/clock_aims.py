@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-# Shifts of the partitions' clock aims from a run's boundary clock check
-#
-# Reads the clock check's SS.tsv and FF.tsv of a built tile (corner, partition, neighbour, count, mean
-# arrival in ps, ...), where a row whose neighbour is the partition itself gives its own boundary mean
-# and the others the mean of the registers that face the neighbour. A shift of d ps in a partition's
-# aim is modelled as moving its registers by d at SS and by 0.6 d at FF. A seeded random descent finds
-# the shifts whose worst offset is least when every shift may miss by up to 4 ps, at a small cost per
-# picosecond moved, and prints them with the pairs that then read worst.
+# Clock aim shifts from a boundary clock check
 import random
 import sys
 
@@ -14,6 +7,7 @@ NAMES = ["u_port0", "u_port1", "u_port2", "u_port3", "u_rtab"]
 FF_SCALE = 0.6
 
 
+# Read the mean arrivals of each partition's boundary registers, own and facing each neighbour
 def load(folder):
     rows = []
     for corner in ("SS", "FF"):
@@ -30,6 +24,7 @@ def load(folder):
     return pairs
 
 
+# Move a partition by its shift at SS and by 0.6 of it at FF
 def offset(pair, shifts):
     corner, own, other, value = pair
     scale = 1.0 if corner == "SS" else FF_SCALE
@@ -40,6 +35,7 @@ def worst(pairs, shifts):
     return max(abs(offset(pair, shifts)) for pair in pairs)
 
 
+# Worst offset that nine draws in ten stay under, with every shift missing by up to 4 ps
 def robust(pairs, shifts, rng, error=4.0, draws=400):
     values = []
     for _ in range(draws):
@@ -53,6 +49,7 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: clock_aims.py CLOCK_CHECK_FOLDER")
     pairs = load(sys.argv[1])
+    # Descend at random from no shift, at a small cost per picosecond moved
     rng = random.Random(3)
     shifts = {k: 0.0 for k in NAMES}
     cost = robust(pairs, shifts, rng)

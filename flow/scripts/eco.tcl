@@ -247,22 +247,42 @@ for {set attempt 0} {1} {incr attempt} {
 # Take up the nets of the last markers and route them again, in two more sessions at most
 # A marker between a kept wire and a rerouted one leaves the kept wire fixed for the router, as in the
 # ECO test on a copy of L-47's database: its last 8 markers were one rerouted net shorted against a
-# port's edge and the kept wire of a port pin's net. Power nets are never taken up.
-for {set pass 1} {$pass <= 2} {incr pass} {
+# port's edge and the kept wire of a port pin's net. A pass is kept only when it leaves fewer markers,
+# and one that stops is dropped, so sign-off's routing check judges the best route.
+proc marker_count {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set markers [marker_count $out/5_3_eco_drc.rpt]
+for {set pass 1} {$pass <= 2 && $markers > 0} {incr pass} {
   set names [marker_nets $out/5_3_eco_drc.rpt]
   if {[llength $names] == 0} {
+    puts "ECO: $markers markers name no signal net, no marker pass"
     break
   }
-  puts "ECO: marker pass $pass takes up [llength $names] nets: [join [lrange $names 0 19]]"
+  puts "ECO: marker pass $pass takes up [llength $names] nets for $markers markers"
+  set channel [open $out/5_3_eco_take_up.txt w]
+  puts $channel [join $names \n]
+  close $channel
   set ::env(ECO_START) 5_3_eco
-  set ::env(ECO_TAKE_UP) $names
-  # A pass that stops leaves the database and report of the one before, and sign-off's routing check
-  # judges those.
+  set ::env(ECO_RESULT) 5_3_eco_pass
+  set ::env(ECO_TAKE_UP_FILE) $out/5_3_eco_take_up.txt
   if {[catch {exec openroad -no_init -no_splash -exit [file dirname [info script]]/eco_route.tcl \
       >@ stdout 2>@ stderr} message]} {
-    puts "ECO: marker pass $pass stopped, its routes are dropped: $message"
+    puts "ECO: marker pass $pass stopped and is dropped: $message"
     break
   }
+  set pass_markers [marker_count $out/5_3_eco_pass_drc.rpt]
+  if {$pass_markers >= $markers} {
+    puts "ECO: marker pass $pass left $pass_markers markers against $markers and is dropped"
+    break
+  }
+  puts "ECO: marker pass $pass left $pass_markers markers against $markers"
+  foreach suffix {.odb _drc.rpt _antenna.rpt} {
+    file rename -force $out/5_3_eco_pass$suffix $out/5_3_eco$suffix
+  }
+  set markers $pass_markers
 }
-puts "ECO: [llength [marker_nets $out/5_3_eco_drc.rpt]] nets on the last markers"
-
+puts "ECO: $markers markers left"
