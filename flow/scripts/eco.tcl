@@ -97,14 +97,22 @@ foreach name {setup_margin hold_margin} {
     set $name [set eco_$name]
   }
 }
+# Free the test controls for the slew repairs, since held at 0 they carry no slew
+# On L-49 a hold buffer on the route table's scan-enable net drove 41 SE pins at 360 ps against 320,
+# which the ECO's repair never saw.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_controls
 if {![info exists setup_margin]} {
   set setup_margin 0
 }
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
-set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair the slew of nets that took hold buffers
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 $test_controls
 
 # Legalize only the new and resized cells

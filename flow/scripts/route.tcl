@@ -60,7 +60,10 @@ foreach name {slew_margin cap_margin} {
 }
 estimate_parasitics -global_routing
 read_constraints_on_tree {estimate_parasitics -global_routing}
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_controls
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_repair.rpt
@@ -71,7 +74,6 @@ if {![info exists setup_margin]} {
 }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 
 # Repair hold with plain buffers
@@ -90,7 +92,9 @@ global_route -end_incremental -congestion_report_file $out/5_congestion_timing.r
 # Legalizing the repairs moved cells up to 28 um among the route table's dense edge pins, which left an
 # INVx1 on a long wire and the output paths 60 ps worse than repaired. A second, smaller round settles.
 estimate_parasitics -global_routing
+unset_case_analysis $test_controls
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
