@@ -1,5 +1,10 @@
 # Port ECO edits
 
+# Keep setup slack in the ECO's repair
+# The repair reached +0.2 ps on its estimate, and after 72 hold buffers, legalization and the reroute,
+# extraction read -6.0 ps on a link input and sign-off -2.9 ps (run L-48).
+set eco_setup_margin 10
+
 # Mend late clock-gate enables
 # The link's valid input reaches the enable of the link register's clock gate, which sits at a leaf
 # of the tree and so clocks about 120 ps before the mean, and the RVT gate needs 60 ps of enable setup
