@@ -1317,7 +1317,10 @@ fixed after it started.
        where the other chains moved alike on both builds. The chain hangs on the same leaf buffer
        about 140 um from its split buffer in both, and that wire and buffer took 102 ps at SS on
        L-47. Holding the top's clock routes to the layers of the estimate, or aiming from an extracted
-       correction, would address the cause. Neither is built. L-50 judges the new aims.
+       correction, would address the cause. Neither is built. On L-50 port 3 came out like the other
+       ports (31 to 37 ps), and port 3 clocked 15.9 ps after the route table. The route table's aim
+       was too early for any chain, so its pin hung on a tree net with no buffer, came out 78 ps
+       earlier than the estimate, and clocked 45.5 ps before port 0 at SS. Open.
      - ``check-clock-boundary``
    * - CA-6
      - The shift moves every port 3 interface, and the plan quoted only two. The link credit output

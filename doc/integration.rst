@@ -269,8 +269,8 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
 boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing of
-L-47, in the hand-off's flat reports, read -21.3 ps on port 3's link credit outputs and non-negative
-slack on every other interface.
+L-50 read non-negative slack on every interface of every instance, the least being port 3's row-bus
+hold at +6.2 ps, and -6.0 ps hold at FF inside the route table.
 
 Known misses and open items
 ---------------------------
@@ -282,24 +282,28 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - 25 checks pass, goals included. Routing and LVS fail on 5 shorts that the ECO router's retry
-       left at the ports' right edges, and setup fails at -28.5 ps on ``lnk3_cr_shared``. Hold
-       +10.9 ps, port skew 45.3 ps, IR drop 1.258%.
-     - L-47
+     - 25 checks pass, goals included, with setup +43.7 ps, hold +7.2 ps, port skew 25.4 ps and IR
+       drop 1.256%. Routing is open on 3 markers at the right edges of port 0 and port 2, and
+       ``levels`` fails on the partitions.
+     - L-50
    * - Port partition
-     - signed off, also with ``--release``, with setup +0.6 ps, hold +5.1 ps, port skew 47.8 ps and IR
-       drop 0.499%, each within a few tenths of its limit
-     - L-45
+     - setup -2.9 ps on a link input in the clean build, -0.2 ps into the link clock gate's enable
+       after the ECO again with a 10 ps margin; hold +9.7 ps, port skew 46.7 ps, IR drop 0.499%
+     - L-48, L-52
+   * - Route-table partition
+     - 41 scan-enable pins at 360 ps in the clean build; passes with the slew fix as a copy from
+       routing, setup +18.7 ps, hold +8.1 ps
+     - L-49, L-51
    * - Flat timing
-     - fails at -21.3 ps setup at SS on port 3's link credit outputs; hold +7.9 ps at FF, and every
-       other interface of every instance non-negative
-     - L-47
+     - fails at -6.0 ps hold at FF on the route table's SRAM write data inside ``u_rtab``; setup
+       +1.2 ps, and every interface of every instance non-negative
+     - L-50
    * - Clock arrival at the partition boundaries
-     - 31.7 ps at SS against 30, the route table before port 3; 27.5 ps at FF
-     - L-47
+     - 45.5 ps at SS against 30, the route table before port 0; 30.7 ps at FF
+     - L-50
    * - IR-drop sum
-     - 1.757% on the worst rail against 2.5%
-     - L-47
+     - 1.754% on the worst rail against 2.5%
+     - L-50
    * - Row bus after a one-cycle core reset
      - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
        before the ports
@@ -316,4 +320,4 @@ Known misses and open items
      - every run
    * - Sign-off record
      - ``runs/signoff.csv`` has no row for the tile
-     - L-47
+     - L-50

@@ -813,8 +813,13 @@ written before parasitic extraction, which would drop the router's patches.
 
 The port's detailed routing stops after iteration 20 at the latest, and an ECO stage then works on
 the routed database. It extracts the database in a session of its own, reads
-those parasitics at SS and FF, takes out the fill, and repairs slew, setup and hold, with
-``scan_en`` and ``test_mode`` released for hold as in the tree stage. Global route estimates missed a
+those parasitics at SS and FF, takes out the fill, and repairs slew, setup and hold, then slew again
+for the nets that took hold buffers. Slew and hold are repaired with ``scan_en`` and ``test_mode``
+released, as in the tree stage, because held at 0 the scan-enable net carries no slew: on L-49 a hold
+buffer on the route table's scan-enable net drove 41 SE pins at 360 ps, which the repair never saw.
+The route stage's slew repairs release them too. The port's ECO repairs setup to a 10 ps margin,
+because on L-48 its repair ended at +0.2 ps on the estimate and extraction read -6.0 ps after the
+hold buffers and the reroute. Global route estimates missed a
 ``BUFx24`` that drives 135 selector inputs of the head queue in a 17 x 10 um box: extracted, its far
 pins had 409 ps of slew and setup fell from -2.8 to -107.9 ps (run L-15). Only new and resized cells
 are legalized. The wires of every net on a changed cell and of every net that the router's last

@@ -641,3 +641,37 @@ whole:
 
 ``signoff run --release`` on the same build ended the same way. The four thin margins stand as on
 L-43.
+
+L-48 (clean build at commit f7802ee)
+------------------------------------
+
+This build reads the constraints for the built tree after the parasitics, so that the reference
+register of each port budget is the one nearest the extracted mean. The port's ECO repaired setup to
++0.2 ps on its estimate, then added 72 hold buffers, and after legalization and the reroute the final
+stage's extraction read -6.0 ps on a link input (L-45: -12.8 ps there). The whole sign-off run failed
+on that path alone:
+
+::
+
+   slack/setup/func/SS: fail: -0.002854 ns (at least 0), lnk_rx_flit[103] to u_buf.u_sram_high.write_data[39]$_DFF_P_/D
+
+The input buffer is already a ``BUFx12f``, and its wire to the link register arrives with 213 ps of
+slew, 71 ps after the buffer. Hold is +9.7 ps, port skew 46.7 ps and IR drop 0.499%. The ECO now
+repairs setup to a 10 ps margin in the port (``flow/eco/ipt_port.tcl``).
+
+L-52 (port ECO again, at commit 0ec66c5)
+----------------------------------------
+
+L-48's routed database went through the ECO again in a copy of the build folder, with the 10 ps
+setup margin and the test controls freed for slew repair. The repair resized 102 cells and ended at
++2.2 ps on its estimate, short of the margin on the link clock gate's enable, and added 117 hold
+buffers. The final stage read -1.0 ps and the whole sign-off run failed on that enable alone:
+
+::
+
+   slack/setup/func/SS: fail: -0.000162 ns (at least 0), lnk_rx_valid to u_rx.u_link_gate.u_icg/ENA
+
+The path is the input buffer alone (33 ps), and the SLVT gate clocks 186 ps before the register that
+the budget counts from, so no repair of the data path can mend it. The link inputs into the link
+registers lie at +1.1 to +6.1 ps, and their hold at FF at +13.5 ps. A later clock at the link gate
+would trade that hold for setup on every link input. It was not tried.

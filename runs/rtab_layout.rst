@@ -301,3 +301,34 @@ workload figures:
 A run with ``--record`` on the same build ended ``SIGNOFF PASS ipt_rtab: 28 passed`` and rewrote its
 rows, and ``signoff run --release`` then ended ``SIGNOFF PASS ipt_rtab: 29 passed``. Setup is
 +23.0 ps, hold +7.9 ps, port skew 21.8 ps and IR drop 0.149%, as on L-40.
+
+L-49 (clean build at commit f7802ee)
+------------------------------------
+
+This build reads the constraints for the built tree after the parasitics, so that the reference
+register of each port budget is the one nearest the extracted mean (see the Timing method section of
+the plan). The route table came out with more setup slack, +29.3 ps against +23.0 ps, and hold at
++8.2 ps, but its whole sign-off run failed on slew:
+
+::
+
+   electrical/slew/func/SS: fail: 41 pins over; worst u_update.record_q[12]$_DFF_P_/SE 0.36 ns (at most 0.32)
+
+A hold buffer (``hold2444``) sits on the scan-enable net and drives 41 SE pins at 360 ps. The ECO's
+report of the extracted database showed the same 41 pins, and its slew repair left them, because it
+ran with ``scan_en`` held at 0, which carries no slew. The tile's stages already freed the test
+controls for their slew repairs since L-21. The partitions' route and ECO stages now do the same, and
+the ECO repairs slew once more after its hold buffers.
+
+L-51 (route table from routing, at commit ec63530)
+--------------------------------------------------
+
+L-49's database was taken from the tree stage and routed again with that change, in a copy of the
+build folder. The ECO's extracted report showed no pin over the slew limit, and the final stage read
+setup +18.7 ps and hold +8.1 ps. The whole sign-off run on the copy, with its own output folder,
+passed with the same setup and hold, no pin over the slew limit, port skew 20.4 ps and IR drop
+0.150%. The lock check did not apply to the copy, which sits outside the project's checkout.
+
+::
+
+   SIGNOFF PASS ipt_rtab: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -756,3 +756,58 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 226 router markers after the ECO's DRT-1231 retry, 46 in sign-off
      - port skew 45.3 ps, 150,052 cells in all levels
      - ``runs/top_layout.rst``
+   * - L-48
+     - ``ipt_port``
+     - f7802ee
+     - clean ``make signoff`` from synthesis, with the constraints read after the parasitics; whole sign-off run, SIGNOFF FAIL with 28 checks passed (slack)
+     - -2.9, sign-off, link input into the buffer's write data; -6.0 in the final stage
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers after the ECO, one DRT-1231 stop retried in a new session
+     - 42,628 cells, port skew 46.7 ps, IR 0.499%
+     - ``runs/port_layout.rst``
+   * - L-49
+     - ``ipt_rtab``
+     - f7802ee
+     - clean ``make signoff`` from synthesis, with the constraints read after the parasitics; whole sign-off run, SIGNOFF FAIL with 28 checks passed (electrical: 41 scan-enable pins at 360 ps)
+     - +29.3, sign-off
+     - 0
+     - +8.2
+     - 0
+     - 0 router markers after the ECO
+     - 6,706 cells, port skew 22.2 ps, IR 0.152%
+     - ``runs/rtab_layout.rst``
+   * - L-51
+     - ``ipt_rtab``
+     - ec63530
+     - L-49's tree-stage database routed again in a copy of the build folder, with the test controls freed for slew repair; whole sign-off run with its own ``--out``, SIGNOFF PASS with 28 checks (the lock check does not apply outside the checkout)
+     - +18.7, sign-off
+     - 0
+     - +8.1
+     - 0
+     - 0 router markers after the ECO
+     - 6,707 cells, port skew 20.4 ps, IR 0.150%
+     - ``runs/rtab_layout.rst``
+   * - L-52
+     - ``ipt_port``
+     - 0ec66c5
+     - L-48's routed database through the ECO again in a copy of the build folder, with the test controls freed for slew repair and a 10 ps setup margin; whole sign-off run with its own ``--out``, SIGNOFF FAIL with 27 checks passed (slack; the lock check does not apply outside the checkout)
+     - -0.2, sign-off, ``lnk_rx_valid`` into the link clock gate's enable; -1.0 in the final stage
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers after the ECO, one DRT-1231 stop retried in a new session
+     - 42,673 cells, port skew 47.0 ps, IR 0.499%
+     - ``runs/port_layout.rst``
+   * - L-50
+     - ``bonefish_ipt``
+     - f7802ee
+     - clean ``make signoff`` on the L-48 and L-49 views, constraints read after the parasitics, aims moved by L-47's offsets; the first ECO marker pass stopped by hand for time; GDS and whole sign-off run, SIGNOFF FAIL with 25 checks passed (levels, and slack and LVS on stale pending rows; routing and record open); flat timing and the own checks
+     - +43.7, sign-off; +1.2 flat
+     - 0
+     - +7.2; -6.0 flat at FF inside the route table
+     - 0
+     - 3 router markers after the ECO, 3 in sign-off
+     - port skew 25.4 ps, 150,052 cells in all levels
+     - ``runs/top_layout.rst``

@@ -679,3 +679,73 @@ All eight are on one ECO net, ``net11639``: five shorts and three end-of-line ma
 and port 2's obstructions and ``port_lkr_valid[1]`` at x = 193.3 um, where L-47 had a short on the
 same net. That net's cause was not found. The final stage, sign-off and the partitions' ECO stages
 were not run on this change.
+
+L-50 (clean build at commit f7802ee)
+------------------------------------
+
+``make signoff`` built every level from synthesis in an empty build folder at commit f7802ee, which
+reads the constraints for the built tree after the parasitics and moves the partition clock aims by
+the shifts that ``flow/scripts/clock_aims.py`` found on L-47 (ports 0 to 3 at -3, -1, -14 and
+-22 ps, the route table at -43 ps). The ports landed within 0.7 ps of their aims on the estimate. The
+route table's pin went onto the tree with no buffer and still landed 4.5 ps after its aim:
+
+::
+
+   Clock: 4 buffers put the registers of u_port0 at 704.5 ps against an aim of 704.2 ps
+   Clock: 3 buffers put the registers of u_port1 at 703.5 ps against an aim of 703.2 ps
+   Clock: 3 buffers put the registers of u_port2 at 688.4 ps against an aim of 689.1 ps
+   Clock: 2 buffers put the registers of u_port3 at 679.2 ps against an aim of 679.5 ps
+   Clock: 0 buffers put the registers of u_rtab at 663.0 ps against an aim of 658.5 ps
+
+The route stage ended with +55.2 ps setup and +10.1 ps hold on the global routes. On the extracted
+database the ECO read +51.5 ps setup and -11.3 ps hold, resized 14 cells, added 130 slew buffers and
+71 hold buffers, and its detailed router went from 1,672 markers to 3 in twenty iterations with no
+DRT-1231 stop. The first marker pass, in the form that kept every pass, stood at 111 markers halfway
+through its first iteration. It was stopped by hand for the session's time, which the stage handles
+as a pass that stops, so the final stage took the 3-marker route. The kept-only-if-better form of the
+passes came after this build.
+
+::
+
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row bonefish_ipt:slack: remove the row
+   OPEN  routing      5 of 7 items passed
+           fail rules/Short/M6: 2: inst:u_port0 and net7372 at 193.435 51.408 um, inst:u_port2 and net7166 at 193.531 168.144 um
+           fail rules/Metal_Spacing/M6: 1: inst:u_port2 and net11437 at 193.562 172.048 um
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row bonefish_ipt:lvs: remove the row
+   FAIL  levels       0 of 2 items passed
+   SIGNOFF FAIL bonefish_ipt (not signed off): 25 passed; failed: lvs, slack, levels; open: routing, record
+
+Setup and LVS now pass, and fail only on their stale pending rows. Setup is +43.7 ps at SS, on port
+3's shared link credit output (-28.5 ps on L-47), hold +7.2 ps at FF, port skew 25.4 ps against 45.3
+on L-47, clock slew 46.7 ps and IR drop 1.256%. The goals pass as on L-47. ``levels`` fails because
+both partitions failed (L-48, L-49). The three markers are M6 wire ends 0.1 to 0.2 um inside the
+right edge of port 0 and port 2, at x = 193.3 to 193.6 um, as on L-47.
+
+From the tree stage's estimate to the extracted final database the ports' registers moved 31 to
+37 ps earlier, port 3 now like the others, and the route table's 78 ps earlier, because its pin sits on
+a tree net with no chain of its own.
+
+.. list-table:: Own checks on L-50
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, both modes, SS and FF
+     - fails, -6.0 ps hold at FF on the route table's SRAM write data inside ``u_rtab`` (+8.2 ps in the route table's own sign-off), setup +1.2 ps at SS; every interface of every instance has non-negative boundary slack, the least being port 3's row-bus hold at +6.2 ps and its link inputs' setup at +22.4 ps
+   * - Clock arrival at the partition boundaries
+     - 45.5 ps at SS (fails), the route table before port 0; 30.7 ps at FF (fails), the top's registers facing the route table before it
+   * - Scan shift
+     - every chain of the three levels (8, 8 and 12), no mismatch
+   * - Four-state check, SLVT share, utilization, channels, IR sum
+     - pass (SLVT 1.78%, starting utilization 53.32% and 52.65%, widest channel 10.80 um, IR sum 1.754%)
+
+The new aims did what the model asked of the ports: port 3 now clocks 15.9 ps after the route table
+at SS, against 31.7 ps before it on L-47. The route table, though, was aimed 6 ps earlier than on
+L-47, which its chain could not give with any buffer, so the tree stage hung its pin straight on a
+tree net. Extracted, that net brought its registers 78 ps before the estimate, where each port's
+chain came out 31 to 37 ps before it, and the route table clocks 40.0 to 45.5 ps before ports 0 and 1
+at SS. The same pin has the route table's SRAM write data 6 ps short of hold in flat timing, through
+the slew at its clock pin. A chain of at least one buffer, aimed from an extracted correction, is the
+next change. ``make handoff`` was not run on this build, which is not signed off.
