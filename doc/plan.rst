@@ -713,6 +713,19 @@ table moved 31 to 39 ps earlier on both L-41 and L-47, and port 2's 24 ps earlie
 builds, about 140 um from the split buffer that feeds it, and on L-47 that wire and buffer took 102 ps
 at SS. The aims correct for L-47's difference, so port 3 can again land some 20 ps from its aim.
 
+On L-50 the ports landed within 0.7 ps of their aims on the estimate, and the route table 4.5 ps late
+with no buffer at its pin. From the estimate to the boundary check every partition moved 132 to
+140 ps alike, port 3 included, but the check read 45.5 ps at SS, with the route table before port 0,
+and 30.8 ps at FF, with the top's registers facing the route table before it. Those top registers
+clock 20.8 ps after the route table at SS and 30.8 ps before it at FF, so their delays scale
+differently between the corners, and no aim of the route table brings both under 27 ps. The current
+aims move L-50's landings by the shifts that ``flow/scripts/clock_aims.py`` finds on L-50's clock
+check: -27, -22, -10, 0 and -3 ps for ports 0 to 3 and the route table. They bring the model's worst
+offset to 29.0 ps, with that FF pair binding, which leaves 1 ps against the check's 30 ps. Ports 0 to 2
+clocking earlier takes as much setup from their link inputs, which had 59.4 ps or more in L-50's flat
+timing, and as much hold from the top's registers that capture their row-bus outputs, which the top's
+ECO pads to 20 ps.
+
 .. list-table:: Clock pin aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
 
@@ -720,34 +733,51 @@ at SS. The aims correct for L-47's difference, so port 3 can again land some 20 
      - L-41 aim (ps)
      - L-41 landing (ps)
      - L-47 aim (ps)
+     - L-50 aim (ps)
+     - L-50 landing (ps)
      - Aim (ps)
    * - ``u_port0``
      - -11
      - -10.4
      - +2
      - -3
+     - -2.7
+     - -30
    * - ``u_port1``
      - +2
      - +2.2
      - +1
      - -1
+     - -0.7
+     - -23
    * - ``u_port2``
      - -2
      - -2.0
      - -14
      - -14
+     - -14.7
+     - -25
    * - ``u_port3``
      - -11
      - -9.9
      - -4
+     - -22
+     - -22.3
      - -22
    * - ``u_rtab``
      - -26
      - -26.3
      - -37
      - -43
+     - -38.5
+     - -42
 
-The buffer that drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
+Every partition pin keeps a buffer of its own, since the partition's mean was measured behind one.
+On L-50 the route table's aim lay before the arrival of the tree net that its pin hung on, so the pin
+got no buffer. Its SRAM write data then read -6.0 ps of hold at FF in flat timing, against +8.2 ps for
+the route table alone. Where the aim lies less than 45 ps after the pin's arrival, the pin now moves
+to the input net of its tree driver, up to four levels, before the chain is built. The buffer that
+drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
 estimate. After the whole steps, the stage tries the chain as it stands and with one more buffer, and
 sizes the two buffers nearest the pin (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8``
 ahead of it) to the pair that lands nearest the aim. On L-41 every partition landed within 1.1 ps of
@@ -841,8 +871,13 @@ In the port the link's valid input reaches the enable of the link register's clo
 at a leaf and clocks about 120 ps before the mean, and the RVT gate needs 60 ps of enable setup at SS,
 so with the revised link budget that enable read -26.6 ps after extraction (run L-29). The port's ECO
 therefore first swaps every clock gate whose enable has less than 10 ps of setup slack to the SLVT cell
-of its size, which needs 35 ps and keeps the footprint and wiring. Moving the gate later instead is
-bounded by the link inputs' hold, which had 9 ps on the tree stage's estimate.
+of its size, which needs 35 ps and keeps the footprint and wiring. After the swap the enable path is
+the input buffer alone, and the gate still clocks 186 ps before the register that the budget counts
+from, so L-52 read -0.2 ps there in sign-off. A gate whose enable still has less than 10 ps after the
+swap therefore gets a buffer ahead of its clock pin, the fastest of ``BUFx2`` (SLVT, RVT, LVT) and
+``BUFx3`` that clears the margin. The buffer moves the gate's 140 link registers with it. Their link
+inputs had 55 ps of setup at SS and 13.5 ps of hold at FF on L-52, and the ECO's hold repair, which
+follows the edit, restores the hold margin on the registers' own input branches.
 
 At the top the ECO takes up every signal net that the router put on M8 and routes it again, and moves
 late port registers to leaves by the tree stage's rule, judged on the extracted parasitics. Ahead of

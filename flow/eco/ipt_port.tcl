@@ -30,6 +30,35 @@ proc level_eco_edits {} {
   }
   puts "ECO: $swapped clock gates swapped to SLVT"
 
+  # Delay the clock of a gate whose enable still misses
+  # The link gate's enable is driven by lnk_rx_valid through the input buffer alone, and the gate clocks
+  # 186 ps before the register that the budget counts from, so after the swap it still read -0.2 ps in
+  # sign-off (run L-52). Only a later gate clock mends that. A buffer ahead of CLK moves the 140 gated
+  # link registers with it, whose link inputs held 13.5 ps at FF and 55 ps at SS. The fastest buffer
+  # that clears the margin is kept, and the hold repair that follows restores the registers' margin.
+  set delayed 0
+  set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set enable [get_pins $name/ENA]
+    set before [get_property $enable slack_max]
+    if {$before >= $eco_gate_margin} continue
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $name/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_gate_delay_$delayed -net_name eco_gate_delay_net_$delayed
+    set buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    foreach cell $delay_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      if {[get_property $enable slack_max] >= $eco_gate_margin} break
+    }
+    incr delayed
+    puts [format "ECO: %s clock delayed by %s, enable from %.1f to %.1f ps" $name $cell $before \
+      [get_property $enable slack_max]]
+  }
+  puts "ECO: $delayed clock gates delayed"
+
   # Size up input buffers with a slow far end
   # A link input buffer drives its register across the port, and on the direct-fill RTL one BUFx4f
   # left 228 ps of slew at its register and -7.4 ps of setup in sign-off (run L-42), which the repair

@@ -333,7 +333,32 @@ foreach inst [$block getInsts] {
     set offset [dict get $partition_clock_offset [$inst getName]]
   }
   set clock_iterm [$inst findITerm clk]
-  for {set step 0} {$step < 50} {incr step} {
+
+  # Give the pin a buffer of its own, and tap the tree higher while that lands after the aim
+  # The partition's mean was measured behind a BUFx4, and a pin hung straight on a tree net gets
+  # another slew and load: on L-50 the route table's aim lay before its tree net's arrival, its pin got
+  # no buffer, and its SRAM write data read -6.0 ps of hold at FF in flat timing, against +8.2 ps for
+  # the route table alone. The buffer's input, not the pin, moves up, so the tree nets keep their load.
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
+    -buffer_name [$inst getName]_clk_delay_0 -net_name [$inst getName]_clk_delay_0
+  estimate_parasitics -placement
+  set chain_input [[[[$clock_iterm getNet] getFirstOutput] getInst] findITerm A]
+  for {set level_up 0} {$level_up < 4} {incr level_up} {
+    set top_arrival [expr {[mean_register_arrival clk] + $offset}]
+    set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
+    if {$inside_arrival <= $top_arrival} break
+    set tree_driver [[$chain_input getNet] getFirstOutput]
+    if {$tree_driver eq "NULL" || ![string match BUF* [[[$tree_driver getInst] getMaster] getName]]} break
+    set upper_net [[[$tree_driver getInst] findITerm A] getNet]
+    $chain_input disconnect
+    $chain_input connect $upper_net
+    estimate_parasitics -placement
+    puts [format "Clock: %s tapped from %s, registers from %.1f to %.1f ps against an aim of %.1f ps" \
+      [$inst getName] [$upper_net getName] $inside_arrival \
+      [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}] $top_arrival]
+  }
+
+  for {set step 1} {$step < 50} {incr step} {
     set top_arrival [expr {[mean_register_arrival clk] + $offset}]
     set inside_arrival [expr {[get_property $clock_pin arrival_max_rise] + $inside_mean}]
     if {$top_arrival - $inside_arrival <= 0.0} break
