@@ -1382,3 +1382,109 @@ fixed after it started.
        matches, and the passes hand the names over in a file.
      - none
 
+
+Review of the partition pin buffers, the L-50 aims and the link gate delay
+--------------------------------------------------------------------------
+
+After L-50 and L-52 the Clock trees section gave every partition pin a buffer of its own, tapped
+higher in the tree while it lands after its aim, moved the aims by the shifts that
+``flow/scripts/clock_aims.py`` finds on L-50's clock check, and had the port's ECO delay the clock of
+a gate whose enable still misses after the SLVT swap. A reviewer with only the requirements, the
+changed plan and the diffs of the plan and flow looked for cases that break the three changes. The
+build at commit 40aeac0 (runs L-53 to L-55) has the changes as reviewed. The flat figures quoted in
+the fixes come from L-50's flat timing at commit f7802ee.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CA-15
+     - The model has read low on every build (23.7 ps against 34.8 on L-41, 22.1 against 45.5 on
+       L-50), so 29.0 ps against the check's 30 ps leaves less than the scatter. The change also
+       rebuilds the route table's clock path, so L-50's correction no longer fits it.
+     - fault
+     - Open. The binding pair is the top's registers facing the route table, whose delays scale
+       differently from the route table's between SS and FF. Clocking those registers from a net near
+       the route table's pin would address the cause. It is not built.
+     - ``check-clock-boundary``
+   * - CA-16
+     - Ports 0 to 2 clocking 27, 22 and 10 ps earlier take that much from the link enable's setup in
+       flat timing, which the partition closes only to its 10 ps margin.
+     - none
+     - Holds by L-50's flat timing, where the link inputs of ports 0 to 2 had 162.4, 116.1 and
+       59.4 ps of setup at SS at the instance boundary. The tile's link budget is looser than the
+       port's.
+     - ``check-flat-timing``
+   * - CA-17
+     - The gate buffer takes hold from the 140 link registers (13.5 ps at FF on L-52) and from the
+       enable pin.
+     - none
+     - Holds. The ECO's hold repair follows the edit at the port's 14 ps margin and buffers the
+       registers' own input branches, whose setup at SS was 55 ps. The enable's hold has the 186 ps
+       by which the gate clocks ahead of the reference register. In L-50's flat timing port 0's link
+       hold at FF was 3.7 ps, and its 30 ps earlier aim gives about 18 ps back at FF.
+     - ``check-flat-timing``
+   * - CA-18
+     - The tap loop has none of the leaf moves' guards (distance, pins per net, an undo rule), and a
+       tap adds wire to an upper net whose other loads include chains already trimmed, which are not
+       timed again.
+     - fault
+     - Open. On L-50's database the route table tapped one level up (net ``net10129``) and landed
+       0.2 ps from its aim, and port 3 tapped one level and landed 0.3 ps from it. A final report of
+       every landing after the last chain is not built.
+     - none
+   * - CA-19
+     - With the removal rule, a mandatory first buffer that lands late could be taken out again, and
+       the sizing step could resize a shared tree buffer ahead of a one-buffer chain.
+     - none
+     - Holds in the code. The removal applies from the second buffer on, and the sizing takes only
+       buffers named after the partition's chain. The plan's sentence on keeping buffers was
+       corrected.
+     - none
+   * - CA-20
+     - The ECO buffer sits on the routed leaf clock net, whose wires are taken up with all its other
+       loads, and is chosen on estimated parasitics for the two changed nets.
+     - fault
+     - Open. The net keeps its non-default rule in the database, and sign-off reads the result. A
+       tree-stage edit would avoid the reroute but would be judged on the placement estimate, which
+       was 24 ps off on this enable (L-29).
+     - ``signoff slack``
+   * - CA-21
+     - The link registers launch later by the buffer's delay, which their outgoing paths lose.
+     - none
+     - Holds. The ECO's setup repair to its 10 ps margin runs after the edit and times those paths
+       with the buffer in place.
+     - ``signoff slack``
+   * - CA-22
+     - Earlier ports take hold from their lookup requests into the route table and setup from its
+       responses.
+     - none
+     - Holds by L-50's flat timing, where the lookup requests had at least 46.0 ps of hold at FF and
+       the responses at least 106.1 ps of setup at SS, against shifts of at most 27 ps at SS.
+     - ``check-flat-timing``
+   * - CA-23
+     - The buffer list is not in delay order, and when none clears the margin the slowest is kept
+       with only a message.
+     - none
+     - Holds for the order, which runs from the SLVT ``BUFx2`` (fastest) to LVT and ``BUFx3``, so
+       the first that clears is the least delay that does. A gate that no cell mends keeps the last
+       and is printed, and sign-off judges it.
+     - ``signoff slack``
+   * - CA-24
+     - The plan said the pin moves while the aim lies less than 45 ps after its arrival, where the
+       code moves the buffer's input while the buffered landing is after the aim, and a code comment
+       said the tree nets keep their load.
+     - text fault
+     - Fixed in the plan and in the next change of the flow's comment.
+     - none
+   * - CA-25
+     - Scan shift through the delayed gate, which ``scan_en`` holds open.
+     - none
+     - Holds. The link registers stay one scan unit, the hop into it loses the buffer's FF delay,
+       and the ECO repairs hold with the test controls released.
+     - ``scan-shift``

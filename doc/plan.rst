@@ -671,7 +671,7 @@ tree to match. That puts the top's registers about 80 ps after the mean arrival 
 partitions, while the port budgets count from the mean at each level. Each partition's abstract
 therefore records its registers' mean clock arrival from its clock pin
 (``abstract/NAME_ss_clock.txt``), and the top puts ``BUFx4`` cells ahead of each partition's clock pin
-and keeps each buffer only where it brings that mean nearer its aim, which is the mean at the top's
+and keeps each buffer after the pin's own only where it brings that mean nearer its aim, which is the mean at the top's
 registers plus an offset per partition. ``axi_clk`` enters on its own pin, and its tree would reach the bridge's registers
 several hundred picoseconds before the ``clk`` registers that they exchange data with, so the flow
 puts a chain of ``BUFx4`` at the ``axi_clk`` pin until the mean arrival at the ``axi_clk`` registers is
@@ -775,8 +775,9 @@ ECO pads to 20 ps.
 Every partition pin keeps a buffer of its own, since the partition's mean was measured behind one.
 On L-50 the route table's aim lay before the arrival of the tree net that its pin hung on, so the pin
 got no buffer. Its SRAM write data then read -6.0 ps of hold at FF in flat timing, against +8.2 ps for
-the route table alone. Where the aim lies less than 45 ps after the pin's arrival, the pin now moves
-to the input net of its tree driver, up to four levels, before the chain is built. The buffer that
+the route table alone. The pin's own ``BUFx4`` is placed first, and while it lands the registers after
+the aim its input moves to the input net of the tree driver above, up to four levels, before the
+chain is built. The buffer that
 drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
 estimate. After the whole steps, the stage tries the chain as it stands and with one more buffer, and
 sizes the two buffers nearest the pin (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8``

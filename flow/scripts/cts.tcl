@@ -338,7 +338,7 @@ foreach inst [$block getInsts] {
   # The partition's mean was measured behind a BUFx4, and a pin hung straight on a tree net gets
   # another slew and load: on L-50 the route table's aim lay before its tree net's arrival, its pin got
   # no buffer, and its SRAM write data read -6.0 ps of hold at FF in flat timing, against +8.2 ps for
-  # the route table alone. The buffer's input, not the pin, moves up, so the tree nets keep their load.
+  # the route table alone. The buffer's input moves up, so an upper net takes a BUFx4 input, not the pin.
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
     -buffer_name [$inst getName]_clk_delay_0 -net_name [$inst getName]_clk_delay_0
   estimate_parasitics -placement
