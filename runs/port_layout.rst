@@ -675,3 +675,49 @@ The path is the input buffer alone (33 ps), and the SLVT gate clocks 186 ps befo
 the budget counts from, so no repair of the data path can mend it. The link inputs into the link
 registers lie at +1.1 to +6.1 ps, and their hold at FF at +13.5 ps. A later clock at the link gate
 would trade that hold for setup on every link input. It was not tried.
+
+L-53 (clean build, at commit 40aeac0)
+-------------------------------------
+
+The port's ECO now puts a buffer ahead of the clock pin of any gate whose enable still has less than
+10 ps of setup slack after the SLVT swap. On this build that is the link gate alone. Its enable went
+from -27.8 ps to +2.2 ps by the swap and to +18.0 ps behind an SLVT ``BUFx2``:
+
+::
+
+   ECO: u_rx.u_link_gate.u_icg from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_SL, enable from -27.8 to 2.2 ps
+   ECO: u_rx.u_link_gate.u_icg clock delayed by BUFx2_ASAP7_75t_SL, enable from 2.2 to 18.0 ps
+
+The setup repair that follows ended at +10.4 ps on its estimate, and the hold repair added 24
+buffers and stopped at +11.6 ps against the 14 ps margin. The router left no marker. The final
+stage read +9.7 ps of setup and +5.8 ps of hold.
+
+The whole sign-off run passed every check but one. The slack check passed all 36 of its timing
+items and failed only because the pending row for the port's setup had nothing left under it. The
+row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-48
+     - L-53
+   * - Setup at SS
+     - -2.9 ps
+     - +9.9 ps
+   * - Hold
+     - +9.7 ps
+     - +6.5 ps
+   * - Port register skew
+     - 46.7 ps
+     - 34.8 ps
+   * - IR drop
+     - 0.499%
+     - 0.499%
+   * - Cells as placed
+     - 42,628
+     - 42,581
+
+Hold fell by 3.2 ps, and the link gate's registers clock about 10 ps later at SS. A trial of the same
+ECO on a copy of L-52's routed port (L-56) gave the same figures before the clean build reached its
+ECO stage.

@@ -332,3 +332,11 @@ passed with the same setup and hold, no pin over the slew limit, port skew 20.4 
 ::
 
    SIGNOFF PASS ipt_rtab: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+L-54 (clean build, at commit 40aeac0)
+-------------------------------------
+
+The route table was rebuilt from synthesis with the test controls freed for every slew repair after
+the tree. The whole sign-off run gave SIGNOFF PASS with 29 checks, at setup +18.7 ps, hold +8.1 ps,
+port skew 20.4 ps and IR drop 0.150%, with no pin over the slew limit. Setup and hold are as on L-51, now
+from a clean build.
