@@ -1488,3 +1488,77 @@ the fixes come from L-50's flat timing at commit f7802ee.
      - Holds. The link registers stay one scan unit, the hop into it loses the buffer's FF delay,
        and the ECO repairs hold with the test controls released.
      - ``scan-shift``
+
+Review of the M7 strip at the partitions' side edges
+----------------------------------------------------
+
+After L-55 the Routing section had the top's ECO block M7 in a strip at each partition's side edges.
+A reviewer with only the requirements, the changed plan and the diff looked for cases that break the
+change. No clean build has the strip yet. The trial pair L-57 and L-58 ran the same ECO on a copy of
+L-50's routed tile, with and without the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ES-1
+     - Route-stage M7 wires and VIA67 in the strip that the ECO does not take up now overlap a
+       blockage.
+     - fault
+     - Open. L-57 left no marker, so the router either found none or rerouted them, and the count
+       was not printed. Building the strip in the route stage ahead of pin access would remove the
+       case.
+     - ``signoff routing``
+   * - ES-2
+     - The same via hazard exists at the ports' top and bottom edges, where M7 must cross, and the
+       control run also left M4 end-of-line and M5 short markers at the right edges.
+     - fault
+     - Open. L-57 left no marker of any type on the tile, but a V6 blockage band around all four
+       edges, which would take no M7 track, was not tried.
+     - ``signoff routing``
+   * - ES-3
+     - L-50's own ECO left 3 markers, and the control L-58 left 16 on the same database, so one pair
+       does not isolate the strip.
+     - fault
+     - Partly answered. The ECO changed between L-50 and L-58 (freed test controls, marker passes)
+       and made other edits (219 cells), so the pair compares the current ECO with and without the
+       strip. The pair was not repeated on L-55's tile.
+     - none
+   * - ES-4
+     - The trial reports markers only, where the strip takes M7 tracks from the lookup responses'
+       channel.
+     - text fault
+     - Open. L-57 and L-58 were not timed after their ECO route, and no wire length or slew at the
+       lookup pins was compared.
+     - none
+   * - ES-5
+     - A VIA67 onto an M6 pin shape within 0.3 um of a side edge is now barred, and a pin could lose
+       its only access point.
+     - fault
+     - Open. No DRT-1231 stop was seen in L-57. A check of access points after the strip is not
+       built.
+     - none
+   * - ES-6
+     - The blockages stay in the final database and the tile's DEF.
+     - text fault
+     - Open. They are routing blockages with no shapes, so the GDS is not changed. Deleting them
+       after the last marker pass is not built.
+     - none
+   * - ES-7
+     - The loop prints nothing, so a name list that matched no partition would make no strip
+       without a word.
+     - fault
+     - Fixed after L-57. The ECO prints the count of strips (ten on the tile) and stops when it
+       makes none.
+     - none
+   * - ES-8
+     - The plan does not derive 0.3 um and 0.1 um from the via's enclosure and the spacing rules.
+     - text fault
+     - Open. The bounds were set from the markers' positions (0.18 um inside the edge) with some
+       room, not from the rules.
+     - none

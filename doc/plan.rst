@@ -880,6 +880,12 @@ swap therefore gets a buffer ahead of its clock pin, the fastest of ``BUFx2`` (S
 inputs had 55 ps of setup at SS and 13.5 ps of hold at FF on L-52, and the ECO's hold repair, which
 follows the edit, restores the hold margin on the registers' own input branches.
 
+At the top the ECO first blocks M7 in a strip from 0.3 um inside each partition's side edges to
+0.1 um outside them. The lookup responses run up the ports' right edges, and without the strip the
+ECO's router took M7 just inside an edge and dropped to M6 there, with the via's M6 pad in the port's
+obstruction (3 markers on L-50, 4 on L-55). On L-50's routed tile the same ECO left 16 such markers
+without the strip (L-58) and none with it (L-57).
+
 At the top the ECO takes up every signal net that the router put on M8 and routes it again, and moves
 late port registers to leaves by the tree stage's rule, judged on the extracted parasitics. Ahead of
 those moves, a clock buffer whose latest port register clocks more than 40 ps after the mean takes

@@ -693,8 +693,13 @@ buffers and stopped at +11.6 ps against the 14 ps margin. The router left no mar
 stage read +9.7 ps of setup and +5.8 ps of hold.
 
 The whole sign-off run passed every check but one. The slack check passed all 36 of its timing
-items and failed only because the pending row for the port's setup had nothing left under it. The
-row is removed.
+items and failed only because the pending row for the port's setup had nothing left under it. Run
+again on the same build with that row removed (the pending list of commit e4e55a4), the whole run
+gave SIGNOFF PASS with 29 checks:
+
+::
+
+   SIGNOFF PASS ipt_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -22,6 +22,28 @@ proc level_eco_edits {} {
   set block [ord::get_db_block]
   set nets [dict create]
 
+  # Keep M7 off the partitions' side edges
+  # The lookup responses run up the ports' right edges, and the ECO's router took M7 just inside an
+  # edge and dropped to M6 there, so the via's M6 pad lay in the port's obstruction (3 markers on L-50,
+  # 4 on L-55). A strip of M7 blockage from 0.3 um inside each side edge to 0.1 um outside keeps those
+  # vias out. On L-50's routed tile the ECO left 16 markers at the ports' right edges without the strip
+  # (L-58) and none with it (L-57).
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    set box [$inst getBBox]
+    foreach edge_x [list [$box xMin] [$box xMax]] {
+      odb::dbObstruction_create $block $m7 [expr {$edge_x - [ord::microns_to_dbu 0.3]}] [$box yMin] \
+        [expr {$edge_x + [ord::microns_to_dbu 0.1]}] [$box yMax]
+      incr strips
+    }
+  }
+  if {$strips == 0} {
+    error "ECO: no partition found for the M7 edge strips"
+  }
+  puts "ECO: $strips M7 strips at the partitions' side edges"
+
   # Take up every signal wire on M8
   # Given M2 to M7, the route stage's detailed router still put short pieces of 15 to 30 nets on M8
   # (runs L-18 to L-21, L-27), and one of them broke M8.S.5. It reads the design and its layers once, at
