@@ -1320,7 +1320,9 @@ fixed after it started.
        correction, would address the cause. Neither is built. On L-50 port 3 came out like the other
        ports (31 to 37 ps), and port 3 clocked 15.9 ps after the route table. The route table's aim
        was too early for any chain, so its pin hung on a tree net with no buffer, came out 78 ps
-       earlier than the estimate, and clocked 45.5 ps before port 0 at SS. Open.
+       earlier than the estimate, and clocked 45.5 ps before port 0 at SS. On L-55, with a buffer at
+       every pin and the aims from L-50, the check passed at 27.0 ps at SS and 12.6 ps at FF. The
+       margin stays open under CA-15.
      - ``check-clock-boundary``
    * - CA-6
      - The shift moves every port 3 interface, and the plan quoted only two. The link credit output

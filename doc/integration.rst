@@ -269,8 +269,9 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
 boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing of
-L-50 read non-negative slack on every interface of every instance, the least being port 3's row-bus
-hold at +6.2 ps, and -6.0 ps hold at FF inside the route table.
+L-55 read non-negative slack on every interface between instances. It read -5.9 ps of hold at FF on
+the crossbar credit input ``xb1_cr_valid`` in shift mode and -3.8 ps on a port 0 link input in func
+mode, where the tile's own sign-off reads +8.4 ps.
 
 Known misses and open items
 ---------------------------
@@ -282,28 +283,23 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - 25 checks pass, goals included, with setup +43.7 ps, hold +7.2 ps, port skew 25.4 ps and IR
-       drop 1.256%. Routing is open on 3 markers at the right edges of port 0 and port 2, and
-       ``levels`` fails on the partitions.
-     - L-50
+     - 27 checks pass, goals and ``levels`` included, with setup +41.6 ps, hold +8.4 ps, port skew
+       29.1 ps and IR drop 1.255%. Routing is open on 4 markers, 3 at the right edges of port 0 and
+       port 2 and 1 beside the notch.
+     - L-55
    * - Port partition
-     - setup -2.9 ps on a link input in the clean build, -0.2 ps into the link clock gate's enable
-       after the ECO again with a 10 ps margin; hold +9.7 ps, port skew 46.7 ps, IR drop 0.499%
-     - L-48, L-52
+     - signed off, setup +9.9 ps, hold +6.5 ps, port skew 34.8 ps, IR drop 0.499%
+     - L-53
    * - Route-table partition
-     - 41 scan-enable pins at 360 ps in the clean build; passes with the slew fix as a copy from
-       routing, setup +18.7 ps, hold +8.1 ps
-     - L-49, L-51
+     - signed off, setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.150%
+     - L-54
    * - Flat timing
-     - fails at -6.0 ps hold at FF on the route table's SRAM write data inside ``u_rtab``; setup
-       +1.2 ps, and every interface of every instance non-negative
-     - L-50
-   * - Clock arrival at the partition boundaries
-     - 45.5 ps at SS against 30, the route table before port 0; 30.7 ps at FF
-     - L-50
+     - fails at -5.9 ps hold at FF on ``xb1_cr_valid`` in shift mode and -3.8 ps on a port 0 link
+       input; setup +9.9 ps, and every interface between instances non-negative
+     - L-55
    * - IR-drop sum
      - 1.754% on the worst rail against 2.5%
-     - L-50
+     - L-55
    * - Row bus after a one-cycle core reset
      - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
        before the ports
@@ -320,4 +316,4 @@ Known misses and open items
      - every run
    * - Sign-off record
      - ``runs/signoff.csv`` has no row for the tile
-     - L-50
+     - L-55

@@ -811,3 +811,69 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 3 router markers after the ECO, 3 in sign-off
      - port skew 25.4 ps, 150,052 cells in all levels
      - ``runs/top_layout.rst``
+   * - L-53
+     - ``ipt_port``
+     - 40aeac0
+     - clean ``make signoff``, the link gate's clock delayed behind an SLVT ``BUFx2`` in the ECO; whole sign-off run SIGNOFF FAIL with 28 checks passed (slack on its stale pending row alone), then SIGNOFF PASS with 29 checks on the same build with the pending list of commit e4e55a4
+     - +9.9, sign-off
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers after the ECO
+     - 42,581 cells, port skew 34.8 ps, IR 0.499%
+     - ``runs/port_layout.rst``
+   * - L-54
+     - ``ipt_rtab``
+     - 40aeac0
+     - clean ``make signoff``, SIGNOFF PASS with 29 checks
+     - +18.7, sign-off
+     - 0
+     - +8.1
+     - 0
+     - 0 router markers after the ECO
+     - port skew 20.4 ps, IR 0.150%
+     - ``runs/rtab_layout.rst``
+   * - L-55
+     - ``bonefish_ipt``
+     - 40aeac0
+     - clean ``make signoff`` on the L-53 and L-54 views, every partition pin with a buffer of its own, aims moved by L-50's offsets; whole sign-off run SIGNOFF FAIL with 27 checks passed (levels on its stale pending row; routing and record open), ``--only levels`` passes with the row removed; flat timing and the own checks
+     - +41.6, sign-off; +9.9 flat
+     - 0
+     - +8.4; -5.9 flat at FF in shift mode on a tile input
+     - 0
+     - 4 router markers after the ECO, 4 in sign-off
+     - port skew 29.1 ps, clock boundary 27.0 ps at SS, 150,052 cells in all levels
+     - ``runs/top_layout.rst``
+   * - L-56
+     - ``ipt_port``
+     - ae81cd3 with the port ECO edit of 40aeac0 uncommitted
+     - the L-53 ECO as a trial on a copy of L-52's routed port, then the final stage and ``signoff run --only slack`` with its own ``--out``
+     - +9.9, sign-off
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers after the ECO
+     - same figures as L-53
+     - ``runs/port_layout.rst``
+   * - L-57, L-58
+     - ``bonefish_ipt``
+     - b173b41, with the strip uncommitted for L-57
+     - the current ECO on a copy of L-50's routed tile, with the M7 edge strip (L-57) and without it (L-58), four threads, not timed after the route
+     - -
+     - -
+     - -
+     - -
+     - 0 (L-57) and 16 (L-58) router markers after the ECO
+     - -
+     - ``runs/top_layout.rst``
+   * - L-59
+     - ``bonefish_ipt``
+     - 24fd76f
+     - the ECO with the M7 edge strip on a copy of L-55's routed tile, eight threads, not timed after the route
+     - -
+     - -
+     - -
+     - -
+     - 1 router marker after the ECO, at the notch
+     - -
+     - ``runs/top_layout.rst``

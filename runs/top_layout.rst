@@ -749,3 +749,104 @@ chain came out 31 to 37 ps before it, and the route table clocks 40.0 to 45.5 ps
 at SS. The same pin has the route table's SRAM write data 6 ps short of hold in flat timing, through
 the slew at its clock pin. A chain of at least one buffer, aimed from an extracted correction, is the
 next change. ``make handoff`` was not run on this build, which is not signed off.
+
+L-55 (clean build at commit 40aeac0)
+------------------------------------
+
+``make signoff`` built every level from synthesis in an empty build folder at commit 40aeac0. The
+tree stage now gives every partition pin a ``BUFx4`` of its own and taps the tree higher while that
+lands after the aim, and the aims move L-50's landings by the shifts that
+``flow/scripts/clock_aims.py`` found on L-50's clock check. Every chain landed within 1 ps of its aim
+on the estimate. Port 0, port 1, port 3 and the route table tapped higher, the route table three
+levels:
+
+::
+
+   Clock: u_rtab tapped from net10201, registers from 595.5 to 511.9 ps against an aim of 570.7 ps
+   Clock: 3 buffers put the registers of u_port0 at 588.4 ps against an aim of 588.1 ps
+   Clock: 2 buffers put the registers of u_port1 at 592.0 ps against an aim of 592.7 ps
+   Clock: 2 buffers put the registers of u_port2 at 589.4 ps against an aim of 589.1 ps
+   Clock: 3 buffers put the registers of u_port3 at 589.7 ps against an aim of 588.9 ps
+   Clock: 4 buffers put the registers of u_rtab at 571.1 ps against an aim of 571.9 ps
+
+The route stage ended at +29.6 ps setup and +10.0 ps hold on the global routes. On the extracted
+database the ECO read +41.4 ps and -3.8 ps, added 121 slew buffers and 21 hold buffers, and its
+router went from 1,447 markers to 4. The marker pass left 4 and was dropped. The final stage read
++41.6 ps and +10.3 ps.
+
+::
+
+   OPEN  routing
+           fail rules/Short/M6: 2: inst:u_port0 and net7805 at 193.531 65.616 um, inst:u_port2 and net7451 at 193.531 168.720 um
+           fail rules/Metal_Spacing/M6: 2: inst:u_port2 and net11533 at 193.562 168.336 um, net10283 and obstruction at 204.3 209.8 um
+   FAIL  levels       2 of 3 items passed
+           fail pending/*: nothing fails under the pending row bonefish_ipt:levels: remove the row
+   SIGNOFF FAIL bonefish_ipt (not signed off): 27 passed; failed: levels; open: routing, record
+
+Both partitions pass (L-53 with its stale row removed, L-54), and ``levels`` failed only on its
+stale row. Run again with ``--only levels`` and that row removed, it passed both items. Setup is
++41.6 ps at SS, hold +8.4 ps at FF, port skew 29.1 ps, clock slew 48.5 ps and IR drop 1.255%, and the
+goals pass. Three of the four markers sit at the ports' right edges as on L-50, and the fourth is an
+M6 wire beside the tile's notch obstruction at the inner corner of the L.
+
+.. list-table:: Own checks on L-55
+   :header-rows: 1
+
+   * - Check
+     - L-50
+     - L-55
+   * - Clock arrival at the partition boundaries
+     - 45.5 ps at SS, 30.7 ps at FF (fails)
+     - 27.0 ps at SS, 12.6 ps at FF (passes)
+   * - Flat timing, hold
+     - -6.0 ps at FF inside the route table
+     - -5.9 ps at FF in shift mode from ``xb1_cr_valid`` into ``u_rowbus1``, -3.8 ps in func mode from
+       ``lnk0_rx_flit[95]`` into port 0's SRAM write-data register (fails)
+   * - Flat timing, setup
+     - +1.2 ps
+     - +9.9 ps
+   * - Scan shift
+     - every chain (8, 8 and 12)
+     - every chain (8, 8 and 12)
+   * - Four-state check, SLVT share, utilization, channels, IR sum
+     - pass, SLVT 1.78%
+     - pass, SLVT 1.83%, starting utilization 53.32% and 52.65%, widest channel 10.80 um, IR sum 1.754%
+
+The route table's write data inside ``u_rtab`` no longer misses in flat timing, and every interface
+between instances has non-negative boundary slack. Both hold misses are tile inputs into registers
+that clock 38 to 56 ps after the reference register from which flat timing counts their minimum
+input delay of 0. The tile's own sign-off reads +8.4 ps of hold on the same netlist, and the cause
+of the difference was not traced. The worst clock offset at SS is 27.0 ps, within 3 ps of the
+aims model's 29.0 ps.
+
+Trials of the M7 edge strip (L-57 to L-59)
+------------------------------------------
+
+The ECO was run in copies of the build folder, outside ``make``, on routed tiles. L-57 and L-58 used
+L-50's routed tile with the current ECO, with the strip and without it, at four threads. L-59 used
+L-55's routed tile with the strip at eight threads, as L-55's own ECO ran. None of the three was
+timed after its route or signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Routed tile
+     - Strip
+     - Markers after the ECO route
+   * - L-58
+     - L-50
+     - no
+     - 16, at the ports' right edges (shorts, M4 end-of-line and M6 spacing)
+   * - L-57
+     - L-50
+     - yes
+     - 0
+   * - L-55
+     - L-55
+     - no
+     - 4, 3 at the ports' right edges and 1 at the notch
+   * - L-59
+     - L-55
+     - yes
+     - 1, at the notch
