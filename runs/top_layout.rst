@@ -815,8 +815,10 @@ M6 wire beside the tile's notch obstruction at the inner corner of the L.
 The route table's write data inside ``u_rtab`` no longer misses in flat timing, and every interface
 between instances has non-negative boundary slack. Both hold misses are tile inputs into registers
 that clock 38 to 56 ps after the reference register from which flat timing counts their minimum
-input delay of 0. The tile's own sign-off reads +8.4 ps of hold on the same netlist, and the cause
-of the difference was not traced. The worst clock offset at SS is 27.0 ps, within 3 ps of the
+input delay of 0. On the shift-mode path that reference clocks at 291.1 ps at FF in flat timing and
+at 305.5 ps in the tile's own sign-off, which reads +8.4 ps of hold. The flat mean likely counts the
+partitions' registers, which the aims put 22 to 42 ps before the top's mean at SS. That was not
+confirmed. The worst clock offset at SS is 27.0 ps, within 3 ps of the
 aims model's 29.0 ps.
 
 Trials of the M7 edge strip (L-57 to L-59)

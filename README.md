@@ -63,8 +63,10 @@ Open:
   and the notch marker remains on L-59.
 - Flat timing misses hold at FF by 5.9 ps in shift mode, from `xb1_cr_valid` into the row-bus 1
   credit register, and by 3.8 ps in func mode, from a port 0 link input into its SRAM write-data
-  register. The tile's own sign-off reads +8.4 ps of hold, and the cause of the difference was not
-  traced. Every interface between instances has non-negative boundary slack.
+  register. The budget's reference register sits 14.4 ps earlier at FF in flat timing (291.1 ps)
+  than in the tile's own sign-off (305.5 ps), which reads +8.4 ps of hold. The flat mean likely
+  counts the partitions' registers, which the aims put 22 to 42 ps before the top's mean at SS. Every
+  interface between instances has non-negative boundary slack.
 - `runs/signoff.csv` has no tile row, `make handoff` was not run on L-53 to L-55, and release 1.0 is
   not cut.
 - The scheduler's direct path is not work-conserving under a backlog of several VCs (SR-4). The
