@@ -15,6 +15,8 @@ Views
 
 ``make handoff`` copies the views of the last build and sign-off runs into ``build/handoff/``. It
 builds nothing, so you run ``make signoff-build``, the sign-off runs and ``make flat-timing`` first.
+On the clean build at commit 40aeac0 (runs L-53 to L-55) it passed with 37 files, given
+``HANDOFF_RUNS="ipt_port=L-53 ipt_rtab=L-54 bonefish_ipt=L-55"``. That tile is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -67,8 +67,9 @@ Open:
   than in the tile's own sign-off (305.5 ps), which reads +8.4 ps of hold. The flat mean likely
   counts the partitions' registers, which the aims put 22 to 42 ps before the top's mean at SS. Every
   interface between instances has non-negative boundary slack.
-- `runs/signoff.csv` has no tile row, `make handoff` was not run on L-53 to L-55, and release 1.0 is
-  not cut.
+- `runs/signoff.csv` has no tile row, and release 1.0 is not cut. `make handoff` ran on the L-53 to
+  L-55 build and passed with 37 files from commit 40aeac0, but those views are of a tile that is not
+  signed off.
 - The scheduler's direct path is not work-conserving under a backlog of several VCs (SR-4). The
   `fairness` run passes its starvation bound (worst 39 cycles against 46) but counts 485 cycles over
   the four ports in which the row bus idled while a flit could be sent, and reports them as a miss,
@@ -92,8 +93,9 @@ two failing rate goals.
 
 ## Release
 
-Release 1.0 is not cut, and no commit is tagged. `signoff run --release` passed at both partitions on
-L-45 and L-46 (commit 7e2108c). It was not run on L-48 to L-50, where no level signed off.
+Release 1.0 is not cut, and no commit is tagged. `signoff run --release`, each with its own `--out`,
+gave SIGNOFF PASS with 29 checks at both partitions of the clean build at commit 40aeac0 (L-53 and
+L-54, with the pending list of commit 0a585f6). It was not run on the tile, which does not sign off.
 
 ## Targets
 
