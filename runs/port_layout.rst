@@ -726,3 +726,6 @@ gave SIGNOFF PASS with 29 checks:
 Hold fell by 3.2 ps, and the link gate's registers clock about 10 ps later at SS. A trial of the same
 ECO on a copy of L-52's routed port (L-56) gave the same figures before the clean build reached its
 ECO stage.
+
+``signoff run --release`` with its own ``--out`` on the same build, with the pending list of commit
+61b9090, also gave SIGNOFF PASS with 29 checks.

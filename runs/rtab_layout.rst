@@ -340,3 +340,6 @@ The route table was rebuilt from synthesis with the test controls freed for ever
 the tree. The whole sign-off run gave SIGNOFF PASS with 29 checks, at setup +18.7 ps, hold +8.1 ps,
 port skew 20.4 ps and IR drop 0.150%, with no pin over the slew limit. Setup and hold are as on L-51, now
 from a clean build.
+
+``signoff run --release`` with its own ``--out`` on the same build, with the pending list of commit
+61b9090, also gave SIGNOFF PASS with 29 checks.

@@ -95,7 +95,7 @@ two failing rate goals.
 
 Release 1.0 is not cut, and no commit is tagged. `signoff run --release`, each with its own `--out`,
 gave SIGNOFF PASS with 29 checks at both partitions of the clean build at commit 40aeac0 (L-53 and
-L-54, with the pending list of commit 0a585f6). It was not run on the tile, which does not sign off.
+L-54, with the pending list of commit 61b9090). It was not run on the tile, which does not sign off.
 
 ## Targets
 
