@@ -114,7 +114,16 @@ module bonefish_ipt #(
   (* keep *) logic     port2_rst_n_q;
   (* keep *) logic     port3_rst_n_q;
   (* keep *) logic     rtab_rst_n_q;
+  (* keep *) logic     port0_inner_rst_n_q;
+  (* keep *) logic     port1_inner_rst_n_q;
+  (* keep *) logic     port2_inner_rst_n_q;
+  (* keep *) logic     port3_inner_rst_n_q;
+  logic                axi_front_rst_n;
   logic [3:0]          port_rst_n;
+  logic [3:0]          port_inner_rst_n;
+  logic [3:0]          port_live;
+  logic [3:0]          port_cr_valid;
+  logic [3:0]          port_cr_shared;
   logic [3:0]          port_init_done;
   logic                init_done_q;
   logic [4:0][7:0]     chain;
@@ -168,6 +177,11 @@ module bonefish_ipt #(
     .rst_n_out(axi_reset_n)
   );
 
+  // Clear the AXI front end from the first edge that samples the pin low
+  // Through the synchronizer alone the front end would run two more edges into the reset, complete an
+  // access that the master has withdrawn, and raise its response after the pin rises.
+  assign axi_front_rst_n = axi_rst_n & axi_reset_n;
+
   // Register the core reset once per partition
   // Keep the five equal registers apart, because synthesis would merge them
   // and each one must be placed next to its own partition. The attribute on
@@ -182,6 +196,28 @@ module bonefish_ipt #(
   end
 
   assign port_rst_n = {port3_rst_n_q, port2_rst_n_q, port1_rst_n_q, port0_rst_n_q};
+
+  // Follow each port's own reset register
+  // These copies stand in the top for the register inside the port, so the top knows when the
+  // port's registers and the route table's have cleared. Both partitions sit two stages behind
+  // core_rst_n.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port0_inner_rst_n_q <= port0_rst_n_q;
+    port1_inner_rst_n_q <= port1_rst_n_q;
+    port2_inner_rst_n_q <= port2_rst_n_q;
+    port3_inner_rst_n_q <= port3_rst_n_q;
+  end
+
+  assign port_inner_rst_n = {port3_inner_rst_n_q, port2_inner_rst_n_q, port1_inner_rst_n_q, port0_inner_rst_n_q};
+
+  // Hold each port's link credits and row bus until the port has cleared
+  // A port clears two edges after core_rst_n falls, while a link partner or the crossbar that
+  // synchronizes the same pin leaves its reset about two edges after the pin rises. After a short
+  // pulse the port would still return credits and send flits in that gap, which the partner keeps
+  // and the port then forgets. The row-bus stages, the lookup hops and the round-trip check reset on
+  // the same term, so nothing from before a port's reset outlives it.
+  assign port_live = {4{core_rst_n}} & port_rst_n & port_inner_rst_n;
 
   // Leave the chains to the flow
   assign chain[0] = scan_in[7:0];
@@ -202,9 +238,9 @@ module bonefish_ipt #(
     .lnk_rx_head(lnk0_rx_head),
     .lnk_rx_tail(lnk0_rx_tail),
     .lnk_rx_shared(lnk0_rx_shared),
-    .lnk_cr_valid(lnk0_cr_valid),
+    .lnk_cr_valid(port_cr_valid[0]),
     .lnk_cr_vc(lnk0_cr_vc),
-    .lnk_cr_shared(lnk0_cr_shared),
+    .lnk_cr_shared(port_cr_shared[0]),
     .rbo_valid(rbo_valid[0]),
     .rbo_head(rbo_head[0]),
     .rbo_tail(rbo_tail[0]),
@@ -244,9 +280,9 @@ module bonefish_ipt #(
     .lnk_rx_head(lnk1_rx_head),
     .lnk_rx_tail(lnk1_rx_tail),
     .lnk_rx_shared(lnk1_rx_shared),
-    .lnk_cr_valid(lnk1_cr_valid),
+    .lnk_cr_valid(port_cr_valid[1]),
     .lnk_cr_vc(lnk1_cr_vc),
-    .lnk_cr_shared(lnk1_cr_shared),
+    .lnk_cr_shared(port_cr_shared[1]),
     .rbo_valid(rbo_valid[1]),
     .rbo_head(rbo_head[1]),
     .rbo_tail(rbo_tail[1]),
@@ -286,9 +322,9 @@ module bonefish_ipt #(
     .lnk_rx_head(lnk2_rx_head),
     .lnk_rx_tail(lnk2_rx_tail),
     .lnk_rx_shared(lnk2_rx_shared),
-    .lnk_cr_valid(lnk2_cr_valid),
+    .lnk_cr_valid(port_cr_valid[2]),
     .lnk_cr_vc(lnk2_cr_vc),
-    .lnk_cr_shared(lnk2_cr_shared),
+    .lnk_cr_shared(port_cr_shared[2]),
     .rbo_valid(rbo_valid[2]),
     .rbo_head(rbo_head[2]),
     .rbo_tail(rbo_tail[2]),
@@ -328,9 +364,9 @@ module bonefish_ipt #(
     .lnk_rx_head(lnk3_rx_head),
     .lnk_rx_tail(lnk3_rx_tail),
     .lnk_rx_shared(lnk3_rx_shared),
-    .lnk_cr_valid(lnk3_cr_valid),
+    .lnk_cr_valid(port_cr_valid[3]),
     .lnk_cr_vc(lnk3_cr_vc),
-    .lnk_cr_shared(lnk3_cr_shared),
+    .lnk_cr_shared(port_cr_shared[3]),
     .rbo_valid(rbo_valid[3]),
     .rbo_head(rbo_head[3]),
     .rbo_tail(rbo_tail[3]),
@@ -402,13 +438,23 @@ module bonefish_ipt #(
     .cfg_rdata(cfg_rdata[5])
   );
 
+  // Gate the link credit returns
+  assign lnk0_cr_valid = port_cr_valid[0] & port_live[0];
+  assign lnk1_cr_valid = port_cr_valid[1] & port_live[1];
+  assign lnk2_cr_valid = port_cr_valid[2] & port_live[2];
+  assign lnk3_cr_valid = port_cr_valid[3] & port_live[3];
+  assign lnk0_cr_shared = port_cr_shared[0] & port_live[0];
+  assign lnk1_cr_shared = port_cr_shared[1] & port_live[1];
+  assign lnk2_cr_shared = port_cr_shared[2] & port_live[2];
+  assign lnk3_cr_shared = port_cr_shared[3] & port_live[3];
+
   // Lookup path between the partitions
   for (genvar p = 0; p < 4; p++) begin : g_hop
     if (LOOKUP_HOP_STAGES == 1) begin : g_stage
       logic entry_clk;
 
       always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!port_live[p]) begin
           rtab_lkq_valid[p] <= 1'b0;
           port_lkr_valid[p] <= 1'b0;
         end
@@ -444,7 +490,7 @@ module bonefish_ipt #(
   // Row-bus stages
   ipt_rowbus_stage u_rowbus0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_live[0]),
     .scan_en(scan_en),
     .rbo_valid(rbo_valid[0]),
     .rbo_head(rbo_head[0]),
@@ -465,7 +511,7 @@ module bonefish_ipt #(
   );
   ipt_rowbus_stage u_rowbus1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_live[1]),
     .scan_en(scan_en),
     .rbo_valid(rbo_valid[1]),
     .rbo_head(rbo_head[1]),
@@ -486,7 +532,7 @@ module bonefish_ipt #(
   );
   ipt_rowbus_stage u_rowbus2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_live[2]),
     .scan_en(scan_en),
     .rbo_valid(rbo_valid[2]),
     .rbo_head(rbo_head[2]),
@@ -507,7 +553,7 @@ module bonefish_ipt #(
   );
   ipt_rowbus_stage u_rowbus3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_live[3]),
     .scan_en(scan_en),
     .rbo_valid(rbo_valid[3]),
     .rbo_head(rbo_head[3]),
@@ -553,7 +599,7 @@ module bonefish_ipt #(
   // Register bus master
   ipt_axil_bridge u_bridge (
     .axi_clk(axi_clk),
-    .axi_rst_n(axi_reset_n),
+    .axi_rst_n(axi_front_rst_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -647,7 +693,7 @@ module bonefish_ipt #(
     logic [2:0] recent;
 
     always_ff @(posedge clk) begin
-      if (!port_rst_n[p]) begin
+      if (!port_live[p]) begin
         outstanding_q <= '0;
         history_q <= '0;
       end
@@ -660,16 +706,15 @@ module bonefish_ipt #(
     assign recent = 3'(history_q[0]) + 3'(history_q[1]) + 3'(history_q[2]) + 3'(history_q[3]);
 
 `ifndef SYNTHESIS
-    // Arm the check at the port's first reset, because the state before it is arbitrary
-    // A reset counts only after four low cycles in a row. The reset stages power up with arbitrary
-    // values, so a shorter low run can end before the pin's reset has reached the route table.
+    // Arm the check at the first reset that has passed every stage
+    // The reset registers power up with arbitrary values, so the first cycles are left out.
     // verilator lint_off PROCASSINIT
-    logic [2:0] reset_low_q = 3'b000;
+    logic [2:0] clocked_q = 3'b000;
     logic check_armed = 1'b0;
 
     always_ff @(posedge clk) begin
-      reset_low_q <= {reset_low_q[1:0], ~port_rst_n[p]};
-      if (!port_rst_n[p] && reset_low_q == 3'b111) begin
+      clocked_q <= {clocked_q[1:0], 1'b1};
+      if (clocked_q[2] && !port_inner_rst_n[p]) begin
         check_armed <= 1'b1;
       end
     end
@@ -678,7 +723,7 @@ module bonefish_ipt #(
     // A request still open after five cycles would be registered in the
     // port more than six cycles after it left
     always_ff @(posedge clk) begin
-      if (check_armed & port_rst_n[p]) begin
+      if (check_armed & port_live[p]) begin
         assert (outstanding_q - 3'(port_lkr_valid[p]) <= recent);
         assert (!(port_lkr_valid[p] && outstanding_q == 3'd0));
       end

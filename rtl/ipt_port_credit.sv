@@ -32,8 +32,8 @@ module ipt_port_credit
   logic [6:0] shared_outstanding;
   logic [6:0] queue_room;
   logic [1:0] private_pending [NUM_VC];
-  logic [6:0] shared_pending;
-  logic [2:0] shared_tag;
+  logic [6:0] shared_pending [NUM_VC];
+  logic [2:0] shared_last;
   logic [8:0] return_last;
 
   logic [8:0] return_request;
@@ -43,15 +43,20 @@ module ipt_port_credit
   logic       return_allowed;
   logic       return_any;
   logic [2:0] grant_vc;
+  logic [7:0] shared_request;
+  logic [7:0] shared_above;
+  logic [7:0] shared_upper;
+  logic [7:0] shared_pick;
+  logic [2:0] shared_vc;
 
   logic [7:0] receive_private;
   logic       receive_shared;
   logic [7:0] consume_private;
-  logic       consume_shared;
   logic [7:0] free_private;
-  logic       free_shared;
   logic [7:0] release_private;
-  logic       release_shared;
+  logic [7:0] consume_shared_vc;
+  logic [7:0] free_shared_vc;
+  logic [7:0] release_shared_vc;
 
   // Check the pool the flit claims
   always_comb begin
@@ -69,11 +74,11 @@ module ipt_port_credit
       consume_private[v] = consume_valid & ~flit_pool & (flit_vc == 3'(v));
       free_private[v] = free_valid & ~free_pool & (free_vc == 3'(v));
       release_private[v] = release_valid & ~release_pool & (free_vc == 3'(v));
+      consume_shared_vc[v] = consume_valid & flit_pool & (flit_vc == 3'(v));
+      free_shared_vc[v] = free_valid & free_pool & (free_vc == 3'(v));
+      release_shared_vc[v] = release_valid & release_pool & (free_vc == 3'(v));
     end
     receive_shared = receive_valid & flit_pool;
-    consume_shared = consume_valid & flit_pool;
-    free_shared = free_valid & free_pool;
-    release_shared = release_valid & release_pool;
   end
 
   // Hold returns that would overfill the head queue
@@ -86,7 +91,7 @@ module ipt_port_credit
     for (int v = 0; v < NUM_VC; v++) begin
       return_request[v] = private_pending[v] != 2'd0;
     end
-    return_request[8] = shared_pending != 7'd0;
+    return_request[8] = |shared_request;
     return_above = ~(return_last | (return_last - 9'd1));
     return_upper = return_request & return_above;
     if (|return_upper) begin
@@ -100,6 +105,24 @@ module ipt_port_credit
     end
   end
 
+  // Pick the VC of the shared return, round robin
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      shared_request[v] = shared_pending[v] != 7'd0;
+      shared_above[v] = 3'(v) > shared_last;
+    end
+    shared_upper = shared_request & shared_above;
+    if (|shared_upper) begin
+      shared_pick = shared_upper & ~(shared_upper - 8'd1);
+    end else begin
+      shared_pick = shared_request & ~(shared_request - 8'd1);
+    end
+    shared_vc = 3'd0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      shared_vc = shared_vc | ({3{shared_pick[v]}} & 3'(v));
+    end
+  end
+
   assign return_any = return_allowed & (|return_request);
 
   // Drive the return
@@ -109,18 +132,22 @@ module ipt_port_credit
       lnk_cr_vc <= 3'd0;
       lnk_cr_shared <= 1'b0;
       return_last <= 9'd1;
+      shared_last <= 3'd7;
     end else begin
       lnk_cr_valid <= return_any;
       lnk_cr_shared <= return_allowed & return_pick[8];
       if (!return_allowed) begin
         lnk_cr_vc <= 3'd0;
       end else if (return_pick[8]) begin
-        lnk_cr_vc <= shared_tag;
+        lnk_cr_vc <= shared_vc;
       end else begin
         lnk_cr_vc <= grant_vc;
       end
       if (return_any) begin
         return_last <= return_pick;
+      end
+      if (return_any & return_pick[8]) begin
+        shared_last <= shared_vc;
       end
     end
   end
@@ -133,8 +160,8 @@ module ipt_port_credit
   logic [1:0] waiting_returned [NUM_VC];
   logic [6:0] shared_kept;
   logic [6:0] shared_returned;
-  logic [6:0] pool_kept;
-  logic [6:0] pool_returned;
+  logic [6:0] pool_kept        [NUM_VC];
+  logic [6:0] pool_returned    [NUM_VC];
   logic [6:0] room_kept;
   logic [6:0] room_returned;
 
@@ -144,11 +171,11 @@ module ipt_port_credit
       private_returned[v] = private_outstanding[v] + 2'(return_pick[v]) - 2'(receive_private[v]);
       waiting_kept[v] = private_pending[v] + 2'(consume_private[v]) + 2'(free_private[v]) + 2'(release_private[v]);
       waiting_returned[v] = waiting_kept[v] - 2'(return_pick[v]);
+      pool_kept[v] = shared_pending[v] + 7'(consume_shared_vc[v]) + 7'(free_shared_vc[v]) + 7'(release_shared_vc[v]);
+      pool_returned[v] = pool_kept[v] - 7'(return_pick[8] & shared_pick[v]);
     end
     shared_kept = shared_outstanding - 7'(receive_shared);
     shared_returned = shared_outstanding + 7'(return_pick[8]) - 7'(receive_shared);
-    pool_kept = shared_pending + 7'(consume_shared) + 7'(free_shared) + 7'(release_shared);
-    pool_returned = pool_kept - 7'(return_pick[8]);
     room_kept = queue_room + 7'(receive_valid);
     room_returned = room_kept - 7'(|return_request);
   end
@@ -177,30 +204,23 @@ module ipt_port_credit
   end
 
   // Count credits waiting to go back
+  // Shared returns wait per VC, so each goes back with the VC of its own slot. The initial shared
+  // credits go back with VC 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
         private_pending[v] <= 2'(PRIVATE_CREDITS);
+        shared_pending[v] <= (v == 0) ? 7'(SHARED_CREDITS) : 7'd0;
       end
-      shared_pending <= 7'(SHARED_CREDITS);
-      shared_tag <= 3'd0;
+    end else if (return_allowed) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_pending[v] <= waiting_returned[v];
+        shared_pending[v] <= pool_returned[v];
+      end
     end else begin
-      if (return_allowed) begin
-        for (int v = 0; v < NUM_VC; v++) begin
-          private_pending[v] <= waiting_returned[v];
-        end
-        shared_pending <= pool_returned;
-      end else begin
-        for (int v = 0; v < NUM_VC; v++) begin
-          private_pending[v] <= waiting_kept[v];
-        end
-        shared_pending <= pool_kept;
-      end
-      // Tag shared returns with the VC of the last freed shared slot
-      if (free_shared | release_shared) begin
-        shared_tag <= free_vc;
-      end else if (consume_shared) begin
-        shared_tag <= flit_vc;
+      for (int v = 0; v < NUM_VC; v++) begin
+        private_pending[v] <= waiting_kept[v];
+        shared_pending[v] <= pool_kept[v];
       end
     end
   end

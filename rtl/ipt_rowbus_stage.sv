@@ -22,24 +22,29 @@ module ipt_rowbus_stage (
 );
 
   logic flit_clk;
+  logic valid_q;
 
   // Register the row bus toward the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rb_valid <= 1'b0;
+      valid_q <= 1'b0;
       rb_head <= 1'b0;
       rb_tail <= 1'b0;
       rb_vc <= '0;
       rb_dest <= '0;
     end
     else begin
-      rb_valid <= rbo_valid;
+      valid_q <= rbo_valid;
       rb_head <= rbo_head;
       rb_tail <= rbo_tail;
       rb_vc <= rbo_vc;
       rb_dest <= rbo_dest;
     end
   end
+
+  // Drop the valid as soon as the reset reaches the stage
+  // The register clears only at the next edge, and no flit may leave while the reset is asserted.
+  assign rb_valid = valid_q & rst_n;
 
   // Load the flit only when one is sent
   ipt_clock_gate u_flit_gate (

@@ -115,7 +115,10 @@ if {$::mode eq "func"} {
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # Skip hold on rst_n, because the two-flop synchronizer resolves any arrival.
 set_false_path -hold -from [get_ports rst_n]
-# Bound axi_rst_n to one core cycle from pin to its synchronizer, because the reset is asynchronous to axi_clk.
+# Bound axi_rst_n to one core cycle from pin to its synchronizer and to the AXI front end, because the
+# reset is asynchronous to axi_clk. The pin also clears the front end directly, so that it stops at the
+# first edge that samples the pin low, while the synchronizer holds it until the release.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports axi_rst_n]
-# Skip hold on axi_rst_n, because the two-flop synchronizer resolves any arrival.
+# Skip hold on axi_rst_n, because the two-flop synchronizer resolves any arrival, and an early or late
+# assertion at the front end only moves its first cleared edge by one.
 set_false_path -hold -from [get_ports axi_rst_n]
