@@ -11,6 +11,10 @@ synth = "$flow/bonefish_ipt/1_synth.v"
 odb = "$flow/bonefish_ipt/6_final.odb"
 gds = "$flow/bonefish_ipt/6_final.gds"
 
+# Take static IR drop and the power behind it at the slow corner (0.63 V), as the specification does
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/bonefish_ipt.sdc"]
@@ -93,10 +97,10 @@ modes = ["func"]
 reason = "asynchronous core reset pin, sampled as a level by the two-flop synchronizer in ipt_reset_sync"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous AXI reset pin, sampled as a level by the two-flop synchronizer in ipt_reset_sync"
+reason = "asynchronous AXI reset pin, sampled as a level by the two-flop synchronizer in ipt_reset_sync, whose output ANDed with the pin clears the AXI front end: assertion reaches the front end at the first edge that samples the pin low, and release comes only from the synchronizer, so the pin's rise is never sampled there; the pin must stay low across at least one axi_clk edge"
 
 [[crossing]]
 scheme = "other"

@@ -9,6 +9,10 @@ synth = "$flow/ipt_port/1_synth.v"
 odb = "$flow/ipt_port/6_final.odb"
 gds = "$flow/ipt_port/6_final.gds"
 
+# Take static IR drop and the power behind it at the slow corner (0.63 V), as the specification does
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ipt_port.sdc"]
