@@ -43,6 +43,8 @@ ci: bench-check flow-ci early-check floorplan-check floorplan-check-case floorpl
 # the target fails at the end.
 SIGNOFF_LEVELS := ipt_port ipt_rtab bonefish_ipt
 SIGNOFF_PARTITION_JOBS ?= 3
+# Extra options of every whole run, such as --record after a change that moves the figures
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-partitions signoff-tile signoff-overlap $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
 signoff-partitions:
 	$(MAKE) -j 2 --output-sync=target ABSTRACT_STAGE=6_final gds-ipt_port gds-ipt_rtab abstract-ipt_port abstract-ipt_rtab
@@ -54,10 +56,10 @@ signoff-build: signoff-partitions
 	$(MAKE) signoff-tile
 
 signoff-run-ipt_port signoff-run-ipt_rtab:
-	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(SIGNOFF_PARTITION_JOBS)
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml -j $(SIGNOFF_PARTITION_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-run-bonefish_ipt:
-	signoff run signoff/bonefish_ipt.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bonefish_ipt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-runs:
 	status=0; \
