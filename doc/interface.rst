@@ -148,11 +148,12 @@ address select the region.
    "0", "top registers", "OKAY"
    "1 to 4", "port 0 to port 3", "OKAY"
    "8", "route table", "OKAY"
-   "any other", "none", "DECERR (3), read data 0, write ignored"
+   "any other", "none", "DECERR (3) whatever the ``wstrb``, read data 0, write ignored"
 
-An offset that no register uses inside a region reads 0 and ignores writes, with OKAY. A write with
-``wstrb`` other than 4'hF is ignored and answered with OKAY. While the core is in reset every
-accepted access is answered with SLVERR (2).
+An offset that no register uses inside a region reads 0 and ignores writes, with OKAY. Bits outside
+a register's fields read 0 and ignore writes. A write inside a region with ``wstrb`` other than 4'hF
+is ignored and answered with OKAY. While the core is in reset every accepted access is answered with
+SLVERR (2).
 
 .. csv-table:: Top registers (region 0)
    :header: "Offset", "Name", "Access", "Reset", "Fields"
@@ -170,9 +171,9 @@ accepted access is answered with SLVERR (2).
    "0x008", "``FLOWLET_TIMEOUT``", "RW", "0x20", "[14:0] timeout in ticks"
    "0x00C", "``FLOWLET_PRESCALE``", "RW", "0", "[15:0] cycles per tick minus 1"
    "0x010", "``SELECT_CTRL``", "RW", "4", "[3:0] ``NM_BIAS``, the nonminimal score factor in quarters"
-   "0x014", "``LFSR_SEED``", "RW", "0xACE1", "[15:0] a write loads the LFSR, and 0 loads 1"
+   "0x014", "``LFSR_SEED``", "RW", "0xACE1", "[15:0] a write loads the LFSR, and 0 loads 1. The register reads back the value written, so 0 reads 0."
    "0x018", "``HASH_SEED``", "RW", "0", "[7:0] XORed into the flowlet index"
-   "0x020", "``RX_FLITS``", "RO", "0", "flits accepted, buffered or consumed"
+   "0x020", "``RX_FLITS``", "RO", "0", "flits buffered or consumed (feedback flits and framing drops). A flit dropped without a credit is not counted."
    "0x024", "``RX_PACKETS``", "RO", "0", "data heads accepted"
    "0x028", "``DROP_NOCREDIT``", "RO", "0", "flits dropped without a credit"
    "0x02C", "``DROP_FRAMING``", "RO", "0", "framing errors"
@@ -195,15 +196,18 @@ The counters are 32 bits wide, wrap, and are cleared only by the core reset.
    "0x010 to 0x01C", "``TBL_DATA0`` to ``TBL_DATA3``", "RW", "0", "staged entry, ``TBL_DATA0`` holds bits [31:0]; a write of ``TBL_DATA3`` commits the entry to all four banks"
    "0x020 to 0x02C", "``TBL_RD0`` to ``TBL_RD3``", "RO", "0", "entry read back"
 
-You must wait for ``TBL_STATUS.busy`` to read 0 before the next commit or read-back. A commit or
-read-back requested while busy is ignored. A write of ``TBL_INDEX`` or ``TBL_DATA0`` to ``TBL_DATA2``
-while busy is held (its AXI response waits) until busy clears, so a
-commit always uses the words present when ``TBL_DATA3`` was written. A read of ``TBL_READ`` returns 0.
-Software commits and read-backs enter the update engine's queue ahead of the feedback records that
-are still waiting in their channel queues.
+You must wait for ``TBL_STATUS.busy`` to read 0 before the next commit or read-back. A write of
+``TBL_READ`` while busy is ignored. A write of ``TBL_DATA3`` while busy is ignored whole, and
+``TBL_DATA3`` keeps its value. A write of ``TBL_INDEX`` or ``TBL_DATA0`` to ``TBL_DATA2`` while busy
+is held (its AXI response waits) until busy clears, so a commit always uses the words present when
+``TBL_DATA3`` was written. A read of ``TBL_READ`` returns 0. Software commits and read-backs enter
+the update engine's queue ahead of the feedback records that are still waiting in their channel
+queues.
 
 To bring a port up after a core reset, program the route-table entries that it will use, wait for
 ``STATUS.init_done``, and set ``PORT_CTRL.enable``. The port then returns its first credits.
+Clearing ``PORT_CTRL.enable`` holds every link credit return. Flits sent on credits already
+returned are still taken and forwarded, and setting the enable again resumes the returns.
 
 Requests that meet
 ------------------
@@ -214,7 +218,7 @@ Requests that meet
    "A lookup and a commit or feedback write to the same entry", "The lookup returns the old or the new entry, never a mixture. The order is free."
    "A feedback record and a software commit to the same entry", "The engine applies them in the order in which they reach it. A commit replaces the whole entry, so a feedback update that comes first is lost, and one that comes after changes the committed weights."
    "Two feedback records for one entry", "Applied one after the other, in the engine's round-robin order over the ports."
-   "An AXI read and write pending in the same cycle", "One access at a time. The kind that was not served last goes first."
+   "An AXI read and write pending in the same cycle", "One access at a time. The kind that was not served last goes first. After an AXI reset, the read goes first. A core reset leaves the order as it was."
    "Two data packets of different flows on one flowlet index", "The first to decide after the entry expires sets the stored port and slot. Each later packet while the entry is young keeps them and goes, in this order of preference, to the stored slot if it may use that candidate and it names the stored port, to its lowest allowed candidate that names the stored port, to the stored slot if allowed, or to its lowest allowed candidate."
    "Two packets of one flowlet index in the pipeline at once", "The later one takes the earlier one's port and slot at its decision."
    "Credit returns due in one cycle", "One return a cycle. The others wait, and the order between them is free."

@@ -53,8 +53,8 @@ SRAM timing figure at SS and FF is an estimate.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ipt_sram_128x64_2p``,
 ``ipt_sram_256x32``, ``ipt_sram_256x128``, ``ipt_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` whose test
-enable is ``scan_en``), ``ipt_sync`` and ``ipt_reset_sync``. Shared sizes are in the package
-``ipt_pkg``.
+enable is ``scan_en``), ``ipt_sync`` (two stages) and ``ipt_reset_sync``. Shared sizes are in the
+package ``ipt_pkg``.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -109,7 +109,8 @@ No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop has a sync
 none. ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each passes through a two-stage
 ``ipt_reset_sync`` in its own domain, and assertion therefore needs a running clock. The
 synchronized core reset is registered once more for each partition instance in the top, and that
-register drives the partition's ``rst_n`` pin.
+register drives the partition's ``rst_n`` pin. Each partition registers its pin once more, so its
+registers clear two edges after the synchronizer's output falls.
 
 Each reset acts alone.
 
@@ -120,7 +121,16 @@ Core reset
    only when ``PORT_CTRL.enable`` is also 1. The enable resets to 0, so software sets it after the
    route tables are programmed, and again after every core reset. SRAM contents other than the
    flowlet table are kept. The link partners and the crossbar's row buffers are reset together with
-   the core reset, so credit state starts consistent on both sides of every link. Every RW register
+   the core reset, so credit state starts consistent on both sides of every link. A partner or
+   crossbar that takes ``rst_n`` through two stages of its own leaves its reset before a port has
+   cleared, so the top keeps each port quiet from the synchronizer's output until the port's own
+   reset register has passed the reset. The top follows that register with a copy of its own, and
+   while the synchronizer's output, the port's pin register or the copy is low, it holds
+   ``lnkP_cr_valid``, ``lnkP_cr_shared`` and ``rbP_valid`` low and keeps the port's row-bus stage,
+   its lookup hop registers and its round-trip check in reset. From the first edge that samples the
+   pin high until the port's initialization ends, the port therefore sends nothing on its link
+   credits or row bus, whatever the width of the reset, and no lookup response from before the
+   reset reaches it. Every RW register
    resets, so software programs them again with the enables. A route-table entry whose four-bank
    write was under way when the reset asserted can differ between banks. Software cannot see which
    entry a feedback update was writing, so after a core reset with feedback traffic it commits the
@@ -136,7 +146,10 @@ AXI view of a core reset
    must keep this margin.
 
 AXI reset
-   Clears only the AXI front end, and core traffic goes on. The core side of the bridge keeps a busy
+   Clears only the AXI front end, and core traffic goes on. The front end is cleared by the AND of
+   the pin and the synchronizer's output, so it stops at the first edge that samples the pin low and
+   stays cleared until the synchronizer releases it. The pin must stay low across at least one
+   ``axi_clk`` edge. The core side of the bridge keeps a busy
    flag and a one-bit access tag, which only the core reset clears. The busy flag is set when an
    access is launched on the register bus and cleared when the partition acknowledges it, whatever
    the front end is doing. Each access is issued with the
@@ -240,7 +253,8 @@ dropped and counted in ``DROP_NOCREDIT``.
 A slot remembers the pool and VC of its flit. When the slot is freed, one credit of that pool is
 returned with that VC (``lnkP_cr_vc``). A flit that is consumed without being buffered (a feedback
 flit, or a flit dropped for framing) returns its credit at once. At most one credit is returned a
-cycle, and pending returns wait in counters. A return is held back while the credits outstanding plus
+cycle, and pending returns wait in counters, one for each pool and VC. The initial shared credits
+are returned with VC 0. A return is held back while the credits outstanding plus
 the heads not yet issued would exceed ``HQ_DEPTH`` with it, so the head queue can never overflow. A
 head counts from the cycle in which its credit stops being outstanding, including the cycle that it
 spends in the link input register.
@@ -257,8 +271,9 @@ Framing
 -------
 
 Each VC is either closed or inside a packet. A head opens a packet, and a flit with both marks is a
-packet of one flit. The port repairs a broken packet stream as follows, so that no packet is spliced
-onto another and no VC stalls for good.
+packet of one flit. A flit dropped without a credit leaves its VC's framing state unchanged. The
+port repairs a broken packet stream as follows, so that no packet is spliced onto another and no VC
+stalls for good.
 
 - A head on an open VC closes the open packet. The tail mark is set on its last buffered flit, and
   the head starts a new packet. ``DROP_FRAMING`` counts one.
@@ -275,14 +290,17 @@ Flowlet table
 -------------
 
 A flow changes path only after a gap longer than a programmable timeout, so that it never reorders.
-Each port hashes the flow fields of a head flit into an 8-bit flowlet index and keeps, for each of
-the 256 indices, an entry in a ``fakeram7_256x32`` behind ``ipt_sram_256x32``: a valid bit, the chosen
-port, the candidate slot that it came from, and the last-seen time in ticks of a programmable
-prescaler.
+A flow is the packets with the same flow fields, route index and minimal-only mark. A route-table
+commit that removes the stored port from an entry can move a young flow. Each port hashes the flow
+fields of a head flit into an 8-bit flowlet index and keeps, for each of the 256 indices, an entry
+in a ``fakeram7_256x32`` behind ``ipt_sram_256x32``: a valid bit, the chosen port, the candidate
+slot that it came from, and the last-seen time in ticks of a programmable prescaler. The tick count
+restarts at 0 with the prescaler at the core reset.
 
-The head descriptor in the head queue carries the head's arrival time. The flowlet entry is read when
-the head is issued, and a write to that index between the read and the decision is forwarded into
-the read value. At the decision the entry is young in either of these cases:
+A head's arrival time is the tick count in the cycle after the edge that samples it (edge 1 in the
+pipeline table), and its descriptor in the head queue carries that time. The flowlet entry is read
+when the head is issued, and a write to that index between the read and the decision is forwarded
+into the read value. At the decision the entry is young in either of these cases:
 
 - An open packet has the same index. A packet is open from its decision until its write-back is done.
   All open packets of one index carry the same port and slot, and the new packet takes them.
@@ -304,10 +322,11 @@ entries need no tag. A packet that is discarded without being young never become
 nothing back. A packet
 that is not young makes the weighted choice, and its port and slot become the flowlet's.
 
-Every data packet writes its entry back once, when its tail leaves the port, with the time of that
-moment. Departures happen in time order, so the time never moves backwards, and the timeout starts
-when the last tail of the flowlet has left. Write-backs wait in a queue and use the SRAM cycles that
-reads leave free. The head queue issues at most one head every two cycles, so at least every other
+Every data packet writes its entry back once, when its tail leaves the port, with the tick count in
+the cycle of the tail's grant (the cycle that ends at edge 10 when the tail meets no contention).
+Departures happen in time order, so the time never moves backwards, and the timeout starts when the
+last tail of the flowlet has left. Write-backs wait in a queue and use the SRAM cycles that reads
+leave free. The head queue issues at most one head every two cycles, so at least every other
 cycle is free. While the queue is full the scheduler holds the next tail.
 
 A packet's identity is the buffer slot of its head flit. That slot is freed only after the tail has
@@ -322,8 +341,11 @@ Timeout and time width
    2\ :sup:`15` ticks after its arrival. The head queue and the pipeline bound that wait to about
    2 x 56 + 9 cycles.
 
-   ``HASH_SEED``, ``FLOWLET_TIMEOUT`` and ``FLOWLET_PRESCALE`` must be changed only while the port
-   is disabled and drained, or an open flow can reorder.
+   Change ``HASH_SEED``, ``FLOWLET_TIMEOUT`` and ``FLOWLET_PRESCALE`` only while the port is
+   disabled and drained, and set ``PORT_CTRL.enable`` again no sooner than one timeout, at the old
+   settings, after its last packet left. A flow whose last packet left just before the change can
+   otherwise take a new path at once, because its index moves or its entry now reads as expired,
+   and overtake its own earlier packets downstream.
 
 Path selection
 --------------
@@ -341,12 +363,14 @@ Its score is 0 if it may not be used. Otherwise a minimal candidate scores weigh
 
 With S the sum of the scores and r the 16-bit LFSR value, the threshold is T = (r x S) / 2\ :sup:`16`,
 rounded down. The choice is the lowest candidate whose prefix sum of scores is greater than T. The
-LFSR has the taps x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1 in Galois form and
-steps once for every data-packet decision.
+LFSR has the taps x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1 in
+right-shifting Galois form (mask 0xB400). It steps once for every data-packet decision, and r is the
+value before the step of that decision.
 
 - When S is 0 and some candidate may be used, the lowest-numbered such candidate is chosen.
 - When no candidate may be used, the packet is discarded. Its flits are freed without being sent, their
-  credits are returned, and ``ROUTE_DROPS`` counts one.
+  credits are returned, and ``ROUTE_DROPS`` counts one. The packet still counts as a decision in
+  ``DECISIONS``, and in ``FLOWLET_HITS`` when young, and steps the LFSR.
 
 A packet that leaves on a nonminimal candidate has the minimal-only mark (bit 9 of the head flit) set
 on the row bus.
@@ -411,8 +435,9 @@ Feedback and route-table updates
 
 A feedback packet (head flit bit 8) is not buffered. Its record goes to the route-table partition on
 ``fbk_*`` when the port holds a feedback credit, and is dropped and counted in ``FBK_DROPS``
-otherwise, so the link never stalls on feedback. Its link credit is returned either way. Each port
-starts with four feedback credits.
+otherwise, so the link never stalls on feedback. The record is sent when the head flit is taken,
+whatever follows it. The packet's link credits are returned either way. Each port starts with four
+feedback credits.
 
 In the route-table partition each channel has a four-entry input queue. The update engine takes
 records round-robin and returns a feedback credit for each. It runs one read-modify-write at a time:
@@ -433,11 +458,12 @@ Register access
 ---------------
 
 ``ipt_axil_bridge`` takes one AXI4-Lite access at a time, a write once both its address and its data
-are valid. When a read and a write wait together, the kind that was not served last goes first, so
-neither can starve the other. The core side sends the access on the register bus (``cfg_*``) to the
-one partition that the address selects and holds the completion until the ``axi_clk`` side has
-taken it, so no one-cycle pulse crosses into the slower clock. The readys are registered, so they
-rise one ``axi_clk`` cycle after the matching valid.
+are valid. The next access is accepted after the handshake of the previous response. When a read
+and a write wait together, the kind that was not served last goes first, so neither can starve the
+other. The core side sends the access on the register bus (``cfg_*``) to the one partition that
+the address selects and holds the completion until the ``axi_clk`` side has taken it, so no one-cycle
+pulse crosses into the slower clock. The readys are registered, so they rise one ``axi_clk`` cycle
+after the matching valid.
 
 Floorplan
 ---------
@@ -942,8 +968,8 @@ Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV derate
 and 10 ps hold uncertainty. At most 28% of the cells may be SLVT.
 
 The SDCs hold no multicycle path. Besides the case analysis of the two modes, only the top has
-exceptions: ``rst_n`` and ``axi_rst_n`` are bounded to one core cycle up to their synchronizers and
-have no hold check, because they are asynchronous, and in the functional mode no setup is checked
+exceptions: ``rst_n`` and ``axi_rst_n`` are bounded to one core cycle up to their synchronizers (and
+``axi_rst_n`` also to the AXI front end) and have no hold check, because they are asynchronous, and in the functional mode no setup is checked
 from ``scan_in``, because ``scan_en`` holds every scan flip-flop on its functional input. Every bench
 run drives random values on ``scan_in`` with ``scan_en`` low, which shows that no result depends on
 it. The scan ports have no budget in the specification. At the top, ``scan_in`` and ``scan_out`` take
