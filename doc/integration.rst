@@ -125,7 +125,8 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each passes a two-stage synchronizer
-in its own domain, so assertion needs a running clock. Each acts alone.
+in its own domain, so assertion needs a running clock. Each acts alone. Hold each pin low across at
+least one rising edge of its clock. A reset of any width from there on works.
 
 .. list-table::
    :header-rows: 1
@@ -138,13 +139,17 @@ in its own domain, so assertion needs a running clock. Each acts alone.
        with feedback traffic, commit the whole route table again.
      - Link: a port returns its first credits only after its flowlet clear (256 cycles after the
        reset reaches it, then ``init_done``) and after software sets ``PORT_CTRL.enable``, so the
-       link partner can send its first flit after the first credit return. Row bus: nothing is
-       sent before the ports' initialization ends, and crossbar credits restart at 16 for each VC.
+       link partner can send its first flit after the first credit return. From the first edge that
+       samples the pin high, no link credit and no row-bus flit leaves a port until then, so a
+       partner or crossbar that synchronizes ``rst_n`` with two stages of its own keeps nothing
+       that the port forgets. Row bus: nothing is sent before the ports' initialization ends, and
+       crossbar credits restart at 16 for each VC.
        AXI: the
        readys stay low until the four ports' ``init_done`` is set and at least 8 cycles after the
        reset ends, and accepted accesses are answered with SLVERR until then.
    * - ``axi_rst_n``
-     - the AXI front end only. Core traffic goes on.
+     - the AXI front end only, from the first ``axi_clk`` edge that samples the pin low. Core
+       traffic goes on.
      - The front end accepts its first access once its synchronizer releases and any register-bus
        access launched before the reset has completed. The readys rise one ``axi_clk`` cycle after
        the matching valid.
@@ -302,10 +307,6 @@ Known misses and open items
    * - IR-drop sum
      - 1.754% on the worst rail against 2.5%
      - L-55
-   * - Row bus after a one-cycle core reset
-     - a packet can be cut on the row bus, because the row-bus stages take the reset two cycles
-       before the ports
-     - by design
    * - Pin windows and scan hops
      - pins that miss a sliver of a dead gcell column (PR-2), and scan hops between partitions timed at
        1 GHz in functional mode (PR-3)
