@@ -879,3 +879,30 @@ proc level_before_detail_route {} {
 
 }
 
+
+# Keep routes off the notch edges
+# On L-55 the ECO's router left an M6 wire within spacing of the notch at the inner corner of the L
+# (204.3, 209.8 um), and that marker was the only one left on L-59. Bands of blockage 0.25 um wide
+# inside both notch edges, on every signal layer, hold wires clear of the notch. The bands lie in the
+# core margin, which has no rows, and the top pins stop at the ports' right edges, well short of them.
+proc level_before_pin_access {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set notch_x [expr {[$die xMax] / 2}]
+  set notch_y [expr {[$die yMax] / 2}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $notch_y && [$box xMax] > $notch_x} {
+      error "Notch: row [$row getName] reaches into the notch"
+    }
+  }
+  set band [ord::microns_to_dbu 0.25]
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    odb::dbObstruction_create $block $layer [expr {$notch_x - $band}] [expr {$notch_y - $band}] [$die xMax] $notch_y
+    odb::dbObstruction_create $block $layer [expr {$notch_x - $band}] $notch_y $notch_x [$die yMax]
+  }
+  puts [format "Notch: routing bands along the notch edges from %.3f %.3f um on M2 to M7" \
+    [ord::dbu_to_microns $notch_x] [ord::dbu_to_microns $notch_y]]
+}
