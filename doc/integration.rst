@@ -125,8 +125,9 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each passes a two-stage synchronizer
-in its own domain, so assertion needs a running clock. Each acts alone. Hold each pin low across at
-least one rising edge of its clock. A reset of any width from there on works.
+in its own domain, so assertion needs a running clock. Each acts alone. Hold each pin low for at
+least two periods of its clock, so that every synchronizer on it samples it low. Any wider reset
+works. Reset any pipeline stage on a link or on the row bus outside the tile with ``rst_n`` too.
 
 .. list-table::
    :header-rows: 1
