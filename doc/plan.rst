@@ -110,7 +110,9 @@ none. ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each passes through a
 ``ipt_reset_sync`` in its own domain, and assertion therefore needs a running clock. The
 synchronized core reset is registered once more for each partition instance in the top, and that
 register drives the partition's ``rst_n`` pin. Each partition registers its pin once more, so its
-registers clear two edges after the synchronizer's output falls.
+registers clear at the third edge after the synchronizer's output falls, two edges after the top's
+registers. ``rst_n`` must stay low for at least two ``clk`` periods, so that every synchronizer on it,
+the link partners' and the crossbar's included, samples it low at some edge.
 
 Each reset acts alone.
 
@@ -130,8 +132,9 @@ Core reset
    its lookup hop registers and its round-trip check in reset. From the first edge that samples the
    pin high until the port's initialization ends, the port therefore sends nothing on its link
    credits or row bus, whatever the width of the reset, and no lookup response from before the
-   reset reaches it. Every RW register
-   resets, so software programs them again with the enables. A route-table entry whose four-bank
+   reset reaches it. A pipeline stage on a link or on the row bus outside the tile must be reset with
+   the core reset as well, or a credit or flit in it outlives the reset. Every RW register resets,
+   so software programs them again with the enables. A route-table entry whose four-bank
    write was under way when the reset asserted can differ between banks. Software cannot see which
    entry a feedback update was writing, so after a core reset with feedback traffic it commits the
    whole table again.
@@ -148,8 +151,10 @@ AXI view of a core reset
 AXI reset
    Clears only the AXI front end, and core traffic goes on. The front end is cleared by the AND of
    the pin and the synchronizer's output, so it stops at the first edge that samples the pin low and
-   stays cleared until the synchronizer releases it. The pin must stay low across at least one
-   ``axi_clk`` edge. The core side of the bridge keeps a busy
+   stays cleared until the synchronizer releases it. The pin must stay low for at least two
+   ``axi_clk`` periods, so that at least one edge samples it low in the synchronizer and in every
+   front-end register alike. The rise is never sampled by the front end, because the synchronizer's
+   output is still low then. The core side of the bridge keeps a busy
    flag and a one-bit access tag, which only the core reset clears. The busy flag is set when an
    access is launched on the register bus and cleared when the partition acknowledges it, whatever
    the front end is doing. Each access is issued with the
@@ -253,8 +258,10 @@ dropped and counted in ``DROP_NOCREDIT``.
 A slot remembers the pool and VC of its flit. When the slot is freed, one credit of that pool is
 returned with that VC (``lnkP_cr_vc``). A flit that is consumed without being buffered (a feedback
 flit, or a flit dropped for framing) returns its credit at once. At most one credit is returned a
-cycle, and pending returns wait in counters, one for each pool and VC. The initial shared credits
-are returned with VC 0. A return is held back while the credits outstanding plus
+cycle, and pending returns wait in counters, one for each pool and VC. A return is picked round robin
+over the eight private counters and the shared pool, and the shared pool picks its VC round robin
+too, so a waiting return goes back within 16 returns. The initial shared credits are returned with
+VC 0, once after each core reset. A return is held back while the credits outstanding plus
 the heads not yet issued would exceed ``HQ_DEPTH`` with it, so the head queue can never overflow. A
 head counts from the cycle in which its credit stops being outstanding, including the cycle that it
 spends in the link input register.
