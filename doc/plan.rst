@@ -260,8 +260,8 @@ returned with that VC (``lnkP_cr_vc``). A flit that is consumed without being bu
 flit, or a flit dropped for framing) returns its credit at once. At most one credit is returned a
 cycle, and pending returns wait in counters, one for each pool and VC. A return is picked round robin
 over the eight private counters and the shared pool, and the shared pool picks its VC round robin
-too, so a waiting return goes back within 16 returns. The initial shared credits are returned with
-VC 0, once after each core reset. A return is held back while the credits outstanding plus
+too. A private return therefore goes back within 9 returns and a shared one within 72. The initial
+shared credits are returned with VC 0, once after each core reset. A return is held back while the credits outstanding plus
 the heads not yet issued would exceed ``HQ_DEPTH`` with it, so the head queue can never overflow. A
 head counts from the cycle in which its credit stops being outstanding, including the cycle that it
 spends in the link input register.
