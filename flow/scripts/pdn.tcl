@@ -18,7 +18,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 pitch is half the kit's, because at 5.4 um the rails beside the SRAM pins dropped over 1%.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The port takes M6 at half the pitch. At the slow corner its drop at the buffer SRAMs, whose power is
+# fixed, rises by a fifth against the typical one, and an IR probe on the placed port of commit b100ca3
+# put the SRAM supply nodes a third lower with straps every 2.7 um.
+set m6_pitch [dict get {ipt_port 2.7 ipt_rtab 5.4 bonefish_ipt 5.4} $level]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
