@@ -196,8 +196,82 @@ if {$::env(FLAT_SPEF) eq ""} {
 set ::clock_tree_built [expr {!$development || ([info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED) eq "1")}]
 set ::env(SIGNOFF_MODE) $mode
 cd $flow_root
-read_sdc $::env(FLAT_SDC)
-puts "flat: read $::env(FLAT_SDC) in $mode mode, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+
+# Pick each budget's reference register among the tile's own registers
+# Sign-off reads the partitions as macros, so at_mean_arrival leaves their registers out of the mean.
+# The flat netlist has them, and the clock aims put them 22 to 42 ps before the top's own registers,
+# so the plain call would move every tile input and output of the flat run against sign-off's. This
+# takes the mean over the registers outside the partitions and the register nearest it, as sign-off
+# does, and prints both means.
+proc flat_reference {clock_name} {
+  sta::worst_slack_cmd max
+  set clock [sta::find_clock $clock_name]
+  if {$clock eq "NULL" || ![$clock is_propagated]} {
+    return [list -clock $clock_name]
+  }
+  set own {}
+  set all_times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set arrivals [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $arrivals $clock_name]} continue
+    set corners [dict get $arrivals $clock_name]
+    lappend all_times [lindex [dict values $corners] 0]
+    if {[regexp {^u_(port[0-3]|rtab)/} [get_full_name $pin]]} continue
+    dict set own $pin $corners
+  }
+  if {[dict size $own] == 0} {
+    puts "flat: no register of the tile's own on $clock_name"
+    exit 2
+  }
+  set sums {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set means [dict map {corner sum} $sums {expr {$sum / [dict size $own]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock_name]} continue
+    set off 0.0
+    dict for {corner time} [dict get $rising $clock_name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set all_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+  puts [format "flat: %s reference %s, mean of %d own registers %.1f ps, of all %d registers %.1f ps" \
+    $clock_name $label [dict size $own] [expr {[lindex [dict values $means] 0] * 1e12}] \
+    [llength $all_times] [expr {$all_mean * 1e12}]]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
+# Read the tile constraints with that pick
+# A case file that sources the tile's constraints gets them inline, so that they take the pick too.
+proc file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+set text [string map [list "source flow/sdc/bonefish_ipt.sdc" [file_text flow/sdc/bonefish_ipt.sdc]] \
+  [file_text $::env(FLAT_SDC)]]
+set picks [regsub -all {\[at_mean_arrival } $text {[flat_reference } text]
+if {$picks == 0} {
+  puts "flat: $::env(FLAT_SDC) calls at_mean_arrival nowhere"
+  exit 2
+}
+set flat_sdc [file normalize [file rootname $::env(FLAT_RESULT)]_tile.sdc]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc $flat_sdc
+puts "flat: read $::env(FLAT_SDC) in $mode mode, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}], $picks references among the top's own registers"
 
 # Apply the partitions' own constraints
 # Only commands that name library cells carry over unchanged, so any other kind of internal

@@ -957,7 +957,10 @@ Timing method
 Each partition is closed against one set of port budgets, kept in the budget file
 ``flow/budgets.tcl``, which the partition SDCs read. The first values come from the floorplan's wire
 lengths. The assembled tile is then timed flat in OpenSTA with every level's final netlist and
-extracted parasitics, at SS and FF, and the budgets are revised once from that run. The budget file
+extracted parasitics, at SS and FF, and the budgets are revised once from that run. The flat run
+counts the tile's port budgets from the register nearest the mean clock arrival of the top's own
+registers, because sign-off reads the partitions as macros and leaves their registers out of that
+mean. The budget file
 keeps the first values, the revised values and each instance's boundary slack. After the revision
 the same port-partition constraints must hold at all four sites.
 
