@@ -33,10 +33,10 @@ CLOCK_BOUNDARY_MAX_PS ?= 30
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 
-.PHONY: checks checks-dev-inputs check-slvt check-util check-channels check-ir-sum check-clock-boundary flat-timing
-.PHONY: checks-cases check-slvt-case check-util-case check-channels-case check-ir-sum-case check-clock-boundary-case flat-timing-case
+.PHONY: checks checks-dev-inputs check-slvt check-util check-channels check-ir-sum check-clock-boundary flat-timing clock-window
+.PHONY: checks-cases check-slvt-case check-util-case check-channels-case check-ir-sum-case check-clock-boundary-case flat-timing-case clock-window-case
 
-checks: check-slvt check-util check-channels check-ir-sum check-clock-boundary flat-timing
+checks: check-slvt check-util check-channels check-ir-sum check-clock-boundary flat-timing clock-window
 
 # Write netlists and estimated parasitics from the placed databases
 # The cases build them once, and checks-dev-inputs writes them afresh after a new placement.
@@ -123,8 +123,25 @@ flat-timing:
 	  $$(ls $(CHECKS_OUT)/flat/boundary_slack.tcl 2> /dev/null) $(flat_inputs); \
 	exit $$status
 
+# Window of axi_clk against clk at the tile's pins, and each clock's insertion delay
+# Each corner is timed in a session of its own on the tile's final database and extracted parasitics.
+clock-window:
+	mkdir -p $(CHECKS_OUT)/window
+	for corner in SS FF; do \
+	  FLOW_ROOT=$(CURDIR) LEVEL=bonefish_ipt OUT=$(CHECKS_FLOW)/bonefish_ipt FLOW_OUT=$(CHECKS_FLOW) FLOW_THREADS=$(CHECK_THREADS) \
+	    SDC_FILE=$(CHECKS_TOP_SDC) CORNER=$$corner WINDOW_RESULT=$(CHECKS_OUT)/window/$$corner.tsv \
+	    $(OPENROAD) -no_init -no_splash -exit checks/clock_window.tcl > $(CHECKS_OUT)/window/$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_OUT)/window/$$corner.log; echo "clock-window: FAIL the $$corner session"; exit 2; }; \
+	  grep '^clock-window:' $(CHECKS_OUT)/window/$$corner.log; \
+	done
+	$(PYTHON_EXE) checks/clock_window.py --results $(CHECKS_OUT)/window/SS.tsv $(CHECKS_OUT)/window/FF.tsv
+
+clock-window-case:
+	$(call expect_exit,1,clock window case with a negative hold,^clock-window: FAIL a crossing path,$(PYTHON_EXE) checks/clock_window.py \
+	  --results tests/cases/clock_window_negative/SS.tsv tests/cases/clock_window_negative/FF.tsv)
+
 # Cases that each check must fail
-checks-cases: check-slvt-case check-util-case check-channels-case check-ir-sum-case check-clock-boundary-case flat-timing-case
+checks-cases: check-slvt-case check-util-case check-channels-case check-ir-sum-case check-clock-boundary-case flat-timing-case clock-window-case
 
 # Run a command that must end with the given exit code and print the given line: code, label, line, command
 # The line tells a miss from a crash, since a Tcl error also ends a session with 1.
