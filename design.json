@@ -72,7 +72,8 @@
       "+test=framing",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=short_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -185,7 +185,6 @@ package ipt_ref_model;
     int nm_bias[NUM_PORTS];
     bit [7:0] hash_seed[NUM_PORTS];
     bit credit_allowed[NUM_PORTS];
-    bit in_reset;
 
     // route table and congestion
     entry_version table_versions[256][$];
@@ -203,6 +202,12 @@ package ipt_ref_model;
     int budget_private[NUM_PORTS][NUM_VC];
     int budget_shared[NUM_PORTS];
     longint credits_seen[NUM_PORTS];
+
+    // shared slots freed and not yet returned, by VC, with the initial pool under VC 0
+    int shared_pool = SHARED_CREDITS_MAX;
+    int shared_waiting[NUM_PORTS][NUM_VC];
+    int shared_waiting_peak[NUM_PORTS];
+    longint shared_matched[NUM_PORTS];
 
     // counters
     longint rx_flits[NUM_PORTS];
@@ -262,6 +267,7 @@ package ipt_ref_model;
           vc_queue[p][v].delete();
           granted_private[p][v] = 0;
           budget_private[p][v] = PRIVATE_CREDITS;
+          shared_waiting[p][v] = (v == 0) ? shared_pool : 0;
         end
         order[p].delete();
         for (int i = 0; i < 256; i++)
@@ -283,7 +289,6 @@ package ipt_ref_model;
         tx_flits[p] = 0;
         tx_heads[p] = 0;
         buffered_flits[p] = 0;
-        in_reset = 0;
         timeout[p] = 32;
         prescale[p] = 0;
         nm_bias[p] = 4;
@@ -424,20 +429,26 @@ package ipt_ref_model;
     endfunction
 
     function void free_credit(int p, int vc, bit shared);
-      if (shared)
-        budget_shared[p]++;
-      else
+      int waiting_vcs = 0;
+      if (!shared) begin
         budget_private[p][vc]++;
+        return;
+      end
+      budget_shared[p]++;
+      shared_waiting[p][vc]++;
+
+      // count the VCs other than 0 with a shared return due
+      for (int v = 1; v < NUM_VC; v++)
+        if (shared_waiting[p][v] > 0)
+          waiting_vcs++;
+      if (waiting_vcs > shared_waiting_peak[p])
+        shared_waiting_peak[p] = waiting_vcs;
     endfunction
 
     // Credit return at the tile pins
     function void on_credit(int p, longint now, int vc, bit shared);
       int outstanding;
       credits_seen[p]++;
-
-      // a flit lost on its way out during reset still frees its slot
-      if (in_reset)
-        return;
       if (!credit_allowed[p])
         error($sformatf("cycle %0d port %0d: credit returned (vc %0d shared %0d) while the port is disabled, in reset or uninitialized", now, p, vc, shared));
       if (shared) begin
@@ -445,6 +456,17 @@ package ipt_ref_model;
         granted_shared[p]++;
         if (budget_shared[p] < 0)
           error($sformatf("cycle %0d port %0d: shared credit returned with no shared slot free", now, p));
+
+        // match the return to a freed shared slot of its VC
+        if (shared_waiting[p][vc] > 0) begin
+          shared_waiting[p][vc]--;
+          if (vc != 0)
+            shared_matched[p]++;
+        end
+        else
+          error($sformatf("cycle %0d port %0d: shared credit returned with vc %0d, but no shared slot of vc %0d waits for its return (waiting by vc: %0d %0d %0d %0d %0d %0d %0d %0d)",
+                          now, p, vc, vc, shared_waiting[p][0], shared_waiting[p][1], shared_waiting[p][2], shared_waiting[p][3],
+                          shared_waiting[p][4], shared_waiting[p][5], shared_waiting[p][6], shared_waiting[p][7]));
       end
       else begin
         budget_private[p][vc]--;

@@ -6,11 +6,16 @@ module ipt_tb;
   import ipt_ref_model::*;
   import ipt_tb_agents::*;
 
-  localparam int GRACE_CYCLES = 8;
+`ifdef IPT_TB_LOOKUP_HOP_STAGES
+  localparam int LOOKUP_HOP_STAGES = `IPT_TB_LOOKUP_HOP_STAGES;
+`else
+  localparam int LOOKUP_HOP_STAGES = 0;
+`endif
   localparam int AXI_TIMEOUT = 4000;
   localparam logic [31:0] TILE_ID_VALUE = 32'h1B0F0001;
-  localparam int PIPELINE_LATENCY = 11;
+  localparam int PIPELINE_LATENCY = 11 + 2 * LOOKUP_HOP_STAGES;
   localparam int BUF_DEPTH = 64;
+  localparam int INIT_CYCLES = 256;
 
   // Register addresses
   localparam logic [15:0] REG_TILE_ID = 16'h0000;
@@ -111,7 +116,13 @@ module ipt_tb;
   end
 
   // Design under test
+  // make bench-hop defines IPT_TB_LOOKUP_HOP_STAGES to build the tile with its lookup hop registers.
+  // The sign-off bench leaves it undefined and keeps the design's own parameters.
+`ifdef IPT_TB_LOOKUP_HOP_STAGES
+  bonefish_ipt #(.LOOKUP_HOP_STAGES(LOOKUP_HOP_STAGES)) dut (
+`else
   bonefish_ipt dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .axi_clk(axi_clk),
@@ -248,6 +259,7 @@ module ipt_tb;
       partner[p] = new(p);
       xbar[p] = new(p);
     end
+    model.shared_pool = BUF_DEPTH - ipt_tb_agents::NUM_VC * PRIVATE_CREDITS;
   end
 
   function automatic void fail(string text);
@@ -264,12 +276,18 @@ module ipt_tb;
   int reset_request = 0;
   int reset_left = 0;
   longint reset_fall_cycle = -100;
-  bit reset_forget_done = 1;
   bit probe_on_release = 0;
   bit probe_flit [4];
   int nocredit_slack [4];
   longint reset_release_cycle = 0;
   longint reset_pulse_cycle = -1;
+  int reset_pulse_length = 1;
+
+  // Link partners and crossbars take rst_n through two-stage synchronizers of their own. They see
+  // the same pin, so one pair stands for all of them. A model is in reset at an edge when the
+  // second stage held 0 before it, and it forgets every credit and flit that it samples there.
+  bit [1:0] partner_sync = 2'b00;
+  bit partner_reset = 1;
 
   // Estimated flowlet time of each port, from the reset release and the prescaler writes
   longint tick_origin_cycle [4] = '{0, 0, 0, 0};
@@ -473,6 +491,7 @@ module ipt_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    follow_partner_reset();
     handle_core_reset();
     if (test_mode_pulse) begin
       test_mode <= 1'b0;
@@ -483,24 +502,25 @@ module ipt_tb;
       sample_link();
       sample_rowbus();
       sample_credits();
+      check_reset_quiet();
       count_late_sendable();
     end
     drive_link();
     drive_crossbar();
   end
 
+  // Drive the reset pin
+  // A request of N cycles holds the pin low across exactly N rising edges of clk.
   function automatic void handle_core_reset();
     if (cycle == reset_pulse_cycle)
-      reset_request = 1;
+      reset_request = reset_pulse_length;
     if (reset_request > 0) begin
       rst_n <= 1'b0;
       reset_left = reset_request;
       reset_request = 0;
       reset_fall_cycle = cycle;
-      reset_forget_done = 0;
-      model.in_reset = monitor_on;
       for (int p = 0; p < 4; p++)
-        partner[p].hold = 1;
+        nocredit_slack[p] = 0;
     end
     else if (reset_left > 0) begin
       reset_left--;
@@ -512,25 +532,24 @@ module ipt_tb;
           tick_origin_value[p] = 0;
           tick_prescale[p] = 0;
         end
-        for (int p = 0; p < 4; p++)
-          partner[p].hold = 0;
       end
     end
+  endfunction
 
-    // forget the traffic once the reset has reached every unit
-    if (!reset_forget_done && cycle >= reset_fall_cycle + GRACE_CYCLES) begin
-      reset_forget_done = 1;
+  // Clock the partners' reset synchronizer and clear the models while it holds them in reset
+  function automatic void follow_partner_reset();
+    partner_reset = !partner_sync[1];
+    partner_sync = {partner_sync[0], rst_n === 1'b1};
+    if (partner_reset) begin
       monitor_on = 1;
       model.forget_traffic();
       model.core_reset();
       for (int p = 0; p < 4; p++) begin
         partner[p].reset();
-        partner[p].hold = (reset_left > 0);
         xbar[p].reset();
         for (int v = 0; v < 8; v++)
           rb_open[p][v] = 0;
         rb_open_vcs[p] = 0;
-        nocredit_slack[p] = 0;
         queued_heads[p] = 0;
         issued_last[p] = 0;
         head_issue[p] = 0;
@@ -549,10 +568,7 @@ module ipt_tb;
   // most one every two cycles), so the head count is never above the true one.
   function automatic void check_head_bound();
     for (int p = 0; p < 4; p++) begin
-      int outstanding;
-      if (model.in_reset)
-        continue;
-      outstanding = model.outstanding_credits(p) + ((lnk_cr_valid[p] === 1'b1) ? 1 : 0);
+      int outstanding = model.outstanding_credits(p) + ((lnk_cr_valid[p] === 1'b1 && !partner_reset) ? 1 : 0);
       if (outstanding + queued_heads[p] > bound_peak[p])
         bound_peak[p] = outstanding + queued_heads[p];
       if (queued_heads[p] > queued_peak[p])
@@ -582,6 +598,8 @@ module ipt_tb;
         nocredit_slack[p]++;
         continue;
       end
+      if (partner_reset)
+        continue;
       link_flits[p]++;
       if (lnk_rx_head[p]) begin
         link_head_at[tag] = cycle;
@@ -611,16 +629,15 @@ module ipt_tb;
     end
   endfunction
 
-  // The top's row-bus stage takes the core reset two cycles before the ports, so a reset can cut
-  // a packet on the row bus. The crossbar is reset with the core, so flits from the fall of the
-  // reset pin until the traffic is forgotten are not compared.
+  // A reset can cut a packet on the row bus. The crossbar forgets the flits that it samples while
+  // its synchronizer holds it in reset, and every flit that it samples after that is compared.
   function automatic void sample_rowbus();
     take_crossbar_credits();
     for (int p = 0; p < 4; p++) begin
       int tag;
       int vc;
       packet front;
-      if (model.in_reset)
+      if (partner_reset)
         continue;
       if (rb_valid[p] === 1'b0) begin
         check_idle(p);
@@ -672,7 +689,7 @@ module ipt_tb;
 
   function automatic void sample_credits();
     for (int p = 0; p < 4; p++) begin
-      if (lnk_cr_valid[p] === 1'b0)
+      if (lnk_cr_valid[p] === 1'b0 || partner_reset)
         continue;
       if (lnk_cr_valid[p] !== 1'b1) begin
         fail($sformatf("port %0d credit valid is unknown", p));
@@ -683,6 +700,22 @@ module ipt_tb;
         $display("[%0d] credit port %0d vc %0d shared %0d", cycle, p, lnk_cr_vc[p], lnk_cr_shared[p]);
       model.on_credit(p, cycle, int'(lnk_cr_vc[p]), lnk_cr_shared[p]);
       partner[p].credit(cycle, int'(lnk_cr_vc[p]), lnk_cr_shared[p]);
+    end
+  endfunction
+
+  // Quiet ports after a core reset
+  // The window opens with the outputs of the first edge that samples the pin high and closes after
+  // 256 cycles, before any port can have finished its flowlet clear.
+  function automatic void check_reset_quiet();
+    if (reset_release_cycle == 0 || cycle <= reset_release_cycle || cycle > reset_release_cycle + INIT_CYCLES)
+      return;
+    for (int p = 0; p < 4; p++) begin
+      if (lnk_cr_valid[p] === 1'b1)
+        fail($sformatf("port %0d returned a link credit (vc %0d shared %0d) %0d cycles after the first edge that samples the core reset pin high, before its initialization can end",
+                       p, lnk_cr_vc[p], lnk_cr_shared[p], cycle - reset_release_cycle));
+      if (rb_valid[p] === 1'b1)
+        fail($sformatf("port %0d sent a row-bus flit (vc %0d head %0d tail %0d) %0d cycles after the first edge that samples the core reset pin high, before its initialization can end",
+                       p, rb_vc[p], rb_head[p], rb_tail[p], cycle - reset_release_cycle));
     end
   endfunction
 
@@ -701,7 +734,7 @@ module ipt_tb;
         if (p == 3)
           probe_on_release = 0;
       end
-      else if (partner[p].next(cycle + 1, item, shared)) begin
+      else if (!partner_reset && partner[p].next(cycle + 1, item, shared)) begin
         lnk_rx_valid[p] <= 1'b1;
         lnk_rx_head[p] <= item.head;
         lnk_rx_tail[p] <= item.tail;
@@ -720,7 +753,7 @@ module ipt_tb;
   function automatic void drive_crossbar();
     for (int p = 0; p < 4; p++) begin
       int vc;
-      if (xbar[p].next(vc)) begin
+      if (!partner_reset && xbar[p].next(vc)) begin
         xb_cr_valid[p] <= 1'b1;
         xb_cr_vc[p] <= 3'(vc);
         xb_return_at[p][vc].push_back(cycle + 1);
@@ -748,6 +781,48 @@ module ipt_tb;
         fail($sformatf("AXI ready high during reset (axi reset for %0d, core reset for %0d axi cycles)", axi_reset_age, core_reset_age));
       if (axi_reset_age > 3 && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
         fail("AXI response valid during AXI reset");
+    end
+  end
+
+  // AXI responses against accepted requests
+  // A response may follow only a request whose handshake the master has seen since the last edge
+  // that sampled axi_rst_n low, because the master forgets everything in reset.
+  longint axi_writes_accepted = 0;
+  longint axi_data_accepted = 0;
+  longint axi_reads_accepted = 0;
+  longint axi_writes_answered = 0;
+  longint axi_reads_answered = 0;
+  int stale_responses = 0;
+
+  always @(posedge axi_clk) begin
+    longint writes_open;
+    if (axi_rst_n !== 1'b1) begin
+      axi_writes_accepted = 0;
+      axi_data_accepted = 0;
+      axi_reads_accepted = 0;
+      axi_writes_answered = 0;
+      axi_reads_answered = 0;
+    end
+    else begin
+      writes_open = ((axi_writes_accepted < axi_data_accepted) ? axi_writes_accepted : axi_data_accepted) - axi_writes_answered;
+      if (s_axi_bvalid === 1'b1 && writes_open <= 0) begin
+        stale_responses++;
+        fail($sformatf("AXI write response valid (bresp %b) with no write accepted since the AXI reset", s_axi_bresp));
+      end
+      if (s_axi_rvalid === 1'b1 && axi_reads_accepted <= axi_reads_answered) begin
+        stale_responses++;
+        fail($sformatf("AXI read response valid (rresp %b, rdata %h) with no read accepted since the AXI reset", s_axi_rresp, s_axi_rdata));
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready)
+        axi_writes_answered++;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready)
+        axi_reads_answered++;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        axi_writes_accepted++;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        axi_data_accepted++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        axi_reads_accepted++;
     end
   end
 
@@ -1057,14 +1132,19 @@ module ipt_tb;
 
   // Core reset for a number of cycles, with an optional flit at release
   task automatic core_reset(input int length, input bit probe);
-    if (length < GRACE_CYCLES + 4)
-      length = GRACE_CYCLES + 4;
     @(posedge clk);
     probe_on_release = probe;
     reset_request = length;
     @(posedge clk);
     while (reset_left > 0)
       @(posedge clk);
+  endtask
+
+  // Wait until the pin is high again and the partners' synchronizers have let them out of reset
+  task automatic wait_reset_done();
+    do
+      wait_cycles(1);
+    while (cycle <= reset_pulse_cycle || reset_request > 0 || reset_left > 0 || cycle <= reset_release_cycle + 2);
   endtask
 
   // Both resets, tables, configuration and enables
@@ -1691,6 +1771,8 @@ module ipt_tb;
       partner[p].loop_cycles = (p < 2) ? 1 : ipt_tb_agents::LOOP_CYCLES;
       bound_peak[p] = 0;
       queued_peak[p] = 0;
+      model.shared_waiting_peak[p] = 0;
+      model.shared_matched[p] = 0;
       traffic_on[p] = 1;
     end
     fork
@@ -1711,6 +1793,12 @@ module ipt_tb;
       if (queued_peak[p] < least)
         fail($sformatf("port %0d: at most %0d heads waited for issue, so the head queue was not driven to its bound (%0d expected)",
                        p, queued_peak[p], least));
+
+      // Several VCs must wait for shared returns at once, or the VC of each return goes untested.
+      note($sformatf("port %0d: %0d shared returns matched to freed slots of vc 1 to 7, shared returns of up to %0d of those vcs waiting at once",
+                     p, model.shared_matched[p], model.shared_waiting_peak[p]));
+      if (model.shared_waiting_peak[p] < 2)
+        fail($sformatf("port %0d: shared returns of at most %0d vcs other than 0 waited at once, expected several", p, model.shared_waiting_peak[p]));
     end
 
     // every slot in use, then all but one VC's reserve
@@ -3518,8 +3606,8 @@ module ipt_tb;
       end
       else
         reset_pulse_cycle = head_cycle + 11 + latency - 6 + shift;
-      while (cycle <= reset_pulse_cycle + GRACE_CYCLES + 2)
-        wait_cycles(1);
+      reset_pulse_length = 1;
+      wait_reset_done();
       if (shift > -4)
         note($sformatf("reset pin low for one cycle, %0d cycles after the tail was sampled on the link (its tail takes %0d cycles to the row bus)",
                        reset_fall_cycle - (head_cycle + 11), latency));
@@ -3553,7 +3641,7 @@ module ipt_tb;
       end
       begin
         wait_cycles(delay);
-        core_reset(GRACE_CYCLES + 4, 0);
+        core_reset(12, 0);
       end
     join
     if (response === 2'b10)
@@ -3566,6 +3654,89 @@ module ipt_tb;
 
     // wait until the front end is ready again
     reg_check(REG_TILE_ID, TILE_ID_VALUE, "TILE_ID after the reset");
+  endtask
+
+  // Packets of 4 to 12 flits on random VCs
+  task automatic long_packet_traffic(input int p, input int first_index, input int entries);
+    bit [47:0] flows [16];
+    for (int i = 0; i < 16; i++)
+      flows[i] = random_flow();
+    while (traffic_on[p]) begin
+      if (partner[p].queue.size() < 12)
+        void'(send_packet(p, int'($urandom % 8), 4 + int'($urandom % 9), first_index + int'($urandom % entries), flows[$urandom % 16]));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic start_reset_traffic(input bit single_flits);
+    for (int p = 0; p < 4; p++)
+      traffic_on[p] = 1;
+    if (single_flits)
+      fork
+        burst_traffic(0, 0, 8, 64);
+        burst_traffic(1, 0, 8, 64);
+        burst_traffic(2, 0, 8, 64);
+        burst_traffic(3, 0, 8, 64);
+      join_none
+    else
+      fork
+        long_packet_traffic(0, 64, 3);
+        long_packet_traffic(1, 64, 3);
+        long_packet_traffic(2, 64, 3);
+        long_packet_traffic(3, 64, 3);
+      join_none
+  endtask
+
+  // Core reset of a few edges in mid-traffic, then a restart with traffic that must arrive whole
+  // Single-flit packets keep the head queue full, so a lookup is in flight in every cycle.
+  task automatic short_reset_round(input int width, input bit single_flits, input int offset);
+    int waiting = 0;
+    string kind = "packets of 4 to 12 flits";
+    if (single_flits)
+      kind = "single-flit packets";
+    start_reset_traffic(single_flits);
+    wait_cycles(200 + offset);
+
+    // drop the pin at the next edge
+    for (int p = 0; p < 4; p++)
+      waiting += queued_heads[p];
+    reset_pulse_length = width;
+    reset_pulse_cycle = cycle + 1;
+    stop_traffic();
+    wait_reset_done();
+    note($sformatf("core reset pin low across %0d edges under %s, %0d heads waiting for issue on the four ports at the fall",
+                   width, kind, waiting));
+
+    // restart and resume the traffic
+    restart_ports();
+    start_reset_traffic(single_flits);
+    wait_cycles(300);
+    stop_traffic();
+    finish_checks(4'hF);
+  endtask
+
+  task automatic test_short_reset();
+    int indexes [$];
+    bit [127:0] entries [$];
+    bit [127:0] entry = four_minimal(36, 6);
+    int worst_latency = 0;
+    for (int k = 4; k < 8; k++)
+      entry = set_cand(entry, k, 48 + k, 3);
+    indexes = '{1, 64, 65, 66};
+    entries = '{four_minimal(8, 7), four_minimal(4, 7), entry, four_minimal(28, 5)};
+    bring_up(indexes, entries);
+    for (int p = 0; p < 4; p++)
+      configure_port(p, 64, 0, 4, 0);
+    start_ports(4'hF);
+
+    // the isolated latency shows the lookup hop stages
+    note($sformatf("lookup hop stages %0d, isolated heads expected on the row bus %0d cycles after their link sample", LOOKUP_HOP_STAGES, PIPELINE_LATENCY));
+    for (int p = 0; p < 4; p++)
+      isolated_latency(p, worst_latency);
+
+    for (int width = 1; width <= 3; width++)
+      for (int round = 0; round < 4; round++)
+        short_reset_round(width, round % 2 == 1, 3 * round + width);
   endtask
 
   // AXI reset alone
@@ -3723,9 +3894,88 @@ module ipt_tb;
       fail($sformatf("write in the first cycle after AXI reset answered %b", response));
     reg_check(REG_SCRATCH, 32'h0F0F_0003, "SCRATCH written at the release");
     reg_check(REG_TILE_ID, TILE_ID_VALUE, "TILE_ID after the AXI resets");
+
+    // short AXI resets after an accepted access
+    note("AXI resets of one to three edges, 0 to 4 cycles after a write or a read is accepted");
+    for (int kind = 0; kind < 2; kind++)
+      for (int width = 1; width <= 3; width++)
+        for (int delay = 0; delay <= 4; delay++)
+          reset_after_access(kind == 1, delay, width);
+
+    // AXI resets that withdraw an offered write
+    note("AXI resets that withdraw a write while awready and wready are high");
+    for (int width = 1; width <= 5; width++)
+      withdrawn_write(width);
+    reg_check(REG_TILE_ID, TILE_ID_VALUE, "TILE_ID after the short AXI resets");
     wait_cycles(200);
     stop_traffic();
     finish_checks(4'hF);
+  endtask
+
+  // Hold axi_rst_n low from now across a number of axi_clk edges, with the master idle
+  task automatic short_axi_reset(input int width);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (width)
+      @(posedge axi_clk);
+    settle();
+    axi_rst_n = 1'b1;
+  endtask
+
+  // The master forgets an accepted access in the reset, so no response may follow it
+  task automatic reset_after_access(input bit write, input int delay, input int width);
+    logic [31:0] scratch_before;
+    logic [31:0] value = 32'h4400_0000 + 32'(16 * width + delay);
+    logic [31:0] scratch_after;
+    int stale_before;
+    reg_read(REG_SCRATCH, scratch_before);
+    stale_before = stale_responses;
+    if (write)
+      axi_write_issue(REG_SCRATCH, value, 4'hF, 0);
+    else
+      axi_read_issue(REG_TILE_ID, 0);
+    wait_cycles(delay);
+    settle();
+    short_axi_reset(width);
+    reg_read(REG_SCRATCH, scratch_after);
+    if (stale_responses != stale_before)
+      note($sformatf("%s, AXI reset pin low across %0d edges %0d cycles after the handshake: response valid in %0d cycles with nothing outstanding",
+                     write ? "write" : "read", width, delay, stale_responses - stale_before));
+    if (write && scratch_after !== scratch_before && scratch_after !== value)
+      fail($sformatf("SCRATCH reads %h after an AXI reset of %0d edges %0d cycles after its write of %h was accepted (%h before it)",
+                     scratch_after, width, delay, value, scratch_before));
+    if (!write && scratch_after !== scratch_before)
+      fail($sformatf("SCRATCH reads %h after an AXI reset during a read, expected %h", scratch_after, scratch_before));
+  endtask
+
+  // The slave raises awready and wready, and axi_rst_n falls before the next edge while the
+  // master withdraws the write and changes the data. No transfer took place, so the register
+  // must keep its value.
+  task automatic withdrawn_write(input int width);
+    int waited = 0;
+    reg_write(REG_SCRATCH, 32'h1100_0000);
+    @(posedge axi_clk);
+    settle();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h2200_0000;
+    s_axi_wstrb = 4'hF;
+    do begin
+      @(posedge axi_clk);
+      settle();
+      if (++waited > AXI_TIMEOUT) begin
+        fail("AXI write to SCRATCH never offered awready and wready");
+        break;
+      end
+    end while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
+    s_axi_wdata = 32'h3300_0000;
+    short_axi_reset(width);
+    reg_check(REG_SCRATCH, 32'h1100_0000, $sformatf("SCRATCH after an AXI reset of %0d edges withdrew its write", width));
   endtask
 
   // Late VC among seven backlogged ones
@@ -4005,6 +4255,7 @@ module ipt_tb;
       "framing": test_framing();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
+      "short_reset": test_short_reset();
       "fairness": test_fairness();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -25,7 +25,6 @@ package ipt_tb_agents;
     bit credit_shared[$];
     link_item queue[$];
     link_item urgent[$];
-    bit hold;
     longint flits_sent;
     longint stalls;
 
@@ -43,7 +42,6 @@ package ipt_tb_agents;
       credit_shared.delete();
       queue.delete();
       urgent.delete();
-      hold = 0;
     endfunction
 
     // Take a credit seen on the pins at cycle now
@@ -104,8 +102,6 @@ package ipt_tb_agents;
         void'(credit_vc.pop_front());
         void'(credit_shared.pop_front());
       end
-      if (hold)
-        return 0;
       if (urgent.size() > 0 && urgent[0].not_before <= now) begin
         if (private_credits[urgent[0].vc] > 0) begin
           shared = 0;
