@@ -34,7 +34,7 @@ early-check: abstract-ipt_port abstract-ipt_rtab synth-bonefish_ipt
 	signoff run signoff/ipt_rtab.toml --early build/flow/ipt_rtab/3_place.odb --out build/signoff_ci/ipt_rtab-early
 	signoff run signoff/bonefish_ipt.toml --early build/flow/bonefish_ipt/1_synth.v --out build/signoff_ci/bonefish_ipt-early
 
-ci: bench-check flow-ci early-check floorplan-check floorplan-check-case floorplan-check-scan-case model
+ci: bench-check bench-hop flow-ci early-check floorplan-check floorplan-check-case floorplan-check-scan-case model
 
 # Release build and sign-off
 # Every level is rebuilt to GDS, the top on the partitions' final abstracts, and the command runs whole
