@@ -1006,7 +1006,7 @@ slot can be taken by a new packet before the old packet's write-back is done, wh
 write-back queue keeps its own copy. The models leave out the enable gating, body flits on a closed
 VC, route-table rewrites, the table clear and more than one flowlet index.
 
-The top-level testbench (``tb/ipt_tb.sv``) has nine runs, each named by its ``+test`` argument.
+The top-level testbench (``tb/ipt_tb.sv``) has ten runs, each named by its ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -1025,7 +1025,7 @@ The top-level testbench (``tb/ipt_tb.sv``) has nine runs, each named by its ``+t
      - single-flit bursts on every VC, order and flowlet paths, a head that waits behind 45 others,
        the head queue held at its bound with a credit loop of one cycle outside the tile, and a buffer
        filled to its last slot with crossbar credits held, which must account for all 64 slots and each
-       idle VC's three private credits
+       idle VC's three private credits, and shared returns of several VCs waiting at once
    * - ``flowlet``
      - flows that share an index, long packets on busy VCs, a flow held in the buffer past its timeout,
        write-back order, a packet whose tail arrives long after its head, so that its head slot
@@ -1045,7 +1045,10 @@ The top-level testbench (``tb/ipt_tb.sv``) has nine runs, each named by its ``+t
        in the first cycle after the reset ends, core resets that meet a read or a write at each
        step of its handshake, and one-cycle core resets around the departure of a packet's tail
    * - ``axi_reset``
-     - an AXI reset alone in mid-access with core traffic running, and an access right after it
+     - an AXI reset alone in mid-access with core traffic running, and an access right after it; AXI
+       resets of one to three edges 0 to 4 cycles after an accepted write or read; and resets of one
+       to five edges that withdraw a write offered with ``s_axi_awready`` and ``s_axi_wready`` high,
+       after which ``SCRATCH`` must keep its value
    * - ``fairness``
      - on every port seven VCs kept backlogged with two-flit and then eight-flit packets while the eighth,
        empty with all its crossbar credits back, takes a two-flit and then an eight-flit packet, each
@@ -1053,6 +1056,13 @@ The top-level testbench (``tb/ipt_tb.sv``) has nine runs, each named by its ``+t
        sample, where Q is its wait in the head queue at one issue every two cycles and 7 the
        round-robin wait; prints ``fairness_late_wait_cycles`` and, as a reported miss, the cycles in
        which the row bus idles while a flit may be sent (``fairness_idle_ready_cycles``)
+   * - ``short_reset``
+     - core resets of one, two and three edges under packets of 4 to 12 flits and under single-flit
+       packets on all four ports, each followed by a restart whose traffic must arrive whole
+
+``make bench-hop`` builds the same bench with ``LOOKUP_HOP_STAGES`` = 1 and assertions on, and runs
+``short_reset`` and ``core_reset``. The signoff bench may not override a parameter, so this build
+runs beside it, in CI.
 
 The age test in ``flowlet`` uses route-table entry 26, whose fresh choice is port 5, and entry 27,
 whose fresh choice is port 9 and whose young choice for a stored port 5 is port 5. A writer on entry
@@ -1072,10 +1082,19 @@ In ``core_reset`` the first packet after a reset, twelve flits long, takes buffe
 A one-cycle reset of the pin then falls at each of seven cycles around its tail's departure, from 2
 to 8 cycles after the tail is sampled on the link, and the head of the next packet must leave
 whole. A head slot that a reset should take back but that is freed once more shows as a packet
-whose head is overwritten by its next flit. The top's row-bus stage takes the core reset two
-cycles before the ports, so a reset can cut a packet on the row bus. The crossbar is reset with the
-core, and the bench therefore compares no row-bus flit from the fall of the reset pin until it drops
-the traffic 8 cycles later.
+whose head is overwritten by its next flit.
+
+The bench models the link partners and the crossbar with two-stage reset synchronizers of their own
+on ``rst_n``. At an edge where its synchronizer holds a model in reset, the model forgets every credit
+and flit that it samples, and the reference model is cleared with it. At every other edge the bench
+compares credits, the head-queue bound and the row bus, so no window follows a reset and a reset can
+be as short as one edge. From the first edge that samples the pin high, no port may return a link
+credit or send a row-bus flit for 256 cycles. An AXI response fails the run unless a matching
+handshake has taken place since the last edge that sampled ``axi_rst_n`` low. A shared credit return
+must match a freed shared slot of its own VC, and the initial shared pool is returned with VC 0. On
+the RTL of commit b140a9c these checks fail for core resets of one and two edges, for AXI resets of
+one and two edges after an accepted access, for the withdrawn write, and in every run for the VC of
+shared returns, and ``make bench-hop`` fails on the round-trip assertion with ports left hung.
 
 The sign-off tool's mutants (one bit of an operator, condition, constant or register, inverted or
 stuck, or a lost reset) are drawn over the whole RTL and run against these eight runs. On commit
