@@ -1564,3 +1564,130 @@ L-50's routed tile, with and without the strip.
      - Open. The bounds were set from the markers' positions (0.18 um inside the edge) with some
        room, not from the rules.
      - none
+
+Review of the reset, AXI reset and shared-return changes
+---------------------------------------------------------
+
+The plan then held each port quiet through its reset stages, cleared the AXI front end from the pin
+and the synchronizer together, and gave shared returns a waiting count for each VC. A reviewer with
+only the requirements, the changed specification and its diff looked for cases that break the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - ``axi_rst_n`` falls inside the setup window of an ``axi_clk`` edge and rises a period later.
+       Some front-end registers clear at that edge and some do not, and the synchronizer's first
+       stage can miss the pulse, so no full reset follows.
+     - fault
+     - Fixed in the plan: the pin must stay low for two ``axi_clk`` periods, so that one edge samples
+       it low everywhere, and its rise is masked by the synchronizer. Clearing the front end from the
+       synchronizer alone was rejected, because the front end then runs two edges into the reset,
+       completes an access that the master withdrew and raises its response after a short pulse.
+     - ``axi_reset``
+   * - RS-2
+     - ``rst_n`` low for less than a period: the tile's synchronizer and a partner's can disagree, so
+       one side keeps credits that the other forgets.
+     - fault
+     - Fixed in the plan and the integration notes: ``rst_n`` must stay low for two ``clk`` periods,
+       so that every synchronizer on it samples it low.
+     - none, a rule of the switch
+   * - RS-3
+     - The order among the pending return counters is not stated, so a fixed priority could starve a
+       VC's last private credit.
+     - text fault
+     - Fixed in the plan. The RTL picks round robin over the eight private counters and the shared
+       pool, and round robin among the shared VCs, so a private return waits at most 8 others and a
+       shared one at most 71.
+     - ``burst``
+   * - RS-4
+     - The text does not say whether the initial credits are granted once a reset or on every rise
+       of ``PORT_CTRL.enable``.
+     - text fault
+     - Fixed in the plan: they are the reset value of the waiting counts, granted once after each
+       core reset, and the enable only gates returns.
+     - ``core_reset``
+   * - RS-5
+     - With hop stages, a feedback record from before a reset could reach the route table after it.
+     - none
+     - Holds. The feedback path has no hop stage, and both partitions clear at the same edge.
+     - none
+   * - RS-6
+     - The AND on ``lnkP_cr_valid`` and ``lnkP_cr_shared`` adds a gate to an output that missed by
+       28.5 ps in an earlier sign-off (L-47).
+     - fault
+     - Judged by sign-off on L-62, which times the tile outputs with the gate in place.
+     - ``signoff slack``
+   * - RS-7
+     - A credit in a pipeline stage outside the tile when the reset falls reaches the partner after it
+       leaves its reset.
+     - text fault
+     - Fixed in the plan and the integration notes: such stages must be reset with ``rst_n``. The
+       bench's credit loop outside the tile is cleared with its partner model.
+     - ``short_reset``, ``core_reset``
+   * - RS-8
+     - The text said the port clears two edges after the synchronizer's output falls, where it clears
+       at the third. The top's copy of the port's reset register matches its depth only by
+       construction, and nothing catches a stage added inside the port.
+     - text fault
+     - The count is fixed in the plan. The depth is open, with no assertion tying the copy to the
+       port's register.
+     - ``short_reset``, ``core_reset``
+   * - RS-9
+     - A core reset clears the bridge's busy flag while a partition still acknowledges the access.
+     - none
+     - Holds. The core side takes an acknowledge only while busy, and the next access carries the
+       other tag.
+     - ``core_reset``
+   * - RS-10
+     - The safe procedure for ``HASH_SEED``, ``FLOWLET_TIMEOUT`` and ``FLOWLET_PRESCALE`` counts on a
+       drained port, but credits that the partner holds survive a cleared enable and no register
+       shows them.
+     - text fault
+     - Open. Draining means that the partner has stopped sending, which the tile cannot see.
+     - none
+   * - RS-11
+     - "While it is asserted" reads from the pin, but the tile sees the reset two edges later, and
+       ``lnkP_cr_vc`` is not held.
+     - text fault
+     - Partly fixed: the plan now counts from the synchronizer's output and the first edge that
+       samples the pin high. The VC field is a don't-care while the valid is low.
+     - none
+   * - RS-12
+     - The round-trip check and the hop registers are not defined in the specification.
+     - text fault
+     - Open.
+     - none
+   * - RS-13
+     - Whether a feedback head dropped without a credit sends its record or returns a credit is not
+       stated.
+     - text fault
+     - Open.
+     - none
+   * - RS-14
+     - What the partner does with ``lnkP_cr_vc`` on a shared return is not stated.
+     - text fault
+     - Open. The interface returns the VC, and the partner's use of it is outside the tile.
+     - none
+   * - RS-15
+     - The LFSR's reset value and a seed of 0 are not given.
+     - none
+     - Holds. The interface document gives that 0 loads 1.
+     - ``select``
+   * - RS-16
+     - A register with a synchronous reset behind a clock gate clears only if the gate opens.
+     - none
+     - Holds. The row-bus stage's valid, marks, VC and destination and the hop valids run on the
+       free clock, and only data registers without reset are gated.
+     - none
+   * - RS-17
+     - The age test's offset of 3 cycles is not derived from the new time references.
+     - text fault
+     - Open.
+     - ``flowlet``
