@@ -1097,10 +1097,11 @@ one and two edges after an accepted access, for the withdrawn write, and in ever
 shared returns, and ``make bench-hop`` fails on the round-trip assertion with ports left hung.
 
 The sign-off tool's mutants (one bit of an operator, condition, constant or register, inverted or
-stuck, or a lost reset) are drawn over the whole RTL and run against these eight runs. On commit
-bb9b69a with the bench described here, ``signoff run signoff/bonefish_ipt.toml --only mutants -j 4``
-caught 27 of the 30 drawn over all modules and 19 of the 20 drawn in control logic. The survivors
-change nothing that the pins or the registers can show:
+stuck, or a lost reset) are drawn over the whole RTL and run against these runs. On commit 346f0da
+with the ten runs described here, ``signoff run signoff/bonefish_ipt.toml --only
+lock,design,bench,mutants,coverage -j 4`` caught 27 of the 30 drawn over all modules and 19 of the 20
+drawn in control logic, the same count and the same four survivors as the eight runs of commit
+bb9b69a. The survivors change nothing that the pins or the registers can show:
 
 - A clock inverted at the gate of the link register of buffer slot 30 in port 0. The register then
   loads the same value half a cycle early. A link is read only by a fetch that is not at the last
