@@ -669,19 +669,24 @@ proc nearest_leaf {iterm leaves taken port_pins arrival mean lead time floor} {
   return $best
 }
 
-# Remove a clock buffer whose last load moved away
+# Remove a clock buffer whose last load moved away, and the buffers ahead that it leaves unloaded
 # The detailed router stops on a driver whose net has no global route (DRT-0222), as two split buffers
-# left so did on L-32's global routes.
+# left so did on L-32's global routes. On L-62 the moves emptied a split buffer whose only driver was a
+# repair buffer (wire10274), and that one stopped the router in turn.
 proc drop_unloaded_split {net} {
   if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} return
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} return
   set split [$driver getInst]
+  set input [[$split findITerm A] getNet]
   foreach iterm [$split getITerms] {
     $iterm disconnect
   }
   odb::dbInst_destroy $split
   odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    drop_unloaded_split $input
+  }
 }
 
 # Latest late clock arrival over register clock pins given by timer name, in ps
