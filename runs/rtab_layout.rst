@@ -343,3 +343,36 @@ from a clean build.
 
 ``signoff run --release`` with its own ``--out`` on the same build, with the pending list of commit
 61b9090, also gave SIGNOFF PASS with 29 checks.
+
+L-61 (clean build, at commit 74be1cb)
+-------------------------------------
+
+The route table's RTL did not change, but it was rebuilt from synthesis with the rest of the tile,
+and its sign-off configuration now takes power and static IR drop at SS, where the specification
+takes them. The grid is as before. The whole sign-off run, with ``--record``, gave SIGNOFF PASS:
+
+::
+
+   SIGNOFF PASS ipt_rtab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-54 (typical corner for power)
+     - L-61 (SS for power)
+   * - Setup at SS
+     - +18.7 ps
+     - +18.7 ps
+   * - Hold at FF
+     - +8.1 ps
+     - +8.1 ps
+   * - Port skew
+     - 20.4 ps
+     - 20.4 ps
+   * - Static IR drop
+     - 0.150% of 0.70 V
+     - 0.149% of 0.63 V (0.94 mV), against 0.5%
+   * - Power in the workload run
+     - 21.58 mW
+     - 21.18 mW, 19.37 of it in the SRAMs
