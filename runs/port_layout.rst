@@ -729,3 +729,63 @@ ECO stage.
 
 ``signoff run --release`` with its own ``--out`` on the same build, with the pending list of commit
 61b9090, also gave SIGNOFF PASS with 29 checks.
+
+L-60 (clean build, at commit 74be1cb)
+-------------------------------------
+
+The port was rebuilt from synthesis on the RTL that keeps shared returns waiting per VC. Its sign-off
+configuration now takes power and static IR drop at SS, where the specification takes them. At SS the
+buffer SRAMs draw their fixed power at a lower supply, so the drop at their supply nodes rises against
+the typical corner, and L-53's 0.499% at TT left no room. An IR probe on this build's placed port
+(PDNSim on the placement, the sign-off's SRAM powers, our own script outside the flow) put the SRAM
+supply nodes 2.7 mV below the supply with M6 straps every 5.4 um and 1.8 mV with straps every 2.7 um,
+so the port's M6 straps were set 2.7 um apart. Sign-off then read 0.430% at SS (2.71 mV), against
+0.5%.
+
+Setup failed. The whole run, with ``--record``, passed every other check:
+
+::
+
+   slack  fail -0.026727 ns (at least 0), resp_entry[95]$_DFF_P_/QN to u_select.one_total[4][5]$_DFF_P_/D; 4 of 16228 endpoints miss, by 0.06546 ns in all
+   SIGNOFF FAIL ipt_port (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lookup response register ``resp_entry[95]`` is an ``SDFHx1`` that drives a ``BUFx16f`` clone and
+five gates (17.4 fF) at 277 ps of slew, 194 ps from clock to output. Global route read -33.7 ps, the
+ECO's repair on the extracted database stopped at -6.1 ps, and the final stage read -26.7 ps. The
+denser M6 straps take a quarter of the port's top routing layer, where the old grid took an eighth,
+and global route put M6 at 36% use, so longer routes on the response nets are the likely cause. That
+was not confirmed against a build with the old grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-53 (typical corner for power)
+     - L-60 (SS for power)
+   * - Setup at SS
+     - +9.9 ps
+     - -26.7 ps (fails)
+   * - Hold at FF
+     - +6.5 ps
+     - +7.8 ps
+   * - Port register skew
+     - 34.8 ps
+     - 26.8 ps
+   * - Static IR drop
+     - 0.499% of 0.70 V
+     - 0.430% of 0.63 V (2.71 mV), against 0.5%
+   * - Power in the workload run
+     - 28.54 mW
+     - 26.52 mW, 16.87 of it in the SRAMs
+   * - Cells as placed
+     - 42,581
+     - 42,307
+
+L-63 (trial on a copy of L-60's routed port)
+--------------------------------------------
+
+The ECO was given a step that moves a late ``SDFHx1`` whose output slews past 150 ps to the next drive,
+up to ``x4``, since the repair leaves scan flip-flops alone. On a copy of L-60's routed database it sized
+four registers, and its repair reached -1.9 ps on the estimate, but ``resp_entry[95]`` was not among
+them, because its heavy load is the clone that the repair itself adds later. After the ECO's reroute
+(0 markers) the final stage read -82.7 ps, worse than L-60. The step was not kept.
