@@ -877,3 +877,36 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 1 router marker after the ECO, at the notch
      - -
      - ``runs/top_layout.rst``
+   * - L-60
+     - ``ipt_port``
+     - 74be1cb
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` with the shared returns per VC, M6 straps every 2.7 um, power and IR drop at SS
+     - -26.7, sign-off
+     - 0.065
+     - +7.8
+     - 0
+     - 0 router markers after the ECO
+     - 42,307 cells, 13,101 um2
+     - ``runs/port_layout.rst``
+   * - L-61
+     - ``ipt_rtab``
+     - 74be1cb
+     - clean ``make signoff SIGNOFF_FLAGS=--record``, power and IR drop at SS
+     - +18.7, sign-off
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,707 cells, 8,088 um2
+     - ``runs/rtab_layout.rst``
+   * - L-63
+     - ``ipt_port``
+     - 4344e5b, with the register sizing step uncommitted
+     - the ECO with a register sizing step on a copy of L-60's routed port, then the final stage
+     - -82.7, final stage
+     - 0.427
+     - +6.8
+     - -
+     - 0 router markers after the ECO
+     - -
+     - ``runs/port_layout.rst``
