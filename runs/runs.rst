@@ -901,7 +901,7 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - ``runs/rtab_layout.rst``
    * - L-63
      - ``ipt_port``
-     - 4344e5b, with the register sizing step uncommitted
+     - dfcac31, with the register sizing step uncommitted
      - the ECO with a register sizing step on a copy of L-60's routed port, then the final stage
      - -82.7, final stage
      - 0.427
