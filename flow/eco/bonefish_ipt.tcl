@@ -29,39 +29,63 @@ proc level_eco_edits {} {
   # vias out. On L-50's routed tile the ECO left 16 markers at the ports' right edges without the strip
   # (L-58) and none with it (L-57).
   set m7 [[[ord::get_db] getTech] findLayer M7]
-  set strips 0
+  set strips {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::partitions} continue
     set box [$inst getBBox]
     foreach edge_x [list [$box xMin] [$box xMax]] {
       odb::dbObstruction_create $block $m7 [expr {$edge_x - [ord::microns_to_dbu 0.3]}] [$box yMin] \
         [expr {$edge_x + [ord::microns_to_dbu 0.1]}] [$box yMax]
-      incr strips
+      lappend strips [list [expr {$edge_x - [ord::microns_to_dbu 0.4]}] [$box yMin] \
+        [expr {$edge_x + [ord::microns_to_dbu 0.2]}] [$box yMax]]
     }
   }
-  if {$strips == 0} {
+  if {[llength $strips] == 0} {
     error "ECO: no partition found for the M7 edge strips"
   }
-  puts "ECO: $strips M7 strips at the partitions' side edges"
+  puts "ECO: [llength $strips] M7 strips at the partitions' side edges"
 
-  # Take up every signal wire on M8
+  # Take up every signal wire on M8, and every M7 wire in or beside a strip
   # Given M2 to M7, the route stage's detailed router still put short pieces of 15 to 30 nets on M8
   # (runs L-18 to L-21, L-27), and one of them broke M8.S.5. It reads the design and its layers once, at
   # the pin access ahead of the global route, which needs M8 in its range to reach partition pins. These
-  # nets are routed again here, in a session whose router starts with M2 to M7.
+  # nets are routed again here, in a session whose router starts with M2 to M7. The route stage also
+  # runs M7 wires along the partitions' edges, and on L-62 the ECO's router left 9 markers on four
+  # such wires that it kept, at and beside the new strips, so nets with an M7 point within 0.1 um of a
+  # strip are routed again too.
   set decoder [odb::dbWireDecoder]
+  set high 0
+  set beside 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     $decoder begin [$net getWire]
     # Opcodes 4 and 5 are wire points, 12 ends the wire.
     while {[set opcode [$decoder next]] != 12} {
-      if {$opcode in {4 5} && [[$decoder getLayer] getName] eq "M8"} {
+      if {$opcode ni {4 5}} continue
+      set layer [[$decoder getLayer] getName]
+      if {$layer eq "M8"} {
         dict set nets [$net getName] 1
+        incr high
+        break
+      }
+      if {$layer ne "M7"} continue
+      lassign [$decoder getPoint] x y
+      set found 0
+      foreach strip $strips {
+        lassign $strip x_low y_low x_high y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        dict set nets [$net getName] 1
+        incr beside
         break
       }
     }
   }
-  puts "ECO: [dict size $nets] signal nets with wire on M8"
+  puts "ECO: $high signal nets with wire on M8, $beside with M7 wire at a strip"
 
   # Clock late port registers earlier, on the extracted arrivals
   set ::balance_nets {}
