@@ -67,8 +67,8 @@ the registers (``at_mean_arrival``).
 Outline and placement
 ---------------------
 
-The tile is an L of 406.512 x 312.66 um with its upper-right quarter notched, 95,325 um2 in all (DEF
-of L-27). The notch, x 203.256 to 406.512 um and y 156.33 to 312.66 um, is kept free for the
+The tile is an L of 407.808 x 312.66 um with its upper-right quarter notched, 95,628 um2 in all (DEF
+of L-62). The notch, x 203.904 to 407.808 um and y 156.33 to 312.66 um, is kept free for the
 neighbouring tile's column-channel repeaters, and you may use it for them. The four ports are
 stacked in the left arm and the route table stands in the lower-right quarter.
 
@@ -92,9 +92,11 @@ Clocks
 
 The tile has two clocks, both entering as pins. The switch's clock generator divides ``axi_clk``
 from ``clk`` with rising edges aligned, and the AXI bridge crosses between them through single
-registers on timed paths, with no synchronizer. You must deliver both clocks to the tile's pins with
-their rising edges aligned, because any skew between the two pins counts fully against those
-crossings.
+registers on timed paths, with no synchronizer. Deliver both clocks to the tile's pins with their
+rising edges aligned. On L-62, ``axi_clk`` may reach its pin up to 35.6 ps before ``clk`` reaches its
+own and up to 10.9 ps after it: the bridge's crossing paths then keep non-negative setup slack at SS
+and hold slack at SS and FF (``make clock-window``). Skew between the pins beyond that window makes a
+crossing fail.
 
 .. list-table::
    :header-rows: 1
@@ -102,24 +104,20 @@ crossings.
    * - Clock
      - Pin
      - Period (func, shift)
-     - Mean arrival at the tile's registers, SS / TT / FF (ps)
-     - Tree stage range, min to max (ps)
+     - Mean arrival at the tile's registers, SS / FF (ps)
    * - ``clk``
      - left edge, y = 151.404 um, M4
      - 1.0 ns, 10 ns
-     - 659.9 / 495.4 / 404.1 (L-27)
-     - 352.4 to 823.3 (``4_cts_latency.rpt`` of the L-27 build)
+     - 547.7 / 334.0 (L-62)
    * - ``axi_clk``
      - top edge, x = 0.492 um, M5
      - 2.0 ns, 10 ns
-     - 681.1 / 506.0 / 402.2 (L-27)
-     - 383.3 to 838.3 (same report)
+     - 576.2 / 342.2 (L-62)
 
-The tile balances ``axi_clk`` to ``clk`` inside, so you see one insertion delay of about 660 ps at
-SS. Treat the tile's clock pins as sinks with that delay. Every pin budget below counts from the
-tile's mean register arrival, so a register of yours that talks to the tile must be clocked at
-that mean to keep the full budget. The tree stage's range comes before routing and is not a
-sign-off figure.
+The insertion delay that you see at each pin is its mean arrival in the table, 547.7 ps for ``clk``
+and 576.2 ps for ``axi_clk`` at SS. Treat each clock pin as a sink with its own delay. Every pin
+budget below counts from the tile's mean register arrival on the clock of the pin, so a register of
+yours that talks to the tile must be clocked at that mean to keep the full budget.
 
 Resets
 ------

@@ -575,8 +575,8 @@ Tile
    strip for the link pin buffers, four ports, three 5.4 um channels and a 10.8 um region at the top
    for the bridge and the congestion distribution high. The die is twice the arm wide, so that its
    notch is exactly the upper-right quarter that the switch keeps for the neighbouring tile's
-   repeaters: 406.51 x 312.66 um with a notch of 203.26 x 156.33 um, 95,325 um2 in all (run L-38). The
-   route-table partition stands in the lower-right quarter at (203.28, 31.34), 10.8 um right of
+   repeaters: 407.81 x 312.66 um with a notch of 203.90 x 156.33 um, 95,629 um2 in all (run L-62). The
+   route-table partition stands in the lower-right quarter at (203.90, 31.34), 10.8 um right of
    ports 0 and 1 and level with the channel between them, and ports 2 and 3 reach it down the channel
    along the arm's right side. The lookup and feedback buses of three ports run down that channel, and
    at 5.4 um they overflowed it in global routing, so it is 10.8 um, within the limit of 12 um. Most
