@@ -16,7 +16,8 @@ Views
 ``make handoff`` copies the views of the last build and sign-off runs into ``build/handoff/``. It
 builds nothing, so you run ``make signoff-build``, the sign-off runs and ``make flat-timing`` first.
 On the clean build at commit 40aeac0 (runs L-53 to L-55) it passed with 37 files, given
-``HANDOFF_RUNS="ipt_port=L-53 ipt_rtab=L-54 bonefish_ipt=L-55"``. That tile is not signed off.
+``HANDOFF_RUNS="ipt_port=L-53 ipt_rtab=L-54 bonefish_ipt=L-55"``. It was not run on the L-60 to L-62
+build, whose views carry two commits' stamps.
 
 .. list-table::
    :header-rows: 1
@@ -210,21 +211,22 @@ and 0.5% in each partition.
      - Power in the workload run (mW)
      - Run
    * - Tile top
-     - 1.448% (10.14 mV)
-     - 141.70 for the whole tile, of which 136.13 in the partitions (estimate)
-     - L-27
+     - 1.329% (8.38 mV)
+     - 131.70 for the whole tile, of which 127.27 in the partitions and SRAMs (estimate)
+     - L-62
    * - ``ipt_port``
-     - 0.438% (3.07 mV)
-     - 28.64 each, 16.87 of it in the SRAMs
-     - L-25
+     - 0.430% (2.71 mV)
+     - 26.52 each, 16.87 of it in the SRAMs
+     - L-60
    * - ``ipt_rtab``
-     - 0.146%
-     - 21.58, 19.37 of it in the SRAMs
-     - L-26
+     - 0.149% (0.94 mV)
+     - 21.18, 19.37 of it in the SRAMs
+     - L-61
 
-The tile's power counts the partitions through their Liberty views and rests on the typical-only
-SRAM models, so it is an estimate. The sum of the top and the port is 1.89%, within 2.5%, but the
-project's own IR-sum check has not run on L-27.
+Drop and power are taken at SS (0.63 V), as the specification takes them. The tile's power counts
+the partitions through their Liberty views and rests on the typical-only SRAM models, so it is an
+estimate. The sum of the top and the port is 1.759% on the worst rail, within 2.5% (``make checks``
+on L-62).
 
 Routing and keep-outs
 ---------------------
@@ -275,9 +277,9 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
 boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing of
-L-55 read non-negative slack on every interface between instances. It read -5.9 ps of hold at FF on
-the crossbar credit input ``xb1_cr_valid`` in shift mode and -3.8 ps on a port 0 link input in func
-mode, where the tile's own sign-off reads +8.4 ps.
+L-62 counts the budgets from the register nearest the mean of the top's own registers, as sign-off
+does, and reads non-negative slack on every interface between instances and +0.6 ps of hold at FF.
+Its one miss is the port's own setup path, -26.7 ps inside each port.
 
 Known misses and open items
 ---------------------------
@@ -289,23 +291,23 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - 27 checks pass, goals and ``levels`` included, with setup +41.6 ps, hold +8.4 ps, port skew
-       29.1 ps and IR drop 1.255%. Routing is open on 4 markers, 3 at the right edges of port 0 and
-       port 2 and 1 beside the notch.
-     - L-55
+     - 28 checks pass, with setup +42.9 ps, hold +0.6 ps, port skew 32.5 ps, IR drop 1.329% at SS
+       and 0 routing markers. ``levels`` is open, because the port does not sign off.
+     - L-62
    * - Port partition
-     - signed off, setup +9.9 ps, hold +6.5 ps, port skew 34.8 ps, IR drop 0.499%
-     - L-53
+     - fails setup at SS by 26.7 ps on 4 endpoints from ``resp_entry[95]``; hold +7.8 ps, port skew
+       26.8 ps, IR drop 0.430% at SS
+     - L-60
    * - Route-table partition
-     - signed off, setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.150%
-     - L-54
+     - signed off, setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.149% at SS
+     - L-61
    * - Flat timing
-     - fails at -5.9 ps hold at FF on ``xb1_cr_valid`` in shift mode and -3.8 ps on a port 0 link
-       input; setup +9.9 ps, and every interface between instances non-negative
-     - L-55
+     - fails only on the port's own path, -26.7 ps inside each port; hold +0.6 ps, and every
+       interface between instances non-negative
+     - L-62
    * - IR-drop sum
-     - 1.754% on the worst rail against 2.5%
-     - L-55
+     - 1.759% on the worst rail against 2.5%, at SS
+     - L-62
    * - Pin windows and scan hops
      - pins that miss a sliver of a dead gcell column (PR-2), and scan hops between partitions timed at
        1 GHz in functional mode (PR-3)
@@ -316,6 +318,3 @@ Known misses and open items
    * - SRAM layout
      - the three SRAM masters are empty cells in the GDS
      - every run
-   * - Sign-off record
-     - ``runs/signoff.csv`` has no row for the tile
-     - L-55

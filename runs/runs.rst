@@ -910,3 +910,14 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO
      - -
      - ``runs/port_layout.rst``
+   * - L-62
+     - ``bonefish_ipt``
+     - 3571316
+     - clean build on the L-60 and L-61 views, ``signoff run --record``: SIGNOFF OPEN, 28 checks passed, ``levels`` open on the port
+     - +42.9, sign-off
+     - 0
+     - +0.6
+     - 0
+     - 0 router markers after the ECO's marker pass
+     - 9,449 cells, 127,505 um2
+     - ``runs/top_layout.rst``

@@ -852,3 +852,108 @@ timed after its route or signed off.
      - L-55
      - yes
      - 1, at the notch
+
+L-62 (clean build, at commit 3571316)
+-------------------------------------
+
+The tile was built from synthesis on the L-60 port and L-61 route-table views, with the RTL that holds
+each port quiet through its reset stages, clears the AXI front end from the pin and the synchronizer
+together and resets the row-bus stages, lookup hops and round-trip check with the partitions. The
+route stage now puts blockage bands 0.25 um wide inside both notch edges on M2 to M7, and the ECO
+blocks M7 in a strip at each partition's side edges.
+
+The first route stopped at the start of detailed routing:
+
+::
+
+   [ERROR DRT-0222] Pin wire10274/Y is not visited by any guide
+
+The balance moves after global routing took all six ``rb1_dest`` registers off the split buffer
+``wire10273``, which was dropped, and its driver, the repair buffer ``wire10274``, was left with no
+load and no global route. ``drop_unloaded_split`` now also drops the buffers ahead that it leaves
+unloaded, and the tile was built again from its floorplan. Every partition chain landed within 1.1 ps
+of its aim, and global routing read +9.3 ps of setup and +10.0 ps of hold. The detailed router left
+no marker.
+
+The first ECO left 9 markers at port 0's right edge, from its 3rd iteration to its 20th. Four nets run
+down that edge on M7 (``net6394``, ``net2674``, ``net2623``, ``net6391``). The route stage had put
+them there, and the ECO's strip then stood beside them, so their kept wires spaced too close to it,
+and ``net6394`` dropped to M4 inside port 0's obstruction beside ``port_lkq_index[2]``:
+
+::
+
+   violation type: Short  srcs: inst:u_port0 net:net6394  bbox = (192.8050, 52.0320) - (193.1040, 52.0560) on Layer M4
+   violation type: Metal Spacing  srcs: obstruction:  net:net2674  bbox = (192.8000, 3.7920) - (192.8040, 73.9920) on Layer M7
+
+The ECO now takes up every net with an M7 point within 0.1 um of a strip (14 nets) and routes it
+again. Its router again left the same 9 markers, and the marker
+pass that follows took up ``net6391`` alone and left none:
+
+::
+
+   ECO: 18 signal nets with wire on M8, 14 with M7 wire at a strip
+   ECO: marker pass 1 takes up 1 nets for 5 markers
+   ECO: marker pass 1 left 0 markers against 5
+   ECO: 0 markers left
+
+The route is clean, but on one pass of the marker step after a router that left markers, so it
+rests on that pass and not on the strip. The strip's cost on this edge (review row ES-1) stays
+open.
+
+The whole sign-off run, with ``--record``, gave SIGNOFF OPEN. Every check passed but ``levels``,
+which fails on the port's run L-60 and is listed in the pending file:
+
+::
+
+   levels  fail ipt_port: build/signoff/ipt_port/report.json says FAIL [open: the port's own run L-60 fails on its setup (row ipt_port:slack)]
+   SIGNOFF OPEN bonefish_ipt (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-55
+     - L-62
+   * - Setup at SS
+     - +41.6 ps
+     - +42.9 ps
+   * - Hold at FF
+     - +8.4 ps
+     - +0.6 ps
+   * - Port register skew
+     - 29.1 ps
+     - 32.5 ps
+   * - Clock slew at the registers
+     - 48.5 ps
+     - 52.8 ps
+   * - Static IR drop
+     - 1.255% of 0.70 V
+     - 1.329% of 0.63 V (8.38 mV), against 2.0%
+   * - Routing markers
+     - 4
+     - 0
+   * - Bench runs, mutants
+     - 9 runs, 27 of 30 and 19 of 20
+     - 10 runs, 27 of 30 and 19 of 20
+   * - Power in the workload run
+     - -
+     - 131.7 mW, 127.3 of it in the partitions and SRAMs
+
+Hold passes at FF by 0.6 ps, down from +8.4 ps on L-55, so it has almost no margin. The
+bench, coverage, mutants and gate-level runs in this sign-off are those of the ten-run bench.
+
+The own checks on L-62 passed for scan shift (8, 8 and 12 chains), the four-state check, SLVT share
+(2.61% worst level), utilization, channels, the IR sum (1.759% at SS) and the clock boundary (27.1 ps
+at SS, 16.5 ps at FF). ``make clock-window`` lets ``axi_clk`` reach its pin 35.6 ps before ``clk`` to
+10.9 ps after it. Flat timing now takes its budget reference from the top's own registers, whose
+mean is 547.7 ps at SS and 334.0 ps at FF, against 531.9 and 328.8 ps over all 34,047 registers.
+That confirms the cause of L-55's hold misses on tile inputs. It read hold +0.6 ps and non-negative
+slack on every interface between instances, and failed only on the port's own path:
+
+::
+
+   flat: func SS setup WNS -26.7 ps, TNS -243.1 ps
+   flat-timing: FAIL setup WNS -26.7 ps, hold WNS 0.6 ps over 4 mode and corner runs, 1 negative figures
+
+``make handoff`` was not run on this build, since the partitions' views are stamped at 74be1cb and
+the tile's at 3571316, whose checks and bench differ.

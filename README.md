@@ -8,7 +8,7 @@ bus toward the crossbar. The tile is built as a port partition (`ipt_port`, plac
 route-table partition (`ipt_rtab`, four replicas of a 256 x 128 table) and a top (`bonefish_ipt`)
 with the AXI4-Lite bridge, the congestion distribution and the row-bus stages.
 
-![Tile routed on the L-53 and L-54 partition views, run L-55 (drawn by flow/scripts/image.py)](runs/img/bonefish_ipt_l55.png)
+![Tile routed on the L-60 and L-61 partition views, run L-62 (drawn by flow/scripts/image.py)](runs/img/bonefish_ipt_l62.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 design review in `doc/design_review.rst` and the notes for placing the tile in the switch in
@@ -16,112 +16,124 @@ design review in `doc/design_review.rst` and the notes for placing the tile in t
 
 ## Status
 
-The design is not signed off. The figures below come from one clean `make signoff` at commit 40aeac0
-(runs L-53 to L-55), with every level built from synthesis in an empty build folder, unless a row
-names another run. Both partitions sign off in that build. The tile fails on 4 routing markers,
-flat timing misses hold by 5.9 ps, and the tile has no record row.
+The design is not signed off. The figures below come from one clean build, runs L-60 to L-62, with
+every level built from synthesis in an empty build folder, unless a row names another run. The
+partitions were built at commit 74be1cb and the tile at commit 3571316. Between the two, the flow
+changed only in the tile's own floorplan and ECO files, so `make` at 3571316 rebuilds both partitions
+unchanged. The route table signs off. The port fails setup by 26.7 ps on a lookup response path. The
+tile passes every check of its own, with 0 routing markers, and is open only on `levels`, which
+fails on the port.
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
-| L-59 | `bonefish_ipt` | 24fd76f | L-55's routed tile through the ECO with the M7 edge strip in a copy: 1 router marker, at the notch (`runs/top_layout.rst`) |
-| L-57, L-58 | `bonefish_ipt` | b173b41 | L-50's routed tile through the current ECO in copies: 0 markers with the M7 edge strip, 16 without it (`runs/top_layout.rst`) |
-| L-55 | `bonefish_ipt` | 40aeac0 | clean `make signoff`: SIGNOFF FAIL with 27 checks passed; levels fails only on its stale pending row and passes with it removed; routing open on 4 markers; setup +41.6 ps, hold +8.4 ps; flat timing -5.9 ps hold on a tile input; clock boundary passes at 27.0 ps (`runs/top_layout.rst`) |
-| L-54 | `ipt_rtab` | 40aeac0 | clean `make signoff`: SIGNOFF PASS with 29 checks (`runs/rtab_layout.rst`) |
-| L-53 | `ipt_port` | 40aeac0 | clean `make signoff`: SIGNOFF FAIL with 28 checks passed, slack on its stale pending row alone; SIGNOFF PASS with 29 checks on the same build with the pending list of commit e4e55a4 (`runs/port_layout.rst`) |
-| L-50 | `bonefish_ipt` | f7802ee | clean `make signoff`: SIGNOFF FAIL with 25 checks passed, 3 routing markers, flat hold -6.0 ps inside the route table, clock boundary 45.5 ps (`runs/top_layout.rst`) |
+| L-63 | `ipt_port` | dfcac31, step uncommitted | L-60's routed port through the ECO with a register sizing step, in a copy: -82.7 ps at the final stage, not kept (`runs/port_layout.rst`) |
+| L-62 | `bonefish_ipt` | 3571316 | clean build, `signoff run --record`: SIGNOFF OPEN with 28 checks passed, open on `levels` alone; setup +42.9 ps, hold +0.6 ps, 0 routing markers, IR drop 1.329% at SS (`runs/top_layout.rst`) |
+| L-61 | `ipt_rtab` | 74be1cb | clean build, `signoff run --record`: SIGNOFF PASS with 28 checks, IR drop 0.149% at SS (`runs/rtab_layout.rst`) |
+| L-60 | `ipt_port` | 74be1cb | clean build, `signoff run --record`: SIGNOFF FAIL on setup alone, -26.7 ps on 4 endpoints; IR drop 0.430% at SS with M6 straps every 2.7 um (`runs/port_layout.rst`) |
+| L-55 | `bonefish_ipt` | 40aeac0 | the previous clean build, on the RTL before the reset and credit repairs (`runs/top_layout.rst`) |
 
 Earlier runs are in `runs/runs.rst`.
 
 Closed:
 - RTL of every unit at full size, with SRAM, clock-gate and synchronizer wrappers. `BUF_DEPTH` is 64.
+- Short resets. The top holds each port's link credits and row-bus valid low, and keeps its row-bus
+  stage, lookup hop registers and round-trip check in reset, from the core reset synchronizer's
+  output until the port's own reset register has passed the reset. A core reset of one or two edges
+  no longer lets a port return credits or send flits that a partner or crossbar keeps, and with
+  `LOOKUP_HOP_STAGES` = 1 no response from before a reset reaches a port after it. The AXI front end
+  is cleared by the pin ANDed with its synchronizer, so it completes no withdrawn access and raises
+  no response from before a short reset.
+- Shared link credits wait in one count per VC and go back with the VC of their slot.
+- The bench models the link partners and the crossbar with two-stage reset synchronizers of their
+  own and checks credits, the head-queue bound and the row bus in every cycle across every reset.
+  Its new checks fail on the RTL of commit b140a9c and pass on the repaired RTL. Ten runs pass at the
+  top (`short_reset` is new), `make bench-hop` passes with `LOOKUP_HOP_STAGES` = 1 and assertions on,
+  mutants catch 27 of 30 over all modules and 19 of 20 in control logic, coverage is 99.72% of lines
+  and 99.60% of branches, and the gate-level runs pass (L-62).
 - The workload's rate goals: 128.000 Gb/s and 2.000 cycles a decision on every port, no row-bus cycle
   lost with a sendable flit in the `workload` run, and the buffer no fuller at the end of the window
-  than at its start (`runs/workload_rate.rst`). The tile's sign-off on L-55 passes all four goals,
-  the die at 127,775 um2 among them. Every bench run passes at each level, nine at the top with
-  `fairness`, mutants catch 27 of 30 over all modules and 19 of 20 in control logic, and coverage is
-  99.7% of lines and 99.6% of branches.
-- Both partitions sign off from the clean build. The port (L-53) passes setup at +9.9 ps, after the
-  ECO put its link clock gate behind an SLVT `BUFx2`, since the gate's enable path is the input buffer
-  alone. The route table (L-54) passes with the test controls freed for every slew repair.
-- The clock arrival at the partition boundaries passes at 27.0 ps at SS and 12.6 ps at FF (L-55),
-  with every partition pin behind a buffer of its own. The route table's SRAM write data no longer
-  misses hold in flat timing.
-- The tile's setup (+41.6 ps), hold (+8.4 ps), port skew (29.1 ps), LVS, clock slew, the DRC deck,
-  IR drop (1.255%) and the goals pass on L-55. The own checks pass for scan shift through every chain
-  of the three levels (8, 8 and 12 chains), the four-state check, SLVT share (1.83%), starting
-  utilization (53.32% and 52.65%), channels (10.80 um), the IR sum (1.754%) and the clock boundary.
-- Two Rumur models (`make model`), which pass and run in CI.
-- The specification, the interface document, the integration notes and the design review, including
-  the reviews of the clock aims and pin buffers (CA-1 to CA-25) and of the M7 edge strip (ES-1 to
-  ES-8).
+  than at its start (`runs/workload_rate.rst`). The tile's sign-off on L-62 passes all four goals.
+- Static IR drop is taken at SS at every level, as the specification takes it, and meets each share:
+  top 1.329%, port 0.430%, route table 0.149%, worst rail sum 1.759% (L-60 to L-62).
+- The route table signs off (L-61). The tile passes setup (+42.9 ps), hold (+0.6 ps), port skew
+  (32.5 ps), clock slew (52.8 ps), routing with 0 markers, LVS, the DRC deck, crossings, equivalence,
+  IR drop and the goals (L-62).
+- The own checks on L-62 pass for scan shift through every chain of the three levels (8, 8 and 12),
+  the four-state check, SLVT share (2.61% worst level), starting utilization (53.31% and 52.65%),
+  channels, the IR sum (1.759%), the clock boundary (27.1 ps at SS, 16.5 ps at FF) and the clock pin
+  window (`make clock-window`: `axi_clk` may reach its pin 35.6 ps before `clk` to 10.9 ps after it).
+- Flat timing now counts the tile's port budgets from the register nearest the mean of the top's own
+  registers, as sign-off does with the partitions as macros. On L-62 that mean is 547.7 ps at SS and
+  334.0 ps at FF, where the mean of all registers is 531.9 and 328.8 ps. Flat timing on L-62 misses only the port's own setup path, at -26.7 ps inside
+  each port, and reads hold +0.6 ps and non-negative slack on every interface between instances.
+- The specification, interface document and integration notes, including the register, framing,
+  feedback, LFSR, flowlet and wrapper points and the safe procedure for `HASH_SEED`,
+  `FLOWLET_TIMEOUT` and `FLOWLET_PRESCALE`. The reset, AXI reset and shared-return changes were
+  reviewed by breaking them with concrete cases (rows RS-1 to RS-17 of the design review).
 
 Open:
-- The tile's routing: 4 markers on M6 (L-55). Three are ECO vias whose M6 pads lie in the
-  obstructions at the right edges of port 0 and port 2, and one is a wire beside the tile's notch
-  obstruction. The ECO now blocks M7 in a strip at each partition's side edges (commit 24fd76f), which
-  cleared the port-edge markers on copies of L-50 and L-55 (L-57, L-59). No clean build has the strip,
-  and the notch marker remains on L-59.
-- Flat timing misses hold at FF by 5.9 ps in shift mode, from `xb1_cr_valid` into the row-bus 1
-  credit register, and by 3.8 ps in func mode, from a port 0 link input into its SRAM write-data
-  register. The budget's reference register sits 14.4 ps earlier at FF in flat timing (291.1 ps)
-  than in the tile's own sign-off (305.5 ps), which reads +8.4 ps of hold. The flat mean likely
-  counts the partitions' registers, which the aims put 22 to 42 ps before the top's mean at SS. Every
-  interface between instances has non-negative boundary slack.
-- `runs/signoff.csv` has no tile row, and release 1.0 is not cut. `make handoff` ran on the L-53 to
-  L-55 build and passed with 37 files from commit 40aeac0, but those views are of a tile that is not
-  signed off.
+- The port's setup at SS: -26.7 ps on 4 endpoints from `resp_entry[95]` into `u_select.one_total`
+  (L-60). The register drives 17.4 fF at 277 ps of slew. The port's M6 straps went from 5.4 to 2.7 um
+  apart in this build, to bring its IR drop at SS within 0.5%, and the longer routes on M6 are the
+  likely cause, which was not confirmed against a build with the old grid. Sizing late registers in
+  the ECO made it worse on a copy (L-63) and was not kept. The port is listed in `signoff/pending`,
+  and so is the tile's `levels`, which fails on it.
+- The tile's hold passes by 0.6 ps at FF (L-62), against 8.4 ps on L-55.
+- The tile's routing is clean on one pass of the ECO's marker step. The ECO's router left 9 markers
+  at port 0's right edge, where four nets run along the M7 edge strip (review row ES-1).
+- Release 1.0 is not cut. `make handoff` was not run on this build. Its views were stamped at two
+  commits (74be1cb and 3571316) whose checks and bench differ, so it would report them as of
+  another commit.
 - The scheduler's direct path is not work-conserving under a backlog of several VCs (SR-4). The
   `fairness` run passes its starvation bound (worst 39 cycles against 46) but counts 485 cycles over
   the four ports in which the row bus idled while a flit could be sent, and reports them as a miss,
   listed in `signoff/pending`. The `workload` run counts none.
-- The clock aims rest on a model that has read 3 to 23 ps low on past builds. L-55 came within 3 ps
-  of the 30 ps limit at SS (review row CA-15).
+- The clock boundary passes at 27.1 ps at SS against 30 ps (L-62), with the aims resting on a model
+  that has read low on past builds (review row CA-15).
+- The partition benches (`designs/ipt_port.json`, `designs/ipt_rtab.json`) keep their eight runs and
+  ran the bench of commit 74be1cb. The ten-run bench runs at the top.
 - The reviews left RV-1, RV-2, RV-4 to RV-7, RV-10, RV-11, RV-13 to RV-15, RV-19, RV-21, RV-24 to
   RV-26, RV-29, RV-30, RV-32, PR-2, PR-3, CB-3, CB-4, CB-9, CB-12, CB-14, CB-16, CB-17, CB-20, CB-21,
-  AR-2, AR-4, AR-5, SR-4, CA-1, CA-2, CA-5, CA-7, CA-13, CA-15, CA-18, CA-20 and ES-1 to ES-6 and ES-8
-  open or partly fixed (`doc/design_review.rst`). The tile's setup and slew margins rest on single
-  runs (L-10, L-13).
-- The port is about 1.6 times its estimate of 24,000 cells, so the tile is 406.51 x 312.66 um.
-- A one-cycle core reset can leave a cut packet on the row bus, because the row-bus stages take the
-  reset two cycles before the ports; the bench ignores the row bus for 8 cycles after the reset pin
-  falls, and the plan states it.
+  AR-2, AR-4, AR-5, SR-4, CA-1, CA-2, CA-5, CA-7, CA-13, CA-15, CA-18, CA-20, ES-1 to ES-6, ES-8,
+  RS-8 (the copy of the port's reset register), RS-10, RS-12, RS-13, RS-14 and RS-17 open or partly
+  fixed (`doc/design_review.rst`).
+- The port is about 1.6 times its estimate of 24,000 cells, so the tile is 407.81 x 312.66 um.
 
-RTL freeze: the RTL was frozen at commit 37e4f70. A later RTL change needs a reason from a report, a
-review or a failing test. Two such changes followed: commit e3c820f arms the top's round-trip check
-only on a reset held four cycles (L-24), and commit 6fccde7 adds the scheduler's direct path, for the
-two failing rate goals.
+The RTL was frozen at commit 37e4f70. A later RTL change needs a reason from a report, a review or
+a failing test. Such changes: commit e3c820f (the round-trip check's arming, L-24), commit 6fccde7
+(the scheduler's direct path, for the rate goals) and commit bc8e51d (the short core and AXI resets,
+the lookup hop resets and the VC of shared returns, each with a bench check that failed before it).
+The ECO scripts of `flow/eco/` all run in this build, and none was retired by the new layout.
 
 ## Release
 
-Release 1.0 is not cut, and no commit is tagged. `signoff run --release`, each with its own `--out`,
-gave SIGNOFF PASS with 29 checks at both partitions of the clean build at commit 40aeac0 (L-53 and
-L-54, with the pending list of commit 61b9090). It was not run on the tile, which does not sign off.
+Release 1.0 is not cut, and no commit is tagged, because the port does not sign off. `signoff run
+--release` was not run on this build.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +18.7 ps | L-54 |
-| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +8.1 ps | L-54 |
-| Slew, route-table partition | 320 ps | no pin over | L-54 |
-| Setup at SS, port partition | 0 ps | +9.9 ps | L-53 |
-| Hold at SS and FF, port partition | 0 ps, with 10 ps uncertainty | +6.5 ps | L-53 |
-| Port register skew, port and route table | at most 50 ps | 34.8 ps, 20.4 ps | L-53, L-54 |
-| Setup and hold, tile | 0 ps | +41.6 ps setup, +8.4 ps hold | L-55 |
-| Port register skew, tile | at most 50 ps | 29.1 ps | L-55 |
-| Flat timing of the tile, setup and hold | 0 ps | +9.9 ps setup at SS, -5.9 ps hold at FF on a tile input (open); every interface between instances non-negative | own check on L-55 |
-| Clock arrival at the partition boundaries | within 30 ps | 27.0 ps at SS, 12.6 ps at FF | own check on L-55 |
-| Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 128.000 Gb/s | L-55 |
-| Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.000 | L-55 |
-| Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | L-55 |
+| Setup at SS, route-table partition | 0 ps, with 30 ps uncertainty and 5% derates | +18.7 ps | L-61 |
+| Hold at SS and FF, route-table partition | 0 ps, with 10 ps uncertainty | +8.1 ps | L-61 |
+| Setup at SS, port partition | 0 ps | -26.7 ps on 4 endpoints (open) | L-60 |
+| Hold at SS and FF, port partition | 0 ps, with 10 ps uncertainty | +7.8 ps | L-60 |
+| Port register skew, port and route table | at most 50 ps | 26.8 ps, 20.4 ps | L-60, L-61 |
+| Setup and hold, tile | 0 ps | +42.9 ps setup, +0.6 ps hold | L-62 |
+| Port register skew, tile | at most 50 ps | 32.5 ps | L-62 |
+| Flat timing of the tile, setup and hold | 0 ps | -26.7 ps setup inside each port, the port's own miss (open); hold +0.6 ps; every interface between instances non-negative | own check on L-62 |
+| Clock arrival at the partition boundaries | within 30 ps | 27.1 ps at SS, 16.5 ps at FF | own check on L-62 |
+| Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 128.000 Gb/s | L-62 |
+| Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.000 | L-62 |
+| Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | L-62 |
 | Lookup round trip | at most 6 cycles | 4 in the pipeline; the top's assertion of at most 6 held | every bench run |
-| Starting utilization of each partition | 54% | 52.65% route table, 53.32% port | own check on L-55 |
-| Channels between partitions | at most 12 um | 10.80 um widest | own check on L-55 |
-| Routing layers | M6 partitions, M7 top | M2 to M6 in the partitions with no marker; the tile has 4 markers (open) | L-53 to L-55 |
-| SLVT share | at most 28% | 1.83% worst level | own check on L-55 |
-| Static IR drop | 2.0% top, 0.5% a partition, 2.5% a rail summed | top 1.255%, port 0.499%, route table 0.150%; worst rail sum 1.754% | L-53 to L-55 |
-| Outline | tile 130,000 um2, port 13,500, route table 8,300 | 127,775, 13,131, 8,088 um2 | L-53 to L-55 |
-| Cells as placed | about 125,000 | 150,052 in the three levels' netlists as sign-off counts them | L-55 |
+| Starting utilization of each partition | 54% | 52.65% route table, 53.31% port | own check on L-62 |
+| Channels between partitions | at most 12 um | 10.80 um widest | own check on L-62 |
+| Routing layers | M6 partitions, M7 top | M2 to M6 in the partitions and M2 to M7 in the tile, no marker | L-60 to L-62 |
+| SLVT share | at most 28% | 2.61% worst level | own check on L-62 |
+| Static IR drop at SS | 2.0% top, 0.5% a partition, 2.5% a rail summed | top 1.329%, port 0.430%, route table 0.149%; worst rail sum 1.759% | L-60 to L-62 |
+| Outline | tile 130,000 um2, port 13,500, route table 8,300 | 127,505, 13,101, 8,088 um2 | L-60 to L-62 |
+| Cells as placed | about 125,000 | 149,281 in the three levels' netlists as sign-off counts them | L-62 |
 
 ## Building
 
@@ -131,14 +143,15 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Ru
 
 | Command | What it does |
 |---|---|
-| `make -j 3 --output-sync=target ci` | the test command: the sign-off checks lock, design and bench at every level with mutants and coverage at the top, the flow of `ipt_port` through placement, `signoff run --early` at every level, and the floorplan check, which traces every scan chain, with its two failing cases, and the two Rumur models |
+| `make -j 3 --output-sync=target ci` | the test command: the sign-off checks lock, design and bench at every level with mutants and coverage at the top, `make bench-hop`, the flow of `ipt_port` through placement, `signoff run --early` at every level, and the floorplan check, which traces every scan chain, with its two failing cases, and the two Rumur models |
 | `make STAGE-LEVEL` | one flow stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `route`, `eco`, `final`, `gds`) of `ipt_port`, `ipt_rtab` or `bonefish_ipt`, with a checkpoint in `build/flow/LEVEL/` |
 | `make abstract-LEVEL` | a partition's LEF and its SS, TT and FF Liberty views, one corner a session, from the stage that `ABSTRACT_STAGE` names (`3_place` by default, `6_final` for the top's real build) |
 | `make signoff` | every level rebuilt to GDS, the top on the partitions' final views, then the whole `signoff run` at each level and the project's own checks |
 | `make handoff` | copies the views of the last build, sign-off runs and flat timing into `build/handoff/` with `MANIFEST.tsv`, and fails on a view that is missing, empty, unstamped or of another commit; it builds nothing, and `HANDOFF_FLOW`, `HANDOFF_SIGNOFF`, `HANDOFF_SIGNOFF_LEVEL`, `HANDOFF_CHECKS` and `HANDOFF_RUNS` point it at other results (`doc/integration.rst`) |
 | `make handoff-case` | runs the hand-off on stamped stand-in views, which must pass, and again with `tests/cases/handoff_other_commit.sed` applied to one stamp, which must fail |
 | `make scan-shift-LEVEL`, `make xcheck` | the scan shift simulation and the four-state X check |
-| `make checks` | the project's own checks of SLVT share, utilization, channels, clock arrival at the partition boundaries, the IR-drop sum and flat timing, on the whole runs' results |
+| `make checks` | the project's own checks of SLVT share, utilization, channels, clock arrival at the partition boundaries, the IR-drop sum, flat timing and the clock pin window (`make clock-window`), on the whole runs' results |
+| `make bench-hop` | the top bench built with `LOOKUP_HOP_STAGES` = 1 and assertions on, running `short_reset` and `core_reset` |
 | `make model` | the two Rumur models |
 
 A stage runs again when the content of its inputs changes. `THREADS` (default 4) and `ROUTE_THREADS`
