@@ -145,7 +145,7 @@ AXI view of a core reset
    SLVERR (read data zero) and keeps ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
    The core side launches an access only while it is ready. It stays not ready for at least 8 cycles
    after the reset ends, which must outlast the 4 cycles that the ports' ``init_done`` takes to fall,
-   so a reset of any width that the synchronizer passes works. A partition that adds reset stages
+   so any reset of at least two ``clk`` periods works. A partition that adds reset stages
    must keep this margin.
 
 AXI reset
@@ -1096,17 +1096,13 @@ compares credits, the head-queue bound and the row bus, so no window follows a r
 be as short as one edge. From the first edge that samples the pin high, no port may return a link
 credit or send a row-bus flit for 256 cycles. An AXI response fails the run unless a matching
 handshake has taken place since the last edge that sampled ``axi_rst_n`` low. A shared credit return
-must match a freed shared slot of its own VC, and the initial shared pool is returned with VC 0. On
-the RTL of commit b140a9c these checks fail for core resets of one and two edges, for AXI resets of
-one and two edges after an accepted access, for the withdrawn write, and in every run for the VC of
-shared returns, and ``make bench-hop`` fails on the round-trip assertion with ports left hung.
+must match a freed shared slot of its own VC, and the initial shared pool is returned with VC 0.
 
 The sign-off tool's mutants (one bit of an operator, condition, constant or register, inverted or
 stuck, or a lost reset) are drawn over the whole RTL and run against these runs. On commit 346f0da
 with the ten runs described here, ``signoff run signoff/bonefish_ipt.toml --only
 lock,design,bench,mutants,coverage -j 4`` caught 27 of the 30 drawn over all modules and 19 of the 20
-drawn in control logic, the same count and the same four survivors as the eight runs of commit
-bb9b69a. The survivors change nothing that the pins or the registers can show:
+drawn in control logic. The survivors change nothing that the pins or the registers can show:
 
 - A clock inverted at the gate of the link register of buffer slot 30 in port 0. The register then
   loads the same value half a cycle early. A link is read only by a fetch that is not at the last

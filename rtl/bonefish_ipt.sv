@@ -212,7 +212,7 @@ module bonefish_ipt #(
   assign port_inner_rst_n = {port3_inner_rst_n_q, port2_inner_rst_n_q, port1_inner_rst_n_q, port0_inner_rst_n_q};
 
   // Hold each port's link credits and row bus until the port has cleared
-  // A port clears two edges after core_rst_n falls, while a link partner or the crossbar that
+  // A port clears at the third edge after core_rst_n falls, while a link partner or the crossbar that
   // synchronizes the same pin leaves its reset about two edges after the pin rises. After a short
   // pulse the port would still return credits and send flits in that gap, which the partner keeps
   // and the port then forgets. The row-bus stages, the lookup hops and the round-trip check reset on

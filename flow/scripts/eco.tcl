@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and load, then setup and hold, on the extracted parasitics
-# Nets that the repair makes or changes are estimated from the placement until they are routed.
+# The hold and slew repairs still add buffers, whose new nets carry no parasitics until they are routed.
 foreach name {slew_margin cap_margin} {
   if {![info exists $name]} {
     set $name 10
@@ -107,7 +107,12 @@ set_case_analysis 0 $test_controls
 if {![info exists setup_margin]} {
   set setup_margin 0
 }
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
+# Repair setup by sizing alone
+# A net that the repair makes here has no parasitics (EST-0027), so a clone or a new buffer looks free.
+# On L-60 the repair cloned the loads of an x1 scan register seven times, expected +10.1 ps, and the
+# routed result read -26.7 ps with the register driving 17.4 fF.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -skip_buffering \
+  -repair_tns 100 -verbose
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $hold_margin -verbose
 

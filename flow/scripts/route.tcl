@@ -60,6 +60,13 @@ foreach name {slew_margin cap_margin} {
 }
 estimate_parasitics -global_routing
 read_constraints_on_tree {estimate_parasitics -global_routing}
+
+# Split the port's nets of more than 64 loads
+# On L-60 a BUFx24 from placement drove 92 loads of one lookup response bit over 40 um (86 fF). Its far
+# pins saw 266 ps of slew and 88 ps of wire delay, and they set the port's worst setup path (-26.7 ps).
+if {$level eq "ipt_port"} {
+  set_max_fanout 64 [current_design]
+}
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
