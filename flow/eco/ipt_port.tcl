@@ -1,9 +1,18 @@
 # Port ECO edits
 
 # Keep setup slack in the ECO's repair
-# The repair reached +0.2 ps on its estimate, and after 72 hold buffers, legalization and the reroute,
-# extraction read -6.0 ps on a link input and sign-off -2.9 ps (run L-48).
-set eco_setup_margin 10
+# The repair's estimate has read high by up to 12 ps on paths that it left alone. The repair reached
+# +0.2 ps on it, and after 72 hold buffers, legalization and the reroute, extraction read -6.0 ps on a
+# link input and sign-off -2.9 ps (run L-48). On L-67 it reached +10.2 ps, and the final stage read
+# -1.7 ps on u_select.one_total[4][6], a path that the ECO did not touch.
+set eco_setup_margin 20
+
+# Repair hold in the ECO to 8 ps
+# A hold buffer's new net has no parasitics until it is routed, so the repair takes it for nearly free.
+# On L-67 the repair put a BUFx2 ahead of u_buf.write_pool, whose hold was about 12 ps against the
+# flow's 14. Routed, the buffer drove 6.1 fF in 64.6 ps at SS and left that link input at -9.6 ps of
+# setup, with its hold at 42.6 ps. At 8 ps the port still keeps the few ps that flat timing reads worse.
+set eco_hold_margin 8
 
 # Mend late clock-gate enables
 # The link's valid input reaches the enable of the link register's clock gate, which sits at a leaf
