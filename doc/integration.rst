@@ -16,8 +16,8 @@ Views
 ``make handoff`` copies the views of the last build and sign-off runs into ``build/handoff/``. It
 builds nothing, so you run ``make signoff-build``, the sign-off runs and ``make flat-timing`` first.
 On the clean build at commit 40aeac0 (runs L-53 to L-55) it passed with 37 files, given
-``HANDOFF_RUNS="ipt_port=L-53 ipt_rtab=L-54 bonefish_ipt=L-55"``. It was not run on the L-60 to L-62
-build, whose views carry two commits' stamps.
+``HANDOFF_RUNS="ipt_port=L-53 ipt_rtab=L-54 bonefish_ipt=L-55"``. It has not been run since, because
+the tile has not yet been built on the port of L-70.
 
 .. list-table::
    :header-rows: 1
@@ -216,17 +216,17 @@ and 0.5% in each partition.
      - L-62
    * - ``ipt_port``
      - 0.430% (2.71 mV)
-     - 26.52 each, 16.87 of it in the SRAMs
-     - L-60
+     - 26.57 each, 16.87 of it in the SRAMs
+     - L-70
    * - ``ipt_rtab``
      - 0.149% (0.94 mV)
      - 21.18, 19.37 of it in the SRAMs
-     - L-61
+     - L-68
 
 Drop and power are taken at SS (0.63 V), as the specification takes them. The tile's power counts
 the partitions through their Liberty views and rests on the typical-only SRAM models, so it is an
 estimate. The sum of the top and the port is 1.759% on the worst rail, within 2.5% (``make checks``
-on L-62).
+on L-62, with the L-60 port, whose drop equals L-70's).
 
 Routing and keep-outs
 ---------------------
@@ -276,10 +276,11 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
      - at most one core cycle to the synchronizer, no hold check
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
-boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing of
-L-62 counts the budgets from the register nearest the mean of the top's own registers, as sign-off
-does, and reads non-negative slack on every interface between instances and +0.6 ps of hold at FF.
-Its one miss is the port's own setup path, -26.7 ps inside each port.
+boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing
+counts the budgets from the register nearest the mean of the top's own registers, as sign-off does.
+On L-62, with the L-60 port, it reads non-negative slack on every interface between instances and
++0.6 ps of hold at FF, and its one miss is that port's own setup path, -26.7 ps inside each port.
+It has not been run on the port of L-70.
 
 Known misses and open items
 ---------------------------
@@ -292,18 +293,18 @@ Known misses and open items
      - Run
    * - Tile sign-off
      - 28 checks pass, with setup +42.9 ps, hold +0.6 ps, port skew 32.5 ps, IR drop 1.329% at SS
-       and 0 routing markers. ``levels`` is open, because the port does not sign off.
+       and 0 routing markers, on the L-60 port. ``levels`` is open, because that port does not sign
+       off, and the tile has not yet been built on the port of L-70.
      - L-62
    * - Port partition
-     - fails setup at SS by 26.7 ps on 4 endpoints from ``resp_entry[95]``; hold +7.8 ps, port skew
-       26.8 ps, IR drop 0.430% at SS
-     - L-60
+     - signed off, setup +0.3 ps, hold +8.4 ps, port skew 26.2 ps, IR drop 0.430% at SS
+     - L-70
    * - Route-table partition
      - signed off, setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.149% at SS
-     - L-61
+     - L-68
    * - Flat timing
-     - fails only on the port's own path, -26.7 ps inside each port; hold +0.6 ps, and every
-       interface between instances non-negative
+     - not run on the port of L-70. On the L-60 port it fails only on that port's own path, -26.7 ps
+       inside each port, with hold +0.6 ps and every interface between instances non-negative.
      - L-62
    * - IR-drop sum
      - 1.759% on the worst rail against 2.5%, at SS

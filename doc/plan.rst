@@ -615,12 +615,9 @@ Power grid
    partitions have M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um pitch and M6 straps of 0.288 um,
    at 2.7 um in the port and 5.4 um in the route table, with their supply pins on M6. At the kit's
    5.4 um M5 pitch the route-table partition dropped 1.06% next to the SRAM pins, and at 2.7 um 0.29%.
-   The port's buffer SRAMs draw a fixed power, so at SS their supply nodes drop more than at the
-   typical corner. The port read 0.499% at the typical corner with M6 at 5.4 um (L-53), and 0.430% at
-   SS with M6 at 2.7 um (L-60), where an IR probe on the placed port had put the SRAM nodes a third
-   lower. The denser M6 takes a quarter of the port's top routing layer, and L-60 missed setup on a
-   lookup response path (see the port's run records). The top has M7 straps of 0.544 um at 10.8 um and
-   M8 and M9 straps of 1.6 um at 10.8 um. For about 119 mW over the 69,116 um2 of an earlier outline,
+   At SS the port drops 0.430% (2.71 mV) and the route table 0.149% (0.94 mV). The port's worst node
+   is the rail of the clock buffers beside its buffer SRAMs. The top has M7 straps of 0.544 um at
+   10.8 um and M8 and M9 straps of 1.6 um at 10.8 um. For about 119 mW over the 69,116 um2 of an earlier outline,
    the M8 and M9 mesh, with an effective sheet resistance of 2.7 ohm a square for the straps of one
    net, drops about 6.0 mV with feed points every 40 um on each net, 9.7 mV at 50 um and 14.5 mV at
    60 um, so the feed points are 40 um apart, VSS offset by 20 um. These top figures are estimates from

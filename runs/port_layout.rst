@@ -789,3 +789,177 @@ up to ``x4``, since the repair leaves scan flip-flops alone. On a copy of L-60's
 four registers, and its repair reached -1.9 ps on the estimate, but ``resp_entry[95]`` was not among
 them, because its heavy load is the clone that the repair itself adds later. After the ECO's reroute
 (0 markers) the final stage read -82.7 ps, worse than L-60. The step was not kept.
+
+L-64 (old grid, to global route, in a copy)
+-------------------------------------------
+
+To see whether the denser M6 straps caused L-60's miss, L-60's floorplan was taken through the power
+grid with M6 straps every 5.4 um, then placement, the tree and global route, at commit da2c62f with
+only the pitch changed. Placement does not see M6, and the tree stage ended on exactly L-60's figures
+(-30.9 ps of setup, -2.6 ps of hold, TNS -50.8 ns). Global route put M6 at 31% use against 36%, and
+setup after the route stage's repairs read -35.0 ps against L-60's -33.7 ps, both on the link gate's
+enable, which the ECO mends later. The grid does not set the miss.
+
+An IR probe (PDNSim on L-60's routed port, each instance at the power of L-60's sign-off run, VDD fed
+over the port's M6 straps, our own script outside the flow) then rebuilt the grid both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - M6 every 2.7 um (built)
+     - M6 every 5.4 um
+   * - Worst node, ``clkbuf_sram_0`` beside the lower buffer SRAM
+     - 2.71 mV (0.43%)
+     - 2.77 mV (0.44%)
+   * - Buffer SRAM supply pins
+     - 1.49 mV
+     - 2.22 mV
+
+With the built grid the probe gave sign-off's figure exactly (2.71 mV). The earlier probe, which fed
+the straps through PDNSim's strap sources and read only the SRAM nodes, had made the dense grid look
+like a third off the worst drop. The grid was kept, since either pitch meets 3.15 mV.
+
+L-65 (ECO without clones or buffers, in a copy)
+------------------------------------------------
+
+L-60's path runs from ``resp_entry[95]`` through a ``BUFx24`` that placement put on the bit, which
+drives 92 loads over about 40 by 20 um (86 fF). Its far pins see 266 ps of slew and 73 to 88 ps of
+wire delay. The ECO's repair on the extracted database starts at -14.2 ps on this path. Its new nets
+carry no parasitics there (EST-0027, wire-load models with no wire), and on L-60 it cloned the loads
+seven times and ended at +10.1 ps by its own estimate. L-60's record quotes -6.1 ps from an
+intermediate line of that repair.
+
+The ECO was run again on a copy of L-60's routed port with setup repair by sizing alone
+(``-skip_gate_cloning -skip_buffering``). It sized 46 cells, estimated +10.1 ps again, routed clean,
+and the final stage read -25.8 ps (TNS -108.4 ps), now to ``u_select.one_total[4][6]``. The wire
+behind the ``BUFx24`` is the same:
+
+::
+
+   place5234/Y (BUFx24_ASAP7_75t_SL)   85.5 fF   41.5 ps
+   place5232/A (BUFx12f_ASAP7_75t_SL)  266.4 ps slew, 88.5 ps of wire
+
+So the clones were not the cause either. The repair keeps sizing alone, because it cannot judge a
+new net on the extracted database, and the net is split where it arises. The route stage now limits
+the port's nets to 64 loads (``set_max_fanout``) ahead of its design repair, which runs on
+global-route parasitics and so sees each new net. L-60's final port had 87 nets above 64 loads.
+
+The same ECO on a copy of L-61's routed route table (L-66, seven threads) left every figure as it was
+(+18.7 ps of setup, +8.1 ps of hold), since that ECO has no setup to repair.
+
+L-67 (port from the route stage, at commit 3a76028)
+---------------------------------------------------
+
+The port was rebuilt at commit 3a76028 from the stages of L-60, whose inputs were unchanged up to the
+route stage (synthesis gave the same netlist). The route stage split 87 nets of more than 64 loads
+with 375 buffers (+1.2% area). Their trees first took the global-route slack from -85.0 to -340.7 ps
+on other paths, and the repair that follows brought it back to -33.9 ps, again on the link gate's
+enable, which the ECO mends. The ECO's extracted start no longer had the lookup response path among
+its worst, and the final stage read -9.6 ps. The whole sign-off run, with ``--record``, failed on
+setup alone:
+
+::
+
+   slack/setup/func/SS: fail: -0.009367 ns (at least 0), lnk_rx_shared to u_buf.write_pool
+
+The path is a link input. The ECO's hold repair put a ``BUFx2`` (``hold8375``) between the input
+buffer and ``u_buf.write_pool``, whose hold at FF was about 12 ps against the flow's 14. That buffer's
+net had no parasitics when the repair judged it. Routed, it drives 6.1 fF in 64.6 ps at SS, and the
+register's hold went to +42.6 ps. The same register's neighbour ``u_buf.write_head``, on
+``lnk_rx_head``, took no ECO buffer and ends at +48.3 ps of setup and +14.6 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-60
+     - L-67
+   * - Setup at SS
+     - -26.7 ps
+     - -9.4 ps (fails)
+   * - Hold at FF
+     - +7.8 ps
+     - +5.9 ps
+   * - Port register skew
+     - 26.8 ps
+     - 26.4 ps
+   * - Static IR drop at SS
+     - 0.430% (2.71 mV)
+     - 0.430% (2.71 mV)
+   * - Power in the workload run
+     - 26.52 mW
+     - 26.56 mW
+   * - Cells as placed
+     - 42,307
+     - 42,716
+
+L-69 (ECO hold margin of 8 ps, in a copy)
+-----------------------------------------
+
+The ECO was run on a copy of L-67's routed port with its hold repair taken to 8 ps instead of 14. It
+inserted 2 hold buffers instead of 5, ``u_buf.write_pool`` took none, and the final stage read
+-1.6 ps (TNS -1.8 ps), now on ``u_select.one_total[4][6]``:
+
+::
+
+   cfg_nm_bias[1]$_SDFF_PN0_/QN   92.4 ps
+   place5515/Y (BUFx10)           24.8 fF, 11 loads
+   _45951_/B                      126 ps of slew, 40.1 ps of wire
+   slack                          -1.6 ps
+
+L-67's final port already had that endpoint at -1.7 ps, behind its -9.4 ps link input, although the
+ECO's repair had ended at +10.2 ps on its estimate over every endpoint. Before the ECO the path read
++9.0 ps, and the ECO changed no cell on it, so the loss came with the reroute of the nets around it.
+The next build keeps 20 ps in the ECO's setup repair.
+
+L-70 (ECO with 20 ps of setup and hold to 8 ps, at commit cd0ac42)
+--------------------------------------------------------------------
+
+The ECO ran on L-67's routed port with 20 ps kept in its setup repair and its hold repair taken to
+8 ps. The repair resized 202 cells (17 pin swaps) and ended at +20.1 ps on its estimate, the hold
+repair added 2 buffers, and the router finished with 0 markers after two DRT-1231 restarts. The final
+stage read +0.3 ps of setup and +8.2 ps of hold. The whole sign-off run, with ``--record``, gave
+SIGNOFF PASS:
+
+::
+
+   slack  setup/func/SS: 0.000263 ns (at least 0), cfg_nm_bias[1]$_SDFF_PN0_/QN to u_select.one_total[4][2]$_DFF_P_/D
+   slack  hold/func/FF: 0.008418 ns (at least 0), lnk_rx_shared to u_buf.write_pool$_DFF_P_/D
+   SIGNOFF PASS ipt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L-60
+     - L-67
+     - L-70
+   * - Setup at SS
+     - -26.7 ps
+     - -9.4 ps
+     - +0.3 ps
+   * - Hold at FF
+     - +7.8 ps
+     - +5.9 ps
+     - +8.4 ps
+   * - Port register skew
+     - 26.8 ps
+     - 26.4 ps
+     - 26.2 ps
+   * - Static IR drop at SS
+     - 0.430%
+     - 0.430%
+     - 0.430% (2.71 mV)
+   * - Power in the workload run
+     - 26.52 mW
+     - 26.56 mW
+     - 26.57 mW, 16.87 of it in the SRAMs
+   * - Cells as placed
+     - 42,307
+     - 42,716
+     - 42,675
+
+The worst setup path is still the selector's first stage, now from the configuration register
+``cfg_nm_bias[1]``, with 0.3 ps to spare. The tile was not built on these views in this session, so
+``levels`` and flat timing were not run on them.

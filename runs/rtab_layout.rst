@@ -376,3 +376,13 @@ takes them. The grid is as before. The whole sign-off run, with ``--record``, ga
    * - Power in the workload run
      - 21.58 mW
      - 21.18 mW, 19.37 of it in the SRAMs
+
+L-68 (route stage and ECO again, at commit 3a76028)
+---------------------------------------------------
+
+Commit 3a76028 changed the route stage (a fanout limit that only the port takes) and the ECO's setup
+repair (sizing alone), so the route table ran both again on L-61's tree. Synthesis gave the same
+netlist, the route stage the same figures (+17.6 ps of setup, +8.2 ps of hold at global route), and
+the ECO had no setup to repair. The whole sign-off run, with ``--record``, gave SIGNOFF PASS with 28
+checks and every figure of L-61: setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.149% at
+SS and 21.18 mW in the workload run.

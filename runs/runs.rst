@@ -921,3 +921,80 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO's marker pass
      - 9,449 cells, 127,505 um2
      - ``runs/top_layout.rst``
+   * - L-64
+     - ``ipt_port``
+     - da2c62f, with M6 every 5.4 um uncommitted
+     - L-60's floorplan through the old grid, placement, the tree and global route, in a copy
+     - -35.0, global route
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``runs/port_layout.rst``
+   * - L-65
+     - ``ipt_port``
+     - da2c62f, with the ECO's sizing-only repair uncommitted
+     - the ECO without clones or buffers on a copy of L-60's routed port, then the final stage
+     - -25.8, final stage
+     - 0.108
+     - +6.8
+     - -
+     - 0 router markers after the ECO
+     - -
+     - ``runs/port_layout.rst``
+   * - L-66
+     - ``ipt_rtab``
+     - da2c62f, with the ECO's sizing-only repair uncommitted
+     - the same ECO on a copy of L-61's routed route table, seven threads, then the final stage
+     - +18.7, final stage
+     - 0
+     - +8.1
+     - -
+     - 0 router markers after the ECO
+     - -
+     - ``runs/port_layout.rst``
+   * - L-67
+     - ``ipt_port``
+     - 3a76028
+     - the route stage on L-60's tree with nets of more than 64 loads split, the ECO and final stage, ``signoff run --record``: SIGNOFF FAIL on setup alone
+     - -9.4, sign-off
+     - 0.012, final stage
+     - +5.9
+     - 0
+     - 0 router markers after the ECO
+     - 42,716 cells, 13,101 um2
+     - ``runs/port_layout.rst``
+   * - L-68
+     - ``ipt_rtab``
+     - 3a76028
+     - the route stage and the ECO again on L-61's tree, ``signoff run --record``: SIGNOFF PASS with 28 checks, the figures of L-61
+     - +18.7, sign-off
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,707 cells, 8,088 um2
+     - ``runs/rtab_layout.rst``
+   * - L-69
+     - ``ipt_port``
+     - 3a76028, with the ECO's hold margin of 8 ps uncommitted
+     - the ECO on a copy of L-67's routed port, then the final stage
+     - -1.6, final stage
+     - 0.002
+     - +6.4
+     - -
+     - 0 router markers after the ECO
+     - -
+     - ``runs/port_layout.rst``
+   * - L-70
+     - ``ipt_port``
+     - cd0ac42
+     - the ECO on L-67's routed port with 20 ps of setup kept and hold repaired to 8 ps, the final stage, ``signoff run --record``: SIGNOFF PASS with 28 checks
+     - +0.3, sign-off
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers after the ECO
+     - 42,675 cells, 13,101 um2
+     - ``runs/port_layout.rst``

@@ -35,18 +35,18 @@ ipt_port,bench_port_gbps_all_channels,128
 ipt_port,bench_port_gbps_one_channel,128
 ipt_port,bench_rowbus_idle_ready_cycles,0
 ipt_port,bench_rowbus_latency_cycles,11
-ipt_port,cell_area_um2,6580.81
+ipt_port,cell_area_um2,6677.93
 ipt_port,core_area_um2,12550.9
 ipt_port,die_area_um2,13101
 ipt_port,excepted_endpoints,0
 ipt_port,exceptions,4
-ipt_port,hold_slack_ns,0.007778
+ipt_port,hold_slack_ns,0.008418
 ipt_port,period_ns,1
-ipt_port,power_mw,26.5233
-ipt_port,setup_slack_ns,-0.026727
+ipt_port,power_mw,26.5707
+ipt_port,setup_slack_ns,0.000263
 ipt_port,synth_cells,38367
 ipt_port,timed_endpoints,32878
-ipt_port,wire_length_um,301415
+ipt_port,wire_length_um,304555
 ipt_rtab,bench_buffer_flits_window_end,11
 ipt_rtab,bench_buffer_flits_window_start,11
 ipt_rtab,bench_congestion_lag_bound_cycles,9

@@ -1,10 +1,10 @@
 # Port ECO edits
 
 # Keep setup slack in the ECO's repair
-# The repair's estimate has read high by up to 12 ps on paths that it left alone. The repair reached
-# +0.2 ps on it, and after 72 hold buffers, legalization and the reroute, extraction read -6.0 ps on a
-# link input and sign-off -2.9 ps (run L-48). On L-67 it reached +10.2 ps, and the final stage read
-# -1.7 ps on u_select.one_total[4][6], a path that the ECO did not touch.
+# Routing the ECO's changes moves the slack of paths whose cells it leaves alone. The repair reached
+# +0.2 ps on its estimate, and after 72 hold buffers, legalization and the reroute, extraction read
+# -6.0 ps on a link input and sign-off -2.9 ps (run L-48). On L-67 u_select.one_total[4][6] read
+# +9.0 ps before the ECO and -1.7 ps after it, with the same cells on its path.
 set eco_setup_margin 20
 
 # Repair hold in the ECO to 8 ps
