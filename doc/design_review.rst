@@ -1412,7 +1412,8 @@ the fixes come from L-50's flat timing at commit f7802ee.
      - fault
      - Open. The binding pair is the top's registers facing the route table, whose delays scale
        differently from the route table's between SS and FF. Clocking those registers from a net near
-       the route table's pin would address the cause. It is not built.
+       the route table's pin would address the cause. It is not built. On L-73 the check failed at
+       61.4 ps at SS and 31.9 ps at FF, with the route table 37 to 61 ps before its neighbours at SS.
      - ``check-clock-boundary``
    * - CA-16
      - Ports 0 to 2 clocking 27, 22 and 10 ps earlier take that much from the link enable's setup in

@@ -6,18 +6,17 @@ gives what you need to place the tile, connect its pins, clock, reset, supply an
 figures that are still open. The behaviour behind the pins is in the specification
 (*Bonefish-IPT specification*) and the signals in the interface document (*Bonefish-IPT interface*).
 
-Every figure names the run that made it. L-25 is the port partition's build and sign-off, L-26 the
-route table's, and L-27 the tile's whole sign-off run on the L-25 and L-26 views, which ended SIGNOFF
-FAIL (``runs/top_layout.rst``).
+Every figure names the run that made it. L-71 is the port partition's sign-off, L-72 the route
+table's, and L-73 the tile's build and whole sign-off run on their views, each of which ended SIGNOFF
+PASS (``runs/top_layout.rst``).
 
 Views
 -----
 
 ``make handoff`` copies the views of the last build and sign-off runs into ``build/handoff/``. It
 builds nothing, so you run ``make signoff-build``, the sign-off runs and ``make flat-timing`` first.
-On the clean build at commit 40aeac0 (runs L-53 to L-55) it passed with 37 files, given
-``HANDOFF_RUNS="ipt_port=L-53 ipt_rtab=L-54 bonefish_ipt=L-55"``. It has not been run since, because
-the tile has not yet been built on the port of L-70.
+On runs L-71 to L-73 at commit 1329cbf it passed with 37 files, given
+``HANDOFF_RUNS="ipt_port=L-71 ipt_rtab=L-72 bonefish_ipt=L-73"``.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +68,7 @@ Outline and placement
 ---------------------
 
 The tile is an L of 407.808 x 312.66 um with its upper-right quarter notched, 95,628 um2 in all (DEF
-of L-62). The notch, x 203.904 to 407.808 um and y 156.33 to 312.66 um, is kept free for the
+of L-73). The notch, x 203.904 to 407.808 um and y 156.33 to 312.66 um, is kept free for the
 neighbouring tile's column-channel repeaters, and you may use it for them. The four ports are
 stacked in the left arm and the route table stands in the lower-right quarter.
 
@@ -94,8 +93,8 @@ Clocks
 The tile has two clocks, both entering as pins. The switch's clock generator divides ``axi_clk``
 from ``clk`` with rising edges aligned, and the AXI bridge crosses between them through single
 registers on timed paths, with no synchronizer. Deliver both clocks to the tile's pins with their
-rising edges aligned. On L-62, ``axi_clk`` may reach its pin up to 35.6 ps before ``clk`` reaches its
-own and up to 10.9 ps after it: the bridge's crossing paths then keep non-negative setup slack at SS
+rising edges aligned. On L-73, ``axi_clk`` may reach its pin up to 36.7 ps before ``clk`` reaches its
+own and up to 11.8 ps after it: the bridge's crossing paths then keep non-negative setup slack at SS
 and hold slack at SS and FF (``make clock-window``). Skew between the pins beyond that window makes a
 crossing fail.
 
@@ -109,14 +108,14 @@ crossing fail.
    * - ``clk``
      - left edge, y = 151.404 um, M4
      - 1.0 ns, 10 ns
-     - 547.7 / 334.0 (L-62)
+     - 620.1 / 376.5 (L-73)
    * - ``axi_clk``
      - top edge, x = 0.492 um, M5
      - 2.0 ns, 10 ns
-     - 576.2 / 342.2 (L-62)
+     - 674.9 / 399.7 (L-73)
 
-The insertion delay that you see at each pin is its mean arrival in the table, 547.7 ps for ``clk``
-and 576.2 ps for ``axi_clk`` at SS. Treat each clock pin as a sink with its own delay. Every pin
+The insertion delay that you see at each pin is its mean arrival in the table, 620.1 ps for ``clk``
+and 674.9 ps for ``axi_clk`` at SS. Treat each clock pin as a sink with its own delay. Every pin
 budget below counts from the tile's mean register arrival on the clock of the pin, so a register of
 yours that talks to the tile must be clocked at that mean to keep the full budget.
 
@@ -166,7 +165,7 @@ The tile has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. In shift mod
 clock gate, and ``test_mode`` holds every SRAM enable low. Hold both at 0 in functional mode. Every
 flip-flop is an ``SDFHx1``, whose output is inverted, so each chain inverts once per flip-flop.
 
-.. list-table:: Chains of the L-27 build (``scan_chains.txt``)
+.. list-table:: Chains of the L-73 build (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -176,18 +175,18 @@ flip-flop is an ``SDFHx1``, whose output is inverted, so each chain inverts once
    * - 0 to 7
      - ``clk``
      - the four ports and the route table in series
-     - 4,156, 4,045, 4,230, 4,138, 3,894, 4,134, 4,129, 4,015
+     - 4,192, 4,061, 4,266, 4,210, 3,942, 4,034, 4,181, 4,051
    * - 8 to 10
      - ``clk``
      - top logic
-     - 363, 364, 363
+     - 365, 364, 365
    * - 11
      - ``axi_clk``
      - AXI front end
      - 97
 
-Chain 2 is the longest, with 4,230 flip-flops, so each pattern takes 4,230 shift cycles, 42.3 us at
-100 MHz, before its capture. The chains hold 33,928 flip-flops in all. ``scan_in[7:0]`` enter on
+Chain 2 is the longest, with 4,266 flip-flops, so each pattern takes 4,266 shift cycles, 42.7 us at
+100 MHz, before its capture. The chains hold 34,128 flip-flops in all. ``scan_in[7:0]`` enter on
 the left edge beside port 0, and the other test pins sit on the left edge in the channel between
 ports 2 and 3.
 
@@ -195,8 +194,8 @@ Power
 -----
 
 The tile's supply mesh is on M8 and M9, with straps of 1.6 um every 10.8 um on each net, and its
-supply pins are the vertical M9 straps: 37 for VDD at x = 6.28 to 395.08 um and 38 for VSS at
-x = 2.48 to 402.68 um (DEF of L-27). You must feed both nets from above onto these straps with feed
+supply pins are the vertical M9 straps: 38 for VDD centred at x = 6.28 to 405.88 um and 38 for VSS
+at x = 3.08 to 402.68 um (DEF of L-73). You must feed both nets from above onto these straps with feed
 points at most 40 um apart on each net and VSS offset by 20 um, because the tile's IR-drop share was
 planned on that spacing.
 
@@ -212,21 +211,21 @@ and 0.5% in each partition.
      - Run
    * - Tile top
      - 1.329% (8.38 mV)
-     - 131.70 for the whole tile, of which 127.27 in the partitions and SRAMs (estimate)
-     - L-62
+     - 131.95 for the whole tile, of which 127.46 in the partitions and SRAMs (estimate)
+     - L-73
    * - ``ipt_port``
      - 0.430% (2.71 mV)
      - 26.57 each, 16.87 of it in the SRAMs
-     - L-70
+     - L-71
    * - ``ipt_rtab``
      - 0.149% (0.94 mV)
      - 21.18, 19.37 of it in the SRAMs
-     - L-68
+     - L-72
 
 Drop and power are taken at SS (0.63 V), as the specification takes them. The tile's power counts
 the partitions through their Liberty views and rests on the typical-only SRAM models, so it is an
 estimate. The sum of the top and the port is 1.759% on the worst rail, within 2.5% (``make checks``
-on L-62, with the L-60 port, whose drop equals L-70's).
+on L-73).
 
 Routing and keep-outs
 ---------------------
@@ -276,11 +275,11 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
      - at most one core cycle to the synchronizer, no hold check
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
-boundary slack from the flat timing runs before (L-27) and after (L-41) the rebudget. Flat timing
+boundary slack from the flat timing runs before (L-27) and after (L-73) the rebudget. Flat timing
 counts the budgets from the register nearest the mean of the top's own registers, as sign-off does.
-On L-62, with the L-60 port, it reads non-negative slack on every interface between instances and
-+0.6 ps of hold at FF, and its one miss is that port's own setup path, -26.7 ps inside each port.
-It has not been run on the port of L-70.
+On L-73 it passes at SS and FF in both modes, with non-negative slack on every interface between
+instances, +7.3 ps of hold at FF and +0.3 ps of setup on the port's own selector path inside each
+port.
 
 Known misses and open items
 ---------------------------
@@ -292,23 +291,26 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - 28 checks pass, with setup +42.9 ps, hold +0.6 ps, port skew 32.5 ps, IR drop 1.329% at SS
-       and 0 routing markers, on the L-60 port. ``levels`` is open, because that port does not sign
-       off, and the tile has not yet been built on the port of L-70.
-     - L-62
+     - signed off, setup +28.0 ps, hold +8.5 ps, port skew 20.9 ps, IR drop 1.329% at SS and 0
+       routing markers
+     - L-73
    * - Port partition
      - signed off, setup +0.3 ps, hold +8.4 ps, port skew 26.2 ps, IR drop 0.430% at SS
-     - L-70
+     - L-71
    * - Route-table partition
      - signed off, setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.149% at SS
-     - L-68
+     - L-72
    * - Flat timing
-     - not run on the port of L-70. On the L-60 port it fails only on that port's own path, -26.7 ps
-       inside each port, with hold +0.6 ps and every interface between instances non-negative.
-     - L-62
+     - passes, setup +0.3 ps inside each port, hold +7.3 ps, every interface between instances
+       non-negative
+     - L-73
+   * - Clock arrival at the partition boundaries
+     - 61.4 ps at SS and 31.9 ps at FF against 30 ps, a miss: the route table's boundary registers
+       clock 37 to 61 ps before their neighbours' at SS
+     - L-73
    * - IR-drop sum
      - 1.759% on the worst rail against 2.5%, at SS
-     - L-62
+     - L-73
    * - Pin windows and scan hops
      - pins that miss a sliver of a dead gcell column (PR-2), and scan hops between partitions timed at
        1 GHz in functional mode (PR-3)

@@ -753,59 +753,60 @@ with no buffer at its pin. From the estimate to the boundary check every partiti
 140 ps alike, port 3 included, but the check read 45.5 ps at SS, with the route table before port 0,
 and 30.8 ps at FF, with the top's registers facing the route table before it. Those top registers
 clock 20.8 ps after the route table at SS and 30.8 ps before it at FF, so their delays scale
-differently between the corners, and no aim of the route table brings both under 27 ps. The current
-aims move L-50's landings by the shifts that ``flow/scripts/clock_aims.py`` finds on L-50's clock
-check: -27, -22, -10, 0 and -3 ps for ports 0 to 3 and the route table. They bring the model's worst
-offset to 29.0 ps, with that FF pair binding, which leaves 1 ps against the check's 30 ps. Ports 0 to 2
-clocking earlier takes as much setup from their link inputs, which had 59.4 ps or more in L-50's flat
-timing, and as much hold from the top's registers that capture their row-bus outputs, which the top's
-ECO pads to 20 ps.
+differently between the corners, and no aim of the route table brings both under 27 ps. L-62 and
+L-73 were aimed by moving L-50's landings by the shifts that ``flow/scripts/clock_aims.py`` found on
+L-50's clock check (-27, -22, -10, 0 and -3 ps for ports 0 to 3 and the route table). L-62 read
+27.1 ps at SS and 16.5 ps at FF.
+
+L-73, the tile built again on the new port, landed every chain within 0.9 ps of those aims on the
+estimate but read 61.4 ps at SS and 31.9 ps at FF. Its route table clocked 37 to 59 ps before ports 1
+to 3 and 61 ps before the top's registers that face it at SS, and port 3's boundary mean lay 38 ps
+after port 0's. The current aims move L-73's by the shifts that ``flow/scripts/clock_aims.py`` finds
+on L-73's clock check: +36, +10, +13, +1 and +51 ps. They bring the model's worst offset to 13.0 ps.
+Port 0 clocking 36 ps later takes about 22 ps of hold at FF from its link and scan inputs, which had
+15.8 and 17.0 ps in L-73's flat timing, and the tile's hold repairs pad them. It gives as much setup
+to those inputs, which had 88.0 ps or more, and takes it from its link credit outputs, which had
+313.8 ps.
 
 .. list-table:: Clock pin aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
 
    * - Instance
-     - L-41 aim (ps)
-     - L-41 landing (ps)
-     - L-47 aim (ps)
      - L-50 aim (ps)
      - L-50 landing (ps)
+     - L-62 and L-73 aim (ps)
+     - L-73 landing (ps)
      - Aim (ps)
    * - ``u_port0``
-     - -11
-     - -10.4
-     - +2
      - -3
      - -2.7
      - -30
+     - -30.2
+     - +6
    * - ``u_port1``
-     - +2
-     - +2.2
-     - +1
      - -1
      - -0.7
      - -23
+     - -23.5
+     - -13
    * - ``u_port2``
-     - -2
-     - -2.0
-     - -14
      - -14
      - -14.7
      - -25
+     - -25.9
+     - -12
    * - ``u_port3``
-     - -11
-     - -9.9
-     - -4
      - -22
      - -22.3
      - -22
+     - -22.5
+     - -21
    * - ``u_rtab``
-     - -26
-     - -26.3
-     - -37
      - -43
      - -38.5
      - -42
+     - -42.6
+     - +9
 
 Every partition pin keeps a buffer of its own, since the partition's mean was measured behind one.
 On L-50 the route table's aim lay before the arrival of the tree net that its pin hung on, so the pin

@@ -963,3 +963,18 @@ SIGNOFF PASS:
 The worst setup path is still the selector's first stage, now from the configuration register
 ``cfg_nm_bias[1]``, with 0.3 ps to spare. The tile was not built on these views in this session, so
 ``levels`` and flat timing were not run on them.
+
+L-71 (make and sign-off at commit 1329cbf)
+------------------------------------------
+
+Commit 1329cbf changed a comment in the port's ECO file, which ``make`` hashes as an input of that
+stage, so the ECO ran again on L-67's routed port. It repeated L-70's log line for line and wrote the
+same ``5_3_eco.odb`` byte for byte, so the final stage and the views did not run again through the
+inputs. They were then run again by hand, with their input records removed, only to stamp them with
+this commit, and the database, netlist, LEF and Liberty views came out byte for byte as before.
+The whole sign-off run, with ``--record``, gave SIGNOFF PASS with 28 checks and every figure of L-70:
+setup +0.3 ps, hold +8.4 ps, port skew 26.2 ps, IR drop 0.430% at SS and 26.57 mW.
+
+::
+
+   SIGNOFF PASS ipt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -386,3 +386,15 @@ netlist, the route stage the same figures (+17.6 ps of setup, +8.2 ps of hold at
 the ECO had no setup to repair. The whole sign-off run, with ``--record``, gave SIGNOFF PASS with 28
 checks and every figure of L-61: setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.149% at
 SS and 21.18 mW in the workload run.
+
+L-72 (sign-off at commit 1329cbf)
+---------------------------------
+
+No stage input of the route table changed after commit 3a76028. The whole sign-off run at commit
+1329cbf, with ``--record``, on L-68's database gave SIGNOFF PASS with 28 checks and every figure of
+L-68. The final stage and the views were then run again by hand, with their input records removed,
+only to stamp them with this commit, and came out byte for byte as before.
+
+::
+
+   SIGNOFF PASS ipt_rtab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

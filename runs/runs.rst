@@ -998,3 +998,36 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO
      - 42,675 cells, 13,101 um2
      - ``runs/port_layout.rst``
+   * - L-71
+     - ``ipt_port``
+     - 1329cbf
+     - ``make`` ran the ECO again on L-67's routed port (its file's comment changed) and wrote the same database byte for byte, ``signoff run --record``: SIGNOFF PASS with 28 checks
+     - +0.3, sign-off
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers after the ECO
+     - 42,675 cells, 13,101 um2
+     - ``runs/port_layout.rst``
+   * - L-72
+     - ``ipt_rtab``
+     - 1329cbf
+     - ``signoff run --record`` on L-68's database: SIGNOFF PASS with 28 checks
+     - +18.7, sign-off
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,707 cells, 8,088 um2
+     - ``runs/rtab_layout.rst``
+   * - L-73
+     - ``bonefish_ipt``
+     - 1329cbf
+     - synthesis to routing on the L-70 and L-68 views, the ECO, final stage and GDS, ``signoff run --record``: SIGNOFF PASS with 29 checks
+     - +28.0, sign-off
+     - 0
+     - +8.5
+     - 0
+     - 0 router markers after the ECO's marker pass
+     - 9,389 cells, 127,505 um2
+     - ``runs/top_layout.rst``

@@ -25,18 +25,15 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # the routed tile differs from that estimate by some picoseconds per partition. Each port's eight
 # scan-hop registers clock 13 to 20 ps after its own boundary mean, so each hop pair between two ports
 # sums to 23 to 33 ps over both directions whatever the aims are, and the aims can only share it out.
-# On L-50, with ports 0 to 3 aimed at -3, -1, -14 and -22 ps and the route table at -43 ps, the ports
-# landed within 0.7 ps of their aims on the estimate and the route table 4.5 ps late, since its pin hung
-# on a tree net with no buffer. From the estimate to the clock check at the partition boundaries every
-# partition moved by 132 to 140 ps alike, and the check read the route table 45.5 ps before port 0 at
-# SS. The aims below move the L-50 landings by the shifts (-27, -22, -10, 0 and -3 ps) that
-# flow/scripts/clock_aims.py finds on L-50's clock check, which bring its worst mean offset to 29.0 ps
-# in that model, with each shift counted at 0.6 of its size at FF. The binding pair is the top's
-# registers facing the route table, which clock 20.8 ps after it at SS and 30.8 ps before it at FF, so
-# no shift of the route table alone brings both under 27 ps. Ports 0 to 2 clocking earlier takes as much
-# setup from their link inputs, which had 59.4 ps or more in L-50's flat timing, and gives their link
-# inputs' hold at FF about 0.6 of it.
-set partition_clock_offset [dict create u_port0 -30.0 u_port1 -23.0 u_port2 -25.0 u_port3 -22.0 u_rtab -42.0]
+# On L-73, aimed at -30, -23, -25 and -22 ps for ports 0 to 3 and -42 ps for the route table, every
+# chain landed within 0.9 ps of its aim on the estimate, but the clock check at the partition
+# boundaries read the route table 59.4 ps before port 3 and 61.4 ps before the top's registers that
+# face it at SS. The aims below move L-73's by the shifts (+36, +10, +13, +1 and +51 ps) that
+# flow/scripts/clock_aims.py finds on L-73's clock check, which bring its worst mean offset to 13.0 ps
+# in that model, with each shift counted at 0.6 of its size at FF. Port 0 clocking 36 ps later takes
+# about 22 ps of hold at FF from its link and scan inputs, which had 15.8 and 17.0 ps in L-73's flat
+# timing, so the tile's hold repairs must pad them.
+set partition_clock_offset [dict create u_port0 6.0 u_port1 -13.0 u_port2 -12.0 u_port3 -21.0 u_rtab 9.0]
 
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only
