@@ -1692,3 +1692,70 @@ only the requirements, the changed specification and its diff looked for cases t
      - text fault
      - Open.
      - ``flowlet``
+
+Review of the L-73 clock aims
+-----------------------------
+
+L-73 failed the clock boundary check, and the plan moved the partitions' clock aims by the shifts
+that the aim model found on that check. A reviewer with only the requirements, the changed plan and
+its diff worked cases through the new aims with L-73's boundary slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AIM-1
+     - The model's offsets recomputed from L-73's quoted pairs at SS: the route table against port 3
+       9.4 ps, against the top 10.4 ps, port 0 against port 3 3 ps.
+     - none
+     - Holds as far as the quoted pairs reach. The FF pairs were not recomputed.
+     - ``check-clock-boundary``
+   * - AIM-2
+     - The model has missed by more than its margin before: 18.0 ps predicted and 31.7 ps read on
+       L-47, 22.1 and 45.5 ps on L-50, and the same aims read 27.1 ps on L-62 and 61.4 ps on L-73.
+       L-50's miss added to 13.0 ps gives 36.4 ps.
+     - fault
+     - Open. The aims are judged by the check on the next tile built on them. An ECO that trims the
+       pin buffers against the check on extracted parasitics is not built.
+     - ``check-clock-boundary``
+   * - AIM-3
+     - Port 0's link inputs lose about 22 ps of hold at FF, from 15.8 ps to about -6 ps.
+     - fault
+     - The plan now gives the SS loss too. At SS they had 52.2 ps, so about 16 ps remain. At FF the
+       tile's hold repairs after the tree, at global route and in the ECO pad them to the tile's
+       10 ps margin through the port's timing view.
+     - ``check-flat-timing``
+   * - AIM-4
+     - Port 0's scan inputs fall from 17.0 to about -5 ps of hold at FF, and port 1's link inputs
+       keep about 8 ps there, under the tile's 10 ps margin.
+     - minor
+     - The plan now names port 1. Both are padded by the same repairs.
+     - ``check-flat-timing``
+   * - AIM-5
+     - The route table's register bus had 53.9 ps of setup at SS. A path leaving the route table
+       keeps about 3 ps after the 51 ps shift. The 65.1 ps scan hop between port 3 and the route
+       table is named without its direction.
+     - fault
+     - The plan now gives the register bus's loss. The tile's setup repairs see the route table's
+       later clock through its view. The scan hop runs from port 3 into the route table, because
+       the chains pass the ports first, so it gains.
+     - ``check-flat-timing``
+   * - AIM-6
+     - Lookup requests and feedback into the route table, responses and credits back to the ports,
+       the link credit outputs, port 3's link inputs and the row-bus and crossbar credit interfaces
+       after the shifts.
+     - none
+     - Hold. Each keeps at least 58.8 ps of hold or 65.5 ps of setup, and the row-bus interfaces
+       only gain hold.
+     - ``check-flat-timing``
+   * - AIM-7
+     - A partition moving as a whole, and the FF scale of 0.6.
+     - none
+     - Hold. Each partition has one clock pin, and a scale of 0.5 or 0.7 moves the route table's FF
+       offset by about 5 ps.
+     - ``check-clock-boundary``

@@ -763,10 +763,12 @@ estimate but read 61.4 ps at SS and 31.9 ps at FF. Its route table clocked 37 to
 to 3 and 61 ps before the top's registers that face it at SS, and port 3's boundary mean lay 38 ps
 after port 0's. The current aims move L-73's by the shifts that ``flow/scripts/clock_aims.py`` finds
 on L-73's clock check: +36, +10, +13, +1 and +51 ps. They bring the model's worst offset to 13.0 ps.
-Port 0 clocking 36 ps later takes about 22 ps of hold at FF from its link and scan inputs, which had
-15.8 and 17.0 ps in L-73's flat timing, and the tile's hold repairs pad them. It gives as much setup
-to those inputs, which had 88.0 ps or more, and takes it from its link credit outputs, which had
-313.8 ps.
+Port 0 clocking 36 ps later takes 36 ps of hold at SS and about 22 ps at FF from its link and scan
+inputs, which had 52.2 and 55.0 ps at SS and 15.8 and 17.0 ps at FF in L-73's flat timing, so at FF
+the tile's hold repairs pad them, and port 1's link inputs keep about 8 ps there. Port 0's link
+inputs gain as much setup, from 88.0 ps, and its link credit outputs lose it, from 313.8 ps. The
+route table's register bus had 53.9 ps of setup at SS, which a path leaving the route table loses
+to the 51 ps shift.
 
 .. list-table:: Clock pin aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
