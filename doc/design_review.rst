@@ -1720,8 +1720,9 @@ its diff worked cases through the new aims with L-73's boundary slack.
        L-47, 22.1 and 45.5 ps on L-50, and the same aims read 27.1 ps on L-62 and 61.4 ps on L-73.
        L-50's miss added to 13.0 ps gives 36.4 ps.
      - fault
-     - Open. The aims are judged by the check on the next tile built on them. An ECO that trims the
-       pin buffers against the check on extracted parasitics is not built.
+     - Open. The aims are judged by the check on the next tile built on them. L-74 read 41.0 ps at FF
+       on its route stage, and L-75, aimed by L-74's measured gains, 18.9 ps at SS and 9.5 ps at FF.
+       An ECO that trims the pin buffers against the check on extracted parasitics is not built.
      - ``check-clock-boundary``
    * - AIM-3
      - Port 0's link inputs lose about 22 ps of hold at FF, from 15.8 ps to about -6 ps.
@@ -1759,3 +1760,71 @@ its diff worked cases through the new aims with L-73's boundary slack.
      - Hold. Each partition has one clock pin, and a scale of 0.5 or 0.7 moves the route table's FF
        offset by about 5 ps.
      - ``check-clock-boundary``
+
+Review of the L-74 clock aims
+-----------------------------
+
+L-74 read 29.9 ps at SS and 41.0 ps at FF on its route stage, and the plan moved the aims again, by
+measured gains. A reviewer with only the requirements, the changed plan and its diff worked cases
+through the new aims with L-74's check and L-73's boundary slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AIM-8
+     - The shifts applied to L-74's check with port gains of 1.1 at SS and 0.7 at FF: 19.6 and
+       20.2 ps at SS and 20.1 and 8.4 ps at FF, for route-table gains of 1.0 and 1.6.
+     - none
+     - Holds on the model.
+     - ``check-clock-boundary``
+   * - AIM-9
+     - The plan said that the route table is aimed 27 ps later than on L-73, but it moved 82.0 ps at
+       SS on L-74, so it lands 44 to 58 ps later, and its register bus keeps -4.1 to +10.3 ps of
+       setup at SS on a path that leaves it.
+     - fault
+     - Fixed in the plan text. The tile's setup repairs see the path through the route table's view,
+       and sign-off and flat timing judge it.
+     - ``check-flat-timing``
+   * - AIM-10
+     - Port 0's link and scan inputs fall to between about +2 and -9 ps of hold at FF.
+     - minor
+     - The tile's hold repairs pad them. The link inputs have about 121 ps of setup to give.
+     - ``check-flat-timing``
+   * - AIM-11
+     - Port 1's link inputs, port 2's link and register inputs, lookups, feedback, credits and scan
+       hops after the shifts.
+     - none
+     - Hold, with at least 6 ps of hold at FF on port 1's link inputs and at least 52 ps elsewhere.
+     - ``check-flat-timing``
+   * - AIM-12
+     - Port 3 moved 6 to 10 ps against the route table for a 1 ps shift from L-73 to L-74. A 10 ps
+       miss the other way takes the binding pair at SS to 29.6 ps.
+     - fault
+     - Open. The margin on the model is about 10 ps, and AIM-2 stays open until a tile is checked.
+     - ``check-clock-boundary``
+   * - AIM-13
+     - The route table's gain of 1.6 came from its chain changing tree net. The new aim lies between
+       L-73's, where the chain moved up three nets, and L-74's, where it stayed. If it moves up again
+       and takes back L-74's extra 31 ps, the worst pair reads 37.0 ps.
+     - fault
+     - Open. On L-75 the chain moved up one net. Keeping the chain on one net, or failing the tree
+       stage when it changes, is not built.
+     - ``check-clock-boundary``
+   * - AIM-14
+     - The plan gave the route table 27 to 41 ps after the ports at FF, but port 0's pair reads
+       21.9 ps.
+     - minor
+     - Fixed in the plan text.
+     - none
+   * - AIM-15
+     - The budget file holds L-73's boundary slack, which the new aims move by up to 58 ps.
+     - minor
+     - The slack is data that no constraint reads, and it is written again from the flat timing of
+       the tile that signs off on these aims.
+     - ``check-flat-timing``

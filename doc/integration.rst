@@ -306,8 +306,10 @@ Known misses and open items
      - L-73
    * - Clock arrival at the partition boundaries
      - 61.4 ps at SS and 31.9 ps at FF against 30 ps, a miss: the route table's boundary registers
-       clock 37 to 61 ps before their neighbours' at SS
-     - L-73
+       clock 37 to 61 ps before their neighbours' at SS. The tile's clock aims have changed since,
+       and L-75 reads 18.9 and 9.5 ps on its route stage, but no tile on them is signed off, so its
+       clock arrivals will differ from L-73's.
+     - L-73, L-75
    * - IR-drop sum
      - 1.759% on the worst rail against 2.5%, at SS
      - L-73

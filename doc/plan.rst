@@ -761,54 +761,63 @@ L-50's clock check (-27, -22, -10, 0 and -3 ps for ports 0 to 3 and the route ta
 L-73, the tile built again on the new port, landed every chain within 0.9 ps of those aims on the
 estimate but read 61.4 ps at SS and 31.9 ps at FF. Its route table clocked 37 to 59 ps before ports 1
 to 3 and 61 ps before the top's registers that face it at SS, and port 3's boundary mean lay 38 ps
-after port 0's. The current aims move L-73's by the shifts that ``flow/scripts/clock_aims.py`` finds
-on L-73's clock check: +36, +10, +13, +1 and +51 ps. They bring the model's worst offset to 13.0 ps.
-Port 0 clocking 36 ps later takes 36 ps of hold at SS and about 22 ps at FF from its link and scan
-inputs, which had 52.2 and 55.0 ps at SS and 15.8 and 17.0 ps at FF in L-73's flat timing, so at FF
-the tile's hold repairs pad them, and port 1's link inputs keep about 8 ps there. Port 0's link
+after port 0's. L-74 moved L-73's aims by the shifts that ``flow/scripts/clock_aims.py`` found on
+L-73's check (+36, +10, +13, +1 and +51 ps), which its model put at 13.0 ps. On the route stage's
+parasitics, which read within 0.2 ps of sign-off's on L-73, L-74 read 29.9 ps at SS and 41.0 ps at
+FF, with the route table now 22 to 41 ps after the ports and 36 ps after the top's registers that
+face it at FF. Ports 0 to 2 moved 1.1 to 1.3 times their shift at SS and 0.5 to 0.8 times at FF,
+close to the model, but the route table 1.6 and 1.2 times, because its chain hung on another tree net
+than on L-73. The current aims move L-74's by -6, 0, +6, -4 and -24 ps, which keeps the worst pair of
+L-74's check near 20 ps whether the route table moves 1.0 or 1.6 times its shift. L-75, on these
+aims, read 18.9 ps at SS and 9.5 ps at FF on its route stage's parasitics.
+
+Against L-73, port 0 is aimed 30 ps later, which takes about that much hold at SS and 20 ps at FF
+from its link and scan inputs (52.2 and 55.0 ps at SS, 15.8 and 17.0 ps at FF in L-73's flat timing), so at
+FF the tile's hold repairs pad them, and port 1's link inputs keep about 8 ps there. Port 0's link
 inputs gain as much setup, from 88.0 ps, and its link credit outputs lose it, from 313.8 ps. The
-route table's register bus had 53.9 ps of setup at SS, which a path leaving the route table loses
-to the 51 ps shift.
+route table moved 82.0 ps at SS from L-73 to L-74, so it lands 44 to 58 ps later than on L-73, and a
+path of its register bus that leaves it keeps between about -4 and +10 ps of its 53.9 ps at SS, which
+the tile's setup repairs see through the route table's timing view.
 
 .. list-table:: Clock pin aims against the top's mean, tree-stage estimate at SS
    :header-rows: 1
 
    * - Instance
-     - L-50 aim (ps)
-     - L-50 landing (ps)
      - L-62 and L-73 aim (ps)
      - L-73 landing (ps)
+     - L-74 aim (ps)
+     - L-74 landing (ps)
      - Aim (ps)
    * - ``u_port0``
-     - -3
-     - -2.7
      - -30
      - -30.2
      - +6
+     - +6.7
+     - 0
    * - ``u_port1``
-     - -1
-     - -0.7
      - -23
      - -23.5
      - -13
+     - -12.3
+     - -13
    * - ``u_port2``
-     - -14
-     - -14.7
      - -25
      - -25.9
      - -12
+     - -11.9
+     - -6
    * - ``u_port3``
-     - -22
-     - -22.3
      - -22
      - -22.5
      - -21
+     - -20.5
+     - -25
    * - ``u_rtab``
-     - -43
-     - -38.5
      - -42
      - -42.6
      - +9
+     - +7.9
+     - -15
 
 Every partition pin keeps a buffer of its own, since the partition's mean was measured behind one.
 On L-50 the route table's aim lay before the arrival of the tree net that its pin hung on, so the pin

@@ -1031,3 +1031,25 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers after the ECO's marker pass
      - 9,389 cells, 127,505 um2
      - ``runs/top_layout.rst``
+   * - L-74
+     - ``bonefish_ipt``
+     - 6d0b4de
+     - floorplan to detailed routing on the aims of ``flow/scripts/clock_aims.py``, the clock boundary check on the route stage's parasitics: 29.9 ps at SS, 41.0 ps at FF; stopped in the ECO
+     - +5.5, global route
+     - 0
+     - +10.0, global route
+     - 0
+     - 0 router markers
+     - -
+     - ``runs/top_layout.rst``
+   * - L-75
+     - ``bonefish_ipt``
+     - 4082bce, with the aims of the next commit
+     - floorplan to detailed routing on aims moved by L-74's gains, the clock boundary check on the route stage's parasitics: 18.9 ps at SS, 9.5 ps at FF
+     - +32.6, global route
+     - 0
+     - +10.0, global route
+     - 0
+     - 0 router markers
+     - -
+     - ``runs/top_layout.rst``

@@ -28,12 +28,13 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # On L-73, aimed at -30, -23, -25 and -22 ps for ports 0 to 3 and -42 ps for the route table, every
 # chain landed within 0.9 ps of its aim on the estimate, but the clock check at the partition
 # boundaries read the route table 59.4 ps before port 3 and 61.4 ps before the top's registers that
-# face it at SS. The aims below move L-73's by the shifts (+36, +10, +13, +1 and +51 ps) that
-# flow/scripts/clock_aims.py finds on L-73's clock check, which bring its worst mean offset to 13.0 ps
-# in that model, with each shift counted at 0.6 of its size at FF. Port 0 clocking 36 ps later takes
-# about 22 ps of hold at FF from its link and scan inputs, which had 15.8 and 17.0 ps in L-73's flat
-# timing, so the tile's hold repairs must pad them.
-set partition_clock_offset [dict create u_port0 6.0 u_port1 -13.0 u_port2 -12.0 u_port3 -21.0 u_rtab 9.0]
+# face it at SS. The same check on the route stage's parasitics read within 0.2 ps of that. L-74 moved
+# the aims by the shifts of flow/scripts/clock_aims.py (+36, +10, +13, +1 and +51 ps) and read 29.9 ps
+# at SS and 41.0 ps at FF on the route stage, with the route table now after the ports. Ports 0 to 2
+# moved 1.1 to 1.3 times their shift at SS and 0.5 to 0.8 times at FF, but the route table 1.6 and
+# 1.2 times. The aims below move L-74's by -6, 0, +6, -4 and -24 ps, which keeps the worst pair near
+# 20 ps on L-74's check whether the route table moves 1.0 or 1.6 times its shift.
+set partition_clock_offset [dict create u_port0 0.0 u_port1 -13.0 u_port2 -6.0 u_port3 -25.0 u_rtab -15.0]
 
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only

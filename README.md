@@ -22,6 +22,11 @@ from that commit. The design is not signed off yet, because two of the project's
 stand in `signoff/pending`: the clock boundary check (61.4 ps at SS against 30 ps) and the idle
 row-bus cycles of the `fairness` run (review row SR-4).
 
+The tile's clock aims changed after L-73 to mend the clock boundary. On the new aims, run L-75 reads
+18.9 ps at SS and 9.5 ps at FF in that check on its route stage's parasitics, but the tile has not
+been taken through its ECO and sign-off on them. `make` at this commit therefore rebuilds the tile
+from its floorplan, and the tile's figures below are L-73's.
+
 The figures come from `make` at commit 1329cbf in a build folder that kept every stage whose inputs
 had not changed since it ran, not from an empty folder. At that commit the port's ECO, both
 partitions' final stages and views, and the tile's ECO, final stage and GDS ran. The port's ECO wrote
@@ -30,6 +35,8 @@ stage inputs.
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
+| L-75 | `bonefish_ipt` | 4082bce, with this commit's aims | floorplan to detailed routing on aims moved by L-74's gains: clock boundary 18.9 ps at SS and 9.5 ps at FF on the route stage's parasitics, not taken further (`runs/top_layout.rst`) |
+| L-74 | `bonefish_ipt` | 6d0b4de | floorplan to detailed routing on the aims of `flow/scripts/clock_aims.py`: clock boundary 29.9 ps at SS and 41.0 ps at FF on the route stage's parasitics, stopped in the ECO |
 | L-73 | `bonefish_ipt` | 1329cbf | synthesis to GDS on the L-71 and L-72 views, `signoff run --record`: SIGNOFF PASS with 29 checks, setup +28.0 ps, hold +8.5 ps, IR drop 1.329% at SS; flat timing passes, the clock boundary check fails (`runs/top_layout.rst`) |
 | L-72 | `ipt_rtab` | 1329cbf | `signoff run --record` on L-68's database: SIGNOFF PASS with 28 checks, setup +18.7 ps, hold +8.1 ps, IR drop 0.149% at SS (`runs/rtab_layout.rst`) |
 | L-71 | `ipt_port` | 1329cbf | the ECO again on L-67's routed port, the same database as L-70, `signoff run --record`: SIGNOFF PASS with 28 checks, setup +0.3 ps, hold +8.4 ps, IR drop 0.430% at SS (`runs/port_layout.rst`) |
@@ -85,10 +92,12 @@ Open:
   table's boundary registers clock 37 to 59 ps before those of ports 1 to 3 and 61 ps before the
   top's registers that face it at SS, although the tree stage landed every chain within 0.9 ps of its
   aim on the estimate. The aims corrected the estimate by what L-50 measured, and this build differs
-  (review row CA-15). Flat timing passes on every interface with these offsets. The commit after
-  1329cbf moves the aims by the shifts that `flow/scripts/clock_aims.py` finds on L-73's check (+36,
-  +10, +13, +1 and +51 ps for ports 0 to 3 and the route table), which its model puts at 13.0 ps.
-  The tile has not been built on them, so `make` at that commit rebuilds it from its floorplan.
+  (review row CA-15). Flat timing passes on every interface with these offsets. The aims of
+  `flow/scripts/clock_aims.py` (L-74) put the route table 41.0 ps after port 2 at FF, because the
+  route table moved 1.6 times its shift at SS and 1.2 times at FF, against about 1 and 0.6 in the
+  model. The aims at this commit move L-74's by measured gains, and L-75 reads 18.9 ps at SS and
+  9.5 ps at FF on its route stage. The tile has not been signed off on them (review rows AIM-2,
+  AIM-12 and AIM-13).
 - The port's setup margin is thin: +0.3 ps at SS in its sign-off and inside each port in flat
   timing, on the selector's first stage. The ECO's estimate reads high after its reroute, by up to
   12 ps on L-67 on a path whose cells it left alone, and its 20 ps margin rests on that one reading.
@@ -121,7 +130,7 @@ script is kept outside the build.
 ## Release
 
 Release 1.0 is not cut, and no commit is tagged, because the clock boundary check and the `fairness`
-run's idle cycles are open. `signoff run --release` was not run on these builds.
+run's idle cycles are open, and the tile has not been signed off on this commit's clock aims. `signoff run --release` was not run on these builds.
 
 ## Targets
 
@@ -135,7 +144,7 @@ run's idle cycles are open. `signoff run --release` was not run on these builds.
 | Setup and hold, tile | 0 ps | +28.0 ps setup, +8.5 ps hold | L-73 |
 | Port register skew, tile | at most 50 ps | 20.9 ps | L-73 |
 | Flat timing of the tile, setup and hold | 0 ps | +0.3 ps setup inside each port, +7.3 ps hold, every interface between instances non-negative | own check on L-73 |
-| Clock arrival at the partition boundaries | within 30 ps | 61.4 ps at SS, 31.9 ps at FF (miss, listed in `signoff/pending`) | own check on L-73 |
+| Clock arrival at the partition boundaries | within 30 ps | 61.4 ps at SS, 31.9 ps at FF (miss, listed in `signoff/pending`); 18.9 and 9.5 ps on the new aims at the route stage | own check on L-73; L-75 |
 | Sustained rate a port (`port_gbps`) | at least 128 Gb/s | 128.000 Gb/s | L-73 |
 | Route decision interval (`cycles_per_decision`) | at most 2 cycles | 2.000 | L-73 |
 | Arrival to row bus (`rowbus_latency_cycles`) | at most 13 cycles | 11 | L-73 |
