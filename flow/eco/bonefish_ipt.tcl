@@ -1,9 +1,10 @@
 # Tile ECO edits
 
 # Route iterations and margins
-# The tile's ECO routes again every signal net that reached M8, and clocks late port registers earlier
-# by their extracted arrivals. Extraction is close to sign-off, so its margins are small. After 10
-# iterations the router left one M4 spacing marker on L-32, so it gets 20.
+# The tile's ECO trims the partitions' clock chains to their aims and clocks late port registers
+# earlier, both on the extracted arrivals, and routes again every signal net that reached M8.
+# Extraction is close to sign-off, so its margins are small. After 10 iterations the router left one
+# M4 spacing marker on L-32, so it gets 20.
 set eco_route_iterations 20
 set eco_setup_margin 10
 set eco_hold_margin 10
@@ -21,6 +22,11 @@ set_global_routing_layer_adjustment M8 1.0
 proc level_eco_edits {} {
   set block [ord::get_db_block]
   set nets [dict create]
+
+  # Trim the partitions' clock chains first, while every net still has its extracted parasitics
+  foreach name [trim_partition_clocks] {
+    dict set nets $name 1
+  }
 
   # Keep M7 off the partitions' side edges
   # The lookup responses run up the ports' right edges, and the ECO's router took M7 just inside an
@@ -96,6 +102,165 @@ proc level_eco_edits {} {
     dict set nets $name 1
   }
   return [dict keys $nets]
+}
+
+# Trim each partition's clock chain to its aim on the extracted parasitics
+# The tree stage lands each partition's register mean at its aim (partition_clock_offset) on the
+# placement estimate, but extraction moves that landing by a different amount in each build, with the
+# tree net that the chain hangs on: by -18.9 to +24.0 ps on L-75's route stage. Here the buffers between
+# the chain's first buffer and the partition's clock pin are built again, from none to four BUFx4 with
+# the last two sized, and the build that lands the registers' mean nearest the aim is kept. The pin
+# keeps a driver of at least BUFx4, as in the tree stage, since the partition's mean was measured
+# behind one. The chain's first buffer and the tree net that feeds it stay as routed, so the tree's
+# other loads keep their wires. Each build is timed with the tree net's extracted parasitics and none
+# on the new chain nets, which lie within a few microns of the pin, so the routed chain, built again
+# and timed so, gives the bias of these timings (1.1 to 1.9 ps early on L-75). A chain already within
+# 1.5 ps of its aim is kept as routed.
+set ::clock_pin_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f} {string cat BUFx $size _ASAP7_75t_L}]
+set ::clock_ahead_cells [lmap size {2 3 4 4f 5 6f 8 10 12} {string cat BUFx $size _ASAP7_75t_L}]
+proc trim_partition_clocks {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set top [top_register_mean]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni $::partitions} continue
+    set name [$inst getName]
+    if {![dict exists $::partition_clock_offset $name]} {
+      error "ECO: no clock aim for $name in partition_clock_offset"
+    }
+    set channel [open $::env(FLOW_OUT)/$master_name/abstract/${master_name}_ss_clock.txt]
+    set inside [string trim [read $channel]]
+    close $channel
+    set aim [expr {$top + [dict get $::partition_clock_offset $name]}]
+    set clock_iterm [$inst findITerm clk]
+    set clock_pin [get_pins $name/clk]
+    set chain [clock_chain $inst]
+    if {[llength $chain] == 0} {
+      error "ECO: $name has no clock chain"
+    }
+    set landing [expr {[get_property $clock_pin arrival_max_rise] + $inside}]
+    set routed_cells [lmap buffer $chain {[$buffer getMaster] getName}]
+    if {abs($landing - $aim) <= 1.5} {
+      puts [format "Clock: %s kept, registers at %.1f ps against an aim of %.1f ps, %d buffers" \
+        $name $landing $aim [llength $chain]]
+      continue
+    }
+
+    # Time the routed chain again without its nets' parasitics, for the bias of the builds below
+    set head [lindex $chain end]
+    set head_net [[$head findITerm Y] getNet]
+    set routed_length [expr {[llength $chain] - 1}]
+    build_chain $inst $head $routed_length
+    size_chain $inst [expr {$routed_length >= 1 ? [lindex $routed_cells 0] : ""}] \
+      [expr {$routed_length >= 2 ? [lindex $routed_cells 1] : ""}]
+    set bias [expr {$landing - [get_property $clock_pin arrival_max_rise] - $inside}]
+
+    # Try every length and pair of sizes, then build the best again
+    set best [list inf 0 {} {}]
+    set shortest [expr {[[$head getMaster] getName] in $::clock_pin_cells ? 0 : 1}]
+    for {set length $shortest} {$length <= 4} {incr length} {
+      build_chain $inst $head $length
+      set pin_cells {{}}
+      set ahead_cells {{}}
+      if {$length >= 1} {
+        set pin_cells $::clock_pin_cells
+      }
+      if {$length >= 2} {
+        set ahead_cells $::clock_ahead_cells
+      }
+      foreach pin_cell $pin_cells {
+        foreach ahead_cell $ahead_cells {
+          size_chain $inst $pin_cell $ahead_cell
+          set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside + $bias - $aim)}]
+          if {$gap < [lindex $best 0] - 0.05} {
+            set best [list $gap $length $pin_cell $ahead_cell]
+          }
+        }
+      }
+    }
+    lassign $best gap length pin_cell ahead_cell
+    build_chain $inst $head $length
+    size_chain $inst $pin_cell $ahead_cell
+    set built [clock_chain $inst]
+    lappend nets [$head_net getName]
+    foreach buffer $built {
+      lappend nets [[[$buffer findITerm Y] getNet] getName]
+    }
+    puts [format "Clock: %s trimmed from %.1f to %.1f ps against an aim of %.1f ps, %d buffers (%s) for %d (%s), %+.1f ps of bias" \
+      $name $landing [expr {[get_property $clock_pin arrival_max_rise] + $inside + $bias}] $aim \
+      [llength $built] [join [lmap buffer $built {[$buffer getMaster] getName}] " "] \
+      [llength $chain] [join $routed_cells " "] $bias]
+  }
+  return $nets
+}
+
+# Mean clock arrival at the top's own registers on clk, as the tree stage takes it
+proc top_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "ECO: no top register on clk"
+  }
+  return [expr {$total / $count}]
+}
+
+# Buffers of a partition's clock chain, the pin's driver first and the chain's first buffer last
+proc clock_chain {inst} {
+  set chain {}
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match "[$inst getName]_clk_delay_*" [$buffer getName]]} break
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Leave the given number of BUFx4 between a chain's first buffer and the partition's clock pin
+# Buffers are taken out at the pin, and added there at the place where the tree stage put them.
+proc build_chain {inst head length} {
+  set block [ord::get_db_block]
+  set clock_iterm [$inst findITerm clk]
+  while {[lindex [clock_chain $inst] 0] ne $head} {
+    set buffer [lindex [clock_chain $inst] 0]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    $clock_iterm connect $input_net
+  }
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set location [list [expr {[ord::dbu_to_microns $pin_x] - 2.0}] [ord::dbu_to_microns $pin_y]]
+  for {set step 0} {$step < $length} {incr step} {
+    set index 0
+    while {[$block findInst [$inst getName]_clk_delay_eco_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] -location $location \
+      -buffer_name [$inst getName]_clk_delay_eco_$index -net_name [$inst getName]_clk_delay_eco_$index
+  }
+}
+
+# Size the pin's driver and the buffer ahead of it, where the chain has them below its first buffer
+proc size_chain {inst pin_cell ahead_cell} {
+  set chain [clock_chain $inst]
+  if {$pin_cell ne ""} {
+    [lindex $chain 0] swapMaster [[ord::get_db] findMaster $pin_cell]
+  }
+  if {$ahead_cell ne ""} {
+    [lindex $chain 1] swapMaster [[ord::get_db] findMaster $ahead_cell]
+  }
 }
 
 # Feed late clock leaves from an earlier point of the ungated tree

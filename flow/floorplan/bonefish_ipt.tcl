@@ -21,20 +21,16 @@ set hold_margin 10
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # Aims of the partitions' clock pins against the top's mean, in ps
-# The tree stage matches each partition's registers to the top's mean on the placement estimate, and
-# the routed tile differs from that estimate by some picoseconds per partition. Each port's eight
-# scan-hop registers clock 13 to 20 ps after its own boundary mean, so each hop pair between two ports
-# sums to 23 to 33 ps over both directions whatever the aims are, and the aims can only share it out.
-# On L-73, aimed at -30, -23, -25 and -22 ps for ports 0 to 3 and -42 ps for the route table, every
-# chain landed within 0.9 ps of its aim on the estimate, but the clock check at the partition
-# boundaries read the route table 59.4 ps before port 3 and 61.4 ps before the top's registers that
-# face it at SS. The same check on the route stage's parasitics read within 0.2 ps of that. L-74 moved
-# the aims by the shifts of flow/scripts/clock_aims.py (+36, +10, +13, +1 and +51 ps) and read 29.9 ps
-# at SS and 41.0 ps at FF on the route stage, with the route table now after the ports. Ports 0 to 2
-# moved 1.1 to 1.3 times their shift at SS and 0.5 to 0.8 times at FF, but the route table 1.6 and
-# 1.2 times. The aims below move L-74's by -6, 0, +6, -4 and -24 ps, which keeps the worst pair near
-# 20 ps on L-74's check whether the route table moves 1.0 or 1.6 times its shift.
-set partition_clock_offset [dict create u_port0 0.0 u_port1 -13.0 u_port2 -6.0 u_port3 -25.0 u_rtab -15.0]
+# An aim is the mean clock arrival at a partition's registers, less that at the top's own registers,
+# at SS. The tree stage lands each partition at its aim on the placement estimate, and the ECO trims
+# each partition's clock chain to land it there again on the route stage's extracted parasitics
+# (flow/eco/bonefish_ipt.tcl). Each port's eight scan-hop registers clock 13 to 20 ps after its own
+# boundary mean, so each hop pair between two ports sums to 23 to 33 ps over both directions whatever
+# the aims are, and the aims can only share it out. The aims are those that flow/scripts/clock_aims.py
+# gives for the smallest worst pair in the clock check at the partition boundaries, with each landing
+# up to 4 ps off, from a check of a routed tile whose landings on the extraction were measured (L-75's
+# route stage: -12.8, +2.5, +5.8, -1.1 and -23.6 ps, moved by +11, +3, -4, +4 and +2 ps).
+set partition_clock_offset [dict create u_port0 -2.0 u_port1 5.0 u_port2 2.0 u_port3 3.0 u_rtab -22.0]
 
 # Slew limit of the tile's design repairs, in ps
 # The partitions were closed with a BUFx4 driving each input pin. The kit's 320 ps limit holds only
