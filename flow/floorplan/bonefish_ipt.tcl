@@ -21,15 +21,16 @@ set hold_margin 10
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # Aims of the partitions' clock pins against the top's mean, in ps
-# An aim is the mean clock arrival at a partition's registers, less that at the top's own registers,
-# at SS. The tree stage lands each partition at its aim on the placement estimate, and the ECO trims
-# each partition's clock chain to land it there again on the route stage's extracted parasitics
-# (flow/eco/bonefish_ipt.tcl). Each port's eight scan-hop registers clock 13 to 20 ps after its own
-# boundary mean, so each hop pair between two ports sums to 23 to 33 ps over both directions whatever
-# the aims are, and the aims can only share it out. The aims are those that flow/scripts/clock_aims.py
-# gives for the smallest worst pair in the clock check at the partition boundaries, with each landing
-# up to 4 ps off, from a check of a routed tile whose landings on the extraction were measured (L-75's
-# route stage: -12.8, +2.5, +5.8, -1.1 and -23.6 ps, moved by +11, +3, -4, +4 and +2 ps).
+# An aim is the mean clock arrival at a partition's registers, less that at the top's own registers, at
+# SS. The tree stage lands each partition at its aim on the placement estimate, and the ECO trims each
+# partition's clock chain to land it there again on the route stage's extracted parasitics
+# (flow/eco/bonefish_ipt.tcl). Each port's eight scan-hop registers clock about 10 ps after its own
+# boundary mean at SS and 4 ps at FF, so the two directions of one hop between two ports sum to about
+# 20 ps at SS and 8 ps at FF whatever the aims are (L-75's route stage), and the aims can only share that
+# out. The aims are those that flow/scripts/clock_aims.py gives for the smallest worst pair in the clock
+# check at the partition boundaries, with each landing up to 4 ps off at random, from a check of a
+# routed tile whose landings on the extraction were measured (L-75's route stage: -12.8, +2.5, +5.8,
+# -1.1 and -23.6 ps, moved by +11, +3, -4, +4 and +2 ps and rounded to whole picoseconds).
 set partition_clock_offset [dict create u_port0 -2.0 u_port1 5.0 u_port2 2.0 u_port3 3.0 u_rtab -22.0]
 
 # Slew limit of the tile's design repairs, in ps
