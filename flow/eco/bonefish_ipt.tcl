@@ -109,14 +109,14 @@ proc level_eco_edits {} {
 # placement estimate, but extraction moves that landing by a different amount in each build, with the
 # tree net that the chain hangs on: by -18.9 to +24.0 ps on L-75's route stage. Here the buffers between
 # the chain's first buffer and the partition's clock pin are built again, from none to four BUFx4 with
-# the last two sized, and the build that lands the registers' mean nearest the aim is kept. The pin
-# keeps a driver of at least BUFx4, as in the tree stage, since the partition's mean was measured
-# behind one. The chain's first buffer and the tree net that feeds it stay as routed, so the tree's
-# other loads keep their wires. Each build is timed with the tree net's extracted parasitics and none
-# on the new chain nets, which lie within a few microns of the pin, so the routed chain, built again
-# and timed so, gives the bias of these timings (1.1 to 1.9 ps early on L-75). A chain already within
-# 1.5 ps of its aim is kept as routed.
-set ::clock_pin_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f} {string cat BUFx $size _ASAP7_75t_L}]
+# the last two sized, and the build that lands the registers' mean nearest the aim is kept. The pin's
+# driver is BUFx6f to BUFx12f, so that the slew at the pin, which moves the partition's registers, stays
+# within a few picoseconds of the routed chains' whose landings set the aims. The chain's first buffer
+# and the tree net that feeds it stay as routed, so the tree's other loads keep their wires. Each build
+# is timed with the tree net's extracted parasitics and none on the chain's own nets, which lie within
+# a few microns of the pin, so the routed chain, built again and timed so, gives the bias of each such
+# net. A chain already within 1.5 ps of its aim is kept as routed.
+set ::clock_pin_cells [lmap size {6f 8 10 12 12f} {string cat BUFx $size _ASAP7_75t_L}]
 set ::clock_ahead_cells [lmap size {2 3 4 4f 5 6f 8 10 12} {string cat BUFx $size _ASAP7_75t_L}]
 proc trim_partition_clocks {} {
   set block [ord::get_db_block]
@@ -149,17 +149,16 @@ proc trim_partition_clocks {} {
 
     # Time the routed chain again without its nets' parasitics, for the bias of the builds below
     set head [lindex $chain end]
-    set head_net [[$head findITerm Y] getNet]
     set routed_length [expr {[llength $chain] - 1}]
     build_chain $inst $head $routed_length
     size_chain $inst [expr {$routed_length >= 1 ? [lindex $routed_cells 0] : ""}] \
       [expr {$routed_length >= 2 ? [lindex $routed_cells 1] : ""}]
-    set bias [expr {$landing - [get_property $clock_pin arrival_max_rise] - $inside}]
+    set net_bias [expr {($landing - [get_property $clock_pin arrival_max_rise] - $inside) / ($routed_length + 1)}]
 
     # Try every length and pair of sizes, then build the best again
     set best [list inf 0 {} {}]
     set shortest [expr {[[$head getMaster] getName] in $::clock_pin_cells ? 0 : 1}]
-    for {set length $shortest} {$length <= 4} {incr length} {
+    for {set length $shortest} {$length <= max(4, $routed_length)} {incr length} {
       build_chain $inst $head $length
       set pin_cells {{}}
       set ahead_cells {{}}
@@ -172,7 +171,7 @@ proc trim_partition_clocks {} {
       foreach pin_cell $pin_cells {
         foreach ahead_cell $ahead_cells {
           size_chain $inst $pin_cell $ahead_cell
-          set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside + $bias - $aim)}]
+          set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside + $net_bias * ($length + 1) - $aim)}]
           if {$gap < [lindex $best 0] - 0.05} {
             set best [list $gap $length $pin_cell $ahead_cell]
           }
@@ -183,14 +182,16 @@ proc trim_partition_clocks {} {
     build_chain $inst $head $length
     size_chain $inst $pin_cell $ahead_cell
     set built [clock_chain $inst]
-    lappend nets [$head_net getName]
     foreach buffer $built {
       lappend nets [[[$buffer findITerm Y] getNet] getName]
     }
-    puts [format "Clock: %s trimmed from %.1f to %.1f ps against an aim of %.1f ps, %d buffers (%s) for %d (%s), %+.1f ps of bias" \
-      $name $landing [expr {[get_property $clock_pin arrival_max_rise] + $inside + $bias}] $aim \
+    puts [format "Clock: %s trimmed from %.1f to %.1f ps against an aim of %.1f ps, %d buffers (%s) for %d (%s), %+.1f ps of bias a net" \
+      $name $landing [expr {[get_property $clock_pin arrival_max_rise] + $inside + $net_bias * ($length + 1)}] $aim \
       [llength $built] [join [lmap buffer $built {[$buffer getMaster] getName}] " "] \
-      [llength $chain] [join $routed_cells " "] $bias]
+      [llength $chain] [join $routed_cells " "] $net_bias]
+    if {$gap > 5.0} {
+      puts [format "Clock: %s misses its aim by %.1f ps after the trim" $name $gap]
+    }
   }
   return $nets
 }
@@ -240,6 +241,25 @@ proc build_chain {inst head length} {
     odb::dbNet_destroy $output_net
     $clock_iterm connect $input_net
   }
+
+  # Give the first buffer a new output net, so that no build keeps the routed net's parasitics
+  # A load connected to a net that has extracted parasitics is left out of them.
+  set head_output [$head findITerm Y]
+  set old_net [$head_output getNet]
+  set index 0
+  while {[$block findNet [$inst getName]_clk_delay_eco_net_$index] ne "NULL"} {
+    incr index
+  }
+  set new_net [odb::dbNet_create $block [$inst getName]_clk_delay_eco_net_$index]
+  $new_net setSigType CLOCK
+  $head_output disconnect
+  $clock_iterm disconnect
+  $head_output connect $new_net
+  $clock_iterm connect $new_net
+  if {[llength [$old_net getITerms]] > 0 || [llength [$old_net getBTerms]] > 0} {
+    error "ECO: the output net of [$head getName] feeds more than the chain"
+  }
+  odb::dbNet_destroy $old_net
   lassign [$clock_iterm getAvgXY] found pin_x pin_y
   set location [list [expr {[ord::dbu_to_microns $pin_x] - 2.0}] [ord::dbu_to_microns $pin_y]]
   for {set step 0} {$step < $length} {incr step} {
