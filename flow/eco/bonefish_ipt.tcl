@@ -156,31 +156,42 @@ proc trim_partition_clocks {} {
     set net_bias [expr {($landing - [get_property $clock_pin arrival_max_rise] - $inside) / ($routed_length + 1)}]
 
     # Try every length and pair of sizes, then build the best again
-    set best [list inf 0 {} {}]
-    set shortest [expr {[[$head getMaster] getName] in $::clock_pin_cells ? 0 : 1}]
-    for {set length $shortest} {$length <= max(4, $routed_length)} {incr length} {
-      build_chain $inst $head $length
-      set pin_cells {{}}
-      set ahead_cells {{}}
-      if {$length >= 1} {
-        set pin_cells $::clock_pin_cells
-      }
-      if {$length >= 2} {
-        set ahead_cells $::clock_ahead_cells
-      }
-      foreach pin_cell $pin_cells {
-        foreach ahead_cell $ahead_cells {
-          size_chain $inst $pin_cell $ahead_cell
-          set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside + $net_bias * ($length + 1) - $aim)}]
-          if {$gap < [lindex $best 0] - 0.05} {
-            set best [list $gap $length $pin_cell $ahead_cell]
+    # The first buffer keeps its size unless no build lands within 3 ps, because a new size takes up
+    # the tree net that feeds it.
+    set head_cell [[$head getMaster] getName]
+    set best [list inf 0 {} {} $head_cell]
+    foreach first_cell [concat [list $head_cell] [lsearch -all -inline -exact -not $::clock_pin_cells $head_cell]] {
+      if {[lindex $best 0] <= 3.0} break
+      $head swapMaster [[ord::get_db] findMaster $first_cell]
+      set shortest [expr {$first_cell in $::clock_pin_cells ? 0 : 1}]
+      for {set length $shortest} {$length <= max(4, $routed_length)} {incr length} {
+        build_chain $inst $head $length
+        set pin_cells {{}}
+        set ahead_cells {{}}
+        if {$length >= 1} {
+          set pin_cells $::clock_pin_cells
+        }
+        if {$length >= 2} {
+          set ahead_cells $::clock_ahead_cells
+        }
+        foreach pin_cell $pin_cells {
+          foreach ahead_cell $ahead_cells {
+            size_chain $inst $pin_cell $ahead_cell
+            set gap [expr {abs([get_property $clock_pin arrival_max_rise] + $inside + $net_bias * ($length + 1) - $aim)}]
+            if {$gap < [lindex $best 0] - 0.05} {
+              set best [list $gap $length $pin_cell $ahead_cell $first_cell]
+            }
           }
         }
       }
     }
-    lassign $best gap length pin_cell ahead_cell
+    lassign $best gap length pin_cell ahead_cell first_cell
+    $head swapMaster [[ord::get_db] findMaster $first_cell]
     build_chain $inst $head $length
     size_chain $inst $pin_cell $ahead_cell
+    if {$first_cell ne $head_cell} {
+      lappend nets [[[$head findITerm A] getNet] getName]
+    }
     set built [clock_chain $inst]
     foreach buffer $built {
       lappend nets [[[$buffer findITerm Y] getNet] getName]
@@ -189,8 +200,8 @@ proc trim_partition_clocks {} {
       $name $landing [expr {[get_property $clock_pin arrival_max_rise] + $inside + $net_bias * ($length + 1)}] $aim \
       [llength $built] [join [lmap buffer $built {[$buffer getMaster] getName}] " "] \
       [llength $chain] [join $routed_cells " "] $net_bias]
-    if {$gap > 5.0} {
-      puts [format "Clock: %s misses its aim by %.1f ps after the trim" $name $gap]
+    if {$gap > 10.0} {
+      error [format "ECO: the trim leaves %s %.1f ps off its aim" $name $gap]
     }
   }
   return $nets
