@@ -98,6 +98,7 @@ proc level_eco_edits {} {
   refeed_late_drivers
   balance_port_registers {} {}
   pad_partition_capture_hold
+  pad_partition_input_hold
   foreach name $::balance_nets {
     dict set nets $name 1
   }
@@ -455,4 +456,47 @@ proc pad_partition_capture_hold {} {
     incr buffers $count
   }
   puts "Hold: $padded capture registers of partition outputs padded with $buffers buffers"
+}
+
+# Pad hold at the partitions' data inputs for the views' driving cell
+# The partitions' views are written with a BUFx4 driving every input, and write_timing_model counts
+# that cell into each input's arcs, so the tile reads hold at a partition input about 25 ps better than
+# flat timing does. On L-78 port 0's link inputs read 18.9 to 32.1 ps of hold at FF through the view
+# and -2.7 to +1.5 ps flat. A partition data input with less than 35 ps of hold and more than 100 ps of
+# setup gets a BUFx2 ahead of it, up to three, until it has 35 ps.
+proc pad_partition_input_hold {} {
+  set block [ord::get_db_block]
+  set padded 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set mterm [[$iterm getMTerm] getName]
+      if {$mterm in {clk scan_en test_mode}} continue
+      set pin [get_pins [timer_name [$inst getName]/$mterm]]
+      set hold [get_property $pin slack_min]
+      if {$hold >= 35.0 || [get_property $pin slack_max] < 100.0} continue
+      set before $hold
+      lassign [$iterm getAvgXY] found x y
+      lappend ::balance_nets [[$iterm getNet] getName]
+      set count 0
+      while {$hold < 35.0 && $count < 3} {
+        set name eco_input_pad_${padded}_$count
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+        set hold [get_property $pin slack_min]
+        incr count
+      }
+      foreach net [$block getNets] {
+        if {[string match eco_input_pad_${padded}_* [$net getName]]} {
+          lappend ::balance_nets [$net getName]
+        }
+      }
+      puts [format "Hold: %s padded by %d buffers, %.1f to %.1f ps" [sta::get_full_name $pin] $count $before $hold]
+      incr padded
+      incr buffers $count
+    }
+  }
+  puts "Hold: $padded partition inputs padded with $buffers buffers"
 }
