@@ -6,8 +6,8 @@ gives what you need to place the tile, connect its pins, clock, reset, supply an
 figures that are still open. The behaviour behind the pins is in the specification
 (*Bonefish-IPT specification*) and the signals in the interface document (*Bonefish-IPT interface*).
 
-Every figure names the run that made it. L-71 is the port partition's sign-off, L-72 the route
-table's, and L-73 the tile's build and whole sign-off run on their views, each of which ended SIGNOFF
+Every figure names the run that made it. L-76 is the port partition's sign-off, L-77 the route
+table's, and L-79 the tile's build and whole sign-off run on their views, each of which ended SIGNOFF
 PASS (``runs/top_layout.rst``).
 
 Views
@@ -15,8 +15,8 @@ Views
 
 ``make handoff`` copies the views of the last build and sign-off runs into ``build/handoff/``. It
 builds nothing, so you run ``make signoff-build``, the sign-off runs and ``make flat-timing`` first.
-On runs L-71 to L-73 at commit 1329cbf it passed with 37 files, given
-``HANDOFF_RUNS="ipt_port=L-71 ipt_rtab=L-72 bonefish_ipt=L-73"``.
+On runs L-76, L-77 and L-79 at commit 360d64f it passed with 37 files, given
+``HANDOFF_RUNS="ipt_port=L-76 ipt_rtab=L-77 bonefish_ipt=L-79"``.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ Outline and placement
 ---------------------
 
 The tile is an L of 407.808 x 312.66 um with its upper-right quarter notched, 95,628 um2 in all (DEF
-of L-73). The notch, x 203.904 to 407.808 um and y 156.33 to 312.66 um, is kept free for the
+of L-79). The notch, x 203.904 to 407.808 um and y 156.33 to 312.66 um, is kept free for the
 neighbouring tile's column-channel repeaters, and you may use it for them. The four ports are
 stacked in the left arm and the route table stands in the lower-right quarter.
 
@@ -93,8 +93,8 @@ Clocks
 The tile has two clocks, both entering as pins. The switch's clock generator divides ``axi_clk``
 from ``clk`` with rising edges aligned, and the AXI bridge crosses between them through single
 registers on timed paths, with no synchronizer. Deliver both clocks to the tile's pins with their
-rising edges aligned. On L-73, ``axi_clk`` may reach its pin up to 36.7 ps before ``clk`` reaches its
-own and up to 11.8 ps after it: the bridge's crossing paths then keep non-negative setup slack at SS
+rising edges aligned. On L-79, ``axi_clk`` may reach its pin up to 30.1 ps before ``clk`` reaches its
+own and up to 10.7 ps after it: the bridge's crossing paths then keep non-negative setup slack at SS
 and hold slack at SS and FF (``make clock-window``). Skew between the pins beyond that window makes a
 crossing fail.
 
@@ -108,14 +108,14 @@ crossing fail.
    * - ``clk``
      - left edge, y = 151.404 um, M4
      - 1.0 ns, 10 ns
-     - 620.1 / 376.5 (L-73)
+     - 618.6 / 375.8 (L-79)
    * - ``axi_clk``
      - top edge, x = 0.492 um, M5
      - 2.0 ns, 10 ns
-     - 674.9 / 399.7 (L-73)
+     - 650.2 / 385.3 (L-79)
 
-The insertion delay that you see at each pin is its mean arrival in the table, 620.1 ps for ``clk``
-and 674.9 ps for ``axi_clk`` at SS. Treat each clock pin as a sink with its own delay. Every pin
+The insertion delay that you see at each pin is its mean arrival in the table, 618.6 ps for ``clk``
+and 650.2 ps for ``axi_clk`` at SS. Treat each clock pin as a sink with its own delay. Every pin
 budget below counts from the tile's mean register arrival on the clock of the pin, so a register of
 yours that talks to the tile must be clocked at that mean to keep the full budget.
 
@@ -165,7 +165,7 @@ The tile has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. In shift mod
 clock gate, and ``test_mode`` holds every SRAM enable low. Hold both at 0 in functional mode. Every
 flip-flop is an ``SDFHx1``, whose output is inverted, so each chain inverts once per flip-flop.
 
-.. list-table:: Chains of the L-73 build (``scan_chains.txt``)
+.. list-table:: Chains of the L-79 build (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -195,7 +195,7 @@ Power
 
 The tile's supply mesh is on M8 and M9, with straps of 1.6 um every 10.8 um on each net, and its
 supply pins are the vertical M9 straps: 38 for VDD centred at x = 6.28 to 405.88 um and 38 for VSS
-at x = 3.08 to 402.68 um (DEF of L-73). You must feed both nets from above onto these straps with feed
+at x = 3.08 to 402.68 um (DEF of L-79). You must feed both nets from above onto these straps with feed
 points at most 40 um apart on each net and VSS offset by 20 um, because the tile's IR-drop share was
 planned on that spacing.
 
@@ -211,21 +211,21 @@ and 0.5% in each partition.
      - Run
    * - Tile top
      - 1.329% (8.38 mV)
-     - 131.95 for the whole tile, of which 127.46 in the partitions and SRAMs (estimate)
-     - L-73
+     - 131.98 for the whole tile, of which 127.46 in the partitions and SRAMs (estimate)
+     - L-79
    * - ``ipt_port``
      - 0.430% (2.71 mV)
      - 26.57 each, 16.87 of it in the SRAMs
-     - L-71
+     - L-76
    * - ``ipt_rtab``
      - 0.149% (0.94 mV)
      - 21.18, 19.37 of it in the SRAMs
-     - L-72
+     - L-77
 
 Drop and power are taken at SS (0.63 V), as the specification takes them. The tile's power counts
 the partitions through their Liberty views and rests on the typical-only SRAM models, so it is an
 estimate. The sum of the top and the port is 1.759% on the worst rail, within 2.5% (``make checks``
-on L-73).
+on L-79).
 
 Routing and keep-outs
 ---------------------
@@ -275,10 +275,10 @@ edge. The minimum delay is 0 on every pin, and the pins are driven by a ``BUFx4`
      - at most one core cycle to the synchronizer, no hold check
 
 The partitions' own budgets, derived from these, are in ``flow/budgets.tcl``, with each instance's
-boundary slack from the flat timing runs before (L-27) and after (L-73) the rebudget. Flat timing
+boundary slack from the flat timing runs before (L-27) and after (L-79) the rebudget. Flat timing
 counts the budgets from the register nearest the mean of the top's own registers, as sign-off does.
-On L-73 it passes at SS and FF in both modes, with non-negative slack on every interface between
-instances, +7.3 ps of hold at FF and +0.3 ps of setup on the port's own selector path inside each
+On L-79 it passes at SS and FF in both modes, with non-negative slack on every interface between
+instances, +8.6 ps of hold at FF and +0.3 ps of setup on the port's own selector path inside each
 port.
 
 Known misses and open items
@@ -291,28 +291,29 @@ Known misses and open items
      - Figure
      - Run
    * - Tile sign-off
-     - signed off, setup +28.0 ps, hold +8.5 ps, port skew 20.9 ps, IR drop 1.329% at SS and 0
+     - signed off, setup +29.7 ps, hold +9.8 ps, port skew 19.5 ps, IR drop 1.329% at SS and 0
        routing markers
-     - L-73
+     - L-79
    * - Port partition
      - signed off, setup +0.3 ps, hold +8.4 ps, port skew 26.2 ps, IR drop 0.430% at SS
-     - L-71
+     - L-76
    * - Route-table partition
      - signed off, setup +18.7 ps, hold +8.1 ps, port skew 20.4 ps, IR drop 0.149% at SS
-     - L-72
+     - L-77
    * - Flat timing
-     - passes, setup +0.3 ps inside each port, hold +7.3 ps, every interface between instances
+     - passes, setup +0.3 ps inside each port, hold +8.6 ps, every interface between instances
        non-negative
-     - L-73
+     - L-79
    * - Clock arrival at the partition boundaries
-     - 61.4 ps at SS and 31.9 ps at FF against 30 ps, a miss: the route table's boundary registers
-       clock 37 to 61 ps before their neighbours' at SS. The tile's clock aims have changed since,
-       and L-75 reads 18.9 and 9.5 ps on its route stage, but no tile on them is signed off, so its
-       clock arrivals will differ from L-73's.
-     - L-73, L-75
+     - 12.0 ps at SS and 17.0 ps at FF against 30 ps
+     - L-79
+   * - Partition input hold through the views
+     - the views read hold at a partition input about 25 ps better than flat timing, and the tile's
+       ECO pads the inputs for it; views without the driving cell are not built
+     - L-78, L-79
    * - IR-drop sum
      - 1.759% on the worst rail against 2.5%, at SS
-     - L-73
+     - L-79
    * - Pin windows and scan hops
      - pins that miss a sliver of a dead gcell column (PR-2), and scan hops between partitions timed at
        1 GHz in functional mode (PR-3)

@@ -713,111 +713,48 @@ puts a chain of ``BUFx4`` at the ``axi_clk`` pin until the mean arrival at the `
 within 10 ps of the mean at the ``clk`` registers. Both matchings follow the leaf moves, splits and
 port-register delays, so they start from the means that those steps leave.
 
-The offsets correct the placement estimate by what the routed tile measured. On L-32, with every
-partition aimed at the top's mean, the route table's boundary registers clocked about 48 ps after the
-top's registers across its boundary, against the 30 ps that the boundary check allows, so L-35 aimed it
-30 ps early. L-38 read port 2's first scan registers 38.1 ps after port 1's boundary registers and
-the route table 31.3 ps before port 3's, both at SS, and L-41 was aimed to move L-38's landings by
-the shifts that brought its worst mean offset to 23.7 ps on that measurement. L-41 landed within
-1.1 ps of those aims on the estimate and read 34.8 ps at SS once routed: port 2's scan-hop registers
-after port 3's boundary mean, and 30.8 ps for port 1's after port 0's. Each port's eight scan-hop
-registers clock 13 to 20 ps after its own boundary mean, so the two directions of one hop sum to about
-33 ps at SS whatever the aims are; the aims can only share that out, to about 16.5 ps a side at best.
-L-47's aims were L-41's aims moved by the shifts that brought L-41's worst mean offset from 34.8 to
-18.0 ps at SS and from 27.6 to 21.0 ps at FF in that model, with each shift counted at 0.6 of its
-size at FF, where the tree's delays are about that much shorter. The model moves every register of a
-partition by its shift and nothing else, and a port rebuilt on new RTL may place its hop registers a
-few picoseconds differently in its tree.
+Each aim is the mean clock arrival at a partition's registers less the mean at the top's own
+registers, at SS on the extracted parasitics. The tree stage lands each partition at its aim on the
+placement estimate, but from the estimate to extraction a landing moves by tens of picoseconds, by a
+different amount in each build, with the tree net that the partition's chain hangs on. The tile's ECO
+therefore trims every chain again on the route stage's extracted parasitics, as described below, and
+the clock check at the partition boundaries judges the routed tile.
 
-L-47, the first tile on those aims, landed every chain within 0.6 ps of its aim on the estimate and
-read 31.7 ps at SS and 27.5 ps at FF once routed. Ports 0 to 2 and the route table moved within
-1.5 ps of their shifts, and the rebuilt port's scan-hop sums fell to about 23 ps, but port 3's
-boundary mean came out 24.0 ps later than on L-41 for a 7 ps shift, so the route table clocked 31.7 ps
-before it. The current aims move L-47's aims by the shifts that ``flow/scripts/clock_aims.py`` finds
-on L-47's clock check with the same model: -5, -2, 0, -18 and -6 ps for ports 0 to 3 and the route
-table. They bring L-47's worst mean offset to 22.1 ps, where the route table against the top's
-registers at FF binds. Clocking port 3 18 ps earlier also gives its link credit outputs 18 ps of setup,
-which leaves about 10.5 ps of L-47's -28.5 ps for the repairs to close, and takes as much from its link
-inputs, which had 57.9 ps in L-47's flat timing. The lookup responses into port 3 lose 12 ps of their
-157.8 ps there.
+Each port's eight scan-hop registers clock about 10 ps after its own boundary mean at SS and 4 ps at
+FF, so the two directions of one hop between two ports sum to about 20 ps at SS and 8 ps at FF
+whatever the aims are, and the aims can only share that out. The aims are set from the boundary check
+of a routed tile whose extracted landings are known. ``flow/scripts/clock_aims.py`` moves every
+register of a partition by that partition's shift at SS and by 0.6 of it at FF, where the tree's
+delays are about that much shorter. It picks the shifts whose worst pair, in nine of ten draws with
+every landing moved at random by up to 4 ps either way, is smallest. The aims are the landings moved
+by those shifts, rounded to whole picoseconds. The current aims come from L-75's route stage, and the
+run record of the tile's layout gives its landings and shifts. The model put their worst pair at
+13.4 ps.
 
-The estimate-to-extraction difference of the chains is not the same from build to build. From the
-tree stage's estimate to the extracted final database, the registers of ports 0 and 1 and of the route
-table moved 31 to 39 ps earlier on both L-41 and L-47, and port 2's 24 ps earlier on both, but port 3's
-35 ps earlier on L-41 and 14 ps earlier on L-47. Port 3's chain hangs on the same leaf buffer in both
-builds, about 140 um from the split buffer that feeds it, and on L-47 that wire and buffer took 102 ps
-at SS. The aims correct for L-47's difference, so port 3 can again land some 20 ps from its aim.
-
-On L-50 the ports landed within 0.7 ps of their aims on the estimate, and the route table 4.5 ps late
-with no buffer at its pin. From the estimate to the boundary check every partition moved 132 to
-140 ps alike, port 3 included, but the check read 45.5 ps at SS, with the route table before port 0,
-and 30.8 ps at FF, with the top's registers facing the route table before it. Those top registers
-clock 20.8 ps after the route table at SS and 30.8 ps before it at FF, so their delays scale
-differently between the corners, and no aim of the route table brings both under 27 ps. L-62 and
-L-73 were aimed by moving L-50's landings by the shifts that ``flow/scripts/clock_aims.py`` found on
-L-50's clock check (-27, -22, -10, 0 and -3 ps for ports 0 to 3 and the route table). L-62 read
-27.1 ps at SS and 16.5 ps at FF.
-
-L-73, the tile built again on the new port, landed every chain within 0.9 ps of those aims on the
-estimate but read 61.4 ps at SS and 31.9 ps at FF. Its route table clocked 37 to 59 ps before ports 1
-to 3 and 61 ps before the top's registers that face it at SS, and port 3's boundary mean lay 38 ps
-after port 0's. L-74 moved L-73's aims by the shifts that ``flow/scripts/clock_aims.py`` found on
-L-73's check (+36, +10, +13, +1 and +51 ps), which its model put at 13.0 ps. On the route stage's
-parasitics, which read within 0.2 ps of sign-off's on L-73, L-74 read 29.9 ps at SS and 41.0 ps at
-FF, with the route table now 22 to 41 ps after the ports and 36 ps after the top's registers that
-face it at FF. Ports 0 to 2 moved 1.1 to 1.3 times their shift at SS and 0.5 to 0.8 times at FF,
-close to the model, but the route table 1.6 and 1.2 times, because its chain hung on another tree net
-than on L-73. The current aims move L-74's by -6, 0, +6, -4 and -24 ps, which keeps the worst pair of
-L-74's check near 20 ps whether the route table moves 1.0 or 1.6 times its shift. L-75, on these
-aims, read 18.9 ps at SS and 9.5 ps at FF on its route stage's parasitics.
-
-Against L-73, port 0 is aimed 30 ps later, which takes about that much hold at SS and 20 ps at FF
-from its link and scan inputs (52.2 and 55.0 ps at SS, 15.8 and 17.0 ps at FF in L-73's flat timing), so at
-FF the tile's hold repairs pad them, and port 1's link inputs keep about 8 ps there. Port 0's link
-inputs gain as much setup, from 88.0 ps, and its link credit outputs lose it, from 313.8 ps. The
-route table moved 82.0 ps at SS from L-73 to L-74, so it lands 44 to 58 ps later than on L-73, and a
-path of its register bus that leaves it keeps between about -4 and +10 ps of its 53.9 ps at SS, which
-the tile's setup repairs see through the route table's timing view.
-
-.. list-table:: Clock pin aims against the top's mean, tree-stage estimate at SS
+.. list-table:: Clock pin aims against the top's mean, extracted, at SS
    :header-rows: 1
 
    * - Instance
-     - L-62 and L-73 aim (ps)
-     - L-73 landing (ps)
-     - L-74 aim (ps)
-     - L-74 landing (ps)
      - Aim (ps)
+     - Landing, L-79 final stage (ps)
    * - ``u_port0``
-     - -30
-     - -30.2
-     - +6
-     - +6.7
-     - 0
+     - -2
+     - -1.2
    * - ``u_port1``
-     - -23
-     - -23.5
-     - -13
-     - -12.3
-     - -13
+     - +5
+     - +4.2
    * - ``u_port2``
-     - -25
-     - -25.9
-     - -12
-     - -11.9
-     - -6
+     - +2
+     - +2.2
    * - ``u_port3``
-     - -22
-     - -22.5
-     - -21
-     - -20.5
-     - -25
+     - +3
+     - +3.0
    * - ``u_rtab``
-     - -42
-     - -42.6
-     - +9
-     - +7.9
-     - -15
+     - -22
+     - -21.9
+
+The tile built on these aims (L-79) reads 12.0 ps at SS and 17.0 ps at FF in the clock check at the
+partition boundaries, against the 30 ps that it allows.
 
 Every partition pin keeps a buffer of its own, since the partition's mean was measured behind one.
 On L-50 the route table's aim lay before the arrival of the tree net that its pin hung on, so the pin
@@ -828,9 +765,23 @@ chain is built. The buffer that
 drives the pin takes about 60 ps and each further ``BUFx4`` about 26 ps on the
 estimate. After the whole steps, the stage tries the chain as it stands and with one more buffer, and
 sizes the two buffers nearest the pin (``BUFx4`` to ``BUFx12f`` at the pin, ``BUFx2`` to ``BUFx8``
-ahead of it) to the pair that lands nearest the aim. On L-41 every partition landed within 1.1 ps of
-its aim on the estimate. The offsets are a measured correction of the tree stage's estimate, not a
-model of it, and a later tree may need others.
+ahead of it) to the pair that lands nearest the aim.
+
+The tile's ECO starts by trimming each chain on the route stage's extracted parasitics, before its
+other edits. It keeps the chain's first buffer and the tree net that feeds it as routed, so the tree's
+other loads keep their wires, and builds the rest again: from none to four ``BUFx4`` after the first
+buffer (more where the routed chain had more), with the pin's driver sized ``BUFx6f`` to ``BUFx12f``
+and the buffer ahead of it ``BUFx2`` to ``BUFx12`` when that is not the first buffer. The pin's driver
+stays within those sizes because the slew at the pin moves the partition's registers, and the aims
+were set on chains with such drivers. Every build gives the first buffer a new output net, so each
+chain net is timed without parasitics, since a load joined to a net with extracted parasitics is left
+out of them. Such a net, a few microns long, reads about 0.5 ps early, and the routed chain built again
+and timed the same way gives that bias a net, which is added to each build by its count of nets. The
+build that lands nearest the aim is kept. The first buffer is sized too (``BUFx6f`` to ``BUFx12f``)
+only when no build lands within 3 ps, because its new size takes up the tree net that feeds it. A
+chain within 1.5 ps of its aim is kept as routed, and a trim that leaves a partition more than 10 ps
+off its aim stops the stage. The new chain nets are routed in the ECO's detailed route with its other
+edits.
 
 The SDC is read again once the tree is built, so the port budgets count from the mean clock arrival
 at the registers. Setup is then repaired at SS and hold at SS and FF together, with a hold margin of
@@ -854,6 +805,14 @@ puts a ``BUFx2`` ahead of the data pin of every register behind a partition outp
 20 ps of hold slack and more than 100 ps of setup slack, up to three, until it has 20 ps. On L-32's
 routed tile that took seven registers and eight buffers. A hold uncertainty on those registers would
 have reached their scan inputs too, about 600 shift hops, where a 30 ps hold target stalled on L-32.
+
+The partitions' timing views are written from their own constraints, which put a ``BUFx4`` driving
+cell on every input, and ``write_timing_model`` counts that cell into each input's arcs. The tile
+therefore reads hold at a partition input about 25 ps better than flat timing does: on L-78 port 0's
+link inputs read 18.9 to 32.1 ps of hold at FF through the view and -2.7 to +1.5 ps flat. The top's
+ECO puts a ``BUFx2`` ahead of every partition data input that has less than 35 ps of hold and more
+than 100 ps of setup, up to three, until it has 35 ps. Views written without the driving cell would
+make the allowance unnecessary, and they are not built.
 
 Routing
 -------

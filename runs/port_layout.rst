@@ -978,3 +978,17 @@ setup +0.3 ps, hold +8.4 ps, port skew 26.2 ps, IR drop 0.430% at SS and 26.57 m
 ::
 
    SIGNOFF PASS ipt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+L-76 (sign-off at commit 2ed526c)
+---------------------------------
+
+No stage input of the port changed after commit 1329cbf, since the commits after it change only the
+tile's floorplan and ECO files. The whole sign-off run, with ``--record``, on L-67's routed port and
+L-70's ECO gave SIGNOFF PASS with 28 checks and every figure of L-71 (setup +0.3 ps, hold +8.4 ps,
+26.57 mW). The final stage and the views were run again with their input records removed, only to
+stamp them with commit 2d97d4b, the tile's flow, and the database and the Liberty views came out byte
+for byte as before.
+
+::
+
+   SIGNOFF PASS ipt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

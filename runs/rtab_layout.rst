@@ -398,3 +398,15 @@ only to stamp them with this commit, and came out byte for byte as before.
 ::
 
    SIGNOFF PASS ipt_rtab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+L-77 (sign-off at commit 2ed526c)
+---------------------------------
+
+No stage input of the route table changed after commit 3a76028. The whole sign-off run, with
+``--record``, on L-68's database gave SIGNOFF PASS with 28 checks and every figure of L-72 (setup
++18.7 ps, hold +8.1 ps). The final stage and the views were run again with their input records
+removed, only to stamp them with commit 2d97d4b, and came out byte for byte as before.
+
+::
+
+   SIGNOFF PASS ipt_rtab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

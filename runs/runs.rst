@@ -1053,3 +1053,47 @@ clocks unless the stage says otherwise. A dash means that the figure was not mea
      - 0 router markers
      - -
      - ``runs/top_layout.rst``
+   * - L-76
+     - ``ipt_port``
+     - 2ed526c
+     - ``signoff run --record`` on L-70's database, no stage input changed: SIGNOFF PASS with 28 checks
+     - +0.3, sign-off
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers after the ECO
+     - 42,675 cells, 13,101 um2
+     - ``runs/port_layout.rst``
+   * - L-77
+     - ``ipt_rtab``
+     - 2ed526c
+     - ``signoff run --record`` on L-68's database: SIGNOFF PASS with 28 checks
+     - +18.7, sign-off
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,707 cells, 8,088 um2
+     - ``runs/rtab_layout.rst``
+   * - L-78
+     - ``bonefish_ipt``
+     - 2d97d4b
+     - floorplan to GDS on the L-76 and L-77 views, the ECO trimming the clock chains, ``signoff run --record``: SIGNOFF PASS with 29 checks, clock boundary 12.0 ps at SS and 16.0 ps at FF; flat timing fails on hold at port 0's link inputs (-2.7 ps at FF)
+     - +29.3, sign-off
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers after the ECO's marker pass
+     - 9,502 cells, 127,505 um2
+     - ``runs/top_layout.rst``
+   * - L-79
+     - ``bonefish_ipt``
+     - 360d64f
+     - L-78's routed tile through the ECO again with the partition inputs padded for hold, final stage and GDS, ``signoff run --record``: SIGNOFF PASS with 29 checks; flat timing passes, clock boundary 12.0 ps at SS and 17.0 ps at FF
+     - +29.7, sign-off
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers after the ECO's marker pass
+     - 9,659 cells, 127,505 um2
+     - ``runs/top_layout.rst``

@@ -12,19 +12,19 @@ bonefish_ipt,bench_port_gbps_all_channels,128
 bonefish_ipt,bench_port_gbps_one_channel,128
 bonefish_ipt,bench_rowbus_idle_ready_cycles,0
 bonefish_ipt,bench_rowbus_latency_cycles,11
-bonefish_ipt,cell_area_um2,1255.79
+bonefish_ipt,cell_area_um2,1280.79
 bonefish_ipt,core_area_um2,125954
 bonefish_ipt,die_area_um2,127505
 bonefish_ipt,excepted_endpoints,76
 bonefish_ipt,exceptions,9
-bonefish_ipt,hold_slack_ns,0.008453
+bonefish_ipt,hold_slack_ns,0.009843
 bonefish_ipt,max_delays_ns,11
 bonefish_ipt,period_ns,1
-bonefish_ipt,power_mw,131.948
-bonefish_ipt,setup_slack_ns,0.027992
+bonefish_ipt,power_mw,131.983
+bonefish_ipt,setup_slack_ns,0.029687
 bonefish_ipt,synth_cells,3260
 bonefish_ipt,timed_endpoints,8982
-bonefish_ipt,wire_length_um,257424
+bonefish_ipt,wire_length_um,257560
 ipt_port,bench_buffer_flits_window_end,11
 ipt_port,bench_buffer_flits_window_start,11
 ipt_port,bench_congestion_lag_bound_cycles,9
