@@ -26,7 +26,9 @@ The figures come from `make` at commit 360d64f in a build folder that kept every
 had not changed since it ran, not from an empty folder. The tile's floorplan to detailed routing ran
 at commit 8e89f87, whose stage inputs equal 360d64f's, and its ECO, final stage and GDS at 360d64f.
 The partitions' databases are those of L-70 and L-68, and their final stages and views were run again
-at 360d64f only to stamp them with it, byte for byte as before.
+at 360d64f only to stamp them with it, byte for byte as before. The commits after 360d64f change only
+documents, run records, the budget file's slack lines and `signoff/pending`, so `make` at them finds
+the same stage inputs.
 
 | Run | Level | Flow commit | Reached |
 |---|---|---|---|
